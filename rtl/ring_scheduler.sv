@@ -1,0 +1,40 @@
+module ring_scheduler
+  import vsu_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        patch_valid,
+  output logic                        patch_ready,
+  input  patch_t                      patch,
+  output logic                        edge_valid,
+  input  logic                        edge_ready,
+  output patch_t                      edge_patch,
+  output ring_slot_t                  edge_ring,
+  output logic                        edge_tag,
+  input  logic [3:0]                  edge_side_first,
+  input  logic [3:0]                  edge_side_done,
+  input  logic                        edge_done,
+  input  logic                        edge_oldest_valid,
+  input  seq_t                        edge_oldest,
+  output logic [LANES-1:0]            gen_valid,
+  input  logic [LANES-1:0]            gen_ready,
+  output gen_task_t                   gen_task,
+  input  logic [LANES-1:0]            gen_first,
+  input  logic [LANES-1:0]            gen_done,
+  output logic [LANES-1:0]            stitch_valid,
+  input  logic [LANES-1:0]            stitch_ready,
+  output stitch_job_t                 stitch_job,
+  input  logic [LANES-1:0]            stitch_done,
+  output logic [RING_SLOTS-1:0][3:0]  side_first,
+  output logic [RING_SLOTS-1:0][3:0]  side_done,
+  output logic                        alloc_close,
+  input  logic                        alloc_tag,
+  input  seq_t                        next_seq,
+  output logic                        oldest_valid,
+  output seq_t                        oldest_seq,
+  output logic                        edge_is_oldest,
+  output logic [LANES-1:0]            lane_is_oldest,
+  output logic                        patch_done
+);
+
+endmodule
