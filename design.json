@@ -27,25 +27,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pemba_vsu_tb",
-    "files": ["tb/pemba_vsu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/pemba_vsu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=factor8",
+      "+test=edge32",
+      "+test=corners",
+      "+test=ones",
+      "+test=grid",
+      "+test=wide_grid",
+      "+test=small_rings",
+      "+test=backpressure",
+      "+test=credits",
+      "+test=registers",
+      "+test=resets"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/vsu_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/pemba_vsu_func.sdc"]},
-  "goal": {"figure": "triangles_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/pemba_vsu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "triangles_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,3 +1,4 @@
+// Four-entry patch queue between the patch port and the factor decoder
 module patch_queue
   import vsu_pkg::*;
 (
@@ -12,5 +13,49 @@ module patch_queue
   output logic [255:0] out_data,
   output logic         accepted
 );
+
+  logic [3:0][255:0] entries;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [2:0] count;
+  logic push;
+  logic pop;
+
+  // port side
+  assign patch_ready = ~reset & accept & ~count[2];
+  assign push = patch_valid & patch_ready;
+  assign accepted = push;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= patch_data;
+    end
+  end
+
+  // decoder side
+  assign out_valid = count != 3'd0;
+  assign out_data = entries[read_pointer];
+  assign pop = out_valid & out_ready;
+
+  // pointers and fill count
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (push && !pop) begin
+        count <= count + 3'd1;
+      end else if (pop && !push) begin
+        count <= count - 3'd1;
+      end
+    end
+  end
 
 endmodule

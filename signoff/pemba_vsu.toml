@@ -1,0 +1,94 @@
+include = "signoff/pemba_vsu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pemba_vsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pemba_vsu_shift.sdc"]
+
+# macros: the kit's views, our own behavioural models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# scan is added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan swap and the eight chains are made after global placement"
+
+# activity for power
+[power]
+workload = "test=workload"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "enable_apb_reg",
+  "credit_ready_reg",
+  "u_config_sync.request_reg",
+  "u_config_sync.acknowledge_reg",
+  "u_counter_sync.handshake_request_reg",
+  "u_counter_sync.acknowledge_reg",
+]
+to = [
+  "u_config_sync.u_enable_sync.stage1_reg",
+  "u_config_sync.u_ready_sync.stage1_reg",
+  "u_config_sync.u_request_sync.stage1_reg",
+  "u_config_sync.u_acknowledge_sync.stage1_reg",
+  "u_counter_sync.u_request_sync.stage1_reg",
+  "u_counter_sync.u_acknowledge_sync.stage1_reg",
+]
+reason = "two-flop synchronizers for CTRL.ENABLE, the core's ready state and the request and acknowledge of the configuration and counter handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_config_sync.slot_code_held[*]_reg",
+  "u_counter_sync.index_held[*]_reg",
+  "u_counter_sync.value_held[*]_reg",
+]
+to = [
+  "slot_code[*]_reg",
+  "u_counter_sync.value_held[*]_reg",
+  "counter_value[*]_reg",
+]
+gated_by = [
+  "u_config_sync.u_acknowledge_sync.stage1_reg",
+  "u_config_sync.acknowledge_core_reg",
+  "u_counter_sync.u_request_sync.stage1_reg",
+  "u_counter_sync.request_core_reg",
+  "u_counter_sync.u_acknowledge_sync.stage1_reg",
+  "u_counter_sync.acknowledge_apb_reg",
+]
+reason = "slot code, counter index and counter snapshot are held while their handshake is up and are loaded only on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+to = ["u_core_reset_sync.stage1_reg", "u_apb_reset_sync.stage1_reg"]
+modes = ["func"]
+reason = "each asynchronous reset input enters only its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset inputs are held off and nothing captures them"
