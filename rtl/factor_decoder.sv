@@ -1,3 +1,9 @@
+// Turns a raw patch word into a decoded patch. In the first cycle we clamp
+// and round the six factors, apply the picture-frame rule and take the first
+// quotient bit of each step. Six shift-subtract dividers then make one
+// quotient bit a cycle, and the last bit goes straight into the output
+// register, so a patch takes 16 cycles. The patch word stays on the input
+// until that last cycle, when it is taken and its edge IDs are copied.
 module factor_decoder
   import vsu_pkg::*;
 (
@@ -12,5 +18,201 @@ module factor_decoder
   output logic         culled,
   output logic         error
 );
+
+  // factors 0 to 3 are the edges, 4 and 5 the inside factors
+  localparam int FACTORS = 6;
+  localparam int LAST_ITERATION = 14;
+
+  // patch word fields
+  logic [1:0] partition;
+  logic is_triangle;
+  logic reserved;
+  logic even;
+  logic odd;
+  logic [FACTORS-1:0][15:0] factor;
+  logic [FACTORS-1:0] used;
+
+  assign partition = in_data[3:2];
+  assign is_triangle = in_data[1:0] == 2'(DOMAIN_TRI);
+  assign reserved = in_data[1] || partition == 2'd3;
+  assign even = partition == 2'(PART_EVEN);
+  assign odd = partition == 2'(PART_ODD);
+  assign factor = in_data[111:16];
+  assign used = is_triangle ? 6'b010111 : 6'b111111;
+
+  // clamp and round each factor
+  logic [FACTORS-1:0][15:0] clamped;
+  logic [FACTORS-1:0][6:0] rounded;
+  logic [FACTORS-1:0] single;
+  logic [FACTORS-1:0] zero;
+
+  for (genvar f = 0; f < FACTORS; f++) begin : g_round
+    logic below;
+    logic above;
+    logic [6:0] ceil_256;
+    logic [5:0] ceil_512;
+
+    assign below = even ? factor[f][15:9] == 7'd0 : factor[f][15:8] == 8'd0;
+    assign above = odd ? factor[f][15:14] != 2'd0 || (factor[f][13:8] == 6'h3f && factor[f][7:0] != 8'd0)
+                       : factor[f][15] || (factor[f][14] && factor[f][13:0] != 14'd0);
+
+    always_comb begin
+      if (below)
+        clamped[f] = even ? 16'h0200 : 16'h0100;
+      else if (above)
+        clamped[f] = odd ? 16'h3f00 : 16'h4000;
+      else
+        clamped[f] = factor[f];
+    end
+
+    assign ceil_256 = clamped[f][14:8] + 7'(clamped[f][7:0] != 8'd0);
+    assign ceil_512 = clamped[f][14:9] + 6'(clamped[f][8:0] != 9'd0);
+
+    always_comb begin
+      if (even)
+        rounded[f] = {ceil_512, 1'b0};
+      else if (odd)
+        rounded[f] = ceil_256 | 7'd1;
+      else
+        rounded[f] = ceil_256;
+    end
+
+    // a count of 1, found from the raw factor to keep it off the rounding path
+    assign single[f] = !even && factor[f][15:9] == 7'd0 && !(factor[f][8] && factor[f][7:0] != 8'd0);
+    assign zero[f] = used[f] && factor[f] == 16'd0;
+  end
+
+  // picture frame, unused factors and the first quotient bit
+  logic any_large;
+  logic [FACTORS-1:0][6:0] count;
+  logic [FACTORS-1:0][15:0] effective;
+  logic [FACTORS-1:0] first_bit;
+
+  assign any_large = |(used & ~single);
+
+  for (genvar f = 0; f < FACTORS; f++) begin : g_frame
+    always_comb begin
+      if (!used[f]) begin
+        count[f] = 7'd1;
+        effective[f] = 16'h0100;
+        first_bit[f] = 1'b1;
+      end else if (f >= 4 && single[f] && any_large) begin
+        count[f] = odd ? 7'd3 : 7'd2;
+        effective[f] = odd ? 16'h0101 : 16'h0200;
+        first_bit[f] = 1'b0;
+      end else begin
+        count[f] = rounded[f];
+        effective[f] = (partition == 2'(PART_INTEGER)) ? {1'b0, rounded[f], 8'h00} : clamped[f];
+        first_bit[f] = single[f];
+      end
+    end
+  end
+
+  // dividers
+  logic busy;
+  logic [3:0] iteration;
+  logic load;
+  logic step;
+  logic finish;
+  logic patch_culled;
+  logic patch_error;
+  logic [FACTORS-1:0][6:0] count_held;
+  logic [FACTORS-1:0][15:0] divisor;
+  logic [FACTORS-1:0][13:0] remainder;
+  logic [FACTORS-1:0][14:0] quotient;
+  logic [FACTORS-1:0] quotient_bit;
+
+  assign load = in_valid && !busy;
+  assign step = busy && iteration != 4'(LAST_ITERATION);
+  assign finish = busy && iteration == 4'(LAST_ITERATION) && !out_valid;
+  assign in_ready = finish;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      iteration <= '0;
+    end else if (load) begin
+      busy <= 1'b1;
+      iteration <= '0;
+    end else if (finish) begin
+      busy <= 1'b0;
+    end else if (step) begin
+      iteration <= iteration + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      patch_culled <= reserved || zero != '0;
+      patch_error <= reserved;
+      count_held <= count;
+      divisor <= effective;
+    end
+  end
+
+  // bit 15 of the step is 1 only for E = 0x0100, which leaves no remainder
+  for (genvar f = 0; f < FACTORS; f++) begin : g_divide
+    logic [14:0] doubled;
+    logic [15:0] difference;
+
+    assign doubled = {remainder[f], 1'b0};
+    assign difference = {1'b0, doubled} - {1'b0, divisor[f][14:0]};
+    assign quotient_bit[f] = !difference[15];
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        remainder[f] <= first_bit[f] ? 14'd0 : 14'h0100;
+        quotient[f] <= {14'd0, first_bit[f]};
+      end else if (step) begin
+        remainder[f] <= quotient_bit[f] ? difference[13:0] : doubled[13:0];
+        quotient[f] <= {quotient[f][13:0], quotient_bit[f]};
+      end
+    end
+  end
+
+  // rings and centre
+  logic [6:0] narrow;
+  factor_t [FACTORS-1:0] result;
+  patch_t decoded;
+
+  assign narrow = (is_triangle || count_held[4] <= count_held[5]) ? count_held[4] : count_held[5];
+
+  for (genvar f = 0; f < FACTORS; f++) begin : g_result
+    assign result[f] = {quotient[f], quotient_bit[f], count_held[f]};
+  end
+
+  always_comb begin
+    decoded.culled = patch_culled;
+    decoded.error = patch_error;
+    decoded.is_triangle = is_triangle;
+    decoded.partition = partition;
+    decoded.clockwise = in_data[4];
+    decoded.new_draw = in_data[5];
+    decoded.edge_factor = result[3:0];
+    decoded.edge_raw = divisor[3:0];
+    decoded.inside_factor = result[5:4];
+    decoded.edge_id = in_data[207:112];
+    decoded.share = in_data[211:208] & {!is_triangle, 3'b111};
+    decoded.rings = patch_culled ? 6'd0 : narrow[6:1];
+    decoded.close = !patch_culled && narrow[0];
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (reset)
+      out_valid <= 1'b0;
+    else if (finish)
+      out_valid <= 1'b1;
+    else if (out_ready)
+      out_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish)
+      out_patch <= decoded;
+  end
+
+  assign culled = out_valid && out_ready && out_patch.culled;
+  assign error = out_valid && out_ready && out_patch.error;
 
 endmodule

@@ -1,3 +1,11 @@
+// Splits each decoded patch into its edge task, generation tasks and stitch
+// jobs, and hands them out in order. A patch is taken when the allocator
+// reaches its tag, so at most two are in flight, one allocating and one
+// still stitching. Two small streams walk the rings, one for generation and
+// one for stitching, each with a one-entry register that any free lane can
+// take. The 16 ring slots open in order and close when their last reader is
+// done, and the scheduler keeps their side flags and the window's oldest
+// sequence number.
 module ring_scheduler
   import vsu_pkg::*;
 (
@@ -36,5 +44,708 @@ module ring_scheduler
   output logic [LANES-1:0]            lane_is_oldest,
   output logic                        patch_done
 );
+
+  typedef struct packed {
+    logic is_triangle;
+    logic clockwise;
+    factor_t [3:0] edge_factor;
+    factor_t [1:0] inside_factor;
+    logic [5:0] rings;
+    logic close;
+  } record_t;
+
+  typedef logic [4:0] slot_pointer_t;
+
+  // patches in flight, by tag
+  logic accept_tag;
+  logic oldest_tag;
+  logic [1:0] in_flight;
+  logic [1:0] closed;
+  logic [1:0] patch_culled;
+  logic [1:0] stitch_waiting;
+  record_t record [2];
+  record_t patch_record;
+  ring_slot_t [1:0] base_slot;
+  logic [1:0][5:0] opened_ring;
+  logic pending_new_draw;
+  logic stitch_start;
+  logic stitch_start_tag;
+
+  // ring slots
+  slot_pointer_t head;
+  slot_pointer_t tail;
+  logic slots_full;
+  logic [RING_SLOTS-1:0] slot_open;
+  seq_t slot_seq [RING_SLOTS];
+  logic [RING_SLOTS-1:0][3:0] slot_readers;
+
+  assign slots_full = head[3:0] == tail[3:0] && head[4] != tail[4];
+
+  // acceptance and the edge task
+  logic accept_open;
+  logic accept;
+  logic edge_open;
+  logic edge_active;
+  ring_slot_t edge_slot;
+  logic [2:0] patch_sides;
+
+  assign accept_open = !in_flight[accept_tag] && alloc_tag == accept_tag;
+  assign edge_valid = patch_valid && !patch.culled && accept_open && !slots_full;
+  assign patch_ready = accept_open && (patch.culled || (!slots_full && edge_ready));
+  assign accept = patch_valid && patch_ready;
+  assign edge_open = accept && !patch.culled;
+  assign edge_ring = head[3:0];
+  assign edge_tag = accept_tag;
+  assign patch_sides = patch.is_triangle ? 3'd3 : 3'd4;
+
+  // a culled patch that starts a draw passes its new-draw bit on, so the table is still cleared
+  always_comb begin
+    edge_patch = patch;
+    edge_patch.new_draw = patch.new_draw || pending_new_draw;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accept_tag <= 1'b0;
+      oldest_tag <= 1'b0;
+      in_flight <= '0;
+      closed <= '0;
+      stitch_waiting <= '0;
+      pending_new_draw <= 1'b0;
+      edge_active <= 1'b0;
+    end else begin
+      if (accept) begin
+        accept_tag <= !accept_tag;
+        in_flight[accept_tag] <= 1'b1;
+        closed[accept_tag] <= 1'b0;
+        stitch_waiting[accept_tag] <= !patch.culled;
+        pending_new_draw <= patch.culled && (pending_new_draw || patch.new_draw);
+      end
+      if (edge_open)
+        edge_active <= 1'b1;
+      else if (edge_done)
+        edge_active <= 1'b0;
+      if (alloc_close)
+        closed[alloc_tag] <= 1'b1;
+      if (patch_done) begin
+        in_flight[oldest_tag] <= 1'b0;
+        oldest_tag <= !oldest_tag;
+      end
+      if (stitch_start)
+        stitch_waiting[stitch_start_tag] <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    patch_record.is_triangle = patch.is_triangle;
+    patch_record.clockwise = patch.clockwise;
+    patch_record.edge_factor = patch.edge_factor;
+    patch_record.inside_factor = patch.inside_factor;
+    patch_record.rings = patch.rings;
+    patch_record.close = patch.close;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      patch_culled[accept_tag] <= patch.culled;
+      record[accept_tag] <= patch_record;
+      base_slot[accept_tag] <= head[3:0];
+    end
+    if (edge_open)
+      edge_slot <= head[3:0];
+  end
+
+  // generation stream: ring k of the allocating patch, side by side
+  logic gen_busy;
+  logic gen_tag;
+  logic [5:0] gen_ring;
+  logic [1:0] gen_side;
+  logic gen_opened;
+  ring_slot_t gen_slot;
+  logic [6:0] gen_width_x;
+  logic [6:0] gen_width_y;
+  record_t gen_record;
+  logic [1:0] gen_last_side;
+  logic gen_last_ring;
+  logic gen_open;
+  logic [3:0] gen_readers;
+  logic [3:0] gen_empty;
+  logic [3:0][6:0] gen_points;
+  logic [6:0] gen_count;
+  logic gen_pending;
+  logic gen_issue;
+  logic gen_load;
+  logic gen_advance;
+  logic [6:0] patch_width_y;
+
+  assign gen_record = record[gen_tag];
+  assign gen_last_side = gen_record.is_triangle ? 2'd2 : 2'd3;
+  assign gen_last_ring = gen_ring == gen_record.rings;
+  assign gen_open = gen_busy && !gen_opened && !slots_full;
+  assign patch_width_y = patch.is_triangle ? patch.inside_factor[0].count : patch.inside_factor[1].count;
+
+  // points that each side of ring k owns, and the readers of its slot
+  logic gen_x_zero;
+  logic gen_y_zero;
+
+  assign gen_x_zero = gen_width_x == 7'd0;
+  assign gen_y_zero = gen_width_y == 7'd0;
+
+  always_comb begin
+    gen_points[0] = !gen_x_zero ? gen_width_x : 7'(gen_y_zero);
+    gen_points[1] = !gen_y_zero ? gen_width_y : 7'(!gen_x_zero);
+    gen_points[2] = (!gen_x_zero && !gen_y_zero) ? gen_width_x : 7'd0;
+    gen_points[3] = !gen_y_zero ? (gen_x_zero ? 7'd1 : gen_width_y) : 7'd0;
+    gen_empty[0] = gen_x_zero && !gen_y_zero;
+    gen_empty[1] = gen_x_zero && gen_y_zero;
+    gen_empty[2] = gen_x_zero || gen_y_zero;
+    gen_empty[3] = gen_record.is_triangle || gen_y_zero;
+    if (gen_last_ring)
+      gen_readers = (gen_record.is_triangle ? 4'd3 : 4'd4) + 4'(gen_record.close);
+    else
+      gen_readers = gen_record.is_triangle ? 4'd6 : 4'd8;
+  end
+
+  assign gen_count = gen_points[gen_side];
+  assign gen_load = gen_busy && gen_opened && gen_count != 7'd0 && (!gen_pending || gen_issue);
+  assign gen_advance = gen_load || (gen_busy && gen_opened && gen_count == 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gen_busy <= 1'b0;
+    end else if (accept && !patch.culled && patch.rings != 6'd0) begin
+      gen_busy <= 1'b1;
+    end else if (gen_advance && gen_side == gen_last_side && gen_last_ring) begin
+      gen_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      gen_tag <= accept_tag;
+      gen_ring <= 6'd1;
+      gen_side <= 2'd0;
+      gen_opened <= 1'b0;
+      gen_width_x <= patch.inside_factor[0].count - 7'd2;
+      gen_width_y <= patch_width_y - 7'd2;
+    end else if (gen_open) begin
+      gen_opened <= 1'b1;
+      gen_slot <= head[3:0];
+    end else if (gen_advance) begin
+      if (gen_side == gen_last_side) begin
+        gen_ring <= gen_ring + 6'd1;
+        gen_side <= 2'd0;
+        gen_opened <= 1'b0;
+        gen_width_x <= gen_width_x - 7'd2;
+        gen_width_y <= gen_width_y - 7'd2;
+      end else begin
+        gen_side <= gen_side + 2'd1;
+      end
+    end
+  end
+
+  // generation task register
+  logic [LANES-1:0] gen_active;
+  ring_slot_t [LANES-1:0] gen_lane_slot;
+  logic [LANES-1:0][1:0] gen_lane_side;
+  logic [LANES-1:0][LANES-1:0] gen_older;
+  logic [LANES-1:0] gen_issued;
+  logic [LANES-1:0] gen_free;
+  logic [LANES-1:0] gen_pick;
+
+  assign gen_free = gen_ready & ~gen_active;
+  assign gen_pick = gen_free & -gen_free;
+  assign gen_issue = gen_pending && gen_free != '0;
+  assign gen_valid = gen_pending ? gen_pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      gen_pending <= 1'b0;
+    else if (gen_load)
+      gen_pending <= 1'b1;
+    else if (gen_issue)
+      gen_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (gen_load) begin
+      gen_task.tag <= gen_tag;
+      gen_task.is_triangle <= gen_record.is_triangle;
+      gen_task.ring <= gen_slot;
+      gen_task.side <= gen_side;
+      gen_task.count <= gen_count;
+      gen_task.ring_index <= gen_ring;
+      if (gen_record.is_triangle) begin
+        gen_task.along <= gen_record.inside_factor[0];
+        gen_task.across <= gen_record.inside_factor[0];
+      end else if (gen_side[0]) begin
+        gen_task.along <= gen_record.inside_factor[1];
+        gen_task.across <= gen_record.inside_factor[0];
+      end else begin
+        gen_task.along <= gen_record.inside_factor[0];
+        gen_task.across <= gen_record.inside_factor[1];
+      end
+    end
+  end
+
+  // generation lanes: task slot and side, and issue order for the credit reserve
+  always_ff @(posedge clk) begin
+    if (reset)
+      gen_active <= '0;
+    else
+      gen_active <= (gen_active & ~gen_done) | gen_issued;
+  end
+
+  assign gen_issued = gen_issue ? gen_pick : '0;
+
+  // gen_older[i] holds the lanes whose tasks were issued before lane i's
+  for (genvar i = 0; i < LANES; i++) begin : g_gen_lane
+    always_ff @(posedge clk) begin
+      if (gen_issued[i]) begin
+        gen_lane_slot[i] <= gen_task.ring;
+        gen_lane_side[i] <= gen_task.side;
+        gen_older[i] <= gen_active & ~gen_done;
+      end else begin
+        gen_older[i] <= gen_older[i] & ~gen_issued;
+      end
+    end
+
+    assign lane_is_oldest[i] = !edge_active && gen_active[i] && (gen_active & gen_older[i]) == '0;
+  end
+
+  assign edge_is_oldest = edge_active;
+
+  // allocation order
+  logic generation_idle;
+
+  assign generation_idle = !gen_busy && !gen_pending && gen_active == '0;
+  assign alloc_close = in_flight[alloc_tag] && !closed[alloc_tag]
+                       && (patch_culled[alloc_tag] || (!edge_active && generation_idle));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      opened_ring <= '0;
+    end else begin
+      if (accept)
+        opened_ring[accept_tag] <= 6'd0;
+      if (gen_open)
+        opened_ring[gen_tag] <= gen_ring;
+    end
+  end
+
+  // stitch stream: jobs (k, s) of each patch in order, then its close job
+  logic stitch_busy;
+  logic stitch_tag;
+  logic stitch_record_tag;
+  record_t stitch_record;
+  logic [5:0] stitch_ring;
+  logic [1:0] stitch_side;
+  logic stitch_closing;
+  logic stitch_first;
+  ring_slot_t outer_slot;
+  ring_slot_t inner_slot;
+  logic [6:0] outer_width_x;
+  logic [6:0] outer_width_y;
+  logic [6:0] inner_width_x;
+  logic [6:0] inner_width_y;
+  logic [1:0] stitch_last_side;
+  logic stitch_ring_ready;
+  logic stitch_pending;
+  logic stitch_issue;
+  logic stitch_load;
+  logic [6:0] start_width_x;
+  logic [6:0] start_width_y;
+
+  assign stitch_start_tag = stitch_waiting[oldest_tag] ? oldest_tag : !oldest_tag;
+  assign stitch_start = !stitch_busy && stitch_waiting != 2'b00;
+  assign stitch_record_tag = stitch_busy ? stitch_tag : stitch_start_tag;
+  assign stitch_record = record[stitch_record_tag];
+  assign stitch_last_side = stitch_record.is_triangle ? 2'd2 : 2'd3;
+  assign stitch_ring_ready = opened_ring[stitch_tag] >= stitch_ring;
+  assign stitch_load = stitch_busy && stitch_ring_ready && (!stitch_pending || stitch_issue);
+
+  // a patch with no inner ring closes ring 0, whose widths are all 1
+  always_comb begin
+    start_width_x = stitch_record.inside_factor[0].count;
+    if (stitch_record.is_triangle)
+      start_width_y = stitch_record.inside_factor[0].count;
+    else
+      start_width_y = stitch_record.inside_factor[1].count;
+    if (stitch_record.rings != 6'd0) begin
+      start_width_x = start_width_x - 7'd2;
+      start_width_y = start_width_y - 7'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stitch_busy <= 1'b0;
+    end else if (stitch_start) begin
+      stitch_busy <= 1'b1;
+    end else if (stitch_load) begin
+      if (stitch_closing)
+        stitch_busy <= 1'b0;
+      else if (stitch_side == stitch_last_side && stitch_ring == stitch_record.rings && !stitch_record.close)
+        stitch_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stitch_start) begin
+      stitch_tag <= stitch_start_tag;
+      stitch_ring <= stitch_record.rings == 6'd0 ? 6'd0 : 6'd1;
+      stitch_side <= 2'd0;
+      stitch_closing <= stitch_record.rings == 6'd0;
+      stitch_first <= 1'b1;
+      outer_slot <= base_slot[stitch_start_tag];
+      inner_slot <= base_slot[stitch_start_tag] + ring_slot_t'(stitch_record.rings != 6'd0);
+      inner_width_x <= start_width_x;
+      inner_width_y <= start_width_y;
+    end else if (stitch_load && !stitch_closing) begin
+      if (stitch_side != stitch_last_side) begin
+        stitch_side <= stitch_side + 2'd1;
+      end else if (stitch_ring == stitch_record.rings) begin
+        stitch_closing <= 1'b1;
+      end else begin
+        stitch_ring <= stitch_ring + 6'd1;
+        stitch_side <= 2'd0;
+        stitch_first <= 1'b0;
+        outer_slot <= inner_slot;
+        inner_slot <= inner_slot + 4'd1;
+        outer_width_x <= inner_width_x;
+        outer_width_y <= inner_width_y;
+        inner_width_x <= inner_width_x - 7'd2;
+        inner_width_y <= inner_width_y - 7'd2;
+      end
+    end
+  end
+
+  // stitch job descriptor
+  stitch_job_t job;
+  logic [1:0] side;
+  logic [1:0] next_side;
+  logic along_y;
+  factor_t along;
+  factor_t edge_key;
+  logic x_zero;
+  logic y_zero;
+
+  assign side = stitch_side;
+  assign next_side = (side == stitch_last_side) ? 2'd0 : side + 2'd1;
+  assign along_y = !stitch_record.is_triangle && side[0];
+  assign along = along_y ? stitch_record.inside_factor[1] : stitch_record.inside_factor[0];
+  assign x_zero = inner_width_x == 7'd0;
+  assign y_zero = inner_width_y == 7'd0;
+
+  always_comb begin
+    case (side)
+      2'd0: edge_key = stitch_record.edge_factor[0];
+      2'd1: edge_key = stitch_record.edge_factor[1];
+      2'd2: edge_key = stitch_record.edge_factor[2];
+      default: edge_key = stitch_record.edge_factor[3];
+    endcase
+  end
+
+  always_comb begin
+    job = '0;
+    job.tag = stitch_tag;
+    job.clockwise = stitch_record.clockwise;
+
+    if (!stitch_closing) begin
+      job.outer.ring = outer_slot;
+      job.inner.ring = inner_slot;
+      job.outer.offset = stitch_ring - 6'd1;
+      job.inner.offset = stitch_ring;
+
+      // outer chain: side s of ring k - 1 and its end corner
+      job.outer.first.side = side;
+      job.outer.second.side = next_side;
+      job.outer.second.count = 7'd1;
+      if (stitch_first) begin
+        job.outer.first.count = edge_key.count;
+        job.outer.key = edge_key;
+      end else begin
+        job.outer.first.count = along_y ? outer_width_y : outer_width_x;
+        job.outer.key = along;
+      end
+
+      // inner chain: side s of ring k, or its line or centre point
+      job.inner.key = along;
+      if (!x_zero && !y_zero) begin
+        job.inner.first.side = side;
+        job.inner.first.count = along_y ? inner_width_y : inner_width_x;
+        job.inner.second.side = next_side;
+        job.inner.second.count = 7'd1;
+      end else if (x_zero && !y_zero) begin
+        job.inner.key = stitch_record.inside_factor[1];
+        job.inner.first.side = side[1] ? 2'd3 : 2'd1;
+        job.inner.first.count = (side == 2'd1) ? inner_width_y : 7'd1;
+        if (side == 2'd1) begin
+          job.inner.second.side = 2'd3;
+          job.inner.second.count = 7'd1;
+        end else if (side == 2'd3) begin
+          job.inner.second.side = 2'd1;
+          job.inner.second.start = 6'(inner_width_y - 7'd1);
+          job.inner.second.down = 1'b1;
+          job.inner.second.count = inner_width_y;
+        end
+      end else if (!x_zero && y_zero) begin
+        job.inner.key = stitch_record.inside_factor[0];
+        job.inner.first.side = (side == 2'd1 || side == 2'd2) ? 2'd1 : 2'd0;
+        job.inner.first.count = (side == 2'd0) ? inner_width_x : 7'd1;
+        if (side == 2'd0) begin
+          job.inner.second.side = 2'd1;
+          job.inner.second.count = 7'd1;
+        end else if (side == 2'd2) begin
+          job.inner.second.side = 2'd0;
+          job.inner.second.start = 6'(inner_width_x - 7'd1);
+          job.inner.second.down = 1'b1;
+          job.inner.second.count = inner_width_x;
+        end
+      end else begin
+        job.inner.first.count = 7'd1;
+      end
+    end else begin
+      // close job on ring K, both chains on its slot
+      job.outer.ring = inner_slot;
+      job.inner.ring = inner_slot;
+      job.outer.offset = stitch_ring;
+      job.inner.offset = stitch_ring;
+      job.outer.second.count = 7'd1;
+      job.inner.first.count = 7'd1;
+      if (stitch_record.is_triangle) begin
+        job.outer.key = stitch_record.inside_factor[0];
+        job.inner.key = stitch_record.inside_factor[0];
+        job.outer.first.count = 7'd1;
+        job.outer.second.side = 2'd1;
+        job.inner.first.side = 2'd2;
+      end else if (inner_width_x == 7'd1) begin
+        job.outer.key = stitch_record.inside_factor[1];
+        job.inner.key = stitch_record.inside_factor[1];
+        job.outer.first.side = 2'd1;
+        job.outer.first.count = inner_width_y;
+        job.outer.second.side = 2'd2;
+        job.inner.second.side = 2'd3;
+        job.inner.second.start = 6'(inner_width_y - 7'd1);
+        job.inner.second.down = 1'b1;
+        job.inner.second.count = inner_width_y;
+      end else begin
+        job.outer.key = stitch_record.inside_factor[0];
+        job.inner.key = stitch_record.inside_factor[0];
+        job.outer.first.count = inner_width_x;
+        job.outer.second.side = 2'd1;
+        job.inner.first.side = 2'd3;
+        job.inner.second.side = 2'd2;
+        job.inner.second.start = 6'(inner_width_x - 7'd1);
+        job.inner.second.down = 1'b1;
+        job.inner.second.count = inner_width_x;
+      end
+    end
+  end
+
+  // stitch job register
+  logic [LANES-1:0] stitch_active;
+  logic [LANES-1:0] stitch_finished;
+  logic [LANES-1:0] retire_pick;
+  logic [LANES-1:0] stitch_free;
+  logic [LANES-1:0] stitch_pick;
+
+  // a lane can take its next job in the cycle its last one is retired
+  assign stitch_free = stitch_ready & ~stitch_active & (~stitch_finished | retire_pick);
+  assign stitch_pick = stitch_free & -stitch_free;
+  assign stitch_issue = stitch_pending && stitch_free != '0;
+  assign stitch_valid = stitch_pending ? stitch_pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stitch_pending <= 1'b0;
+    else if (stitch_load)
+      stitch_pending <= 1'b1;
+    else if (stitch_issue)
+      stitch_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stitch_load)
+      stitch_job <= job;
+  end
+
+  // stitch lanes: rings read by each job, and one finished job retired a cycle
+  ring_slot_t [LANES-1:0] stitch_lane_outer;
+  ring_slot_t [LANES-1:0] stitch_lane_inner;
+  logic [LANES-1:0] stitch_lane_tag;
+  logic retire;
+  ring_slot_t retire_outer;
+  ring_slot_t retire_inner;
+
+  assign retire_pick = stitch_finished & -stitch_finished;
+  assign retire = stitch_finished != '0;
+
+  always_comb begin
+    retire_outer = '0;
+    retire_inner = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (retire_pick[i]) begin
+        retire_outer = stitch_lane_outer[i];
+        retire_inner = stitch_lane_inner[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stitch_active <= '0;
+      stitch_finished <= '0;
+    end else begin
+      stitch_active <= (stitch_active & ~stitch_done) | (stitch_issue ? stitch_pick : '0);
+      stitch_finished <= (stitch_finished & ~retire_pick) | stitch_done;
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_stitch_lane
+    always_ff @(posedge clk) begin
+      if (stitch_issue && stitch_pick[i]) begin
+        stitch_lane_outer[i] <= stitch_job.outer.ring;
+        stitch_lane_inner[i] <= stitch_job.inner.ring;
+        stitch_lane_tag[i] <= stitch_job.tag;
+      end
+    end
+  end
+
+  // patch order
+  logic oldest_stitching;
+  logic [LANES-1:0] lane_on_oldest;
+
+  assign lane_on_oldest = (stitch_active | stitch_finished) & ~(stitch_lane_tag ^ {LANES{oldest_tag}});
+  assign oldest_stitching = stitch_waiting[oldest_tag]
+                            || (stitch_busy && stitch_tag == oldest_tag)
+                            || (stitch_pending && stitch_job.tag == oldest_tag)
+                            || lane_on_oldest != '0;
+
+  assign patch_done = in_flight[oldest_tag] && closed[oldest_tag] && !oldest_stitching;
+
+  // ring slot state
+  logic open_slot;
+  logic [3:0] open_readers;
+  logic [3:0] open_empty;
+  logic [RING_SLOTS-1:0] release_slot;
+  logic [RING_SLOTS-1:0] free_slot;
+  logic [RING_SLOTS-1:0] opening;
+
+  // the edge task and the generation stream never open a slot in the same cycle
+  assign open_slot = edge_open || gen_open;
+
+  always_comb begin
+    if (edge_open) begin
+      open_readers = (patch.rings != 6'd0) ? 4'(patch_sides) : 4'd1;
+      open_empty = {patch.is_triangle, 3'b000};
+    end else begin
+      open_readers = gen_readers;
+      open_empty = gen_empty;
+    end
+  end
+
+  for (genvar r = 0; r < RING_SLOTS; r++) begin : g_slot
+    assign opening[r] = open_slot && head[3:0] == ring_slot_t'(r);
+    assign release_slot[r] = retire && (retire_outer == ring_slot_t'(r) || retire_inner == ring_slot_t'(r));
+    assign free_slot[r] = release_slot[r] && slot_readers[r] == 4'd1;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_open[r] <= 1'b0;
+        slot_readers[r] <= '0;
+      end else if (opening[r]) begin
+        slot_open[r] <= 1'b1;
+        slot_readers[r] <= open_readers;
+      end else if (release_slot[r]) begin
+        slot_open[r] <= !free_slot[r];
+        slot_readers[r] <= slot_readers[r] - 4'd1;
+      end
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_side
+      logic [LANES-1:0] lane_writes;
+      logic set_first;
+      logic set_done;
+
+      for (genvar i = 0; i < LANES; i++) begin : g_lane
+        assign lane_writes[i] = gen_lane_slot[i] == ring_slot_t'(r) && gen_lane_side[i] == 2'(s);
+      end
+
+      assign set_first = (edge_slot == ring_slot_t'(r) && edge_side_first[s]) || (lane_writes & gen_first) != '0;
+      assign set_done = (edge_slot == ring_slot_t'(r) && edge_side_done[s]) || (lane_writes & gen_done) != '0;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          side_first[r][s] <= 1'b0;
+          side_done[r][s] <= 1'b0;
+        end else if (opening[r]) begin
+          side_first[r][s] <= open_empty[s];
+          side_done[r][s] <= open_empty[s];
+        end else begin
+          side_first[r][s] <= side_first[r][s] || set_first;
+          side_done[r][s] <= side_done[r][s] || set_done;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_slot)
+      slot_seq[head[3:0]] <= next_seq;
+    if (edge_oldest_valid)
+      slot_seq[edge_slot] <= edge_oldest;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (open_slot)
+        head <= head + 5'd1;
+      if (head != tail && !slot_open[tail[3:0]])
+        tail <= tail + 5'd1;
+    end
+  end
+
+  // window: the oldest open slot, or a younger ring 0 that reuses older slots
+  logic lowered_valid;
+  ring_slot_t lowered_slot;
+  seq_t lowered_seq;
+  seq_t tail_seq;
+  seq_t lowered_age;
+  logic lowered_older;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      lowered_valid <= 1'b0;
+    else if (edge_oldest_valid)
+      lowered_valid <= 1'b1;
+    else if (free_slot[lowered_slot])
+      lowered_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (edge_oldest_valid) begin
+      lowered_slot <= edge_slot;
+      lowered_seq <= edge_oldest;
+    end
+  end
+
+  assign tail_seq = slot_seq[tail[3:0]];
+  assign lowered_age = tail_seq - lowered_seq;
+  assign lowered_older = lowered_valid && lowered_age != '0 && !lowered_age[SEQ_W-1];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      oldest_valid <= 1'b0;
+    else
+      oldest_valid <= head != tail;
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_seq <= lowered_older ? lowered_seq : tail_seq;
+  end
 
 endmodule
