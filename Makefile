@@ -1,0 +1,49 @@
+# Pemba-VSU: build, simulation, flow and sign-off
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+SIGNOFF_CONFIG := signoff/pemba_vsu.toml
+
+-include flow/settings.mk
+-include flow/flow.mk
+-include model/model.mk
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS := $(wildcard tb/models/*.sv)
+TEST ?= workload
+
+.PHONY: help lint sim bench early floorplan-check model-test ci signoff
+
+help:
+	@echo "make lint | sim TEST=name | bench | synth | place | early | floorplan-check | model | model-test | ci | signoff"
+
+# RTL lint and a quick bench run of our own
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module pemba_vsu $(RTL_FILES) $(SIM_MODELS)
+
+$(BUILD)/sim/Vpemba_vsu_tb: $(RTL_FILES) $(SIM_MODELS) $(wildcard tb/*.sv tb/*.svh)
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
+	  --Mdir $(BUILD)/sim -Itb --top-module pemba_vsu_tb $(SIM_MODELS) $(RTL_FILES) tb/pemba_vsu_tb.sv
+
+sim: $(BUILD)/sim/Vpemba_vsu_tb
+	$(BUILD)/sim/Vpemba_vsu_tb +test=$(TEST) +period_ns=1.25
+
+# sign-off's bench and mutants, as CI runs them
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# sign-off's constraint and tap checks on the placed database
+early: $(BUILD)/flow/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.odb --out $(BUILD)/signoff/early
+
+floorplan-check: $(BUILD)/flow/4_place.odb
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+model-test:
+	python3 -m pytest -q model
+
+# what CI runs on every landing
+ci: model-test bench place early floorplan-check
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full

@@ -1,0 +1,179 @@
+Pemba-VSU plan
+==============
+
+Pemba-VSU is the vertex sharing unit of the tessellator back end. It takes
+patches from the hull-shader front end, emits each unique domain point once
+with a vertex slot ID, and emits triangles as slot-ID triples for the vertex
+cache and primitive assembly. Points on a patch edge are kept in an
+edge-share table, so the patch across that edge reuses their slots instead of
+making new points. The chip carries twelve instances, one per geometry
+engine. The block is one flat level, ``pemba_vsu``, on ASAP7 at 800 MHz.
+
+The pages next to this one hold the details: the function (what a patch
+computes), the interface (ports, encodings, registers, ordering and resets),
+the microarchitecture (units and the signals between them), integration
+notes, and the review table.
+
+Targets
+-------
+
+===============================  ===============================================
+item                             target
+===============================  ===============================================
+core_clk                         800 MHz at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+apb_clk                          100 MHz, asynchronous to core_clk
+uncertainty                      38 ps setup, 8 ps hold
+modes                            func, and scan shift at 100 MHz (eight chains)
+port budgets                     patch 625 ps, credit 560 ps, points 560 ps,
+                                 triangles 440 ps, APB 4 ns on apb_clk
+outline                          an L, the northeast quarter of the box cut out,
+                                 53% starting utilization
+routing                          signals on M1 to M7, M8 and M9 for power
+Vt mix                           at most 35% of cells SLVT
+static IR drop                   at most 2% per rail, with 3 mW per 256x32 macro
+                                 and 6 mW per 256x128 macro
+throughput                       at least 0.75 triangles per lane per cycle on quad
+                                 patches, fractional-odd factors 8 to 32
+===============================  ===============================================
+
+Data flow
+---------
+
+A patch enters the four-entry patch queue. The factor decoder clamps and
+rounds its factors, applies the picture-frame rule and works out counts and
+reciprocal steps, one patch per 16 cycles at most. The ring scheduler takes
+up to two patches at a time and splits each into an edge task (ring 0),
+generation tasks (one per side of each inner ring) and stitch jobs (one per
+side of each ring pair, plus the close job at the centre).
+
+The edge unit builds ring 0. For each edge it looks up the edge-share table,
+reuses the slots on a hit, and on a miss generates the edge's points and
+writes a new entry. It starts a patch only when every slot of the previous
+patch has been allocated, so the age it compares counts every slot that can
+come between.
+
+The lanes run generation tasks and stitch jobs independently. A generation
+task makes the points of one side of one ring, takes a slot for each from
+the slot allocator and writes them into the ring buffer. A stitch job reads
+one side of two neighbouring rings from the ring buffer and stitches them at
+one triangle per cycle. Because generation is short and runs ahead, a
+patch's allocation ends early and the next patch's ring 0 is ready before the
+lanes need it.
+
+The slot allocator grants up to four points a cycle in sequence order and
+hands them, with each patch's end-of-patch marker, to the point queue. The
+triangle queue keeps the current patch and the next one in separate FIFOs,
+releases a triangle only after the points it references have left, and
+packs four triangles a beat.
+
+Lanes
+-----
+
+The lane count is ``vsu_pkg::LANES``, planned at 4 and allowed from 3 to 5.
+It is set after the first full synthesis to the value whose cell count comes
+nearest 50,000. The lane count moves the size most, at roughly 5,000 to
+6,000 cells a lane.
+
+The throughput target is ``0.75 * LANES`` triangles per cycle. Stitching
+makes one triangle per cycle per lane, so the lanes must be busy at least
+75% of the time. Splitting the stitch of a ring pair by side keeps the jobs
+short and even: the longest job of a quad with edge factors of 32 and inside
+factors of 8 is 40 triangles, against 160 for the whole outer ring pair.
+
+Timing-critical loops
+---------------------
+
+The stitch decision closes in one cycle: the next outer and inner keys sit in
+registers, fed by small FIFOs whose key pipelines run ahead, so the loop is a
+16-bit compare, a select and two FIFO pops.
+
+A ring-buffer read takes four cycles from request to slot ID at the lane:
+the request register at the lane, arbitration and the bank input register
+next to the bank, the SRAM access, and the return register at the lane. The
+SRAM's clock-to-output of 218 ps (typical view, 10% derate: 240 ps) leaves
+about 950 ps for the return path across the die and the lane's register.
+Each stream keeps at least four entries prefetched, so bank conflicts and the
+read latency do not stall the loop.
+
+The reciprocal steps are iterative, since the decoder has 16 cycles per
+patch.
+
+Clocks and resets
+-----------------
+
+core_clk runs at 1.25 ns and apb_clk at 10 ns, asynchronous to it. In scan
+shift both run at 10 ns with ``scan_en`` high. Every register is reset
+synchronously, since ASAP7's scan flop (SDFHx1) has no reset and only a QN
+output. Each reset input passes its own two-flop synchronizer.
+
+Clock gates sit behind a wrapper around ICGx1 with SE on ``scan_en``: one for
+each lane, one for each output queue and one for the register file's write
+enables. The wrapper ORs the domain's synchronized reset into the enable, so
+gated registers see the reset.
+
+Only three kinds of signal cross between the clocks: CTRL.ENABLE and the
+core's ready state as levels through two-flop synchronizers, the
+configuration over a four-phase handshake with held data, and counter
+snapshots over a second handshake with held data. The constraints bound each
+crossing with a maximum delay of one core_clk period.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box with its northeast quarter cut out for
+primitive assembly. The 84 um edge-share macros stand upright, with their
+pins on the left edge on M4, so each leg is about 96 um tall and the box
+about 192 um high. The width follows from 53% starting utilization of the L,
+counted as standard-cell area after the scan swap plus macro area, without
+taps, over the L's core area at the floorplan stage.
+
+==============  ==================================================================
+region          contents
+==============  ==================================================================
+southwest       patch pins on the west edge, patch queue, factor decoder, edge
+                unit, both edge-share macros with their pins toward the edge unit
+inside corner   the lanes, within about 100 um of both bank groups and both
+                output edges
+southeast       four ring banks hanging from the notch's inner horizontal edge as
+                two face-to-face pairs, point queue against the south edge
+northwest       four ring banks along the east half of the north edge, triangle
+                queue against the notch's inner vertical edge, register file,
+                APB, credit and scan pins on the west edge
+==============  ==================================================================
+
+The ring banks of even ring slots (banks 0 to 3) and of odd ring slots (banks
+4 to 7) sit in different legs, so the stitch jobs of one ring pair read from
+both legs evenly. Crossbar and SRAM read paths cross the inside corner, which
+is also where the notch crowds the routing, so the corner carries the read
+path's pipeline registers on both sides.
+
+Macros keep R0 or MY, with halos and room for hold buffers on their pin
+edges. The grid has M1 and M2 rails, M5 and M6 straps and M7, M8 and M9
+straps, with the block's supply pins on M9. core_clk enters at the middle of
+the west edge and is built as a trunk to the inside corner with a tree below
+it. The SRAM clock pins hang on the register tree.
+
+Sizes
+-----
+
+=======================  ==========  =================================
+item                     count       area (um2)
+=======================  ==========  =================================
+fakeram7_256x32          8           8 x 351.1 = 2,808.9
+fakeram_256x128          2           2 x 1,404.5 = 2,808.9
+standard cells           about 50k   measured at synthesis
+=======================  ==========  =================================
+
+With about 10,000 um2 of standard cells the L needs about 29,500 um2 of core
+at 53%, a box of about 205 um by 192 um. The measured figures and the frozen
+outline are recorded in the run records.
+
+Verification
+------------
+
+The function page and the Python reference model come first. Two small
+Murphi models check the slot lifetime and sharing rules. The top-level
+testbench is self-checking, written from the specification pages, with
+twelve runs under 40 seconds together. Its workload run streams quad patches
+with fractional-odd factors from 8 to 32 and prints the triangle, cycle and
+lane figures.
