@@ -32,6 +32,64 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan swap and the eight chains are made after global placement"
 
+# ports in the mode that the specification leaves unbudgeted keep their other mode's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "patch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "credit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "point_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tri_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# clocks and resets have the same driver as every other input
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
 # activity for power
 [power]
 workload = "test=workload"
@@ -92,3 +150,9 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in shift every flop takes its scan input, so the reset inputs are held off and nothing captures them"
+
+# inputs the design does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_penable"]
+reason = "PPROT carries no meaning for this register file; the slave takes each access in its setup phase and answers in the access phase, so PENABLE adds nothing"
