@@ -172,7 +172,9 @@ ring_crossbar
 
 slot_allocator
     Grants up to four points a cycle to the edge unit (one or two) and the
-    lanes (one each), while credits and the window allow. Every request
+    lanes (one each), while credits and the window allow. Its output to the
+    point queue is registered, so it grants only while the queue has room for
+    two groups of four. Every request
     belongs to the allocating patch, since the edge unit and the scheduler
     wait for ``tag``. It hands the granted
     entries, and each end-of-patch marker, to the point queue in grant order,
@@ -182,20 +184,25 @@ slot_allocator
       point and rise by ``credit_count`` on each credit transfer.
       ``credit_ready`` is high while configured.
     - A requester that is not the oldest generator may only be granted while
-      more than 256 credits would remain.
+      more than 264 credits are held (the 256 of the reserve, and eight for
+      the registered grant decision).
     - Window: a point is granted only while ``oldest_valid`` is low or
-      ``next_seq - oldest_seq < SLOT_COUNT - 2048`` (modulo 2^16).
+      ``next_seq - oldest_seq < SLOT_COUNT - 2048 - 8`` (modulo 2^16), eight
+      slots early for the same reason.
 
 point_queue
-    Eight beats. Packs the allocator's entries into beats, drives the point
-    port, and counts the points (not markers) transferred: all sequence
+    Eight beats. Packs the allocator's entries into beats (an open tail beat
+    is sent part-filled only in a cycle with nothing arriving), drives the
+    point port, and counts the points (not markers) transferred: all sequence
     numbers below ``transferred_seq`` have left.
 
 triangle_queue
-    Two FIFOs of at least 32 triangles, one for the current patch and one for
-    the next, chosen by tag. A triangle of the current patch is released only
-    when each of its three sequence numbers is older than
-    ``transferred_seq``. When ``patch_done`` has been seen for the current
+    Two FIFOs of 32 triangles, one for the current patch and one for the
+    next, chosen by tag. A lane's triangle is accepted only when each of its
+    three sequence numbers is older than ``transferred_seq``, so everything in
+    the FIFOs may leave at once; ``in_ready`` therefore depends on the offered
+    triangle. A FIFO takes no more triangles of its tag once its patch is
+    done, since those would belong to the patch after next. When ``patch_done`` has been seen for the current
     patch and its FIFO is empty, the other FIFO becomes current. Packs up to
     four triangles a beat and reduces sequence numbers to slots.
 

@@ -1,3 +1,8 @@
+// Point queue. It holds eight beats of four entries. Entries from the
+// allocator are appended to the open tail beat and spill into the next one,
+// so the head beat always leaves whole and needs no rotation. A partly filled
+// head beat leaves only in a cycle with nothing arriving, and the tail then
+// moves on to the next beat.
 module point_queue
   import vsu_pkg::*;
 (
@@ -13,5 +18,116 @@ module point_queue
   output seq_t            transferred_seq,
   output logic [2:0]      transferred
 );
+
+  logic [47:0] storage [8][4];
+  logic [2:0] head;
+  logic [4:0] tail;
+  logic [5:0] span;
+  logic [2:0] beat_points;
+
+  // Leave room for two groups of four, because the allocator registers its
+  // entries and a grant made now arrives behind the group already on its way.
+  assign in_ready = span <= 6'd24;
+  assign busy = point_valid | (span != 6'd0);
+
+  // ranks of the incoming entries
+  logic [3:0][1:0] in_rank;
+  logic [2:0] incoming;
+
+  always_comb begin
+    in_rank[0] = 2'd0;
+    for (int k = 1; k < 4; k++)
+      in_rank[k] = in_rank[k-1] + {1'b0, in_valid[k-1]};
+    incoming = {1'b0, in_rank[3]} + {2'b00, in_valid[3]};
+  end
+
+  // writes, one per entry slot
+  logic [3:0] write_enable;
+  logic [3:0][2:0] write_beat;
+  logic [3:0][47:0] write_entry;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] offset;
+      logic [4:0] place;
+      offset = 2'(b) - tail[1:0];
+      place = tail + {3'b000, offset};
+      write_enable[b] = {1'b0, offset} < incoming;
+      write_beat[b] = place[4:2];
+      write_entry[b] = '0;
+      for (int k = 0; k < 4; k++)
+        if (in_rank[k] == offset)
+          write_entry[b] = write_entry[b] | ({48{in_valid[k]}} & in_entry[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      if (write_enable[b])
+        storage[write_beat[b]][b] <= write_entry[b];
+  end
+
+  // head beat
+  logic partial;
+  logic load;
+  logic [2:0] take;
+
+  assign partial = span < 6'd4;
+  assign load = (~point_valid | point_ready) & (span != 6'd0) & (~partial | (incoming == 3'd0));
+  assign take = partial ? {1'b0, span[1:0]} : 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      span <= '0;
+    end else if (load && partial) begin
+      head <= head + 3'd1;
+      tail <= {head + 3'd1, 2'b00};
+      span <= '0;
+    end else begin
+      head <= head + {2'b00, load};
+      tail <= tail + {2'b00, incoming};
+      span <= span + {3'b000, incoming} - (load ? 6'd4 : 6'd0);
+    end
+  end
+
+  // points among the taken entries
+  logic [2:0] head_points;
+
+  always_comb begin
+    head_points = '0;
+    for (int k = 0; k < 4; k++)
+      if (k < take)
+        head_points = head_points + {2'b00, ~storage[head][k][47]};
+  end
+
+  // output beat
+  always_ff @(posedge clk) begin
+    if (reset)
+      point_valid <= 1'b0;
+    else if (load)
+      point_valid <= 1'b1;
+    else if (point_ready)
+      point_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      beat_points <= head_points;
+      for (int k = 0; k < 4; k++)
+        point_data[48*k +: 48] <= (k < take) ? storage[head][k] : {SLOT_EMPTY, 32'd0};
+    end
+  end
+
+  // transferred points, markers not counted
+  assign transferred = (point_valid & point_ready) ? beat_points : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      transferred_seq <= '0;
+    else
+      transferred_seq <= transferred_seq + {13'd0, transferred};
+  end
 
 endmodule
