@@ -167,13 +167,17 @@ address  name         access  reset       fields
 0x018    ERRORS       RO      0           patches with a reserved domain or partitioning
 0x01C    POINTS       RO      0           points transferred (markers not counted)
 0x020    TRIANGLES    RO      0           triangles transferred
-0x024    HITS         RO      0           edge-share hits
+0x024    HITS         RO      0           edge-share lookups that hit
 0x028    MISSES       RO      0           edge-share lookups that missed
 =======  ===========  ======  ==========  ===============================================
 
-The counters live in the core and are cleared by a core reset. A counter read
-holds PREADY low while a snapshot crosses from the core, typically 8 to 12
-apb_clk cycles. While STATUS.CORE_READY is 0 a counter read completes at once
+An edge is looked up only when its share enable is set, SLOT_COUNT is 8192
+or more and the edge has fewer than 64 segments, so HITS plus MISSES counts
+exactly those edges. The counters live in the core and are cleared by a core
+reset. A counter read
+holds PREADY low while a snapshot crosses from the core, about five wait
+states. A counter read that is waiting when STATUS.CORE_READY falls ends with
+PSLVERR and data 0. While STATUS.CORE_READY is 0 a counter read completes at once
 with PSLVERR and data 0. Counters wrap at 2^32.
 
 Resets and modes

@@ -105,12 +105,21 @@ ring_scheduler
     - Window: ``oldest_seq`` is the sequence number held by the oldest open
       ring slot, ``oldest_valid`` is high while any slot is open. A ring
       slot's sequence is ``next_seq`` when it opens, lowered for ring 0 to
-      ``edge_oldest`` when the edge unit reports shared slots.
+      ``edge_oldest`` when the edge unit reports shared slots. While the
+      older patch still holds a newer slot, the younger patch's lowered
+      ring-0 sequence counts too, so ``oldest_seq`` is the older of the two;
+      otherwise the younger patch could allocate more than ``W`` past a shared
+      slot that it has still to reference.
     - Credit reserve: ``edge_is_oldest`` is high while an edge task is active;
       otherwise ``lane_is_oldest`` marks the lane running the oldest active
       generation task.
     - ``patch_done`` pulses once per patch, in patch order, when all its stitch
-      jobs are done (for a culled patch, once it is the oldest in flight).
+      jobs are done and its allocation is closed (for a culled patch, once it
+      is the oldest in flight).
+    - A culled patch's new-draw bit is carried onto the next edge task, so a
+      draw that starts with a culled patch still clears the table.
+    - A side that owns no point gets both ``side_first`` and ``side_done`` when
+      its ring slot opens.
 
 edge_unit and edge_share_table
     Takes an edge task once ``alloc_tag`` equals the task's tag, so that every
