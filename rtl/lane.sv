@@ -1,3 +1,4 @@
+// One lane: a point generator and a stitcher that work independently
 module lane
   import vsu_pkg::*;
 (
@@ -33,5 +34,50 @@ module lane
   output triangle_t                  triangle,
   output logic                       triangle_tag
 );
+
+  logic generator_busy;
+  logic stitcher_busy;
+
+  assign busy = generator_busy || stitcher_busy;
+
+  point_generator u_point_generator (
+    .clk           (clk),
+    .reset         (reset),
+    .busy          (generator_busy),
+    .gen_valid     (gen_valid),
+    .gen_ready     (gen_ready),
+    .gen_task      (gen_task),
+    .gen_first     (gen_first),
+    .gen_done      (gen_done),
+    .alloc_valid   (alloc_valid),
+    .alloc_ready   (alloc_ready),
+    .alloc_position(alloc_position),
+    .alloc_seq     (alloc_seq),
+    .write_valid   (write_valid),
+    .write_ready   (write_ready),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+  stitcher u_stitcher (
+    .clk            (clk),
+    .reset          (reset),
+    .busy           (stitcher_busy),
+    .stitch_valid   (stitch_valid),
+    .stitch_ready   (stitch_ready),
+    .stitch_job     (stitch_job),
+    .stitch_done    (stitch_done),
+    .side_first     (side_first),
+    .side_done      (side_done),
+    .read_valid     (read_valid),
+    .read_ready     (read_ready),
+    .read_address   (read_address),
+    .read_data_valid(read_data_valid),
+    .read_data      (read_data),
+    .triangle_valid (triangle_valid),
+    .triangle_ready (triangle_ready),
+    .triangle       (triangle),
+    .triangle_tag   (triangle_tag)
+  );
 
 endmodule

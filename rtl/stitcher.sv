@@ -1,0 +1,610 @@
+// Stitcher of a lane. A job names two chains of ring-buffer entries, the
+// outer and the inner, each made of up to two runs of one side. The fetch
+// side reads each chain in rows through the lane's read port into an entry
+// queue, and a small position pipeline computes the chain's keys into a key
+// queue. A window holds the current and the next point of both chains, and
+// the decision compares the two next keys to emit one triangle a cycle.
+// The fetch side takes the next job as soon as it has issued every read and
+// key of the current one, and the final step of a job drops both chains'
+// last points, so jobs follow each other without an idle cycle.
+module stitcher
+  import vsu_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset,
+  output logic                       busy,
+  input  logic                       stitch_valid,
+  output logic                       stitch_ready,
+  input  stitch_job_t                stitch_job,
+  output logic                       stitch_done,
+  input  logic [RING_SLOTS-1:0][3:0] side_first,
+  input  logic [RING_SLOTS-1:0][3:0] side_done,
+  output logic                       read_valid,
+  input  logic                       read_ready,
+  output ring_address_t              read_address,
+  input  logic                       read_data_valid,
+  input  logic [31:0]                read_data,
+  output logic                       triangle_valid,
+  input  logic                       triangle_ready,
+  output triangle_t                  triangle,
+  output logic                       triangle_tag
+);
+
+  localparam int OUTER = 0;
+  localparam int INNER = 1;
+  localparam int ENTRY_DEPTH = 8;
+  localparam int ENTRY_BITS = $clog2(ENTRY_DEPTH);
+  localparam int KEY_DEPTH = 4;
+  localparam int KEY_BITS = $clog2(KEY_DEPTH);
+  localparam int JOB_LIMIT = 3;
+
+  typedef logic [ENTRY_BITS:0] entry_count_t;
+  typedef logic [KEY_BITS:0] key_count_t;
+
+  // carry-save adder, three rows to a sum row and a carry row
+  function automatic logic [1:0][15:0] compress(logic [15:0] a, logic [15:0] b, logic [15:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // window refill: after 0, 1 or 2 points leave a chain's window, it takes
+  // the next points from the two heads of its queues
+  typedef enum logic [1:0] {
+    KEEP,
+    FROM_WINDOW,
+    FROM_FIRST,
+    FROM_SECOND
+  } source_t;
+
+  typedef struct packed {
+    source_t current_source;
+    logic current_valid;
+    source_t next_source;
+    logic next_valid;
+    logic [1:0] taken;
+  } refill_t;
+
+  function automatic refill_t refill(logic [1:0] filled, logic [1:0] available, logic [1:0] discard);
+    logic [1:0] held;
+    held = filled - discard;
+    refill.current_source = KEEP;
+    refill.current_valid = 1'b1;
+    refill.next_source = KEEP;
+    refill.next_valid = 1'b1;
+    refill.taken = 2'd0;
+    if (held == 2'd1) begin
+      if (discard != 2'd0)
+        refill.current_source = FROM_WINDOW;
+      refill.next_source = FROM_FIRST;
+      refill.next_valid = available != 2'd0;
+      refill.taken = {1'b0, available != 2'd0};
+    end else if (held == 2'd0) begin
+      refill.current_source = FROM_FIRST;
+      refill.current_valid = available != 2'd0;
+      refill.next_source = FROM_SECOND;
+      refill.next_valid = available == 2'd2;
+      refill.taken = available;
+    end
+  endfunction
+
+  // job acceptance
+  logic accept;
+  logic [1:0] stream_idle;
+  logic pending_valid;
+  logic [1:0] jobs;
+  stream_t [1:0] job_stream;
+  logic [1:0][6:0] chain_length;
+
+  assign job_stream[OUTER] = stitch_job.outer;
+  assign job_stream[INNER] = stitch_job.inner;
+  assign chain_length[OUTER] = stitch_job.outer.first.count + stitch_job.outer.second.count;
+  assign chain_length[INNER] = stitch_job.inner.first.count + stitch_job.inner.second.count;
+
+  // Up to three jobs are in the lane: one fetched, one in the decision and
+  // one whose last triangles still wait for the triangle queue.
+  assign stitch_ready = stream_idle == 2'b11 && !pending_valid && jobs != 2'(JOB_LIMIT);
+  assign accept = stitch_valid && stitch_ready;
+  assign busy = jobs != 2'd0;
+
+  // ring-buffer flags, bit 4 * ring + side
+  logic [4*RING_SLOTS-1:0] first_flags;
+  logic [4*RING_SLOTS-1:0] done_flags;
+
+  assign first_flags = side_first;
+  assign done_flags = side_done;
+
+  // read request, one row of one chain at a time
+  logic [1:0] candidate;
+  logic [1:0] candidate_pair;
+  logic [1:0] candidate_high;
+  ring_address_t [1:0] candidate_address;
+  logic favour;
+  logic choice;
+  logic request_free;
+  logic request_load;
+  logic request_stream;
+  logic request_pair;
+  logic request_high;
+
+  assign choice = candidate[favour] ? favour : !favour;
+  assign request_free = !read_valid || read_ready;
+  assign request_load = request_free && candidate != 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      favour <= 1'b0;
+    end else if (request_load) begin
+      read_valid <= 1'b1;
+      read_address <= choice ? candidate_address[INNER] : candidate_address[OUTER];
+      request_stream <= choice;
+      request_pair <= candidate_pair[choice];
+      request_high <= candidate_high[choice];
+      favour <= !choice;
+    end else if (read_ready) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  // Reads return in the second cycle after acceptance, so the request's
+  // description follows it through two registers to meet the data.
+  logic [1:0] flight_stream;
+  logic [1:0] flight_pair;
+  logic [1:0] flight_high;
+  logic return_valid;
+  logic [31:0] return_data;
+  logic return_stream;
+  logic return_pair;
+  logic return_high;
+  seq_t return_first;
+  seq_t return_second;
+
+  always_ff @(posedge clk) begin
+    flight_stream <= {flight_stream[0], request_stream};
+    flight_pair <= {flight_pair[0], request_pair};
+    flight_high <= {flight_high[0], request_high};
+    return_data <= read_data;
+    return_stream <= flight_stream[1];
+    return_pair <= flight_pair[1];
+    return_high <= flight_high[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      return_valid <= 1'b0;
+    else
+      return_valid <= read_data_valid;
+  end
+
+  assign return_first = return_high ? return_data[31:16] : return_data[15:0];
+  assign return_second = return_high ? return_data[15:0] : return_data[31:16];
+
+  // window of each chain
+  seq_t [1:0] current_seq;
+  logic [1:0] current_valid;
+  seq_t [1:0] next_seq;
+  logic [1:0][15:0] next_key;
+  logic [1:0] next_valid;
+
+  // jobs waiting for and in the decision
+  logic job_valid;
+  logic job_load;
+  logic [1:0][6:0] remaining;
+  logic [1:0] more;
+  logic [1:0] one_left;
+  logic clockwise;
+  logic tag;
+  logic [1:0][6:0] pending_remaining;
+  logic pending_clockwise;
+  logic pending_tag;
+
+  // stitch decision
+  logic key_order;
+  logic advance_outer;
+  logic step;
+  logic final_outer;
+  logic final_inner;
+  logic last_step;
+  logic out_room;
+  triangle_t made;
+
+  // Only the key compare arrives late. Whether a step happens and whether
+  // it ends the job in either direction are known from registers, so the
+  // compare just selects between window updates prepared beforehand.
+  assign key_order = next_key[OUTER] <= next_key[INNER];
+  assign advance_outer = !more[INNER] || (more[OUTER] && key_order);
+  assign step = job_valid && out_room && more != 2'b00 && current_valid == 2'b11
+                && (!more[OUTER] || next_valid[OUTER]) && (!more[INNER] || next_valid[INNER]);
+  assign final_outer = one_left[OUTER] && !more[INNER];
+  assign final_inner = one_left[INNER] && !more[OUTER];
+  assign last_step = advance_outer ? final_outer : final_inner;
+  assign job_load = pending_valid && (!job_valid || (step && last_step));
+
+  for (genvar stream = 0; stream < 2; stream++) begin : g_stream
+
+    // fetch walker
+    ring_slot_t walk_ring;
+    logic [1:0] walk_side;
+    logic [5:0] walk_entry;
+    logic walk_down;
+    logic [6:0] walk_left;
+    run_t walk_next;
+    logic pair;
+    logic [6:0] taken;
+    entry_count_t requested;
+    entry_count_t in_flight;
+    entry_count_t entry_count;
+    logic allowed;
+    logic loaded;
+
+    assign pair = walk_left >= 7'd2 && walk_entry[0] == walk_down;
+    assign taken = pair ? 7'd2 : 7'd1;
+    assign requested = pair ? entry_count_t'(2) : entry_count_t'(1);
+    assign loaded = request_load && choice == 1'(stream);
+
+    // Entry 0 of a side may be read once the side's first row is written, any
+    // other entry only once the whole side is written.
+    assign allowed = !pair && walk_entry == 6'd0 ? first_flags[{walk_ring, walk_side}] : done_flags[{walk_ring, walk_side}];
+    assign candidate[stream] = walk_left != 7'd0 && allowed && entry_count + in_flight + requested <= entry_count_t'(ENTRY_DEPTH);
+    assign candidate_pair[stream] = pair;
+    assign candidate_high[stream] = walk_entry[0];
+    assign candidate_address[stream] = {walk_ring, walk_side, walk_entry[5:1]};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        walk_left <= '0;
+        walk_next.count <= '0;
+      end else if (accept) begin
+        walk_ring <= job_stream[stream].ring;
+        walk_side <= job_stream[stream].first.side;
+        walk_entry <= job_stream[stream].first.start;
+        walk_down <= job_stream[stream].first.down;
+        walk_left <= job_stream[stream].first.count;
+        walk_next <= job_stream[stream].second;
+      end else if (loaded) begin
+        if (walk_left == taken && walk_next.count != 7'd0) begin
+          walk_side <= walk_next.side;
+          walk_entry <= walk_next.start;
+          walk_down <= walk_next.down;
+          walk_left <= walk_next.count;
+          walk_next.count <= '0;
+        end else begin
+          walk_left <= walk_left - taken;
+          if (walk_down)
+            walk_entry <= walk_entry - taken[5:0];
+          else
+            walk_entry <= walk_entry + taken[5:0];
+        end
+      end
+    end
+
+    // keys: P[offset + position] of the chain's key set
+    factor_t key_factor;
+    logic [6:0] key_index;
+    logic [6:0] key_left;
+    logic key_advance;
+    logic key_issue;
+    logic [4:0] reflected;
+    logic [6:0] half;
+    logic rising;
+    logic middle;
+    logic [4:0] mirrored;
+    logic [15:0] half_step;
+    logic [15:0] extra;
+
+    // Off the middle the mirrored index stays below 32, because counts are at
+    // most 64, so five partial products cover it. On the falling half the
+    // rows are inverted and the extra row adds 0x8000 plus one for each of
+    // the five rows, which leaves 0x8000 minus the product.
+    always_comb begin
+      reflected = key_factor.count[4:0] - key_index[4:0];
+      half = {1'b0, key_factor.count[6:1]};
+      rising = {key_index, 1'b0} <= {1'b0, key_factor.count};
+      middle = key_index == half || (key_factor.count[0] && key_index == half + 7'd1);
+      mirrored = rising ? key_index[4:0] : reflected;
+      half_step = {1'b0, key_factor.step[15:1]};
+      if (middle && rising)
+        extra = key_factor.count[0] ? 16'h4000 - half_step : 16'h4000;
+      else if (middle)
+        extra = key_factor.count[0] ? 16'h4005 + half_step : 16'h4005;
+      else if (rising)
+        extra = 16'h0000;
+      else
+        extra = 16'h8005;
+    end
+
+    assign key_issue = key_advance && key_left != 7'd0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        key_left <= '0;
+      end else if (accept) begin
+        key_factor <= job_stream[stream].key;
+        key_index <= {1'b0, job_stream[stream].offset};
+        key_left <= chain_length[stream];
+      end else if (key_issue) begin
+        key_index <= key_index + 7'd1;
+        key_left <= key_left - 7'd1;
+      end
+    end
+
+    assign stream_idle[stream] = walk_left == 7'd0 && key_left == 7'd0;
+
+    // key pipeline: mirror stage, then six rows to two
+    logic mirror_valid;
+    logic [4:0] mirror_multiplier;
+    logic mirror_invert;
+    logic [15:0] mirror_step;
+    logic [15:0] mirror_extra;
+    logic [5:0][15:0] rows;
+    logic [1:0][15:0] level_a;
+    logic [1:0][15:0] level_b;
+    logic [1:0][15:0] level_c;
+    logic [1:0][15:0] level_d;
+    logic product_valid;
+    logic [15:0] product_sum;
+    logic [15:0] product_carry;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        mirror_valid <= 1'b0;
+      end else if (key_advance) begin
+        mirror_valid <= key_issue;
+        mirror_multiplier <= middle ? 5'd0 : mirrored;
+        mirror_invert <= !rising;
+        mirror_step <= key_factor.step;
+        mirror_extra <= extra;
+      end
+    end
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 5; bit_index++)
+        rows[bit_index] = (mirror_multiplier[bit_index] ? mirror_step << bit_index : 16'h0000) ^ {16{mirror_invert}};
+      rows[5] = mirror_extra;
+      level_a = compress(rows[0], rows[1], rows[2]);
+      level_b = compress(rows[3], rows[4], rows[5]);
+      level_c = compress(level_a[0], level_a[1], level_b[0]);
+      level_d = compress(level_c[0], level_c[1], level_b[1]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        product_valid <= 1'b0;
+      end else if (key_advance) begin
+        product_valid <= mirror_valid;
+        product_sum <= level_d[0];
+        product_carry <= level_d[1];
+      end
+    end
+
+    // entry and key queues
+    seq_t entry_memory [ENTRY_DEPTH];
+    logic [ENTRY_BITS-1:0] entry_write;
+    logic [ENTRY_BITS-1:0] entry_read;
+    logic store;
+    entry_count_t stored;
+    logic [15:0] key_memory [KEY_DEPTH];
+    logic [KEY_BITS-1:0] key_write;
+    logic [KEY_BITS-1:0] key_read;
+    key_count_t key_count;
+    logic key_push;
+
+    assign store = return_valid && return_stream == 1'(stream);
+    assign stored = store ? (return_pair ? entry_count_t'(2) : entry_count_t'(1)) : entry_count_t'(0);
+    assign key_advance = key_count != key_count_t'(KEY_DEPTH);
+    assign key_push = key_advance && product_valid;
+
+    // window refill for each outcome of the decision
+    logic [1:0] filled;
+    logic [1:0] available;
+    logic [1:0] discard_if_outer;
+    logic [1:0] discard_if_inner;
+    refill_t refill_idle;
+    refill_t refill_if_outer;
+    refill_t refill_if_inner;
+    refill_t chosen;
+    seq_t first_seq;
+    seq_t second_seq;
+    logic [15:0] first_key;
+    logic [15:0] second_key;
+
+    // A final step drops both points of the chain that advances and the
+    // last point of the other.
+    if (stream == OUTER) begin : g_outer
+      assign discard_if_outer = final_outer ? 2'd2 : 2'd1;
+      assign discard_if_inner = final_inner ? 2'd1 : 2'd0;
+    end else begin : g_inner
+      assign discard_if_outer = final_outer ? 2'd1 : 2'd0;
+      assign discard_if_inner = final_inner ? 2'd2 : 2'd1;
+    end
+
+    always_comb begin
+      filled = {1'b0, current_valid[stream]} + {1'b0, next_valid[stream]};
+      if (entry_count >= entry_count_t'(2) && key_count >= key_count_t'(2))
+        available = 2'd2;
+      else if (entry_count != entry_count_t'(0) && key_count != key_count_t'(0))
+        available = 2'd1;
+      else
+        available = 2'd0;
+      refill_idle = refill(filled, available, 2'd0);
+      refill_if_outer = refill(filled, available, discard_if_outer);
+      refill_if_inner = refill(filled, available, discard_if_inner);
+      if (!step)
+        chosen = refill_idle;
+      else if (advance_outer)
+        chosen = refill_if_outer;
+      else
+        chosen = refill_if_inner;
+      first_seq = entry_memory[entry_read];
+      second_seq = entry_memory[entry_read + 1'b1];
+      first_key = key_memory[key_read];
+      second_key = key_memory[key_read + 1'b1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        current_valid[stream] <= 1'b0;
+        next_valid[stream] <= 1'b0;
+      end else begin
+        current_valid[stream] <= chosen.current_valid;
+        next_valid[stream] <= chosen.next_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      case (chosen.current_source)
+        FROM_WINDOW: current_seq[stream] <= next_seq[stream];
+        FROM_FIRST: current_seq[stream] <= first_seq;
+        default: current_seq[stream] <= current_seq[stream];
+      endcase
+      case (chosen.next_source)
+        FROM_FIRST: begin
+          next_seq[stream] <= first_seq;
+          next_key[stream] <= first_key;
+        end
+        FROM_SECOND: begin
+          next_seq[stream] <= second_seq;
+          next_key[stream] <= second_key;
+        end
+        default: begin
+          next_seq[stream] <= next_seq[stream];
+          next_key[stream] <= next_key[stream];
+        end
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (store) begin
+        entry_memory[entry_write] <= return_first;
+        if (return_pair)
+          entry_memory[entry_write + 1'b1] <= return_second;
+      end
+      if (key_push)
+        key_memory[key_write] <= product_sum + product_carry;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_write <= '0;
+        entry_read <= '0;
+        entry_count <= '0;
+        in_flight <= '0;
+        key_write <= '0;
+        key_read <= '0;
+        key_count <= '0;
+      end else begin
+        entry_write <= entry_write + stored[ENTRY_BITS-1:0];
+        entry_read <= entry_read + ENTRY_BITS'(chosen.taken);
+        entry_count <= entry_count + stored - entry_count_t'(chosen.taken);
+        if (loaded)
+          in_flight <= in_flight + requested - stored;
+        else
+          in_flight <= in_flight - stored;
+        key_write <= key_write + KEY_BITS'(key_push);
+        key_read <= key_read + KEY_BITS'(chosen.taken);
+        key_count <= key_count + key_count_t'(key_push) - key_count_t'(chosen.taken);
+      end
+    end
+
+  end
+
+  // triangle
+  always_comb begin
+    made.vertex[0] = current_seq[OUTER];
+    if (clockwise) begin
+      made.vertex[1] = current_seq[INNER];
+      made.vertex[2] = advance_outer ? next_seq[OUTER] : next_seq[INNER];
+    end else begin
+      made.vertex[1] = advance_outer ? next_seq[OUTER] : next_seq[INNER];
+      made.vertex[2] = current_seq[INNER];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 1'b0;
+      job_valid <= 1'b0;
+      more <= '0;
+      one_left <= '0;
+    end else begin
+      if (accept) begin
+        pending_valid <= 1'b1;
+        pending_clockwise <= stitch_job.clockwise;
+        pending_tag <= stitch_job.tag;
+        pending_remaining[OUTER] <= chain_length[OUTER] - 7'd1;
+        pending_remaining[INNER] <= chain_length[INNER] - 7'd1;
+      end else if (job_load) begin
+        pending_valid <= 1'b0;
+      end
+
+      if (job_load) begin
+        job_valid <= 1'b1;
+        clockwise <= pending_clockwise;
+        tag <= pending_tag;
+        remaining <= pending_remaining;
+        more[OUTER] <= pending_remaining[OUTER] != 7'd0;
+        more[INNER] <= pending_remaining[INNER] != 7'd0;
+        one_left[OUTER] <= pending_remaining[OUTER] == 7'd1;
+        one_left[INNER] <= pending_remaining[INNER] == 7'd1;
+      end else if (step && last_step) begin
+        job_valid <= 1'b0;
+        more <= '0;
+      end else if (step && advance_outer) begin
+        remaining[OUTER] <= remaining[OUTER] - 7'd1;
+        more[OUTER] <= !one_left[OUTER];
+        one_left[OUTER] <= remaining[OUTER] == 7'd2;
+      end else if (step) begin
+        remaining[INNER] <= remaining[INNER] - 7'd1;
+        more[INNER] <= !one_left[INNER];
+        one_left[INNER] <= remaining[INNER] == 7'd2;
+      end
+    end
+  end
+
+  // triangle queue
+  triangle_t [1:0] out_triangle;
+  logic [1:0] out_tag;
+  logic [1:0] out_last;
+  logic out_write;
+  logic out_read;
+  logic [1:0] out_count;
+  logic out_pop;
+
+  assign out_room = out_count != 2'd2;
+  assign triangle_valid = out_count != 2'd0;
+  assign triangle = out_read ? out_triangle[1] : out_triangle[0];
+  assign triangle_tag = out_tag[out_read];
+  assign out_pop = triangle_valid && triangle_ready;
+
+  always_ff @(posedge clk) begin
+    if (step && out_write) begin
+      out_triangle[1] <= made;
+      out_tag[1] <= tag;
+      out_last[1] <= last_step;
+    end
+    if (step && !out_write) begin
+      out_triangle[0] <= made;
+      out_tag[0] <= tag;
+      out_last[0] <= last_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+      out_count <= '0;
+      stitch_done <= 1'b0;
+      jobs <= '0;
+    end else begin
+      if (step)
+        out_write <= !out_write;
+      if (out_pop)
+        out_read <= !out_read;
+      out_count <= out_count + {1'b0, step} - {1'b0, out_pop};
+      stitch_done <= out_pop && out_last[out_read];
+      jobs <= jobs + {1'b0, accept} - {1'b0, stitch_done};
+    end
+  end
+
+endmodule
