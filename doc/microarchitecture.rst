@@ -96,7 +96,10 @@ ring_scheduler
       written. The scheduler issues no task with zero points; it sets
       ``side_done`` for such a side itself when the ring slot opens.
     - Stitch jobs: likewise on ``stitch_job``, ``stitch_valid/ready``, and
-      ``stitch_done[i]`` when the lane has handed over its last triangle.
+      ``stitch_done[i]`` when the lane has handed over its last triangle. A
+      stitch job is issued only once the slot of its inner ring has opened,
+      since before that the slot still holds the flags and data of the ring
+      that had it last.
     - Allocation order: ``alloc_close`` pulses once per patch, in patch order,
       when that patch's edge task is done and all its generation tasks are
       done (at once for a culled patch, as soon as it is the allocating
@@ -197,7 +200,10 @@ slot_allocator
       the registered grant decision).
     - Window: a point is granted only while ``oldest_valid`` is low or
       ``next_seq - oldest_seq < SLOT_COUNT - 2048 - 8`` (modulo 2^16), eight
-      slots early for the same reason.
+      slots early for the same reason. The last 256 slots of the window are
+      kept for the oldest generator alone, as the credits are: otherwise
+      younger tasks can fill the window while ring 1 waits after a hit near
+      the age limit, and ring 0 is never freed.
 
 point_queue
     Eight beats. Packs the allocator's entries into beats (an open tail beat

@@ -62,17 +62,24 @@ module slot_allocator
     end
   end
 
-  // window flag
+  // window flags
+  // The last 256 slots of the window are kept for the oldest generator, as
+  // the credits are. Without that, younger tasks can fill the window while
+  // ring 1 waits after a hit near the age limit, and ring 0 is never freed.
   logic window_open;
+  logic window_roomy;
   seq_t window_distance;
 
   assign window_distance = next_seq - oldest_seq;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       window_open <= 1'b0;
-    else
+      window_roomy <= 1'b0;
+    end else begin
       window_open <= ~oldest_valid | (window_distance <= window_limit);
+      window_roomy <= ~oldest_valid | (window_distance <= window_limit - 16'd256);
+    end
   end
 
   // marker waiting for room
@@ -97,6 +104,11 @@ module slot_allocator
       plenty <= credits > 15'd264;
   end
 
+  // every requester, or the oldest generator alone
+  logic ample;
+
+  assign ample = plenty & window_roomy;
+
   // request positions in grant order
   logic go;
   logic [2:0] edge_units;
@@ -113,8 +125,9 @@ module slot_allocator
     request_total = lane_place[LANES-1] + {2'b00, lane_valid[LANES-1]};
   end
 
-  // Above the reserve every request is granted in order up to the cap. At or
-  // below it only the oldest generator may take a slot, and it goes alone.
+  // Above both reserves every request is granted in order up to the cap. At
+  // or below either only the oldest generator may take a slot, and it goes
+  // alone.
   logic edge_oldest_grant;
   logic [LANES-1:0] lane_oldest_grant;
   logic [2:0] granted;
@@ -123,12 +136,12 @@ module slot_allocator
   assign lane_oldest_grant = lane_valid & lane_is_oldest & {LANES{credits != 15'd0}};
 
   always_comb begin
-    edge_ready = go & (plenty ? edge_valid : edge_oldest_grant);
+    edge_ready = go & (ample ? edge_valid : edge_oldest_grant);
     for (int i = 0; i < LANES; i++)
-      lane_ready[i] = go & (plenty ? (lane_valid[i] & (lane_place[i] < cap)) : lane_oldest_grant[i]);
+      lane_ready[i] = go & (ample ? (lane_valid[i] & (lane_place[i] < cap)) : lane_oldest_grant[i]);
     if (!go)
       granted = 3'd0;
-    else if (plenty)
+    else if (ample)
       granted = (request_total < cap) ? request_total : cap;
     else if (edge_oldest_grant)
       granted = edge_units;
@@ -152,7 +165,7 @@ module slot_allocator
     for (int i = 0; i < LANES; i++) begin
       logic [2:0] place;
       place = lane_place[i];
-      lane_offset[i] = plenty ? place[1:0] : 2'd0;
+      lane_offset[i] = ample ? place[1:0] : 2'd0;
       lane_seq[i] = seq_ahead[lane_offset[i]];
     end
   end

@@ -1,0 +1,316 @@
+Pemba-VSU design review
+=======================
+
+The plan was reviewed before any RTL was written, and every fault below was
+shown with a concrete failing case. The plan was then changed, and the
+specification was not eased. Severity runs from critical (the unit gives
+wrong output) through high (it hangs or misses a target) to medium. A name
+such as ``+test=grid`` is a run of the top-level testbench.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Slot ages were compared as slot IDs, which wrap. In a quad grid nine
+       patches wide at fractional-odd 31, patch p+9 looks up the top edge of
+       patch p about 9,500 allocations later. The wrapped age reads about
+       1,300, the hit is taken, and the slots have already been issued again
+       to points of patch p+8.
+     - critical
+     - Table ages are 16-bit sequence numbers. A hit needs an age of at most
+       SLOT_COUNT - 4096, and a scrub visits one entry a cycle, so an expired
+       entry is gone within 64 cycles.
+     - ``+test=wide_grid``, pipeline model
+   * - R2
+     - Every reset is synchronous, and a flop behind a closed clock gate sees
+       no edge during reset. An APB reset in mid-traffic leaves CTRL.ENABLE
+       at 1, and gated state is unknown after power-up.
+     - high
+     - The clock-gate wrapper ORs the domain's synchronized reset into its
+       enable.
+     - ``+test=resets``, four-state Icarus run after reset
+   * - R3
+     - A quad or triangle whose factors all round to 1 has only ring 0 and
+       gets no lane job. Its ring slot is never freed, and the 17th such
+       patch hangs.
+     - high
+     - Every patch has at least one stitch job. A patch with no inner ring
+       gets a close job that reads ring 0.
+     - ``+test=ones``
+   * - R4
+     - A ring slot was to be freed once both stitches that read it were done.
+       Ring 0 and the innermost ring have one reader, so their slots are
+       never freed, and fractional-odd 9 quads hang on the fourth patch.
+     - high
+     - A ring slot is freed after the last stitch job that reads it.
+     - ``+test=small_rings``, both models
+   * - R5
+     - After a core reset alone, a toggle handshake can see equal toggles and
+       never send the configuration, or the core takes SLOT_COUNT from its own
+       reset value and issues slots beyond a smaller vertex cache.
+     - high
+     - After each core reset the core requests the configuration over a
+       four-phase handshake and raises ``patch_ready`` only once it is
+       loaded.
+     - ``+test=resets``, ``+test=credits``
+   * - R6
+     - SLOT_COUNT 2048 left no legal reuse window, and SLOT_COUNT 4096 with a
+       window of 4096 hangs once all credits are spent.
+     - medium-high
+     - W is SLOT_COUNT - 2048 and has no register. SLOT_COUNT is 4096, 8192
+       or 16384, any other write gets PSLVERR, and sharing needs 8192 or
+       more.
+     - ``+test=registers``, ``+test=credits``, messages model
+   * - R7
+     - With plain FIFOs in patch order, at fractional-odd 8 (9 segments) the
+       64-triangle stitch of ring 1 holds each patch for 64 cycles. That is
+       2.53 triangles a cycle, or 0.63 per lane with 4 lanes.
+     - high
+     - The triangle queue keeps the next patch apart in a FIFO of at least 32
+       triangles, so lanes start the next patch early.
+     - ``+test=factor8``
+   * - R8
+     - Four upright 42 µm banks along the east edge of a 96 µm leg need
+       168 µm.
+     - high
+     - The southeast banks hang from the notch's inner horizontal edge as two
+       face-to-face pairs.
+     - floorplan check in CI, placed layout picture
+   * - R9
+     - The unit estimates add up to 52,500 cells, not 51,000, and the scan
+       swap (0.073 µm² a flop) comes after the outline is sized, so
+       placement starts near 56%.
+     - medium
+     - The estimates were corrected. Starting utilization is measured from
+       the real netlist after the scan swap, at the floorplan, before the
+       outline is frozen.
+     - utilization script in CI
+   * - R10
+     - Index times step, mirrored from both ends, crosses at mid-edge for
+       fractional factors. At fractional-odd 9.5 point 5 lies past point 6 and
+       triangles fold, and fractional-even 9.0 gives a degenerate triangle.
+     - high
+     - Under fractional-odd the two points next to the middle sit half a step
+       either side of one half, and under fractional-even the middle point is
+       one half.
+     - reference model tests (every factor in 1/256 steps), ``+test=corners``
+   * - R11
+     - The hit age left out the slots that the previous patch still had to
+       allocate. A row of fractional-odd 63 quads hits early, the previous
+       patch then allocates about 3,000 more slots, and the shared slots are
+       freed before the ring-1 stitch of the new patch uses them.
+     - high
+     - The edge unit looks up a patch's edges only after the previous patch's
+       last allocation.
+     - ``+test=wide_grid``, both models
+
+Reworking the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A
+     - With one ring per lane and the generator feeding its own stitcher
+       through a short FIFO, generation runs at the stitch rate. A patch's
+       allocation ends late, and the next patch's edge task cannot start.
+     - high
+     - Generation tasks are issued apart from stitch jobs and run ahead, so
+       a patch's allocation ends early.
+     - ``+test=workload``, ``+test=factor8``
+   * - B
+     - A ring held in one bank is read by up to four stitchers at once, one
+       for each side, and a bank serves one access a cycle.
+     - medium
+     - A ring's sides are spread over four banks, so the stitch jobs of one
+       ring pair read eight different banks.
+     - ``+test=workload``
+   * - C
+     - An edge-share hit ignored the fractional factor. Neighbours with 9
+       segments at 8.5 and at 9.0 agree on the segment count but not on the
+       positions along the shared edge.
+     - critical
+     - The table tag holds the effective factor.
+     - ``+test=grid``
+   * - D
+     - High edge factors with low inside factors give each patch one long
+       outer stitch, which limits throughput.
+     - high
+     - Ring pairs are stitched side by side, as separate jobs.
+     - ``+test=edge32``
+   * - E
+     - Table entries survive into the next draw, where the same edge IDs name
+       other edges.
+     - critical
+     - A patch with the new-draw bit set invalidates the table before its
+       lookups.
+     - ``+test=grid``
+
+Model checking
+--------------
+
+The two Murphi models found three more faults in the reworked plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Patches alternate between the two triangle FIFOs by tag. Patch p is
+       done while its last triangle is still queued, so patch p+2 is
+       accepted, and its first triangle can enter p's FIFO just before the
+       FIFOs switch. It then leaves ahead of the triangles of p+1, which
+       breaks patch order.
+     - high
+     - Once ``patch_done`` has been seen for the current patch, the triangle
+       queue holds back triangles with the current FIFO's tag until the
+       FIFOs switch.
+     - messages model, ``+test=ones`` and ``+test=backpressure``
+   * - M2
+     - A stitch job can be issued before its ring's slot has opened, for
+       example while its patch waits to allocate. The side flags are cleared
+       only when a slot opens, so they still show the ring that held the slot
+       last, and the stitcher emits triangles on that ring's slots.
+     - critical
+     - The scheduler issues a stitch job only once the slot of its inner ring
+       has opened.
+     - pipeline model, ``+test=ones``, ``+test=small_rings``
+   * - M3
+     - After a hit near the age limit the window has 2048 slots left. With
+       the ring-1 lane stalled, younger generation tasks can take all of
+       them, and ring 1 is then refused by the window. Ring 0 is freed only
+       after the ring-1 stitches, so the window never moves again. Credits are
+       not short, so the credit reserve does not help.
+     - high
+     - The reserve applies to the window as well: a requester that is not the
+       oldest generator is granted only while ``next_seq - oldest_seq`` is
+       below W - 256.
+     - pipeline model
+
+The messages model (``model/murphi/messages.m``) has the unit at the level of
+rings and slots, with the vertex cache and primitive assembly checking every
+point, marker and triangle they receive. A triangle must not reference a
+freed slot or a point not yet transferred, the ordering rules 1 to 3
+(Pemba-VSU interface, Ordering) must hold, and every state must have a move.
+Late credits, back-pressure on both ports and misses are free choices. The
+pipeline model
+(``model/murphi/pipeline.m``) runs the edge unit, the edge-share table with
+its scrub, the allocator, the ring slot table and two lanes cycle by cycle,
+with ages kept modulo the scaled sequence width as the unit compares them.
+It checks the same references and rule 2, that no hit is taken on an entry
+whose age has wrapped, that no stitch reads another ring's slot, and that
+something moves within four cycles without back-pressure.
+
+Both are scaled down together. GUARD stands for the 2048 slots between W and
+SLOT_COUNT, and SLOT_COUNT is four times GUARD, the smallest count that
+shares. Rings hold one point, a small patch has rings 0 and 1 and a large
+patch is bigger than GUARD, so a large patch can still allocate past the
+window after a hit. The messages model has GUARD 3, 2 lanes, 4 ring slots and
+a one-entry table, and it explores 8.9 million states. The pipeline model
+has GUARD 2, 4-bit sequence numbers, a two-entry table, 2 lanes and 4 ring
+slots, and it explores 0.9 million states. ``make model`` runs both with two
+threads in about two minutes each. Neither model has culled patches, the
+new-draw bit, resets or positions, and the point and triangle queues are in
+the messages model only.
+
+We had to decide some points that Pemba-VSU microarchitecture leaves open:
+
+- A ring slot opens when the first task that writes it is issued, the edge
+  task for ring 0 and the generation task for an inner ring, and its
+  sequence number is ``next_seq`` at that time. Opening all of a patch's
+  slots at once would hold the window at the start of the patch.
+- The window starts at the oldest sequence number of any open ring slot. A
+  shared ring 0 can be older than the rings of the patch before it, which
+  stay open while that patch stitches. At the model sizes the window from
+  the oldest slot in ring order also passes, so this choice rests on the
+  full-size case, in which a patch can allocate 2048 slots past a hit while
+  the previous patch's rings are still open.
+- The shared-slot report lowers ring 0 one cycle after the lookups, and
+  lanes may be granted in between. This is safe while the grants in that gap
+  stay far below 2048 (at most six a cycle).
+- The pipeline model frees a slot in the vertex cache as soon as the rule
+  allows. Late credits are covered by the messages model.
+
+Each model was also run with one rule taken out, and each such run failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - rule taken out
+     - model
+     - what the model found
+   * - hit age limit
+     - messages
+     - A small patch hits an entry W old. Its lowered ring 0 closes the
+       window, and ring 1 is never granted (hang).
+   * - hit age limit
+     - pipeline
+     - A hit one slot past the limit leaves ring 0 W older than ring 1. The
+       ring-1 triangle of the next stitch goes first, and rule 2 fails.
+   * - scrub
+     - pipeline
+     - An entry left unshared for 16 allocations reads as young, and the hit
+       is taken on reissued slots.
+   * - lookup after the previous patch's last allocation
+     - messages
+     - A patch looks up while the patch before it still allocates. By the
+       time it may allocate, its shared ring 0 is W old, and its ring 1 is
+       never granted (hang).
+   * - lookup after the previous patch's last allocation
+     - pipeline
+     - Allocation closes once the tasks are issued rather than granted. The
+       next patch's edge task, counted as the oldest generator, takes the
+       last credit that the previous patch's ring 1 needs (hang).
+   * - W = SLOT_COUNT - 2048 (W = SLOT_COUNT)
+     - messages
+     - Every credit is spent, and no consumed triangle lets the vertex cache
+       free a slot (hang).
+   * - window
+     - both
+     - A large patch hits an old slot, and its inner rings run W ahead of
+       ring 0. The ring-0 triangle comes last, and rule 2 fails.
+   * - ring 0 lowered by the shared slots
+     - pipeline
+     - The window ignores the shared slot, and a triangle references it after
+       the vertex cache has freed it.
+   * - window reserve
+     - pipeline
+     - M3 (hang).
+   * - credit reserve
+     - both
+     - Younger rings take the last credits, ring 1 waits, and no triangle can
+       free a slot (hang).
+   * - ring slot freed after its last reader (two readers instead)
+     - both
+     - Ring 0 keeps its slot after its only reader (the messages model's
+       check), and the ring slots run out (hang).
+   * - stitch job waits for its ring's slot
+     - pipeline
+     - M2.
+   * - FIFO hold of the patch two ahead
+     - messages
+     - M1.
+   * - triangle released after its points (``transferred_seq``)
+     - messages
+     - Rule 1 fails.
