@@ -1,8 +1,8 @@
 // Edge-share table. Tags, ages and valid bits of the 64 entries are in flops,
 // and the slot sequence numbers of entry e fill rows 8 * (e mod 32) to
-// 8 * (e mod 32) + 7 of bank e div 32, eight to a row. A lookup compares all
-// tags in one cycle, reads the match in the next and checks its age in the
-// third. A scrub walks the entries one per cycle and drops those past the
+// 8 * (e mod 32) + 7 of bank e div 32, eight to a row. A lookup registers
+// its key, compares all tags in the next cycle, reads the match in the one
+// after and checks its age in the fourth. A scrub walks the entries one per cycle and drops those past the
 // age limit.
 module edge_share_table
   import vsu_pkg::*;
@@ -64,6 +64,25 @@ module edge_share_table
     return index;
   endfunction
 
+  // lookup key
+  // The key is registered before the compare, because it fans out to all 64
+  // tags and its side select came from the edge unit in the same cycle.
+  logic key_valid;
+  logic [1:0] key_side;
+  logic [41:0] key;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      key_valid <= 1'b0;
+    else
+      key_valid <= lookup_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    key_side <= lookup_side;
+    key <= lookup_key;
+  end
+
   // lookup, compare
   logic compare_valid;
   logic [1:0] compare_side;
@@ -73,13 +92,13 @@ module edge_share_table
     if (reset)
       compare_valid <= 1'b0;
     else
-      compare_valid <= lookup_valid;
+      compare_valid <= key_valid;
   end
 
   always_ff @(posedge clk) begin
-    compare_side <= lookup_side;
+    compare_side <= key_side;
     for (int e = 0; e < TABLE_ENTRIES; e++)
-      match[e] <= valid[e] & (tag[e] == lookup_key);
+      match[e] <= valid[e] & (tag[e] == key);
   end
 
   // Two entries carry one tag only when a patch repeats an edge ID. Such a

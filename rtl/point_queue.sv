@@ -123,11 +123,17 @@ module point_queue
   // transferred points, markers not counted
   assign transferred = (point_valid & point_ready) ? beat_points : 3'd0;
 
+  // The sum is formed from registers alone, so point_ready, which arrives
+  // late from outside, only selects it.
+  seq_t transferred_seq_after;
+
+  assign transferred_seq_after = transferred_seq + {13'd0, beat_points};
+
   always_ff @(posedge clk) begin
     if (reset)
       transferred_seq <= '0;
-    else
-      transferred_seq <= transferred_seq + {13'd0, transferred};
+    else if (point_valid && point_ready)
+      transferred_seq <= transferred_seq_after;
   end
 
 endmodule
