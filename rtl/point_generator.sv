@@ -31,47 +31,44 @@ module point_generator
   endfunction
 
   // task
-  logic active;
   logic is_triangle;
-  ring_slot_t ring;
   logic [1:0] side;
   factor_t along;
   logic accept;
   logic write_last;
+  logic advance;
+  logic waiting;
+  logic writing;
+  logic [6:0] issue_left;
 
-  assign gen_ready = !active && !gen_done;
+  // The next task is taken once every point of this one has entered the
+  // pipeline, and its corner goes in right behind them. Its allocation and
+  // writes wait until this task's last row is written.
+  assign gen_ready = issue_left == 7'd0 && advance && !waiting;
   assign accept = gen_valid && gen_ready;
-  assign busy = active || gen_first || gen_done;
+  assign busy = issue_left != 7'd0 || writing || waiting || gen_first || gen_done;
 
   // point issue
   logic [6:0] issue_index;
-  logic [6:0] issue_left;
   logic [1:0] issue_wait;
   logic issue;
-  logic advance;
 
-  assign issue = active && issue_wait == 2'd0 && issue_left != 7'd0;
+  assign issue = issue_wait == 2'd0 && issue_left != 7'd0;
 
-  // A triangle's points need the ring inset, which is ready three cycles
-  // after the corner's position, so a triangle task leaves two empty slots
-  // behind its corner.
+  // A triangle's points need the ring inset, ready three cycles after the
+  // corner leaves the pipeline, so two empty slots follow the corner.
   always_ff @(posedge clk) begin
     if (reset) begin
-      active <= 1'b0;
       issue_left <= '0;
       issue_wait <= '0;
     end else if (accept) begin
-      active <= 1'b1;
       is_triangle <= gen_task.is_triangle;
-      ring <= gen_task.ring;
       side <= gen_task.side;
       along <= gen_task.along;
       issue_index <= {1'b0, gen_task.ring_index};
       issue_left <= gen_task.count;
       issue_wait <= gen_task.is_triangle ? 2'd2 : 2'd0;
     end else begin
-      if (write_valid && write_ready && write_last)
-        active <= 1'b0;
       if (advance && issue_wait != 2'd0)
         issue_wait <= issue_wait - 2'd1;
       if (advance && issue) begin
@@ -84,7 +81,7 @@ module point_generator
   // mirror stage: P[i] of a factor, i from the rising or the falling end
   logic [6:0] source_index;
   factor_t source_factor;
-  logic [4:0] reflected;
+  logic [6:0] reflected;
   logic [6:0] half;
   logic rising;
   logic middle;
@@ -100,11 +97,11 @@ module point_generator
   // are inverted and the extra row adds 0x8000 plus one for each of the five
   // rows, which leaves 0x8000 minus the product.
   always_comb begin
-    reflected = source_factor.count[4:0] - source_index[4:0];
+    reflected = source_factor.count - source_index;
     half = {1'b0, source_factor.count[6:1]};
     rising = {source_index, 1'b0} <= {1'b0, source_factor.count};
     middle = source_index == half || (source_factor.count[0] && source_index == half + 7'd1);
-    mirrored = rising ? source_index[4:0] : reflected;
+    mirrored = rising ? source_index[4:0] : reflected[4:0];
     half_step = {1'b0, source_factor.step[15:1]};
     if (middle && rising)
       extra = source_factor.count[0] ? 16'h4000 - half_step : 16'h4000;
@@ -118,6 +115,7 @@ module point_generator
 
   logic mirror_valid;
   logic mirror_corner;
+  logic [1:0] mirror_side;
   logic [4:0] mirror_multiplier;
   logic mirror_invert;
   logic [15:0] mirror_step;
@@ -129,6 +127,7 @@ module point_generator
     end else if (advance) begin
       mirror_valid <= accept || issue;
       mirror_corner <= accept;
+      mirror_side <= accept ? gen_task.side : side;
       mirror_multiplier <= middle ? 5'd0 : mirrored;
       mirror_invert <= !rising;
       mirror_step <= source_factor.step;
@@ -156,6 +155,7 @@ module point_generator
 
   logic product_valid;
   logic product_corner;
+  logic [1:0] product_side;
   logic [15:0] product_sum;
   logic [15:0] product_carry;
 
@@ -165,6 +165,7 @@ module point_generator
     end else if (advance) begin
       product_valid <= mirror_valid;
       product_corner <= mirror_corner;
+      product_side <= mirror_side;
       product_sum <= level_d[0][15:0];
       product_carry <= level_d[1][15:0];
     end
@@ -173,6 +174,7 @@ module point_generator
   // position stage
   logic position_valid;
   logic position_corner;
+  logic [1:0] position_side;
   logic [15:0] position;
 
   always_ff @(posedge clk) begin
@@ -181,6 +183,7 @@ module point_generator
     end else if (advance) begin
       position_valid <= product_valid;
       position_corner <= product_corner;
+      position_side <= product_side;
       position <= product_sum + product_carry;
     end
   end
@@ -235,7 +238,8 @@ module point_generator
     slide_base <= 16'h8000 - slide;
   end
 
-  // side mapping
+  // side mapping, by the side each point carries, since the next task's
+  // side is loaded while this one's last points are still in the pipeline
   logic [15:0] opposite;
   logic [15:0] near;
   logic [15:0] far;
@@ -246,7 +250,7 @@ module point_generator
     near = position - slide;
     far = slide_base - position;
     if (is_triangle) begin
-      case (side)
+      case (position_side)
         2'd0: begin
           mapped.u = far;
           mapped.v = near;
@@ -261,7 +265,7 @@ module point_generator
         end
       endcase
     end else begin
-      case (side)
+      case (position_side)
         2'd0: begin
           mapped.u = position;
           mapped.v = corner;
@@ -311,6 +315,50 @@ module point_generator
     end
   end
 
+  // Task being allocated and written, and the one taken behind it
+  ring_slot_t write_ring;
+  logic [1:0] write_side;
+  ring_slot_t next_ring;
+  logic [1:0] next_side;
+  logic [6:0] next_count;
+  logic complete;
+  logic start_taken;
+  logic start_waiting;
+
+  assign complete = write_valid && write_ready && write_last;
+  assign start_waiting = complete && waiting;
+  assign start_taken = accept && (!writing || complete);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writing <= 1'b0;
+      waiting <= 1'b0;
+    end else if (start_waiting) begin
+      waiting <= 1'b0;
+    end else if (start_taken) begin
+      writing <= 1'b1;
+    end else if (accept) begin
+      waiting <= 1'b1;
+    end else if (complete) begin
+      writing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_waiting) begin
+      write_ring <= next_ring;
+      write_side <= next_side;
+    end else if (start_taken) begin
+      write_ring <= gen_task.ring;
+      write_side <= gen_task.side;
+    end
+    if (accept) begin
+      next_ring <= gen_task.ring;
+      next_side <= gen_task.side;
+      next_count <= gen_task.count;
+    end
+  end
+
   // pairing and row writes; two rows can wait, so a lone last entry does
   // not hold up the allocator behind the row before it
   logic [6:0] grant_left;
@@ -329,21 +377,26 @@ module point_generator
 
   assign last = grant_left == 7'd1;
   assign pair_end = odd || last;
-  assign alloc_valid = queue_count != 2'd0 && !(pair_end && row_count == 2'd2);
+  // A point of the next task waits for this task's done pulse, so that the
+  // scheduler already sees the next task as the lane's own when it is granted.
+  assign alloc_valid = queue_count != 2'd0 && grant_left != 7'd0 && !gen_done && !(pair_end && row_count == 2'd2);
   assign row_push = pop && pair_end;
   assign row_pop = write_valid && write_ready;
   assign write_valid = row_count != 2'd0;
   assign write_data = row_data[row_read];
   assign write_last = row_last[row_read];
-  assign write_address.ring = ring;
-  assign write_address.side = side;
+  assign write_address.ring = write_ring;
+  assign write_address.side = write_side;
   assign write_address.row = row_number;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_left <= '0;
       odd <= 1'b0;
-    end else if (accept) begin
+    end else if (start_waiting) begin
+      grant_left <= next_count;
+      odd <= 1'b0;
+    end else if (start_taken) begin
       grant_left <= gen_task.count;
       odd <= 1'b0;
     end else if (pop) begin
@@ -369,7 +422,7 @@ module point_generator
       if (row_pop)
         row_read <= !row_read;
       row_count <= row_count + {1'b0, row_push} - {1'b0, row_pop};
-      if (accept)
+      if (start_waiting || start_taken)
         row_number <= '0;
       else if (row_pop)
         row_number <= row_number + 5'd1;

@@ -284,7 +284,7 @@ module stitcher
     logic [6:0] key_left;
     logic key_advance;
     logic key_issue;
-    logic [4:0] reflected;
+    logic [6:0] reflected;
     logic [6:0] half;
     logic rising;
     logic middle;
@@ -297,11 +297,11 @@ module stitcher
     // rows are inverted and the extra row adds 0x8000 plus one for each of
     // the five rows, which leaves 0x8000 minus the product.
     always_comb begin
-      reflected = key_factor.count[4:0] - key_index[4:0];
+      reflected = key_factor.count - key_index;
       half = {1'b0, key_factor.count[6:1]};
       rising = {key_index, 1'b0} <= {1'b0, key_factor.count};
       middle = key_index == half || (key_factor.count[0] && key_index == half + 7'd1);
-      mirrored = rising ? key_index[4:0] : reflected;
+      mirrored = rising ? key_index[4:0] : reflected[4:0];
       half_step = {1'b0, key_factor.step[15:1]};
       if (middle && rising)
         extra = key_factor.count[0] ? 16'h4000 - half_step : 16'h4000;

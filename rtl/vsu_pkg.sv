@@ -1,7 +1,7 @@
 package vsu_pkg;
 
   // size
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int SEQ_W = 16;
   localparam int RING_SLOTS = 16;
   localparam int BANKS = 8;
