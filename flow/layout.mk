@@ -1,0 +1,70 @@
+# Floorplan, power grid and placement: settings by stage, then the rules
+
+# floorplan
+# Each leg holds an upright 84 um fakeram_256x128 with its halos, and the
+# core margin is four rows. The patch column, the two channels and the hold
+# band set where the macros go.
+export LEG_HEIGHT_UM ?= 96
+export CORE_MARGIN_UM ?= 1.08
+export PATCH_COLUMN_UM ?= 28
+export TABLE_CHANNEL_UM ?= 30
+export BANK_CHANNEL_UM ?= 20
+export HOLD_ROOM_UM ?= 2
+export TAP_DISTANCE_UM ?= 25
+export PIN_LAYERS_HORIZONTAL ?= M4 M6
+export PIN_LAYERS_VERTICAL ?= M5 M7
+
+# power grid
+export PDN_CUT_PITCH_M6_M7 ?= 0.078
+export PDN_CUT_PITCH_M8_M9 ?= 0.114
+
+# placement
+export PLACE_DENSITY ?= 0.65
+export PLACE_PAD_SITES ?= 0
+export PLACE_TIMING_DRIVEN ?= 0
+export PLACE_TIMING_OVERFLOW ?= 20
+export PLACE_ROUTABILITY ?= 0
+export ROUTING_LAYER_ADJUSTMENT ?= 0.25
+export CLOCK_PORTS ?= core_clk apb_clk
+
+# scan
+export SCAN_CHAINS ?= 8
+export SCAN_CORE_CLOCK ?= core_clk
+export SCAN_APB_CLOCK ?= apb_clk
+export SCAN_STRIP_UM ?= 4
+export SCAN_FIRST_STAGES ?= *u_*sync*stage1* *.stage1*
+export SCAN_ASYNC_PORTS ?= core_rst_n apb_rst_n
+
+.PHONY: floorplan pdn place floorplan-check-bad
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+# These stages time setup only, so they read the slow corner alone.
+$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/4_place.odb: export CORNERS = slow
+
+LAYOUT_INPUTS := $(FLOW)/common.tcl $(FLOW)/settings.mk $(FLOW)/layout.mk $(TECH_DIR)/tech.tcl $(SDC_FUNC)
+
+# A stage that stops after writing its database must not leave it behind.
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,2_floorplan,$(FLOW)/floorplan.tcl) || (rm -f $@ && false)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW)/pdn.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,3_pdn,$(FLOW)/pdn.tcl) || (rm -f $@ && false)
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,4_place,$(FLOW)/place.tcl) || (rm -f $@ && false)
+
+# The floorplan check must refuse the bad settings and chains kept under
+# tests/cases, with a line for each fault listed there.
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+floorplan-check-bad: $(FLOW_DIR)/4_place.odb
+	mkdir -p $(LOG_DIR)
+	cd $(ROOT) && ! CHECK_SETTINGS="flow/settings.mk flow/layout.mk $(FLOORPLAN_BAD)/settings.mk" \
+	  CHECK_CHAINS=$(FLOORPLAN_BAD)/scan_chains.txt \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(LOG_DIR)/floorplan_check_bad.log 2>&1
+	cd $(ROOT) && while read -r expected; do \
+	  grep -qF -- "$$expected" $(LOG_DIR)/floorplan_check_bad.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < $(FLOORPLAN_BAD)/expected.txt
+	@echo "floorplan check refused $(FLOORPLAN_BAD) as expected"
