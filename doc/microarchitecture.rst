@@ -96,7 +96,13 @@ ring_scheduler
       written. The scheduler issues no task with zero points; it sets
       ``side_done`` for such a side itself when the ring slot opens.
     - Stitch jobs: likewise on ``stitch_job``, ``stitch_valid/ready``, and
-      ``stitch_done[i]`` when the lane has handed over its last triangle. A
+      ``stitch_done[i]`` when the lane has handed over its last triangle.
+      A lane raises its ready while it still works on earlier jobs (the
+      stitcher holds up to three, the point generator takes its next task
+      once every point of the current one is in its pipeline), and its done
+      pulses come back in the order it took the work. The scheduler keeps a
+      record of each lane's outstanding jobs in that order, so short jobs
+      follow each other without idle cycles. A
       stitch job is issued only once the slot of its inner ring has opened,
       since before that the slot still holds the flags and data of the ring
       that had it last.

@@ -71,8 +71,9 @@ Lanes
 
 The lane count is ``vsu_pkg::LANES``, planned at 4 and allowed from 3 to 5.
 It is set after the first full synthesis to the value whose cell count comes
-nearest 50,000. The lane count moves the size most, at roughly 5,000 to
-6,000 cells a lane.
+nearest 50,000. The first synthesis with four lanes gave 113,815 cells, about
+10,000 of them in each lane, so LANES is 3. The rest of the excess over the
+estimate is storage in flops (run r01).
 
 The throughput target is ``0.75 * LANES`` triangles per cycle. Stitching
 makes one triangle per cycle per lane, so the lanes must be busy at least
