@@ -43,7 +43,7 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test bench place early floorplan-check
+ci: model-test bench place early floorplan-check floorplan-check-bad
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full

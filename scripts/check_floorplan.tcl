@@ -149,8 +149,11 @@ foreach row [$block getRows] {
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
-    if {[overlaps [$bpin getBBox] $half $leg $width $height]} {
-      fail "notch: pin [$bterm getName] lies in it"
+    foreach box [$bpin getBoxes] {
+      if {[overlaps $box $half $leg $width $height]} {
+        fail "notch: pin [$bterm getName] lies in it"
+        break
+      }
     }
   }
 }
