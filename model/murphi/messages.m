@@ -100,7 +100,7 @@ var
   triangle_count: 0 .. RINGS - 2;
 
 
--- helpers
+-- functions
 
 function in_flight(): 0 .. 2;
 var count: 0 .. 2;
