@@ -19,9 +19,11 @@ done pulse. The point generator likewise took one task at a time.
 Fix. The scheduler issues work to any lane whose ready is high and keeps a
 record of each lane's outstanding jobs in issue order; the point generator
 takes its next task as soon as every point of the current one is in its
-pipeline. A falling key run also took its reflected index from five bits of
-the count, which the change exposed at counts above 31; it now uses the full
-count. LANES became 3, the value nearest 50,000 cells after r01.
+pipeline. The same change also forms the reflected key index from the full
+seven-bit count instead of its low five bits, which gives the same result.
+The committed scheduler keeps up to three patches in flight, one more than
+the two that the Murphi models check. LANES became 3, the value nearest
+50,000 cells after r01.
 
 ==========  =================  =================  ===================
 run         LANES 4, before    LANES 4, after     LANES 3, after
