@@ -6,15 +6,17 @@ SIGNOFF_CONFIG := signoff/pemba_vsu.toml
 -include flow/settings.mk
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/sim_checks.mk
+-include scripts/layout_checks.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := $(wildcard tb/models/*.sv)
 TEST ?= workload
 
-.PHONY: help lint sim bench early floorplan-check model-test ci signoff
+.PHONY: help lint sim bench early floorplan-check model-test ci signoff own-checks
 
 help:
-	@echo "make lint | sim TEST=name | bench | synth | place | early | floorplan-check | model | model-test | ci | signoff"
+	@echo "make lint | sim TEST=name | bench | synth | place | cts | grt | route | final | early | floorplan-check | model | model-test | ci | signoff | own-checks"
 
 # RTL lint and a quick bench run of our own
 lint:
@@ -45,5 +47,12 @@ model-test:
 # what CI runs on every landing
 ci: model-test bench place early floorplan-check floorplan-check-bad
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+# Sign-off from the final layout, then the project's own checks. Each part
+# runs whatever the other gives, and the target fails if either failed.
+signoff: $(FLOW_DIR)/8_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k own-checks SCAN_SHIFT_NETLIST=$(FLOW_DIR)/8_final.v || status=1; \
+	exit $$status
+
+own-checks: xcheck scan-shift floorplan-check layout-checks

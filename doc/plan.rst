@@ -178,3 +178,97 @@ testbench is self-checking, written from the specification pages, with
 twelve runs under 40 seconds together. Its workload run streams quad patches
 with fractional-odd factors from 8 to 32 and prints the triangle, cycle and
 lane figures.
+
+Layout checks
+-------------
+
+Some targets are not measured by the sign-off command, so short scripts of
+our own check them on the flow's databases (``make layout-checks``). Each
+one fails when its database, SPEF or endpoint file is missing, and each has
+a bad case under ``tests/cases`` that it must refuse
+(``make layout-checks-bad``).
+
+=====================  ================================  =================================  ==========================
+check                  reads                             prints                             limit
+=====================  ================================  =================================  ==========================
+SLVT share             ``8_final.odb``                   SLVT cells over standard cells     at most 35%
+utilization of the L   every stage's database            cells and macros over the L core   53% within one point at
+                                                                                            ``4_place``, others shown
+port-register clocks   ``5_cts.odb``, ``8_final.odb``    latency and skew per port group,   30 ps from the clock's
+                       with ``8_final.spef``             slow and fast corner               mean at every corner
+layer RC               ``7_route.odb``                   R and C per um by layer, estimate  5% on M2 to M7, and on M1
+                                                         against OpenRCX                    when signals use it
+setup margin           ``place``, ``cts``, ``grt`` and   drop from each stage's estimate    115, 60 and 30 ps
+                       ``route_endpoints.txt``           to the extracted slack
+=====================  ================================  =================================  ==========================
+
+The SLVT share counts every core cell, tie cells and clock buffers too, and
+leaves out taps, fill, decap and macros. Utilization counts the same cells
+at their own size plus the macros in full, over the area of the L's core
+polygon. At the floorplan stage this is before the scan swap, so it reads
+several points lower than the placed figure.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The registers of a port group (``patch_``, ``credit_``, ``point_``, ``tri_``
+and ``apb_p``) are found in the netlist, as the fan-out of its inputs and
+the fan-in of its outputs up to the first register. After the tree the port
+budgets count from the clock's mean arrival over all its registers. A port
+register that is clocked d ps early therefore loses d ps of its input path,
+and one clocked d ps late loses d ps of its output path and of its input
+hold margin. The budgets leave nothing over for this (the patch input, for
+example, keeps 1250 - 625 - 38 = 587 ps inside the block for the whole
+path), so the deviation has to be small. Sign-off allows 5% of the period or
+30 ps on ASAP7, and we hold the smaller of the two, 30 ps, for every port
+register, taking each register's latency midway between its early and late
+arrival. The clock-tree database is timed on placement estimates and the
+final one on its extracted SPEF.
+
+Layer RC
+~~~~~~~~
+
+Global routing and the timing repair after it use the kit's per-layer
+figures set in the flow's common set-up, and they must lie within 5% of
+OpenRCX on the routed block. Placement uses one average for all layers,
+which the check shows beside the layers but does not hold. OpenRCX extracts ``7_route.odb``
+with the kit's rules before any of our figures are set. A net is measured
+when it has at least 10 um of wire and 90% of it on one layer. Its wire on
+the other layers is taken off at the estimate's figures and its vias at the
+extraction's, and what remains is divided by its length on the main layer.
+Each of M2 to M7 must have at least 20 such nets and 200 um of them. M1 is
+held as well once signals run 1% of their wire on it, which matters because
+the kit's M1 capacitance is a placeholder of 1e-10 fF/um.
+
+Setup margins
+~~~~~~~~~~~~~
+
+The placement, clock-tree and global-route stages each write the setup
+slack of every endpoint at the slow corner, and the final stage writes the
+1,000 worst after extraction. For each of those 1,000 endpoints the
+extracted slack may fall below a stage's estimate by no more than that
+stage's margin. An endpoint that a stage did not list cannot be judged and
+fails the check.
+
+Each margin adds up what its stage cannot see. We take a quarter of a
+1.25 ns path, about 300 ps, to be wire delay. Placement times ideal clocks,
+so it misses the local skew of the tree, which we allow 40 ps, and the 5%
+OCV on the clock paths below their common point. With about 150 ps of clock
+path on each side below that point, launch late and capture early cost
+15 ps. Placement and the clock tree both estimate wires as Steiner trees
+with the average RC, and routed wire runs about 15% slower than that
+(45 ps). Hold buffers go in after the tree and again at global route, and
+one on a near-critical path costs about 15 ps at the slow corner. Global routing sees the layers and
+the guides, so it misses only the detours of the detailed route and the 5%
+layer RC tolerance, 10% of the wire delay.
+
+=================================================  =========  ==========  ============
+what the estimate leaves out (ps)                  placement  clock tree  global route
+=================================================  =========  ==========  ============
+local skew of the tree                             40
+OCV on the clock paths below the common point      15
+routed wire against Steiner trees and average RC   45         45
+hold buffers added after the stage                 15         15
+detours beyond the guides, layer RC tolerance                             30
+margin                                             115        60          30
+=================================================  =========  ==========  ============

@@ -1,5 +1,6 @@
 # Set-up shared by the OpenROAD stages
 source $::env(TECH_DIR)/tech.tcl
+source [file join [file dirname [info script]] .. scripts layout endpoint_slack.tcl]
 set_thread_count $::env(THREADS)
 
 # STA only warns when a pattern matches nothing, which would silently drop a

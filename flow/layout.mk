@@ -25,7 +25,30 @@ export PLACE_TIMING_DRIVEN ?= 0
 export PLACE_TIMING_OVERFLOW ?= 20
 export PLACE_ROUTABILITY ?= 0
 export ROUTING_LAYER_ADJUSTMENT ?= 0.25
+export PLACE_SETUP_MARGIN_PS ?= 0
+export ENDPOINT_COUNT ?= 100000
 export CLOCK_PORTS ?= core_clk apb_clk
+
+# clock tree
+# The root buffer drives the trunk from the west pin. Clusters of about 20
+# flops within 40 um keep the leaf slew under the 60 ps limit at TT.
+export MACRO_CLOCK_PIN ?= clk
+export CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE ?= 20
+export CTS_CLUSTER_DIAMETER ?= 40
+export CTS_BUFFER_DISTANCE ?= 60
+
+# timing repair after the tree and at global route
+# The hold margin covers the difference between estimated and extracted
+# wires at the fast corner.
+export SETUP_SLACK_MARGIN_PS ?= 0
+export HOLD_SLACK_MARGIN_PS ?= 15
+export MAX_UTILIZATION_PCT ?= 75
+export REPAIR_TNS_PCT ?= 100
+
+# detailed route and final
+export ROUTE_END_ITERATION ?= 64
+export GDS_ALLOW_EMPTY ?= fakeram.*
 
 # scan
 export SCAN_CHAINS ?= 8
@@ -35,16 +58,20 @@ export SCAN_STRIP_UM ?= 4
 export SCAN_FIRST_STAGES ?= *u_*sync*stage1* *.stage1*
 export SCAN_ASYNC_PORTS ?= core_rst_n apb_rst_n
 
-.PHONY: floorplan pdn place floorplan-check-bad
+.PHONY: floorplan pdn place cts grt route final floorplan-check-bad
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+grt: $(FLOW_DIR)/6_grt.odb
+route: $(FLOW_DIR)/7_route.odb
+final: $(FLOW_DIR)/8_final.gds
 
 # These stages time setup only, so they read the slow corner alone.
 $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/4_place.odb: export CORNERS = slow
 
-LAYOUT_INPUTS := $(FLOW)/common.tcl $(FLOW)/settings.mk $(FLOW)/layout.mk $(TECH_DIR)/tech.tcl $(SDC_FUNC)
+LAYOUT_INPUTS := $(FLOW)/common.tcl $(ROOT)/scripts/layout/endpoint_slack.tcl $(FLOW)/settings.mk $(FLOW)/layout.mk $(TECH_DIR)/tech.tcl $(SDC_FUNC)
 
 # A stage that stops after writing its database must not leave it behind.
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(LAYOUT_INPUTS)
@@ -55,6 +82,21 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW)/pdn.tcl $(LAYOUT_INPU
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,4_place,$(FLOW)/place.tcl) || (rm -f $@ && false)
+
+# From the tree on, repair and reports need the slow and fast corners.
+$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/8_final.gds: export CORNERS = slow fast
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,5_cts,$(FLOW)/cts.tcl) || (rm -f $@ && false)
+
+$(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW)/grt.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,6_grt,$(FLOW)/grt.tcl) || (rm -f $@ && false)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(FLOW)/route.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,7_route,$(FLOW)/route.tcl) || (rm -f $@ && false)
+
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_route.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,8_final,$(FLOW)/final.tcl) || (rm -f $@ && false)
 
 # The floorplan check must refuse the bad settings and chains kept under
 # tests/cases, with a line for each fault listed there.

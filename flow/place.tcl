@@ -70,7 +70,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# legalization
+# legalization, then setup repair at the slow corner with ideal clocks
+# The repair sizes, swaps to faster flavours and buffers on the legal
+# placement, and the cells it touched are legalized again.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -87,6 +93,9 @@ report_tns -max -digits 1 >> $timing_report
 report_worst_slack -min -digits 1 >> $timing_report
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $timing_report
+# Earlier stages list every endpoint, so that the routed worst can be
+# matched against them in the setup margin table.
+write_endpoint_slack $report_dir/place_endpoints.txt $::env(ENDPOINT_COUNT)
 
 # utilization of the L
 # Cells, taps and macros are counted over the core polygon, whose area is

@@ -1,0 +1,100 @@
+# Layout checks of our own, for the targets that sign-off does not measure
+
+LAYOUT_CHECKS := $(ROOT)/scripts/layout
+LAYOUT_CASES := $(ROOT)/tests/cases
+
+# databases the checks read
+SLVT_DB ?= $(FLOW_DIR)/8_final.odb
+UTILIZATION_STAGES ?= 2_floorplan 4_place 5_cts 6_grt 7_route 8_final
+UTILIZATION_HELD ?= 4_place
+PORT_CLOCK_CTS_DB ?= $(FLOW_DIR)/5_cts.odb
+PORT_CLOCK_ROUTED_DB ?= $(FLOW_DIR)/8_final.odb
+PORT_CLOCK_ROUTED_SPEF ?= $(FLOW_DIR)/8_final.spef
+PORT_CLOCK_CORNERS ?= slow fast
+LAYER_RC_DB ?= $(FLOW_DIR)/7_route.odb
+SETUP_MARGIN_COUNT ?= 1000
+
+# one check in OpenROAD: environment, log name, script
+define layout_check
+	mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	cd $(ROOT) && $(1) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(REPORT_DIR)/$(2).txt $(LAYOUT_CHECKS)/$(3)
+endef
+
+# A bad case must fail, and its log must hold every line of its expected.txt.
+define expect_lines
+	cd $(ROOT) && while read -r expected; do \
+	  grep -qF -- "$$expected" $(1) || { echo "not reported in $(1): $$expected"; exit 1; }; \
+	done < $(2)
+	@echo "$(notdir $(patsubst %/,%,$(dir $(2)))) refused as expected"
+endef
+
+.PHONY: layout-checks layout-checks-bad slvt-check utilization-check port-clock-check \
+  layer-rc-check setup-margin-check slvt-check-bad utilization-check-bad \
+  port-clock-check-bad layer-rc-check-bad setup-margin-check-bad
+
+layout-checks: slvt-check utilization-check port-clock-check layer-rc-check setup-margin-check
+layout-checks-bad: slvt-check-bad utilization-check-bad port-clock-check-bad layer-rc-check-bad \
+  setup-margin-check-bad
+
+# SLVT share of the final cells
+slvt-check:
+	$(call layout_check,CHECK_DB=$(SLVT_DB),slvt_share,slvt_share.tcl)
+
+slvt-check-bad:
+	mkdir -p $(LOG_DIR)
+	cd $(ROOT) && ! CHECK_DB=$(SLVT_DB) CHECK_EDIT=$(LAYOUT_CASES)/slvt_bad/edit.tcl \
+	  openroad -exit -no_init -no_splash $(LAYOUT_CHECKS)/slvt_share.tcl > $(LOG_DIR)/slvt_check_bad.log 2>&1
+	$(call expect_lines,$(LOG_DIR)/slvt_check_bad.log,$(LAYOUT_CASES)/slvt_bad/expected.txt)
+
+# utilization of the L at each stage
+UTILIZATION_DBS = $(foreach stage,$(UTILIZATION_STAGES),$(FLOW_DIR)/$(stage).odb)
+
+utilization-check:
+	$(call layout_check,CHECK_DB="$(UTILIZATION_DBS)" CHECK_HELD=$(FLOW_DIR)/$(UTILIZATION_HELD).odb,utilization,utilization.tcl)
+
+utilization-check-bad:
+	mkdir -p $(LOG_DIR)
+	cd $(ROOT) && ! CHECK_DB=$(FLOW_DIR)/$(UTILIZATION_HELD).odb CHECK_HELD=$(FLOW_DIR)/$(UTILIZATION_HELD).odb \
+	  CHECK_EDIT=$(LAYOUT_CASES)/utilization_bad/edit.tcl \
+	  openroad -exit -no_init -no_splash $(LAYOUT_CHECKS)/utilization.tcl > $(LOG_DIR)/utilization_check_bad.log 2>&1
+	$(call expect_lines,$(LOG_DIR)/utilization_check_bad.log,$(LAYOUT_CASES)/utilization_bad/expected.txt)
+
+# clock latency at the port registers, after the tree and after routing, at each corner
+port-clock-check:
+	mkdir -p $(REPORT_DIR)
+	cd $(ROOT) && status=0; for corner in $(PORT_CLOCK_CORNERS); do \
+	  CORNERS=$$corner CHECK_DB=$(PORT_CLOCK_CTS_DB) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(REPORT_DIR)/port_clock_cts_$$corner.txt $(LAYOUT_CHECKS)/port_clock.tcl || status=1; \
+	  CORNERS=$$corner CHECK_DB=$(PORT_CLOCK_ROUTED_DB) CHECK_SPEF=$(PORT_CLOCK_ROUTED_SPEF) \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(REPORT_DIR)/port_clock_routed_$$corner.txt $(LAYOUT_CHECKS)/port_clock.tcl || status=1; \
+	done; exit $$status
+
+port-clock-check-bad:
+	mkdir -p $(LOG_DIR)
+	cd $(ROOT) && ! CORNERS=slow CHECK_DB=$(PORT_CLOCK_CTS_DB) CHECK_EDIT=$(LAYOUT_CASES)/port_clock_bad/edit.tcl \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) $(LAYOUT_CHECKS)/port_clock.tcl > $(LOG_DIR)/port_clock_check_bad.log 2>&1
+	$(call expect_lines,$(LOG_DIR)/port_clock_check_bad.log,$(LAYOUT_CASES)/port_clock_bad/expected.txt)
+
+# layer R and C of the estimates against OpenRCX
+layer-rc-check:
+	$(call layout_check,CORNERS=slow CHECK_DB=$(LAYER_RC_DB),layer_rc,layer_rc.tcl)
+
+layer-rc-check-bad:
+	mkdir -p $(LOG_DIR)
+	cd $(ROOT) && ! CORNERS=slow CHECK_DB=$(LAYER_RC_DB) CHECK_EDIT=$(LAYOUT_CASES)/layer_rc_bad/layer_rc.tcl \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) $(LAYOUT_CHECKS)/layer_rc.tcl > $(LOG_DIR)/layer_rc_check_bad.log 2>&1
+	$(call expect_lines,$(LOG_DIR)/layer_rc_check_bad.log,$(LAYOUT_CASES)/layer_rc_bad/expected.txt)
+
+# setup margin of each stage against the routed, extracted slack
+setup-margin-check:
+	mkdir -p $(REPORT_DIR)
+	python3 $(LAYOUT_CHECKS)/setup_margin.py $(REPORT_DIR) --count $(SETUP_MARGIN_COUNT) > $(REPORT_DIR)/setup_margin.txt; \
+	  status=$$?; cat $(REPORT_DIR)/setup_margin.txt; exit $$status
+
+# The bad case is small, so it compares its eight worst endpoints.
+setup-margin-check-bad:
+	mkdir -p $(LOG_DIR)
+	! python3 $(LAYOUT_CHECKS)/setup_margin.py $(LAYOUT_CASES)/setup_margin_bad --count 8 > $(LOG_DIR)/setup_margin_check_bad.log 2>&1
+	$(call expect_lines,$(LOG_DIR)/setup_margin_check_bad.log,$(LAYOUT_CASES)/setup_margin_bad/expected.txt)
