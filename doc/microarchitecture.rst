@@ -101,15 +101,17 @@ ring_scheduler
       stitcher holds up to three, the point generator takes its next task
       once every point of the current one is in its pipeline), and its done
       pulses come back in the order it took the work. The scheduler keeps a
-      record of each lane's outstanding jobs in that order, so short jobs
-      follow each other without idle cycles. A
+      record of each lane's outstanding work in that order, up to three
+      stitch jobs and two generation tasks a lane, so short jobs follow each
+      other without idle cycles. The side flags a lane sees always belong to
+      the oldest job or task it holds. A
       stitch job is issued only once the slot of its inner ring has opened,
       since before that the slot still holds the flags and data of the ring
       that had it last.
     - Allocation order: ``alloc_close`` pulses once per patch, in patch order,
       when that patch's edge task is done and all its generation tasks are
-      done (at once for a culled patch, as soon as it is the allocating
-      patch). The allocator then appends the end-of-patch marker and toggles
+      done, in the cycle of the last done pulse (at once for a culled patch,
+      as soon as it is the allocating patch). The allocator then appends the end-of-patch marker and toggles
       ``alloc_tag``.
     - Window: ``oldest_seq`` is the sequence number held by the oldest open
       ring slot, ``oldest_valid`` is high while any slot is open. A ring
@@ -121,7 +123,9 @@ ring_scheduler
       slot that it has still to reference.
     - Credit reserve: ``edge_is_oldest`` is high while an edge task is active;
       otherwise ``lane_is_oldest`` marks the lane running the oldest active
-      generation task.
+      generation task. The choice is registered to keep the issue-number
+      compare off the allocator's path, so a lane whose oldest task changed
+      in the previous cycle does not claim the reserve in that cycle.
     - ``patch_done`` pulses once per patch, in patch order, when all its stitch
       jobs are done and its allocation is closed (for a culled patch, once it
       is the oldest in flight).
@@ -180,9 +184,9 @@ lane
     clock gate opens on ``busy`` or an offered task or job.
 
 ring_crossbar
-    Eight ``vsu_ring_bank`` instances, five write ports (port 0 the edge unit,
-    ``1 + i`` lane ``i``) and four read ports. A port holds its request until
-    ``ready``. Per bank one access a cycle. A read returns its row on
+    Eight ``vsu_ring_bank`` instances, ``LANES + 1`` write ports (port 0 the
+    edge unit, ``1 + i`` lane ``i``) and ``LANES`` read ports. A port holds
+    its request until ``ready``. Per bank one access a cycle. A read returns its row on
     ``read_data_valid`` in the fourth cycle after the request was registered
     at the lane: request register at the lane, arbitration and the bank input
     register next to the bank, the SRAM access, the return register at the
@@ -215,17 +219,26 @@ point_queue
     Eight beats. Packs the allocator's entries into beats (an open tail beat
     is sent part-filled only in a cycle with nothing arriving), drives the
     point port, and counts the points (not markers) transferred: all sequence
-    numbers below ``transferred_seq`` have left.
+    numbers below ``transferred_seq`` have left. The count after the beat on
+    the port is kept in a second register, so ``point_ready`` only selects
+    between registers.
 
 triangle_queue
     Two FIFOs of 32 triangles, one for the current patch and one for the
-    next, chosen by tag. A lane's triangle is accepted only when each of its
-    three sequence numbers is older than ``transferred_seq``, so everything in
-    the FIFOs may leave at once; ``in_ready`` therefore depends on the offered
-    triangle. A FIFO takes no more triangles of its tag once its patch is
-    done, since those would belong to the patch after next. When ``patch_done`` has been seen for the current
-    patch and its FIFO is empty, the other FIFO becomes current. Packs up to
-    four triangles a beat and reduces sequence numbers to slots.
+    next, chosen by tag. Each lane hands its triangle to a holding register
+    of its own while the FIFO of its tag is open, so ``in_ready`` depends
+    only on that register and the offered tag. The held triangle enters its
+    FIFO once each of its three sequence numbers is older than
+    ``transferred_seq`` and the FIFO has room, so everything in the FIFOs may
+    leave at once. The check is registered, so it uses ``transferred_seq``
+    of the cycle before, which can only be behind, never ahead. A FIFO takes
+    no more triangles of its tag once its patch is done, since those would
+    belong to the patch after next. When ``patch_done`` has been seen for
+    the current patch and neither its FIFO nor a holding register has a
+    triangle of it, the other FIFO becomes current. Packs up to four
+    triangles a beat and reduces sequence numbers to slots. A beat leaves
+    the FIFO into the port register, or into a spare register behind it
+    while the port is held, so ``tri_ready`` only enables those two.
 
 apb_regs, config_sync, counter_sync
     The APB4 slave on ``apb_clk`` and the two handshakes. ``config_sync``

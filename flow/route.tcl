@@ -12,8 +12,6 @@ set_routing_layers \
 # The kit's LEFs carry no antenna rules and no diode cell, so the router
 # and check_antennas have nothing to hold the wires to.
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1

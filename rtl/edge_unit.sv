@@ -75,6 +75,8 @@ module edge_unit
   logic [3:0][15:0] factor_raw;
   logic [3:0][23:0] edge_id;
   logic [3:0] lookup_enable;
+  logic [3:0] side_single;
+  logic [3:0][4:0] side_last_row;
   ring_slot_t ring;
 
   logic task_fire;
@@ -99,6 +101,15 @@ module edge_unit
       edge_id <= task_patch.edge_id;
       lookup_enable <= task_lookup;
       ring <= task_ring;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_side_figures
+    always_ff @(posedge clk) begin
+      if (task_fire) begin
+        side_single[s] <= task_patch.edge_factor[s].count == 7'd1;
+        side_last_row[s] <= 5'((task_patch.edge_factor[s].count - 7'd1) >> 1);
+      end
     end
   end
 
@@ -402,8 +413,8 @@ module edge_unit
   logic alloc_step;
 
   assign position_count = factor[position_side].count;
-  assign position_generated = ~side_hit[position_side] & (position_count != 7'd1);
-  assign position_last = position_row == 5'((position_count - 7'd1) >> 1);
+  assign position_generated = ~side_hit[position_side] & ~side_single[position_side];
+  assign position_last = position_row == side_last_row[position_side];
   assign position_emit = position_active & position_generated & s1_load;
 
   // row 0 carries j = 1 only, row r > 0 carries j = 2r and 2r + 1
@@ -544,12 +555,6 @@ module edge_unit
   logic [4:0] row_index;
   logic row_tail;
   logic side_start;
-  logic [6:0] row_count;
-  logic row_single;
-  logic row_last;
-  logic row_high_exists;
-  logic write_side;
-  logic need_tail;
   logic room;
   logic in_rows;
   logic tail_step;
@@ -563,12 +568,75 @@ module edge_unit
   logic write_pending;
   logic [2:0] fifo_count;
 
-  assign row_count = factor[row_side].count;
-  assign row_single = row_count == 7'd1;
-  assign row_last = row_index == 5'((row_count - 7'd1) >> 1);
-  assign row_high_exists = {1'b0, row_index, 1'b1} < row_count;
-  assign write_side = lookup_enable[row_side] & ~side_hit[row_side];
-  assign need_tail = write_side & ~row_count[0];
+  // Figures of the current row are kept in registers, so that the steps and
+  // the allocation request start from flops. They are loaded for side 0 when
+  // the corners settle, for the next side at a side end and for the next row
+  // on every step.
+  typedef struct packed {
+    logic single;
+    logic hit;
+    logic write;
+    logic need_tail;
+    logic final_side;
+    logic last;
+    logic high_exists;
+    logic [4:0] last_row;
+    logic [6:0] position_low;
+    logic [6:0] position_high;
+  } row_context_t;
+
+  row_context_t row_context;
+  row_context_t first_context;
+  row_context_t next_context;
+  row_context_t step_context;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      logic [1:0] side;
+      row_context_t figures;
+      side = (n == 0) ? 2'd0 : row_side + 2'd1;
+      figures.single = side_single[side];
+      figures.hit = side_hit[side];
+      figures.write = lookup_enable[side] & ~side_hit[side];
+      figures.need_tail = lookup_enable[side] & ~side_hit[side] & ~factor[side].count[0];
+      figures.final_side = side == last_side;
+      figures.last = side_last_row[side] == 5'd0;
+      figures.high_exists = ~side_single[side];
+      figures.last_row = side_last_row[side];
+      figures.position_low = factor[side].count;
+      figures.position_high = factor[side].count - 7'd1;
+      if (n == 0)
+        first_context = figures;
+      else
+        next_context = figures;
+    end
+    step_context = row_context;
+    step_context.last = row_index + 5'd1 == row_context.last_row;
+    step_context.high_exists = row_context.position_low > 7'd3;
+    step_context.position_low = row_context.position_low - 7'd2;
+    step_context.position_high = row_context.position_high - 7'd2;
+  end
+
+  logic row_single;
+  logic row_hit;
+  logic write_side;
+  logic need_tail;
+  logic row_final;
+  logic row_last;
+  logic row_high_exists;
+  logic [6:0] position_low;
+  logic [6:0] position_high;
+
+  assign row_single = row_context.single;
+  assign row_hit = row_context.hit;
+  assign write_side = row_context.write;
+  assign need_tail = row_context.need_tail;
+  assign row_final = row_context.final_side;
+  assign row_last = row_context.last;
+  assign row_high_exists = row_context.high_exists;
+  assign position_low = row_context.position_low;
+  assign position_high = row_context.position_high;
+
   assign room = ({1'b0, fifo_count} + {3'd0, read_inflight}) <= 4'd3;
   assign in_rows = phase == ROWS;
 
@@ -589,7 +657,7 @@ module edge_unit
       claim_last <= 1'b0;
       claim_wait <= 1'b0;
     end else begin
-      side_start <= corners_settled | (side_end & (row_side != last_side));
+      side_start <= corners_settled | (side_end & ~row_final);
       claim_last <= claim;
       claim_wait <= claim_held;
     end
@@ -598,8 +666,8 @@ module edge_unit
   // A row pushed straight into the FIFO must not meet a table read returning.
   assign tail_step = in_rows & row_tail;
   assign direct_step = in_rows & ~row_tail & row_single & room & ~read_inflight & ~claim_held;
-  assign hit_step = in_rows & ~row_tail & side_hit[row_side] & ~row_single & room & ~write_pending;
-  assign row_alloc = in_rows & ~row_tail & ~side_hit[row_side] & ~row_single & s4_valid & room & ~read_inflight & ~claim_held;
+  assign hit_step = in_rows & ~row_tail & row_hit & ~row_single & room & ~write_pending;
+  assign row_alloc = in_rows & ~row_tail & ~row_hit & ~row_single & s4_valid & room & ~read_inflight & ~claim_held;
   assign alloc_step = row_alloc & alloc_ready;
   assign row_step = tail_step | direct_step | hit_step | alloc_step;
   assign side_end = tail_step | (row_step & row_last & ~need_tail);
@@ -609,21 +677,22 @@ module edge_unit
       row_side <= 2'd0;
       row_index <= 5'd0;
       row_tail <= 1'b0;
+      row_context <= first_context;
     end else if (side_end) begin
       row_side <= row_side + 2'd1;
       row_index <= 5'd0;
       row_tail <= 1'b0;
+      row_context <= next_context;
     end else if (row_step) begin
       row_index <= row_index + 5'd1;
       row_tail <= row_last;
+      row_context <= step_context;
     end
   end
 
   // Hit rows read positions n - 2r (low) and n - 2r - 1 (high) of the entry.
   // With even n a row can start at a multiple of eight, and its low position
   // is then slot 0 of the bank row read just before, so that slot is kept.
-  logic [6:0] position_low;
-  logic [6:0] position_high;
   logic [6:0] read_position;
   logic [1:0] read_side;
   logic [4:0] read_row;
@@ -634,8 +703,6 @@ module edge_unit
   logic [2:0] read_high_slot;
   seq_t carry;
 
-  assign position_low = row_count - {1'b0, row_index, 1'b0};
-  assign position_high = row_count - {1'b0, row_index, 1'b1};
   assign read_position = row_high_exists ? position_high : position_low;
 
   always_ff @(posedge clk) begin
@@ -816,7 +883,7 @@ module edge_unit
           if (corners_settled)
             phase <= ROWS;
         ROWS:
-          if (side_end && row_side == last_side)
+          if (side_end && row_final)
             phase <= FINISH;
         default:
           if (fifo_count == 3'd0 && !write_pending && !read_inflight)

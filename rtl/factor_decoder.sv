@@ -1,9 +1,10 @@
-// Turns a raw patch word into a decoded patch. In the first cycle we clamp
-// and round the six factors, apply the picture-frame rule and take the first
-// quotient bit of each step. Six shift-subtract dividers then make one
-// quotient bit a cycle, and the last bit goes straight into the output
-// register, so a patch takes 16 cycles. The patch word stays on the input
-// until that last cycle, when it is taken and its edge IDs are copied.
+// Turns a raw patch word into a decoded patch. In the first cycle we copy the
+// six factors and the mode bits into registers. In the second we clamp and
+// round them, apply the picture-frame rule and take the first two quotient
+// bits of each step. Six shift-subtract dividers then make one quotient bit
+// a cycle, and the last bit goes straight into the output register, so a
+// patch takes 16 cycles. The patch word stays on the input until that last
+// cycle, when it is taken and its edge IDs are copied.
 module factor_decoder
   import vsu_pkg::*;
 (
@@ -23,21 +24,36 @@ module factor_decoder
   localparam int FACTORS = 6;
   localparam int LAST_ITERATION = 14;
 
+  // Factors and mode bits are copied when the decoder starts on a patch. The
+  // patch queue's read select fans out to every bit of the word, so the
+  // clamp and round logic works from these registers instead.
+  logic busy;
+  logic capture;
+  logic [3:0] mode;
+  logic [FACTORS-1:0][15:0] factor;
+
+  assign capture = in_valid && !busy;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      mode <= in_data[3:0];
+      factor <= in_data[111:16];
+    end
+  end
+
   // patch word fields
   logic [1:0] partition;
   logic is_triangle;
   logic reserved;
   logic even;
   logic odd;
-  logic [FACTORS-1:0][15:0] factor;
   logic [FACTORS-1:0] used;
 
-  assign partition = in_data[3:2];
-  assign is_triangle = in_data[1:0] == 2'(DOMAIN_TRI);
-  assign reserved = in_data[1] || partition == 2'd3;
+  assign partition = mode[3:2];
+  assign is_triangle = mode[1:0] == 2'(DOMAIN_TRI);
+  assign reserved = mode[1] || partition == 2'd3;
   assign even = partition == 2'(PART_EVEN);
   assign odd = partition == 2'(PART_ODD);
-  assign factor = in_data[111:16];
   assign used = is_triangle ? 6'b010111 : 6'b111111;
 
   // clamp and round each factor
@@ -109,7 +125,6 @@ module factor_decoder
   end
 
   // dividers
-  logic busy;
   logic [3:0] iteration;
   logic load;
   logic step;
@@ -122,21 +137,28 @@ module factor_decoder
   logic [FACTORS-1:0][14:0] quotient;
   logic [FACTORS-1:0] quotient_bit;
 
-  assign load = in_valid && !busy;
-  assign step = busy && iteration != 4'(LAST_ITERATION);
+  // The dividers start in the cycle after the capture, which is
+  // iteration 0. That cycle makes two quotient bits.
+  logic starting;
+
+  assign load = busy && starting;
+  assign step = busy && !starting && iteration != 4'(LAST_ITERATION);
   assign finish = busy && iteration == 4'(LAST_ITERATION) && !out_valid;
   assign in_ready = finish;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
+      starting <= 1'b0;
       iteration <= '0;
-    end else if (load) begin
+    end else if (capture) begin
       busy <= 1'b1;
+      starting <= 1'b1;
       iteration <= '0;
     end else if (finish) begin
       busy <= 1'b0;
-    end else if (step) begin
+    end else if (load || step) begin
+      starting <= 1'b0;
       iteration <= iteration + 4'd1;
     end
   end
@@ -150,19 +172,29 @@ module factor_decoder
     end
   end
 
-  // bit 15 of the step is 1 only for E = 0x0100, which leaves no remainder
+  // Bit 15 of the step is 1 only for E = 0x0100, which leaves no remainder.
+  // Otherwise the remainder starts at 0x0100, and the second bit is set when
+  // E is at most 0x0200.
   for (genvar f = 0; f < FACTORS; f++) begin : g_divide
     logic [14:0] doubled;
     logic [15:0] difference;
+    logic [15:0] start_difference;
+    logic second_bit;
 
     assign doubled = {remainder[f], 1'b0};
     assign difference = {1'b0, doubled} - {1'b0, divisor[f][14:0]};
     assign quotient_bit[f] = !difference[15];
 
+    assign start_difference = 16'h0200 - {1'b0, effective[f][14:0]};
+    assign second_bit = !first_bit[f] && !start_difference[15];
+
     always_ff @(posedge clk) begin
       if (load) begin
-        remainder[f] <= first_bit[f] ? 14'd0 : 14'h0100;
-        quotient[f] <= {14'd0, first_bit[f]};
+        if (first_bit[f])
+          remainder[f] <= 14'd0;
+        else
+          remainder[f] <= second_bit ? start_difference[13:0] : 14'h0200;
+        quotient[f] <= {13'd0, first_bit[f], second_bit};
       end else if (step) begin
         remainder[f] <= quotient_bit[f] ? difference[13:0] : doubled[13:0];
         quotient[f] <= {quotient[f][13:0], quotient_bit[f]};

@@ -68,27 +68,42 @@ module point_queue
   end
 
   // head beat
+  // point_ready arrives late from outside. The next pointers, count and beat
+  // are formed from registers alone, and point_ready only chooses between
+  // them.
   logic partial;
+  logic free;
+  logic can_load;
   logic load;
   logic [2:0] take;
 
   assign partial = span < 6'd4;
-  assign load = (~point_valid | point_ready) & (span != 6'd0) & (~partial | (incoming == 3'd0));
+  assign free = ~point_valid | point_ready;
+  assign can_load = (span != 6'd0) & (~partial | (incoming == 3'd0));
+  assign load = free & can_load;
   assign take = partial ? {1'b0, span[1:0]} : 3'd4;
+
+  logic [2:0] head_next;
+  logic [4:0] tail_kept;
+  logic [4:0] tail_taken;
+  logic [5:0] span_kept;
+  logic [5:0] span_taken;
+
+  assign head_next = head + 3'd1;
+  assign tail_kept = tail + {2'b00, incoming};
+  assign tail_taken = partial ? {head_next, 2'b00} : tail_kept;
+  assign span_kept = span + {3'b000, incoming};
+  assign span_taken = partial ? 6'd0 : span + {3'b000, incoming} - 6'd4;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
       span <= '0;
-    end else if (load && partial) begin
-      head <= head + 3'd1;
-      tail <= {head + 3'd1, 2'b00};
-      span <= '0;
     end else begin
       head <= head + {2'b00, load};
-      tail <= tail + {2'b00, incoming};
-      span <= span + {3'b000, incoming} - (load ? 6'd4 : 6'd0);
+      tail <= load ? tail_taken : tail_kept;
+      span <= load ? span_taken : span_kept;
     end
   end
 
@@ -106,10 +121,8 @@ module point_queue
   always_ff @(posedge clk) begin
     if (reset)
       point_valid <= 1'b0;
-    else if (load)
-      point_valid <= 1'b1;
-    else if (point_ready)
-      point_valid <= 1'b0;
+    else if (free)
+      point_valid <= can_load;
   end
 
   always_ff @(posedge clk) begin
@@ -123,17 +136,24 @@ module point_queue
   // transferred points, markers not counted
   assign transferred = (point_valid & point_ready) ? beat_points : 3'd0;
 
-  // The sum is formed from registers alone, so point_ready, which arrives
-  // late from outside, only selects it.
+  // The count after the beat on the port is kept in its own register, so a
+  // transfer only selects between two registers. While point_valid is high
+  // it equals transferred_seq plus beat_points.
   seq_t transferred_seq_after;
+  seq_t count_base;
 
-  assign transferred_seq_after = transferred_seq + {13'd0, beat_points};
+  assign count_base = point_valid ? transferred_seq_after : transferred_seq;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       transferred_seq <= '0;
-    else if (point_valid && point_ready)
-      transferred_seq <= transferred_seq_after;
+      transferred_seq_after <= '0;
+    end else begin
+      if (point_valid && point_ready)
+        transferred_seq <= transferred_seq_after;
+      if (load)
+        transferred_seq_after <= count_base + {13'd0, head_points};
+    end
   end
 
 endmodule

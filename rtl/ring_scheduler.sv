@@ -1,11 +1,11 @@
 // Splits each decoded patch into its edge task, generation tasks and stitch
 // jobs, and hands them out in order. A patch is taken when the allocator
 // reaches its tag, so at most two are in flight, one allocating and one
-// still stitching. Two small streams walk the rings, one for generation and
-// one for stitching, each with a one-entry register that any free lane can
-// take. The 16 ring slots open in order and close when their last reader is
-// done, and the scheduler keeps their side flags and the window's oldest
-// sequence number.
+// still stitching. Two streams walk the rings, one for generation and one
+// for stitching, and offer each task to a lane with room, which keeps the
+// tasks it holds in order. The 16 ring slots open in order and close when
+// their last reader is done, and the scheduler keeps their side flags and
+// the window's oldest sequence number.
 module ring_scheduler
   import vsu_pkg::*;
 (
@@ -56,35 +56,20 @@ module ring_scheduler
 
   typedef logic [4:0] slot_pointer_t;
 
-  // Three patch records are used in turn. The tag seen outside is the
-  // patch's parity, which the allocator and the triangle queue also keep.
-  localparam int PATCHES = 3;
-
-  typedef logic [1:0] patch_index_t;
-
-  function automatic patch_index_t following(patch_index_t index);
-    return (index == 2'(PATCHES - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
-
-  // patches in flight
-  patch_index_t accept_index;
-  patch_index_t alloc_index;
-  patch_index_t oldest_index;
+  // patches in flight, by tag
   logic accept_tag;
   logic oldest_tag;
-  logic [PATCHES-1:0] in_flight;
-  logic [PATCHES-1:0] closed;
-  logic [PATCHES-1:0] patch_culled;
-  logic [PATCHES-1:0] patch_tag;
-  logic [PATCHES-1:0] stitch_waiting;
-  record_t record [PATCHES];
+  logic [1:0] in_flight;
+  logic [1:0] closed;
+  logic [1:0] patch_culled;
+  logic [1:0] stitch_waiting;
+  record_t record [2];
   record_t patch_record;
-  ring_slot_t [PATCHES-1:0] base_slot;
-  logic [PATCHES-1:0][5:0] opened_ring;
+  ring_slot_t [1:0] base_slot;
+  logic [1:0][5:0] opened_ring;
   logic pending_new_draw;
   logic stitch_start;
-  logic stitch_skip;
-  patch_index_t stitch_next;
+  logic stitch_start_tag;
 
   // ring slots
   slot_pointer_t head;
@@ -104,7 +89,7 @@ module ring_scheduler
   ring_slot_t edge_slot;
   logic [2:0] patch_sides;
 
-  assign accept_open = !in_flight[accept_index] && alloc_tag == accept_tag;
+  assign accept_open = !in_flight[accept_tag] && alloc_tag == accept_tag;
   assign edge_valid = patch_valid && !patch.culled && accept_open && !slots_full;
   assign patch_ready = accept_open && (patch.culled || (!slots_full && edge_ready));
   assign accept = patch_valid && patch_ready;
@@ -121,9 +106,6 @@ module ring_scheduler
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      accept_index <= '0;
-      alloc_index <= '0;
-      oldest_index <= '0;
       accept_tag <= 1'b0;
       oldest_tag <= 1'b0;
       in_flight <= '0;
@@ -133,28 +115,24 @@ module ring_scheduler
       edge_active <= 1'b0;
     end else begin
       if (accept) begin
-        accept_index <= following(accept_index);
         accept_tag <= !accept_tag;
-        in_flight[accept_index] <= 1'b1;
-        closed[accept_index] <= 1'b0;
-        stitch_waiting[accept_index] <= !patch.culled;
+        in_flight[accept_tag] <= 1'b1;
+        closed[accept_tag] <= 1'b0;
+        stitch_waiting[accept_tag] <= !patch.culled;
         pending_new_draw <= patch.culled && (pending_new_draw || patch.new_draw);
       end
       if (edge_open)
         edge_active <= 1'b1;
       else if (edge_done)
         edge_active <= 1'b0;
-      if (alloc_close) begin
-        alloc_index <= following(alloc_index);
-        closed[alloc_index] <= 1'b1;
-      end
+      if (alloc_close)
+        closed[alloc_tag] <= 1'b1;
       if (patch_done) begin
-        oldest_index <= following(oldest_index);
+        in_flight[oldest_tag] <= 1'b0;
         oldest_tag <= !oldest_tag;
-        in_flight[oldest_index] <= 1'b0;
       end
       if (stitch_start)
-        stitch_waiting[stitch_next] <= 1'b0;
+        stitch_waiting[stitch_start_tag] <= 1'b0;
     end
   end
 
@@ -169,10 +147,9 @@ module ring_scheduler
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      patch_culled[accept_index] <= patch.culled;
-      patch_tag[accept_index] <= accept_tag;
-      record[accept_index] <= patch_record;
-      base_slot[accept_index] <= head[3:0];
+      patch_culled[accept_tag] <= patch.culled;
+      record[accept_tag] <= patch_record;
+      base_slot[accept_tag] <= head[3:0];
     end
     if (edge_open)
       edge_slot <= head[3:0];
@@ -181,7 +158,6 @@ module ring_scheduler
   // generation stream: ring k of the allocating patch, side by side
   logic gen_busy;
   logic gen_tag;
-  patch_index_t gen_index;
   logic [5:0] gen_ring;
   logic [1:0] gen_side;
   logic gen_opened;
@@ -202,7 +178,7 @@ module ring_scheduler
   logic gen_advance;
   logic [6:0] patch_width_y;
 
-  assign gen_record = record[gen_index];
+  assign gen_record = record[gen_tag];
   assign gen_last_side = gen_record.is_triangle ? 2'd2 : 2'd3;
   assign gen_last_ring = gen_ring == gen_record.rings;
   assign gen_open = gen_busy && !gen_opened && !slots_full;
@@ -247,7 +223,6 @@ module ring_scheduler
   always_ff @(posedge clk) begin
     if (accept) begin
       gen_tag <= accept_tag;
-      gen_index <= accept_index;
       gen_ring <= 6'd1;
       gen_side <= 2'd0;
       gen_opened <= 1'b0;
@@ -276,6 +251,7 @@ module ring_scheduler
   logic [LANES-1:0] gen_idle;
   logic [LANES-1:0] gen_idle_ready;
 
+  // an idle lane first, as for stitch jobs
   assign gen_idle_ready = gen_ready & gen_idle;
   assign gen_free = (gen_idle_ready != '0) ? gen_idle_ready : gen_ready;
   assign gen_pick = gen_free & -gen_free;
@@ -313,7 +289,8 @@ module ring_scheduler
     end
   end
 
-  // generation lanes: the tasks each lane holds, in issue order
+  // generation lanes: the tasks each lane holds, in issue order, as many as
+  // a point generator takes
   localparam int LANE_TASKS = 2;
 
   typedef logic [4:0] task_number_t;
@@ -327,7 +304,7 @@ module ring_scheduler
   task_number_t issue_number;
   held_task_t issued_task;
   held_task_t [LANES-1:0][LANE_TASKS-1:0] gen_held;
-  logic [LANES-1:0][1:0] gen_count_held;
+  logic [LANES-1:0][1:0] gen_held_count;
   logic [LANES-1:0] gen_head_valid;
 
   assign issued_task.number = issue_number;
@@ -346,15 +323,15 @@ module ring_scheduler
   for (genvar i = 0; i < LANES; i++) begin : g_gen_lane
     logic [1:0] place;
 
-    assign place = gen_count_held[i] - 2'(gen_done[i]);
-    assign gen_idle[i] = gen_count_held[i] == 2'd0;
-    assign gen_head_valid[i] = gen_count_held[i] != 2'd0;
+    assign place = gen_held_count[i] - 2'(gen_done[i]);
+    assign gen_idle[i] = gen_held_count[i] == 2'd0;
+    assign gen_head_valid[i] = gen_held_count[i] != 2'd0;
 
     always_ff @(posedge clk) begin
       if (reset)
-        gen_count_held[i] <= '0;
+        gen_held_count[i] <= '0;
       else
-        gen_count_held[i] <= gen_count_held[i] + 2'(gen_issued[i]) - 2'(gen_done[i]);
+        gen_held_count[i] <= gen_held_count[i] + 2'(gen_issued[i]) - 2'(gen_done[i]);
     end
 
     for (genvar k = 0; k < LANE_TASKS; k++) begin : g_held
@@ -375,9 +352,14 @@ module ring_scheduler
     end
   end
 
-  // credit reserve: the lane whose oldest task was issued before every other
-  // lane's oldest task. At most eight tasks are held, so a five-bit issue
-  // number compares correctly across its wrap.
+  // Credit reserve: the lane whose oldest task was issued before every other
+  // lane's oldest task. A lane holds two tasks at most, so a five-bit issue
+  // number compares correctly across its wrap. The choice is registered, and
+  // a lane whose oldest task changed in the cycle before sits out that cycle,
+  // because the registered choice still describes its previous task.
+  logic [LANES-1:0] head_oldest;
+  logic [LANES-1:0] head_moved;
+
   for (genvar i = 0; i < LANES; i++) begin : g_oldest
     logic [LANES-1:0] beaten;
 
@@ -388,7 +370,17 @@ module ring_scheduler
       assign beaten[j] = j != i && gen_head_valid[j] && distance != '0 && !distance[4];
     end
 
-    assign lane_is_oldest[i] = !edge_active && gen_head_valid[i] && beaten == '0;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head_oldest[i] <= 1'b0;
+        head_moved[i] <= 1'b0;
+      end else begin
+        head_oldest[i] <= gen_head_valid[i] && beaten == '0;
+        head_moved[i] <= gen_done[i] || (gen_issued[i] && gen_idle[i]);
+      end
+    end
+
+    assign lane_is_oldest[i] = !edge_active && head_oldest[i] && !head_moved[i];
   end
 
   assign edge_is_oldest = edge_active;
@@ -397,34 +389,30 @@ module ring_scheduler
   logic generation_idle;
   logic [LANES-1:0] gen_holding;
 
-  // a task or edge task whose done pulse is in this cycle counts as finished
+  // a task whose done pulse is in this cycle counts as finished
   for (genvar i = 0; i < LANES; i++) begin : g_holding
-    assign gen_holding[i] = gen_count_held[i] != 2'(gen_done[i]);
+    assign gen_holding[i] = gen_held_count[i] != 2'(gen_done[i]);
   end
 
   assign generation_idle = !gen_busy && !gen_pending && gen_holding == '0;
-  assign alloc_close = in_flight[alloc_index] && !closed[alloc_index]
-                       && (patch_culled[alloc_index] || ((!edge_active || edge_done) && generation_idle));
+  assign alloc_close = in_flight[alloc_tag] && !closed[alloc_tag]
+                       && (patch_culled[alloc_tag] || ((!edge_active || edge_done) && generation_idle));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       opened_ring <= '0;
     end else begin
       if (accept)
-        opened_ring[accept_index] <= 6'd0;
+        opened_ring[accept_tag] <= 6'd0;
       if (gen_open)
-        opened_ring[gen_index] <= gen_ring;
+        opened_ring[gen_tag] <= gen_ring;
     end
   end
 
   // stitch stream: jobs (k, s) of each patch in order, then its close job
   logic stitch_busy;
   logic stitch_tag;
-  patch_index_t stitch_patch;
-  patch_index_t stitch_record_index;
-  logic [1:0] stitch_behind;
-  logic stitch_candidate;
-  logic stitch_near;
+  logic stitch_record_tag;
   record_t stitch_record;
   logic [5:0] stitch_ring;
   logic [1:0] stitch_side;
@@ -444,28 +432,12 @@ module ring_scheduler
   logic [6:0] start_width_x;
   logic [6:0] start_width_y;
 
-  // The stream takes patches in order and passes over culled ones. A patch
-  // starts only once the patch two ahead of it is done, because its
-  // triangles carry that patch's tag.
-  assign stitch_candidate = stitch_behind != 2'd0;
-  assign stitch_near = stitch_next == oldest_index || stitch_next == following(oldest_index);
-  assign stitch_skip = stitch_candidate && patch_culled[stitch_next];
-  assign stitch_start = !stitch_busy && stitch_candidate && !patch_culled[stitch_next] && stitch_near;
-  assign stitch_record_index = stitch_busy ? stitch_patch : stitch_next;
-  assign stitch_record = record[stitch_record_index];
+  assign stitch_start_tag = stitch_waiting[oldest_tag] ? oldest_tag : !oldest_tag;
+  assign stitch_start = !stitch_busy && stitch_waiting != 2'b00;
+  assign stitch_record_tag = stitch_busy ? stitch_tag : stitch_start_tag;
+  assign stitch_record = record[stitch_record_tag];
   assign stitch_last_side = stitch_record.is_triangle ? 2'd2 : 2'd3;
-  assign stitch_ring_ready = opened_ring[stitch_patch] >= stitch_ring;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stitch_next <= '0;
-      stitch_behind <= '0;
-    end else begin
-      if (stitch_start || stitch_skip)
-        stitch_next <= following(stitch_next);
-      stitch_behind <= stitch_behind + 2'(accept) - 2'(stitch_start || stitch_skip);
-    end
-  end
+  assign stitch_ring_ready = opened_ring[stitch_tag] >= stitch_ring;
   assign stitch_load = stitch_busy && stitch_ring_ready && (!stitch_pending || stitch_issue);
 
   // a patch with no inner ring closes ring 0, whose widths are all 1
@@ -496,14 +468,13 @@ module ring_scheduler
 
   always_ff @(posedge clk) begin
     if (stitch_start) begin
-      stitch_tag <= patch_tag[stitch_next];
-      stitch_patch <= stitch_next;
+      stitch_tag <= stitch_start_tag;
       stitch_ring <= stitch_record.rings == 6'd0 ? 6'd0 : 6'd1;
       stitch_side <= 2'd0;
       stitch_closing <= stitch_record.rings == 6'd0;
       stitch_first <= 1'b1;
-      outer_slot <= base_slot[stitch_next];
-      inner_slot <= base_slot[stitch_next] + ring_slot_t'(stitch_record.rings != 6'd0);
+      outer_slot <= base_slot[stitch_start_tag];
+      inner_slot <= base_slot[stitch_start_tag] + ring_slot_t'(stitch_record.rings != 6'd0);
       inner_width_x <= start_width_x;
       inner_width_y <= start_width_y;
     end else if (stitch_load && !stitch_closing) begin
@@ -655,8 +626,8 @@ module ring_scheduler
   logic [LANES-1:0] stitch_idle;
   logic [LANES-1:0] idle_ready;
 
-  // A lane takes jobs while its stitcher has room, up to three. Idle lanes
-  // are served first, so that work spreads over the lanes before it queues.
+  // Idle lanes are served first, so that work spreads over the lanes before
+  // it queues behind a running job.
   assign idle_ready = stitch_ready & stitch_idle;
   assign stitch_free = (idle_ready != '0) ? idle_ready : stitch_ready;
   assign stitch_pick = stitch_free & -stitch_free;
@@ -678,7 +649,8 @@ module ring_scheduler
       stitch_job <= job;
   end
 
-  // stitch lanes: the jobs each lane holds, in issue order
+  // stitch lanes: the jobs each lane holds, in issue order, as many as a
+  // stitcher takes
   localparam int LANE_JOBS = 3;
 
   typedef struct packed {
@@ -688,49 +660,49 @@ module ring_scheduler
   } held_job_t;
 
   held_job_t issued_job;
-  held_job_t [LANES-1:0][LANE_JOBS-1:0] held;
-  logic [LANES-1:0][1:0] held_count;
+  held_job_t [LANES-1:0][LANE_JOBS-1:0] stitch_held;
+  logic [LANES-1:0][1:0] stitch_held_count;
   logic [LANES-1:0] retire;
-  held_job_t [LANES-1:0] retired;
   logic [LANES-1:0] lane_on_oldest;
 
   assign issued_job.tag = stitch_job.tag;
   assign issued_job.outer = stitch_job.outer.ring;
   assign issued_job.inner = stitch_job.inner.ring;
 
-  // Done pulses come back in the order the lane took its jobs, so the oldest
-  // held job retires and the others move down.
+  // Done pulses come back in the order the lane took its jobs. The oldest
+  // held job retires in the cycle after its pulse, when the stitcher can
+  // already take a new job, and the others move down.
   for (genvar i = 0; i < LANES; i++) begin : g_stitch_lane
     logic [1:0] place;
     logic [LANE_JOBS-1:0] oldest_held;
 
-    assign place = held_count[i] - 2'(stitch_done[i]);
-    assign stitch_idle[i] = held_count[i] == 2'd0;
+    assign place = stitch_held_count[i] - 2'(retire[i]);
+    assign stitch_idle[i] = stitch_held_count[i] == 2'd0;
 
     always_ff @(posedge clk) begin
       if (reset)
-        held_count[i] <= '0;
+        stitch_held_count[i] <= '0;
       else
-        held_count[i] <= held_count[i] + 2'(stitch_issued[i]) - 2'(stitch_done[i]);
+        stitch_held_count[i] <= stitch_held_count[i] + 2'(stitch_issued[i]) - 2'(retire[i]);
     end
 
     for (genvar k = 0; k < LANE_JOBS; k++) begin : g_held
       held_job_t above;
 
       if (k + 1 < LANE_JOBS) begin : g_shift
-        assign above = held[i][k + 1];
+        assign above = stitch_held[i][k + 1];
       end else begin : g_top
-        assign above = held[i][k];
+        assign above = stitch_held[i][k];
       end
 
       always_ff @(posedge clk) begin
         if (stitch_issued[i] && place == 2'(k))
-          held[i][k] <= issued_job;
-        else if (stitch_done[i])
-          held[i][k] <= above;
+          stitch_held[i][k] <= issued_job;
+        else if (retire[i])
+          stitch_held[i][k] <= above;
       end
 
-      assign oldest_held[k] = held_count[i] > 2'(k) && held[i][k].tag == oldest_tag;
+      assign oldest_held[k] = stitch_held_count[i] > 2'(k) && stitch_held[i][k].tag == oldest_tag;
     end
 
     always_ff @(posedge clk) begin
@@ -740,22 +712,18 @@ module ring_scheduler
         retire[i] <= stitch_done[i];
     end
 
-    always_ff @(posedge clk) begin
-      retired[i] <= held[i][0];
-    end
-
-    assign lane_on_oldest[i] = oldest_held != '0 || (retire[i] && retired[i].tag == oldest_tag);
+    assign lane_on_oldest[i] = oldest_held != '0;
   end
 
   // patch order
   logic oldest_stitching;
 
-  assign oldest_stitching = stitch_waiting[oldest_index]
-                            || (stitch_busy && stitch_patch == oldest_index)
+  assign oldest_stitching = stitch_waiting[oldest_tag]
+                            || (stitch_busy && stitch_tag == oldest_tag)
                             || (stitch_pending && stitch_job.tag == oldest_tag)
                             || lane_on_oldest != '0;
 
-  assign patch_done = in_flight[oldest_index] && closed[oldest_index] && !oldest_stitching;
+  assign patch_done = in_flight[oldest_tag] && closed[oldest_tag] && !oldest_stitching;
 
   // ring slot state
   logic open_slot;
@@ -783,7 +751,8 @@ module ring_scheduler
     logic [3:0] release_count;
 
     for (genvar i = 0; i < LANES; i++) begin : g_reader
-      assign reading[i] = retire[i] && (retired[i].outer == ring_slot_t'(r) || retired[i].inner == ring_slot_t'(r));
+      assign reading[i] = retire[i]
+                          && (stitch_held[i][0].outer == ring_slot_t'(r) || stitch_held[i][0].inner == ring_slot_t'(r));
     end
 
     always_comb begin

@@ -1,9 +1,10 @@
 // Triangle queue. Two FIFOs of eight four-triangle beats, indexed by the
-// patch tag, hold the current patch and the next. A lane's triangle is taken
-// only once its three points have left the point port and its FIFO has room,
-// so every stored triangle can leave at once. The current FIFO sends its head
-// beat whole, and the other FIFO becomes current once the patch is done and
-// its FIFO is empty.
+// patch tag, hold the current patch and the next. Each lane hands its
+// triangle to a holding register, and the triangle enters its FIFO once its
+// three points have left the point port and the FIFO has room, so every
+// stored triangle can leave at once. The current FIFO sends its head beat
+// whole through a two-beat output stage, and the other FIFO becomes current
+// once the patch is done and its FIFO is empty.
 module triangle_queue
   import vsu_pkg::*;
 (
@@ -35,29 +36,20 @@ module triangle_queue
   logic [1:0][4:0] tail;
   logic [1:0][5:0] span;
   logic [41:0] storage [2][8][4];
-  logic [2:0] beat_triangles;
 
   assign slot_mask = {slot_code[1], slot_code[1] | slot_code[0], 12'hfff};
 
-  // points of each offered triangle already transferred, and its slots
-  logic [LANES-1:0] points_out;
-  logic [LANES-1:0][41:0] in_slots;
+  // a is older than b
+  function automatic logic older(seq_t a, seq_t b);
+    seq_t behind;
+    behind = b - a;
+    return (behind != 16'd0) & ~behind[15];
+  endfunction
 
-  for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic [2:0] vertex_out;
-
-    for (genvar v = 0; v < 3; v++) begin : g_vertex
-      seq_t vertex;
-      seq_t behind;
-
-      assign vertex = in_triangle[i].vertex[v];
-      assign behind = transferred_seq - vertex;
-      assign vertex_out[v] = (behind != 16'd0) & ~behind[15];
-      assign in_slots[i][14*v +: 14] = vertex[13:0] & slot_mask;
-    end
-
-    assign points_out[i] = &vertex_out;
-  end
+  function automatic logic points_out(triangle_t triangle, seq_t transferred_before);
+    return older(triangle.vertex[0], transferred_before) & older(triangle.vertex[1], transferred_before)
+           & older(triangle.vertex[2], transferred_before);
+  endfunction
 
   // A FIFO closes once its patch is done, because the next triangles of that
   // tag belong to the patch after next.
@@ -68,59 +60,82 @@ module triangle_queue
       fifo_open[f] = (f[0] == current) ? (done_count == 8'd0) : (done_count <= 8'd1);
   end
 
-  // triangles taken and not yet sent, stored or staged
-  logic [1:0][2:0] staged_count;
-  logic [1:0][5:0] used;
+  // holding registers, one per lane
+  // A triangle is taken from its lane while its FIFO is open, and the point
+  // check is made on the held copy. The check is registered against the
+  // transfer count of the cycle before, which can only be late, never early,
+  // and it keeps the subtraction off the lane's ready.
+  logic [LANES-1:0] hold_valid;
+  logic [LANES-1:0] hold_tag;
+  logic [LANES-1:0] hold_out;
+  triangle_t [LANES-1:0] hold_triangle;
+  logic [LANES-1:0] hold_go;
+  logic [LANES-1:0] take_in;
 
-  always_comb begin
-    for (int f = 0; f < 2; f++)
-      used[f] = span[f] + {3'b000, staged_count[f]};
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign in_ready[i] = in_valid[i] & (~hold_valid[i] | hold_go[i]) & fifo_open[in_tag[i]];
+    assign take_in[i] = in_ready[i];
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        hold_valid[i] <= 1'b0;
+      else if (take_in[i])
+        hold_valid[i] <= 1'b1;
+      else if (hold_go[i])
+        hold_valid[i] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_in[i]) begin
+        hold_tag[i] <= in_tag[i];
+        hold_triangle[i] <= in_triangle[i];
+        hold_out[i] <= points_out(in_triangle[i], transferred_seq);
+      end else begin
+        hold_out[i] <= points_out(hold_triangle[i], transferred_seq);
+      end
+    end
   end
 
-  // Room, counting the lanes ahead that offer to the same FIFO. A FIFO takes
-  // four triangles a cycle at most, which binds only with more than four lanes.
+  // held slots, reduced by SLOT_COUNT
+  logic [LANES-1:0][41:0] hold_slots;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_slots
+    for (genvar v = 0; v < 3; v++) begin : g_vertex
+      seq_t vertex;
+
+      assign vertex = hold_triangle[i].vertex[v];
+      assign hold_slots[i][14*v +: 14] = vertex[13:0] & slot_mask;
+    end
+  end
+
+  // Room, counting the lanes ahead that hold a triangle for the same FIFO. A
+  // FIFO takes four triangles a cycle at most, which binds only with more
+  // than four lanes.
   logic [LANES-1:0][2:0] ahead;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       ahead[i] = '0;
       for (int j = 0; j < i; j++)
-        ahead[i] = ahead[i] + {2'b00, in_valid[j] & (in_tag[j] == in_tag[i])};
-      in_ready[i] = in_valid[i] & points_out[i] & fifo_open[in_tag[i]] & (ahead[i] < 3'd4)
-                    & ({1'b0, used[in_tag[i]]} + {4'd0, ahead[i]} < 7'(DEPTH));
+        ahead[i] = ahead[i] + {2'b00, hold_valid[j] & (hold_tag[j] == hold_tag[i])};
+      hold_go[i] = hold_valid[i] & hold_out[i] & (ahead[i] < 3'd4)
+                   & ({1'b0, span[hold_tag[i]]} + {4'd0, ahead[i]} < 7'(DEPTH));
     end
   end
 
-  // staging register, slots reduced by SLOT_COUNT
-  logic [LANES-1:0] staged_valid;
-  logic [LANES-1:0] staged_tag;
-  logic [LANES-1:0][41:0] staged_slots;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      staged_valid <= '0;
-    else
-      staged_valid <= in_ready;
-  end
-
-  always_ff @(posedge clk) begin
-    staged_tag <= in_tag;
-    staged_slots <= in_slots;
-  end
-
-  // nothing stored or staged, without the adder
+  // nothing stored or held
   logic [1:0] fifo_empty;
 
   for (genvar f = 0; f < 2; f++) begin : g_empty
-    logic [LANES-1:0] staged_here;
+    logic [LANES-1:0] held_here;
 
-    assign staged_here = staged_valid & ((f == 1) ? staged_tag : ~staged_tag);
-    assign fifo_empty[f] = (span[f] == 6'd0) & ~|staged_here;
+    assign held_here = hold_valid & ((f == 1) ? hold_tag : ~hold_tag);
+    assign fifo_empty[f] = (span[f] == 6'd0) & ~|held_here;
   end
 
-  assign busy = tri_valid | ~&fifo_empty | (done_count != 8'd0);
-
   // writes, appended to the open tail beat of each FIFO
+  logic [1:0][2:0] arriving;
+
   for (genvar f = 0; f < 2; f++) begin : g_fifo
     logic [LANES-1:0] member;
     logic [LANES-1:0][2:0] rank;
@@ -129,7 +144,7 @@ module triangle_queue
     assign fifo_tail = tail[f];
 
     for (genvar i = 0; i < LANES; i++) begin : g_member
-      assign member[i] = staged_valid[i] & (staged_tag[i] == 1'(f));
+      assign member[i] = hold_go[i] & (hold_tag[i] == 1'(f));
       if (i == 0) begin : g_first
         assign rank[i] = 3'd0;
       end else begin : g_next
@@ -137,7 +152,7 @@ module triangle_queue
       end
     end
 
-    assign staged_count[f] = rank[LANES-1] + {2'b00, member[LANES-1]};
+    assign arriving[f] = rank[LANES-1] + {2'b00, member[LANES-1]};
 
     for (genvar b = 0; b < 4; b++) begin : g_slot
       logic [1:0] offset;
@@ -151,11 +166,11 @@ module triangle_queue
         slots = '0;
         for (int i = 0; i < LANES; i++)
           if (rank[i] == {1'b0, offset})
-            slots = slots | ({42{member[i]}} & staged_slots[i]);
+            slots = slots | ({42{member[i]}} & hold_slots[i]);
       end
 
       always_ff @(posedge clk) begin
-        if ({1'b0, offset} < staged_count[f])
+        if ({1'b0, offset} < arriving[f])
           storage[f][place[4:2]][b] <= slots;
       end
     end
@@ -163,15 +178,17 @@ module triangle_queue
 
   // Head beat of the current FIFO. A partly filled head beat goes out only
   // in a cycle with nothing arriving for it, and its FIFO tail then moves on
-  // to the next beat.
+  // to the next beat. A beat leaves the FIFO whenever the spare output
+  // register is empty, so tri_ready never reaches the FIFO.
   logic [5:0] head_span;
   logic partial;
+  logic spare_valid;
   logic load;
   logic [2:0] take;
 
   assign head_span = span[current];
   assign partial = head_span < 6'd4;
-  assign load = (~tri_valid | tri_ready) & (head_span != 6'd0) & (~partial | (staged_count[current] == 3'd0));
+  assign load = ~spare_valid & (head_span != 6'd0) & (~partial | (arriving[current] == 3'd0));
   assign take = partial ? {1'b0, head_span[1:0]} : 3'd4;
 
   // patch switch
@@ -196,48 +213,63 @@ module triangle_queue
           span[f] <= '0;
         end else begin
           head[f] <= head[f] + {2'b00, load && f[0] == current};
-          tail[f] <= tail[f] + {2'b00, staged_count[f]};
-          span[f] <= span[f] + {3'b000, staged_count[f]} - ((load && f[0] == current) ? 6'd4 : 6'd0);
+          tail[f] <= tail[f] + {2'b00, arriving[f]};
+          span[f] <= span[f] + {3'b000, arriving[f]} - ((load && f[0] == current) ? 6'd4 : 6'd0);
         end
       end
     end
   end
 
-  // output beat
-  logic [3:0][41:0] head_slots;
+  // head beat, formatted for the port
+  logic [191:0] head_data;
 
   always_comb begin
-    for (int k = 0; k < 4; k++)
-      head_slots[k] = storage[current][head[current]][k];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      tri_valid <= 1'b0;
-    else if (load)
-      tri_valid <= 1'b1;
-    else if (tri_ready)
-      tri_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (load)
-      beat_triangles <= take;
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_beat
-    logic [41:0] slots;
-
-    assign slots = head_slots[k];
-
-    always_ff @(posedge clk) begin
-      if (load && k < take)
-        tri_data[48*k +: 48] <= {2'b00, slots[41:28], 2'b00, slots[27:14], 2'b00, slots[13:0]};
-      else if (load)
-        tri_data[48*k +: 48] <= {3{SLOT_EMPTY}};
+    for (int k = 0; k < 4; k++) begin
+      logic [41:0] slots;
+      slots = storage[current][head[current]][k];
+      if (k < take)
+        head_data[48*k +: 48] = {2'b00, slots[41:28], 2'b00, slots[27:14], 2'b00, slots[13:0]};
+      else
+        head_data[48*k +: 48] = {3{SLOT_EMPTY}};
     end
   end
 
+  // Output stage: the port register and a spare behind it. The spare takes
+  // the head beat in a cycle that the port is held, so tri_ready only
+  // enables the port register and the two valid bits.
+  logic [191:0] spare_data;
+  logic [2:0] spare_triangles;
+  logic [2:0] beat_triangles;
+  logic port_free;
+
+  assign port_free = ~tri_valid | tri_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tri_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (port_free)
+        tri_valid <= spare_valid | load;
+      spare_valid <= ~port_free & (spare_valid | load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_data <= head_data;
+      spare_triangles <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      tri_data <= spare_valid ? spare_data : head_data;
+      beat_triangles <= spare_valid ? spare_triangles : take;
+    end
+  end
+
+  assign busy = tri_valid | spare_valid | ~&fifo_empty | (done_count != 8'd0);
   assign transferred = (tri_valid & tri_ready) ? beat_triangles : 3'd0;
 
 endmodule

@@ -167,6 +167,10 @@ module pemba_vsu_tb;
   bit triangle_hold = 1'b0;
   logic [191:0] triangle_hold_data = '0;
 
+  // entries written by the last finished patch, by tag, with their oldest sequence number
+  int last_patch_number = -1;
+  int last_entry_oldest[longint];
+
   // mesh building
   int edge_factor_table[int];
   int next_alone_x = 0;
@@ -215,6 +219,8 @@ module pemba_vsu_tb;
     slot_count_core = slot_count_register;
     window = slot_count_core - 2048;
     progress_cycle = cycle;
+    last_patch_number = -1;
+    last_entry_oldest.delete();
   endfunction
 
   // patch accepted
@@ -307,6 +313,7 @@ module pemba_vsu_tb;
     if (patch.emitted[index])
       report($sformatf("%s: point (%04h, %04h) emitted twice", patch.describe(), u, v));
     patch.emitted[index] = 1'b1;
+    patch.emitted_seq[index] = seq;
     tag_slot(patch, index, seq);
   endfunction
 
@@ -483,8 +490,36 @@ module pemba_vsu_tb;
     end
   endfunction
 
+  function automatic int tag_uses(patch_expectation patch, longint tag);
+    int uses;
+    uses = 0;
+    for (int e = 0; e < patch.sides; e++)
+      if (patch.edge_lookup[e] && patch.edge_tag[e] == tag)
+        uses++;
+    return uses;
+  endfunction
+
+  // oldest sequence number among an edge's points, both corners included
+  function automatic int edge_oldest(patch_expectation patch, int e);
+    int oldest;
+    int corner;
+    oldest = -1;
+    corner = patch.corner_index[(e + 1) % patch.sides];
+    foreach (patch.point_side[index]) begin
+      if (patch.point_side[index] == e || index == corner) begin
+        int seq;
+        seq = patch.emitted[index] ? patch.emitted_seq[index] : patch.reused_seq[index];
+        if (seq >= 0 && (oldest < 0 || seq < oldest))
+          oldest = seq;
+      end
+    end
+    return oldest;
+  endfunction
+
   function automatic void finish_patch(patch_expectation patch);
     int allocation_start;
+    int interior[4];
+    int shared[4];
     allocation_start = (patch.number == 0) ? 0 : marker_seq[patch.number - 1];
     if (patch.number > 0)
       marker_seq.delete(patch.number - 1);
@@ -508,33 +543,57 @@ module pemba_vsu_tb;
     // an edge is shared whole, corners with it
     if (!patch.culled) begin
       for (int e = 0; e < patch.sides; e++) begin
-        int interior;
-        int shared;
         int next_corner;
-        interior = 0;
-        shared = 0;
+        interior[e] = 0;
+        shared[e] = 0;
         foreach (patch.point_side[index]) begin
           if (patch.point_side[index] == e && !patch.point_corner[index]) begin
-            interior++;
+            interior[e]++;
             if (patch.reused_seq[index] >= 0)
-              shared++;
+              shared[e]++;
           end
         end
         next_corner = patch.corner_index[(e + 1) % patch.sides];
-        if (shared > 0 && shared < interior)
-          report($sformatf("%s: edge %0d shares %0d of its %0d interior points", patch.describe(), e, shared,
-                           interior));
-        if (shared > 0 && shared == interior &&
+        if (shared[e] > 0 && shared[e] < interior[e])
+          report($sformatf("%s: edge %0d shares %0d of its %0d interior points", patch.describe(), e, shared[e],
+                           interior[e]));
+        if (shared[e] > 0 && shared[e] == interior[e] &&
             (patch.reused_seq[patch.corner_index[e]] < 0 || patch.reused_seq[next_corner] < 0))
           report($sformatf("%s: edge %0d shared without both its corners", patch.describe(), e));
         if (patch.edge_lookup[e]) begin
           seen_lookups++;
-          if (interior == 0)
+          if (interior[e] == 0)
             unsure_lookups++;
-          else if (shared == interior)
+          else if (shared[e] == interior[e])
             seen_hits++;
         end
       end
+    end
+
+    // The patch right after the one that wrote an entry must hit it while the entry is young enough.
+    // The margin covers the points that the patch's own lanes allocate before its lookups.
+    if (!patch.culled && !patch.new_draw && patch.number == last_patch_number + 1) begin
+      for (int e = 0; e < patch.sides; e++) begin
+        longint tag;
+        int age;
+        tag = patch.edge_tag[e];
+        if (!patch.edge_lookup[e] || interior[e] == 0 || tag_uses(patch, tag) != 1 ||
+            !last_entry_oldest.exists(tag))
+          continue;
+        age = allocation_start - last_entry_oldest[tag];
+        if (age <= slot_count_core - 4096 - 256 && shared[e] != interior[e])
+          report($sformatf("%s: edge %0d missed the entry that patch %0d wrote for it %0d allocations earlier",
+                           patch.describe(), e, last_patch_number, age));
+      end
+    end
+
+    // entries this patch wrote
+    last_patch_number = patch.number;
+    last_entry_oldest.delete();
+    if (!patch.culled) begin
+      for (int e = 0; e < patch.sides; e++)
+        if (patch.edge_lookup[e] && interior[e] > 0 && shared[e] == 0 && tag_uses(patch, patch.edge_tag[e]) == 1)
+          last_entry_oldest[patch.edge_tag[e]] = edge_oldest(patch, e);
     end
 
     // every expected triangle arrived
@@ -941,6 +1000,129 @@ module pemba_vsu_tb;
     return raw;
   endfunction
 
+  function automatic int bit_distance(int a, int b);
+    return $countones(a ^ b);
+  endfunction
+
+  // Pairs of quads whose edge tags differ in exactly one bit of the edge ID, the factor or the
+  // partitioning. The first quad of a pair starts a draw, so the second can only share by a false match.
+  function automatic void send_near_misses();
+    int flips[$];
+    int ids[4];
+    int factors[4];
+    int second_ids[4];
+    int second_factors[4];
+    int partitions[4][2];
+
+    // edge ID bits 0 to 23, then factor bits 0 to 13, each with the bit set in the first quad and then clear
+    for (int b = 0; b < 38; b++) begin
+      flips.push_back(2 * b);
+      flips.push_back(2 * b + 1);
+    end
+    while (flips.size() > 0) begin
+      for (int e = 0; e < 4; e++) begin
+        bit unique_id;
+        do begin
+          ids[e] = $urandom_range('hffffff);
+          unique_id = 1'b1;
+          for (int f = 0; f < e; f++)
+            if (bit_distance(ids[e], ids[f]) < 4)
+              unique_id = 1'b0;
+        end while (!unique_id);
+        factors[e] = 'h0a00;
+        second_ids[e] = ids[e];
+        second_factors[e] = factors[e];
+        if (flips.size() > 0) begin
+          int flip;
+          int position;
+          bit set_first;
+          flip = flips.pop_front();
+          position = flip / 2;
+          set_first = flip % 2 == 0;
+          if (position < 24) begin
+            ids[e] = set_first ? ids[e] | (1 << position) : ids[e] & ~(1 << position);
+            second_ids[e] = ids[e] ^ (1 << position);
+          end else begin
+            factors[e] = set_first ? factors[e] | (1 << (position - 24)) : factors[e] & ~(1 << (position - 24));
+            second_factors[e] = factors[e] ^ (1 << (position - 24));
+          end
+        end
+      end
+      send_flip_pair(1, 1, ids, factors, second_ids, second_factors);
+    end
+
+    // partitionings: integer against fractional-odd and fractional-even, both ways
+    partitions = '{'{0, 1}, '{1, 0}, '{0, 2}, '{2, 0}};
+    foreach (partitions[i]) begin
+      for (int e = 0; e < 4; e++) begin
+        ids[e] = (14 << 20) | (i << 4) | e;
+        factors[e] = 'h0a00;
+      end
+      send_flip_pair(partitions[i][0], partitions[i][1], ids, factors, ids, factors);
+    end
+  endfunction
+
+  function automatic void send_flip_pair(int first_partition, int second_partition, int ids[4], int factors[4],
+                                         int second_ids[4], int second_factors[4]);
+    int x;
+    x = next_alone_x;
+    next_alone_x += 4;
+    send(patch_word(0, first_partition, 1'b0, 1'b1, factors, '{'h0300, 'h0300}, ids, 4'hf),
+         placement(x, 4000, 1, 0, 0, 1));
+    send(patch_word(0, second_partition, 1'b1, 1'b0, second_factors, '{'h0300, 'h0300}, second_ids, 4'hf),
+         placement(x + 2, 4000, 1, 0, 0, 1));
+  endfunction
+
+  function automatic int point_count(logic [255:0] word);
+    patch_expectation probe;
+    patch_item_t item;
+    item.word = word;
+    item.place = placement(0, 0, 1, 0, 0, 1);
+    probe = new(0, item, 8192, 0);
+    return probe.point_u.size();
+  endfunction
+
+  // An entry's age must come from its own write. After a new draw, early entries are written, then
+  // about 3,600 points without sharing, then one late entry, which the next patch must hit. The early
+  // entries are still valid then, so the late entry is written above them.
+  function automatic void send_age_probe(int early_entries);
+    int x;
+    int ids[4];
+    int filled;
+    logic [255:0] word;
+    x = next_alone_x;
+    next_alone_x += 4;
+    for (int e = 0; e < 4; e++)
+      ids[e] = (13 << 20) | ((x & 'hffff) << 2) | e;
+    send(patch_word(0, 1, 1'b0, 1'b1, '{'h0300, 'h0300, 'h0300, 'h0300}, '{'h0300, 'h0300}, ids, 4'hf),
+         placement(x, 4100, 1, 0, 0, 1));
+    for (int e = 0; e < 4; e++)
+      ids[e] = (13 << 20) | (((x + 1) & 'hffff) << 2) | e;
+    send(patch_word(0, 1, 1'b0, 1'b0, '{'h0300, 'h0300, 'h0300, 'h0300}, '{'h0300, 'h0300}, ids,
+                    4'((1 << (early_entries - 4)) - 1)),
+         placement(x + 1, 4100, 1, 0, 0, 1));
+
+    // filler without sharing
+    filled = 0;
+    while (filled < 3500) begin
+      int factor;
+      factor = (filled + 300 <= 3600) ? 'h1000 : 'h0300;
+      word = patch_word(0, 1, 1'b0, 1'b0, '{factor, factor, factor, factor}, '{factor, factor}, ids, 4'h0);
+      filled += point_count(word);
+      send_alone(0, 1, 1'b0, '{factor, factor, factor, factor}, '{factor, factor}, 4'h0);
+    end
+
+    // the late entry, and the patch below it that shares its edge 0
+    for (int e = 0; e < 4; e++)
+      ids[e] = (13 << 20) | (((x + 2) & 'hffff) << 2) | e;
+    send(patch_word(0, 1, 1'b0, 1'b0, '{'h1c00, 'h1c00, 'h1c00, 'h1c00}, '{'h1c00, 'h1c00}, ids, 4'h1),
+         placement(x + 2, 4101, 1, 0, 0, 1));
+    ids[2] = ids[0];
+    ids[0] = (13 << 20) | (((x + 3) & 'hffff) << 2);
+    send(patch_word(0, 1, 1'b1, 1'b0, '{'h0500, 'h0500, 'h1c00, 'h0500}, '{'h0500, 'h0500}, ids, 4'h4),
+         placement(x + 2, 4100, 1, 0, 0, 1));
+  endfunction
+
   // mesh of unit cells; a cell is a quad, or two triangles split along its diagonal
   typedef struct {
     int mesh;
@@ -1241,6 +1423,9 @@ module pemba_vsu_tb;
     m.inside_low = 'h0200;
     m.inside_high = 'h0a00;
     send_mesh(m);
+
+    // near misses of the lookup key
+    send_near_misses();
     wait_drained(4000);
   endtask
 
@@ -1263,6 +1448,10 @@ module pemba_vsu_tb;
     m.inside_low = 'h3c01;
     m.inside_high = 'h3f00;
     send_mesh(m);
+
+    // entry ages, with six and then seven early entries
+    send_age_probe(6);
+    send_age_probe(7);
     wait_drained(4000);
   endtask
 
@@ -1321,6 +1510,18 @@ module pemba_vsu_tb;
     m.inside_low = 'h0a00;
     m.inside_high = 'h1200;
     send_mesh(m);
+
+    // long edges around insides of any size, so that the edge unit is at times the oldest requester when
+    // credits run low
+    for (int i = 0; i < 12; i++) begin
+      int edges[4];
+      int inner[2];
+      for (int e = 0; e < 4; e++)
+        edges[e] = random_factor('h3000, 'h3f00);
+      inner[0] = random_factor('h0100, 'h3f00);
+      inner[1] = random_factor('h0100, 'h3f00);
+      send_alone(0, 1, 1'(i % 2), edges, inner, 4'h0);
+    end
     wait_drained(6000);
     check_counters(1'b0);
     if (next_seq <= 4096)
@@ -1440,9 +1641,11 @@ module pemba_vsu_tb;
     wait_drained(4000);
     check_counters(1'b1);
 
-    // a counter read while the core is in reset completes at once with PSLVERR
+    // A counter read while the core is in reset completes at once with PSLVERR. The odd length puts
+    // the reset's release on the other core_clk parity against apb_clk, so that counter snapshots are
+    // taken an odd number of cycles after a reset too.
     fork
-      core_reset(120);
+      core_reset(121);
       begin
         repeat (6) @(posedge apb_clk);
         apb_expect(ADDRESS_STATUS, 32'd0, 32'd1);

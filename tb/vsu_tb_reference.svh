@@ -104,6 +104,7 @@ class patch_expectation;
 
   // scoreboard state
   bit emitted[$];
+  int emitted_seq[$];
   int reused_seq[$];
   int triangles_seen;
   bit marker_seen;
@@ -303,6 +304,7 @@ class patch_expectation;
     point_side.push_back(side);
     point_corner.push_back(corner);
     emitted.push_back(0);
+    emitted_seq.push_back(-1);
     reused_seq.push_back(-1);
     local_index[local_key] = index;
     global_index[global_key(u, v)] = index;

@@ -1,0 +1,147 @@
+Pemba-VSU verification
+======================
+
+The top-level testbench drives ``pemba_vsu`` through its ports alone. A
+reference class builds every accepted patch's points and triangles from the
+function page, and a scoreboard checks each point beat, triangle beat,
+credit transfer and register read against it and against a model of the
+vertex cache. One bench build serves twelve runs, chosen with ``+test=``, and
+sign-off's bench, coverage and mutant checks run all twelve.
+
+Checks
+------
+
+The scoreboard applies these rules in every run. A run fails on the first
+report, and a run that makes no transfer for 4,000 cycles (6,000 under
+stalls or credit starvation) or runs past 400 us fails as a hang.
+
+=====================  ================================================================
+item                   rule
+=====================  ================================================================
+points                 Every point of a patch arrives once, new or shared, at a position
+                       of the patch. Its slot is the allocation count modulo SLOT_COUNT,
+                       it is never issued beyond the credits returned, and never while
+                       the vertex cache still holds it.
+markers                Exactly one end-of-patch marker follows each accepted patch.
+triangles              Each patch delivers exactly its expected triangles, with the
+                       winding bit applied. Every vertex is a slot already transferred,
+                       not yet freed, at a point of the same patch.
+sharing                An edge is shared whole, with both corners, and only from an
+                       entry of the same edge ID, partitioning and effective factor in
+                       the same draw. The entry is at most SLOT_COUNT - 4096
+                       allocations old, and nothing is shared at SLOT_COUNT 4096.
+next patch hits        When a patch wrote an entry, the patch right after it must hit
+                       that entry, unless the entry is more than SLOT_COUNT - 4352
+                       allocations old when that patch starts allocating.
+handshakes             Valid stays high with unchanged data until the transfer. A
+                       configured core takes every credit offer. No port accepts or
+                       offers a transfer in reset, and ``patch_ready`` stays low while
+                       CTRL.ENABLE is clear.
+counters               PATCHES to TRIANGLES read back exactly what the bench saw. HITS
+                       lies between the hits it saw and that number plus the lookups it
+                       cannot judge. Where the bench knows every lookup, HITS plus
+                       MISSES equals their number.
+throughput             The workload, factor8 and edge32 runs fail below 0.75 triangles
+                       per lane per cycle.
+=====================  ================================================================
+
+The next-patch rule follows from the interface page (sections Edge sharing
+and Where requests meet). Until another patch writes the table, an entry
+leaves it only by age or a new draw, so the patch that follows sees it. The
+256 allocations below the age limit cover the ring-1 points that the patch's
+own lanes may allocate before its lookups.
+
+Runs
+----
+
+============  =========================================================================
+run           stimulus and what it covers
+============  =========================================================================
+workload      Quad mesh of 5 x 8 with fractional-odd factors from 8 to 32 and sharing.
+              Prints the triangle, cycle and lane figures.
+factor8       Quad mesh of 10 x 8, every factor 8.0, the worst case for patch order.
+edge32        Quad mesh of 8 x 6 with edge factors 32 and inside factors 8.
+corners       Factor corner values on every edge and inside factor, for every
+              partitioning and both domains, factors in steps of 1/256 across the
+              odd and even boundaries at 3.0 and 4.0, full-size patches, culled and
+              reserved patches, then the counters.
+ones          All-one quads and triangles in rows (more than 20 in a row), then small
+              patches of every kind.
+grid          Meshes with triangles, second users of an edge with the same count but
+              another factor, a mesh repeated as a new draw, mixed partitionings with
+              whole factors and fractional-even. Then pairs of quads whose edge tags
+              differ in exactly one bit of the edge ID, the factor or the
+              partitioning, in both directions. The first quad of each pair starts a
+              draw, so the second can share only by a false match.
+wide_grid     A row longer than the sharing window, a row of the largest
+              fractional-odd patches, and two entry-age probes. Each probe writes the
+              first six or seven entries after a new draw, then about 3,600 points
+              without sharing, then one late entry that the next patch must hit. The
+              late entry's age is only right if it comes from its own write.
+small_rings   Meshes of small patches, more than 16 rings in flight.
+backpressure  Random stalls on both outputs with occasional long ones, gaps between
+              patches and between credit returns.
+credits       SLOT_COUNT 4096 with credits returned in bursts, and long edges that
+              make the edge unit the oldest requester below the credit reserve. Then
+              SLOT_COUNT 16384 from a core reset. Slot IDs wrap in both.
+registers     Register map, refused writes and strobes, ENABLE cleared with traffic,
+              the counters, a counter read during a core reset, and the counters
+              after that reset. The reset lasts an odd number of cycles, so counter
+              snapshots are also taken an odd number of core cycles after a reset.
+resets        Core reset alone in mid-traffic with a new SLOT_COUNT and a patch in
+              the first ready cycle, APB reset alone in mid-traffic, and an APB reset
+              with the bus idle followed by a write in its first cycle.
+============  =========================================================================
+
+Sign-off figures
+----------------
+
+These come from ``signoff run signoff/pemba_vsu.toml --only
+lock,design,bench,mutants`` and ``--only coverage`` on the tree with the
+two-patch ring scheduler. The bench's own figures in that run were 39,584
+triangles in 13,536 cycles on three lanes (0.975 per lane per cycle), with
+factor8 at 0.846 and edge32 at 0.856. The twelve runs took 3.9 s of
+simulation together.
+
+=====================  ====================  ==============================
+check                  result                bar
+=====================  ====================  ==============================
+lines                  1,793 of 1,793, 100%  90%
+branches               862 of 864, 99.8%     90%
+mutants, all           27 of 30, 90%         85%
+mutants, control       18 of 20, 90%         70%
+=====================  ====================  ==============================
+
+The two branches not reached cannot be reached. With an even count the
+middle index is count/2, which still counts as rising, so a middle index on
+the falling half exists only for an odd count, and the even arm of that
+select in the point generator and in the stitcher's key path is never taken.
+
+Five mutants survive. Two of them only move outputs by some cycles, and for
+the other three we found no input that changes an output.
+
+================================  ===========================================================
+mutant                            why the bench cannot catch it
+================================  ===========================================================
+lane 2 generator ``busy`` stuck   The clock gate would close on a working point generator
+at 0                              only while the lane's stitcher holds no job and nothing is
+                                  offered to it. Lane 2 gets a generation task only while
+                                  lanes 0 and 1 hold one, and it then usually also takes the stitch
+                                  job that reads the side it generates. With a monitor in a
+                                  scratch copy of the RTL, 400 random patch streams with
+                                  credit and output stalls never reached that state.
+``gen_empty[1]`` stuck at 0       These are the flags of side 1 of a centre-point ring. Every
+                                  stitch job reads only side 0 of such a ring, and the flags
+                                  are set again when the slot opens, so no output changes.
+``opened_ring`` not cleared at    The stale count lets the first stitch jobs of a patch go out
+acceptance                        before ring 1 opens. Ring 1 opens in the cycle after
+                                  acceptance unless all 16 ring slots are taken, and the
+                                  stitch jobs cannot load earlier than that. With the mutant
+                                  in a scratch copy, 200 random patch streams passed.
+stitcher ``favour`` reset         Only which chain reads first after a reset changes. The
+inverted                          triangles and their order stay the same, and only their
+                                  cycle can move.
+``pair`` inverted in the read     A single read of entry 0 waits for the whole side, and a
+condition                         paired read of entries 0 and 1 waits for row 0, which is
+                                  written whole. The data are the same, only later.
+================================  ===========================================================
