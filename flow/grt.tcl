@@ -17,20 +17,32 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/grt_congestion.rpt
 
-# timing repair on the routed estimate
+# setup repair on the routed estimate
+# The router follows each change, so the repair sees routed wires.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $report_dir/grt_before_repair.txt
 report_worst_slack -min -digits 1 >> $report_dir/grt_before_repair.txt
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold \
+repair_timing -setup \
   -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
-  -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \
   -max_utilization $::env(MAX_UTILIZATION_PCT) \
   -repair_tns $::env(REPAIR_TNS_PCT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 
+# hold repair, then a fresh route
+# In incremental mode the router looks for congested neighbours after every
+# hold buffer, and on this block that took over an hour without finishing
+# its first pass. The hold buffers are therefore placed against the routed
+# estimate of the wires already there, and the block is routed again.
+estimate_parasitics -global_routing
+repair_timing -hold \
+  -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT)
+detailed_placement
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $report_dir/grt_congestion_final.rpt
 check_placement -verbose
 global_connect
 write_db $::env(FLOW_DIR)/6_grt.odb
