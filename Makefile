@@ -30,9 +30,9 @@ $(BUILD)/sim/Vpemba_vsu_tb: $(RTL_FILES) $(SIM_MODELS) $(wildcard tb/*.sv tb/*.s
 sim: $(BUILD)/sim/Vpemba_vsu_tb
 	$(BUILD)/sim/Vpemba_vsu_tb +test=$(TEST) +period_ns=1.25
 
-# sign-off's bench and mutants, as CI runs them
+# sign-off's bench, coverage and mutants, as CI runs them
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # sign-off's constraint and tap checks on the placed database
 early: $(BUILD)/flow/4_place.odb
@@ -45,7 +45,7 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test bench place early floorplan-check floorplan-check-bad
+ci: model-test bench xcheck xcheck-bad place early floorplan-check floorplan-check-bad
 
 # Sign-off from the final layout, then the project's own checks. Each part
 # runs whatever the other gives, and the target fails if either failed.
