@@ -31,18 +31,12 @@ repair_timing -setup \
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 
-# hold repair, then a fresh route
-# In incremental mode the router looks for congested neighbours after every
-# hold buffer, and on this block that took over an hour without finishing
-# its first pass. The hold buffers are therefore placed against the routed
-# estimate of the wires already there, and the block is routed again.
-estimate_parasitics -global_routing
-repair_timing -hold \
-  -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \
-  -max_utilization $::env(MAX_UTILIZATION_PCT)
-detailed_placement
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $report_dir/grt_congestion_final.rpt
+# Hold is not repaired here. On the routed estimate each hold buffer cost
+# about 2.4 s (the repair had placed 1,270 of them in 50 minutes on this
+# block), and in the router's incremental mode it made no progress in an
+# hour. Hold is repaired after the tree on placement estimates with a
+# margin, and what the routed wires take from it is left to the ECO stage
+# on extracted parasitics.
 check_placement -verbose
 global_connect
 write_db $::env(FLOW_DIR)/6_grt.odb

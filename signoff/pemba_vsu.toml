@@ -2,10 +2,14 @@ include = "signoff/pemba_vsu.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's output folder; another run's folder is given with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/8_final.odb"
-gds = "build/flow/8_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/8_final.odb"
+gds = "$flow/8_final.gds"
 
 # modes
 [[mode]]
