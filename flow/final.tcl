@@ -8,7 +8,15 @@ set report_dir $::env(REPORT_DIR)
 set flow_dir $::env(FLOW_DIR)
 
 # fill
-filler_placement $fill_cells
+# A gap takes the implant of the cells beside it, so fill comes in every
+# flavour in use.
+set fill_masters {}
+foreach name $fill_cells {
+  foreach vt $vt_list {
+    lappend fill_masters [regsub {_L$} $name _[dict get {LVT L RVT R SLVT SL} $vt]]
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 write_db $flow_dir/8_final.odb
@@ -34,7 +42,7 @@ write_endpoint_slack $report_dir/route_endpoints.txt 1000
 
 # netlist and DEF
 set physical_only {}
-foreach master [concat $fill_cells $decap_cells [list $tap_cell]] {
+foreach master [concat $fill_masters $decap_cells [list $tap_cell]] {
   lappend physical_only $master
 }
 write_verilog -remove_cells $physical_only $flow_dir/8_final.v
