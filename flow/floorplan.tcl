@@ -58,6 +58,11 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set needed [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 set half [expr {($needed + 2 * $margin * (2 * $leg - 2 * $margin)) / (3 * $leg - 4 * $margin)}]
 set half [snap $half $site_width]
+
+# From RTL freeze on the box width is fixed, and the utilization follows.
+if {$::env(OUTLINE_WIDTH_UM) ne ""} {
+  set half [snap [expr {$::env(OUTLINE_WIDTH_UM) / 2.0}] $site_width]
+}
 set width [expr {2 * $half}]
 set core_area [expr {$half * (3 * $leg - 4 * $margin) - 2 * $margin * (2 * $leg - 2 * $margin)}]
 set die_area [expr {0.75 * $width * $height}]

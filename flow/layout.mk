@@ -5,6 +5,8 @@
 # core margin is four rows. The patch column, the two channels and the hold
 # band set where the macros go.
 export LEG_HEIGHT_UM ?= 96
+# The outline fixed at RTL freeze, from the scan-swapped netlist at 53%
+export OUTLINE_WIDTH_UM ?= 278.424
 export CORE_MARGIN_UM ?= 1.08
 export PATCH_COLUMN_UM ?= 28
 export TABLE_CHANNEL_UM ?= 30
@@ -66,7 +68,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/7_route.odb
-final: $(FLOW_DIR)/8_final.gds
+final: $(FLOW_DIR)/8_final.gds $(REPORT_DIR)/final.png
 
 # These stages time setup only, so they read the slow corner alone.
 $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/4_place.odb: export CORNERS = slow
@@ -97,6 +99,10 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(FLOW)/route.tcl $(LAYOUT_INPUTS
 
 $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_route.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,8_final,$(FLOW)/final.tcl) || (rm -f $@ && false)
+
+$(REPORT_DIR)/final.png: $(FLOW_DIR)/8_final.gds $(FLOW)/routed_image.py
+	klayout -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd image=$@ -r $(FLOW)/routed_image.py
 
 # The floorplan check must refuse the bad settings and chains kept under
 # tests/cases, with a line for each fault listed there.
