@@ -166,8 +166,22 @@ standard cells           about 50k   measured at synthesis
 =======================  ==========  =================================
 
 With about 10,000 um2 of standard cells the L needs about 29,500 um2 of core
-at 53%, a box of about 205 um by 192 um. The measured figures and the frozen
-outline are recorded in the run records.
+at 53%, a box of about 205 um by 192 um. The measured netlist is larger.
+
+The outline is fixed at RTL freeze from the scan-swapped netlist of commit
+b35595f (105,549 cells at synthesis, 13,793.5 um2, plus 1,327.3 um2 for the
+scan swap and 5,617.9 um2 of macros) at 53% starting utilization:
+
+==========================  ==========================================
+item                        value
+==========================  ==========================================
+bounding box                278.424 um x 192.24 um
+notch                       from (139.212, 96.12) um to the northeast
+                            corner
+die area (the L)            40,143.2 um2
+core area                   39,131.2 um2
+starting utilization        53.0%
+==========================  ==========================================
 
 Verification
 ------------
