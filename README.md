@@ -10,24 +10,35 @@ with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
 ![placed layout](doc/images/pemba_vsu_placed.png)
 
-The design is **not signed off**. This is the trial netlist: the full RTL, its
-testbench and the flow through placement. Clock tree, routing, GDS and the
-sign-off run come next.
+The design is **not signed off**. The RTL is frozen at commit b35595f, and
+the flow runs from synthesis to GDS. The first full pass (runs r04 to r06)
+closes setup at placement and after the clock tree; its global-route and
+routed figures, and what is still open, are listed below.
+
+## RTL freeze
+
+The RTL is frozen at **b35595f**. The outline is fixed from that netlist
+after the scan swap at 53% starting utilization: a box of 278.424 um by
+192.24 um with the northeast quarter cut out, 40,143.2 um2 of die and
+39,131.2 um2 of core (`OUTLINE_WIDTH_UM` in `flow/layout.mk`, and the plan's
+sizes). A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 38 ps uncertainty | 800 MHz | WNS -231.2 ps after placement, ideal clocks, no timing repair yet (stage target -62 ps) | r03, 3bf2a6c |
-| apb_clk | 100 MHz, asynchronous | constrained, not yet timed after placement | |
-| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.975 (39,584 triangles in 13,530 cycles, 3 lanes); factor8 0.853, edge32 0.856 | sign-off bench, 6aace88 |
+| core_clk at SS, 5% OCV, 38 ps uncertainty | 800 MHz | placement +3.3 ps (ideal clocks); clock tree +3.4 ps; global route -53.1 ps setup, -58.1 ps hold (no hold repair at that stage) | r04, r05, b35595f |
+| placement stage | WNS no worse than -62 ps | +3.3 ps, TNS 0 | r04, b35595f |
+| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.974 (39,584 triangles in 13,540 cycles, 3 lanes); factor8 0.846, edge32 0.856 | sign-off bench, b35595f |
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
-| standard cells | about 50,000 (estimate) | 104,223 after synthesis with 3 lanes (113,815 with 4) | r01, r03 |
-| starting utilization of the L | 53% | 53.0% at the floorplan, die 275.4 x 192.24 um | r03, 3bf2a6c |
-| routing layers | signals M1 to M7, M8 and M9 for power | set in the flow, not yet routed | |
-| SLVT share | at most 35% of cells | 9.5% at synthesis | r03, 3bf2a6c |
-| static IR drop | at most 2% per rail | not yet measured | |
-| scan | eight chains, shift at 100 MHz | eight chains stitched at placement; shift not yet simulated | r03 |
+| standard cells | about 50,000 (estimate) | 105,549 after synthesis; 118,712 after global route | r04, r05 |
+| starting utilization of the L | 53% | 53.0% at the floorplan, 53.8% after placement | r04, b35595f |
+| routing layers | signals M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; detailed route on M2 to M7 with pin access on M1 | r05 |
+| SLVT share | at most 35% of cells | 9.2% at synthesis | r04 |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off coverage, b35595f |
+| mutants | sign-off's bars | 27 of 30, 18 of 20 in control logic | sign-off mutants, b35595f |
+| four-state run after reset | no unknown control output | passes (990 core_clk samples) | own check, b35595f |
 
 Run records are in [runs/](runs/index.rst). Open items are listed with their
 figures in `signoff/pending`. Figures from the sign-off command are marked as
@@ -35,16 +46,21 @@ such; the rest come from the flow's own reports.
 
 ## What is open
 
-- Placed timing: WNS -231.2 ps at SS against the stage's -62 ps, with no
-  timing repair in the placement stage yet. The worst paths start at
-  `tri_ready` and inside the edge unit (run r03).
+- Hold after routing: the global-route stage repairs setup only, because
+  hold repair against routed estimates was far too slow on this block (run
+  r05). The ECO stage that repairs hold on extracted parasitics is not
+  written yet.
+- Clock tree: the gated branches arrive about 200 ps before the rest, so the
+  latency spread is large and port registers sit up to 39 ps from the
+  clock's mean after the tree (the project's check holds 30 ps). The scan
+  chains mix branches, which cost about 9,400 hold buffers.
+- Layer RC: the kit's per-layer resistance figures that the flow uses for
+  M2 to M4 lie 13 to 55% above OpenRCX on a routed trial region; the figures
+  must come from the extraction of the routed block.
 - Size: the synthesized netlist is about twice the specification's estimate,
   mostly storage in flops with enable multiplexers (run r01).
-- Five of the fifty mutants survive the bench (within sign-off's bars); each
-  still needs a sharper test.
-- Clock tree, routing, GDS, the full sign-off and the project's own
-  post-layout scripts (four-state run, scan shift, SLVT share, port-register
-  skew, the two correlations).
+- Sign-off in full, the scan shift on the final netlist and the setup margin
+  table wait for the routed database (see the run table).
 
 ## Layout of the repository
 
@@ -64,7 +80,7 @@ such; the rest come from the flow's own reports.
 ## Tools
 
 The project needs the installed ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, KLayout,
+(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 Python 3 with pytest, and the `signoff` command, which is the project's
 sign-off. `rumur` (Debian) runs the Murphi models.
 
@@ -72,11 +88,12 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design and bench checks, the flow through placement, sign-off's early checks on the placed database and the floorplan check |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the four-state run and its bad case, the flow through placement, sign-off's early checks on the placed database and the floorplan check with its bad case |
 | `make sim TEST=workload` | one bench run in Verilator |
-| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow, stage by stage, into `build/flow/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow, stage by stage, into `build/flow/` |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | the full sign-off run |
+| `make signoff` | the flow to GDS, the full sign-off run, then the project's own checks (`make own-checks`) |
+| `make layout-checks-bad`, `make sim-checks-bad` | each own check refusing its bad case |
 
 `build/` is not committed. `make` rebuilds every result from the committed
 files.
