@@ -97,11 +97,10 @@ Sign-off figures
 ----------------
 
 These come from ``signoff run signoff/pemba_vsu.toml --only
-lock,design,bench,mutants`` and ``--only coverage`` on the tree with the
-two-patch ring scheduler. The bench's own figures in that run were 39,584
-triangles in 13,536 cycles on three lanes (0.975 per lane per cycle), with
-factor8 at 0.846 and edge32 at 0.856. The twelve runs took 3.9 s of
-simulation together.
+lock,design,bench,mutants,coverage`` on the frozen RTL (commit b35595f). The
+bench's own figures in that run were 39,584 triangles in 13,540 cycles on
+three lanes (0.974 per lane per cycle), with factor8 at 0.846 and edge32 at
+0.856.
 
 =====================  ====================  ==============================
 check                  result                bar
@@ -117,8 +116,10 @@ middle index is count/2, which still counts as rising, so a middle index on
 the falling half exists only for an odd count, and the even arm of that
 select in the point generator and in the stitcher's key path is never taken.
 
-Five mutants survive. Two of them only move outputs by some cycles, and for
-the other three we found no input that changes an output.
+Six mutants survive on b35595f. Two of them only move outputs by some
+cycles, and for three we found no input that changes an output. The sixth,
+``~core_ready`` stuck at 0 in the register file's ``counter_finish``, was
+drawn on b35595f for the first time and has not been analysed yet.
 
 ================================  ===========================================================
 mutant                            why the bench cannot catch it
