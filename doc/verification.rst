@@ -97,7 +97,8 @@ Sign-off figures
 ----------------
 
 These come from ``signoff run signoff/pemba_vsu.toml --only
-lock,design,bench,mutants,coverage`` on the frozen RTL (commit b35595f). The
+lock,design,bench,coverage,mutants`` on the frozen RTL (commit b35595f) with
+the bench as committed alongside this page. The
 bench's own figures in that run were 39,584 triangles in 13,540 cycles on
 three lanes (0.974 per lane per cycle), with factor8 at 0.846 and edge32 at
 0.856.
@@ -105,8 +106,8 @@ three lanes (0.974 per lane per cycle), with factor8 at 0.846 and edge32 at
 =====================  ====================  ==============================
 check                  result                bar
 =====================  ====================  ==============================
-lines                  1,793 of 1,793, 100%  90%
-branches               862 of 864, 99.8%     90%
+lines                  1,761 of 1,761, 100%  90%
+branches               849 of 851, 99.8%     90%
 mutants, all           27 of 30, 90%         85%
 mutants, control       18 of 20, 90%         70%
 =====================  ====================  ==============================
@@ -116,10 +117,18 @@ middle index is count/2, which still counts as rising, so a middle index on
 the falling half exists only for an odd count, and the even arm of that
 select in the point generator and in the stitcher's key path is never taken.
 
-Six mutants survive on b35595f. Two of them only move outputs by some
-cycles, and for three we found no input that changes an output. The sixth,
-``~core_ready`` stuck at 0 in the register file's ``counter_finish``, was
-drawn on b35595f for the first time and has not been analysed yet.
+Five mutants survive on b35595f. Two of them only move outputs by some
+cycles, and for three we found no input that changes an output. A sixth,
+``~core_ready`` stuck at 0 in the register file's ``counter_finish``,
+survived the first run on b35595f and is now caught by the registers run.
+With it, a counter read that is waiting when STATUS.CORE_READY falls waits
+for the snapshot and ends without PSLVERR, which the interface page rules
+out. The registers run now starts a counter read in the apb_clk cycle in
+which ``core_rst_n`` is asserted. The read is decoded while CORE_READY is
+still high and must end with PSLVERR and data 0, in fewer wait states than a
+snapshot takes. On the frozen RTL it ends after 2 wait states (5 for a
+snapshot), and with the mutant in a scratch copy it ends without PSLVERR
+after 5.
 
 ================================  ===========================================================
 mutant                            why the bench cannot catch it

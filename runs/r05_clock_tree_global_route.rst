@@ -64,3 +64,23 @@ pass, because the router searched for congested neighbours after every
 buffer. Outside that mode it placed about 25 buffers a minute (1,270 in 50
 minutes, worst -94 ps unchanged). Hold left by routing is for the ECO stage
 on extracted parasitics, which is not written yet.
+
+Own checks on this database
+---------------------------
+
+Run by hand on ``6_grt.odb`` of this run, since the final database does not
+exist yet:
+
+=================================  ==========================================
+check                              result
+=================================  ==========================================
+scan shift (netlist of 6_grt.odb)  pass: eight chains of 2,588 to 2,589
+                                   stages and one of 86, every stage seen, with
+                                   the 9,415 hold buffers in place
+SLVT share                         9,803 of 118,712 cells, 8.3% (limit 35%)
+utilization of the L               53.76% placed, 56.06% after the tree,
+                                   56.54% after global route
+port-register clocks (5_cts.odb,   point group +38.9 ps from core_clk's mean
+slow corner)                       (limit 30 ps), patch +27.4, tri +25.5,
+                                   credit +7.3, APB +3.4
+=================================  ==========================================

@@ -1551,6 +1551,7 @@ module pemba_vsu_tb;
     int inner[2];
     logic [11:0] unmapped[5];
     int refused[7];
+    int snapshot_waits;
     power_up(8192);
 
     // identity and reset values
@@ -1641,13 +1642,28 @@ module pemba_vsu_tb;
     wait_drained(4000);
     check_counters(1'b1);
 
-    // A counter read while the core is in reset completes at once with PSLVERR. The odd length puts
-    // the reset's release on the other core_clk parity against apb_clk, so that counter snapshots are
-    // taken an odd number of cycles after a reset too.
+    // Counter reads across a core reset. The first starts in the apb_clk cycle that core_rst_n falls,
+    // so it is decoded while CORE_READY is still high and must end with PSLVERR and data 0 once CORE_READY
+    // falls, sooner than a snapshot would take. An answer without wait states means CORE_READY had
+    // already fallen and the case was missed. A later read in the reset completes at once with
+    // PSLVERR. The odd length puts the reset's release on the other core_clk parity against apb_clk, so
+    // that counter snapshots are taken an odd number of cycles after a reset too.
+    apb_read(ADDRESS_POINTS, value, error, snapshot_waits);
+    if (error || value != 32'(seen_points))
+      report($sformatf("POINTS reads %0d (PSLVERR %0d), the bench saw %0d", value, error, seen_points));
     fork
-      core_reset(121);
       begin
-        repeat (6) @(posedge apb_clk);
+        @(posedge apb_clk);
+        core_reset(121);
+      end
+      begin
+        apb_read(ADDRESS_POINTS, value, error, waits);
+        if (waits == 0)
+          report("bench: counter read at the core reset's start answered at once, it never waited");
+        else if (!error || value != 0 || waits >= snapshot_waits)
+          report($sformatf("counter read as CORE_READY fell: PSLVERR %0d, data %08h, %0d wait states (snapshot %0d)",
+                           error, value, waits, snapshot_waits));
+        repeat (2) @(posedge apb_clk);
         apb_expect(ADDRESS_STATUS, 32'd0, 32'd1);
         apb_read(ADDRESS_TRIANGLES, value, error, waits);
         if (!error || value != 0 || waits != 0)
