@@ -11,6 +11,8 @@ set_routing_layers \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUSTMENT_M2)
+set_global_routing_layer_adjustment M3 $::env(GRT_ADJUSTMENT_M3)
 
 # global route
 # Without -allow_congestion the router stops the stage on any overflow.

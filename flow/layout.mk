@@ -48,6 +48,13 @@ export HOLD_SLACK_MARGIN_PS ?= 15
 export MAX_UTILIZATION_PCT ?= 75
 export REPAIR_TNS_PCT ?= 100
 
+# global route
+# M2 and M3 carry the pin access, and with the common 0.25 the detailed
+# router left 49,863 violations after its first pass, two thirds of them
+# on M2 (run r06). These keep more of their tracks free.
+export GRT_ADJUSTMENT_M2 ?= 0.55
+export GRT_ADJUSTMENT_M3 ?= 0.40
+
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64
 export GDS_ALLOW_EMPTY ?= fakeram.*
