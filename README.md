@@ -8,12 +8,14 @@ edge are kept in an edge-share table, so the patch across that edge reuses
 their slots. The block is one flat level, `pemba_vsu`, on ASAP7 at 800 MHz,
 with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
-![placed layout](doc/images/pemba_vsu_placed.png)
+![placed layout, run r04](doc/images/pemba_vsu_placed.png)
 
 The design is **not signed off**. The RTL is frozen at commit b35595f, and
-the flow runs from synthesis to GDS. The first full pass (runs r04 to r06)
-closes setup at placement and after the clock tree; its global-route and
-routed figures, and what is still open, are listed below.
+the flow is written from synthesis to GDS. The first full pass (runs r04 to
+r06) closes setup at placement and after the clock tree and routes globally
+with no overflow, but its detailed route did not finish: after the first
+pass it had 49,863 violations, two thirds of them on M2, and it was stopped.
+No routed database, GDS or sign-off run of the full layout exists yet.
 
 ## RTL freeze
 
@@ -34,8 +36,10 @@ failing test.
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
 | standard cells | about 50,000 (estimate) | 105,549 after synthesis; 118,712 after global route | r04, r05 |
 | starting utilization of the L | 53% | 53.0% at the floorplan, 53.8% after placement | r04, b35595f |
-| routing layers | signals M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; detailed route on M2 to M7 with pin access on M1 | r05 |
-| SLVT share | at most 35% of cells | 9.2% at synthesis | r04 |
+| routing layers | signals M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; detailed route on M2 to M7 stopped after its first pass with 49,863 violations | r05, r06 |
+| SLVT share | at most 35% of cells | 9.2% at synthesis, 8.3% after global route | r04, r05 |
+| size | at most 1.5 times the planned 100,000 cells (sign-off) | 105,540 synthesized cells, passes | sign-off size, b35595f |
+| scan | eight chains, shift at 100 MHz | shift passes through all eight chains on the global-route netlist, with its hold buffers | r05 |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off coverage, b35595f |
 | mutants | sign-off's bars | 27 of 30, 18 of 20 in control logic | sign-off mutants, b35595f |
 | four-state run after reset | no unknown control output | passes (990 core_clk samples) | own check, b35595f |
@@ -59,8 +63,16 @@ such; the rest come from the flow's own reports.
   must come from the extraction of the routed block.
 - Size: the synthesized netlist is about twice the specification's estimate,
   mostly storage in flops with enable multiplexers (run r01).
-- Sign-off in full, the scan shift on the final netlist and the setup margin
-  table wait for the routed database (see the run table).
+- Detailed routing: the first route left M2 crowded (run r06). The global
+  route now keeps more of M2 and M3 free, which converged with no overflow
+  in a trial; whether the detailed route then converges is not known yet.
+- Sign-off in full, GDS, the routed layout picture, the scan shift on the
+  final netlist, the layer RC correlation and the setup margin table all
+  wait for the routed database.
+- Mutants: five of the fifty survive within sign-off's bars. For three the
+  bench found no input that changes an output (argued, not proved), and two
+  only move outputs by some cycles, which the bench does not check cycle by
+  cycle (doc/verification.rst).
 
 ## Layout of the repository
 
