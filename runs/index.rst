@@ -15,4 +15,5 @@ r04    b35595f     placement     +3.3       0.0        +32.3      0         n/a 
 r05    b35595f     clock tree    +3.4       0.0        +8.9       n/a       n/a     21,938      r05_clock_tree_global_route.rst
 r05    b35595f     global route  -53.1      -1.3       -58.1      0         n/a     22,125      r05_clock_tree_global_route.rst
 r06    b35595f     detailed      n/a        n/a        n/a        n/a       49,863  22,125      r06_detailed_route.rst
+r07    2173372     global route  -160.6     -10.2      -71.4      0         n/a     n/a         r07_global_route_layers.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

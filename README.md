@@ -64,8 +64,10 @@ such; the rest come from the flow's own reports.
 - Size: the synthesized netlist is about twice the specification's estimate,
   mostly storage in flops with enable multiplexers (run r01).
 - Detailed routing: the first route left M2 crowded (run r06). The global
-  route now keeps more of M2 and M3 free, which converged with no overflow
-  in a trial; whether the detailed route then converges is not known yet.
+  route now keeps more of M2 and M3 free (run r07). It converges with no
+  overflow, but its setup after repair fell from -53.1 to -160.6 ps, the
+  worst path now on the core reset's fan-out. Whether the detailed route
+  then converges is not known yet.
 - Sign-off in full, GDS, the routed layout picture, the scan shift on the
   final netlist, the layer RC correlation and the setup margin table all
   wait for the routed database.
