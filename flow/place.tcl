@@ -19,6 +19,24 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 scan_swap
 global_connect
 
+# synthesis buffers out
+# ABC buffers high fan-out nets in chains of BUFx2 that know no placement:
+# the core reset reached the event counters through three of them in series,
+# with slews of 274 to 343 ps and the worst path at global route (run r07).
+# They are taken out here, and the electrical repair below buffers those nets
+# again as trees on the placed loads. The list is never empty, since an
+# empty one would make the command strip every buffer it finds.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match BUFx* [[$inst getMaster] getName]]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+if {[llength $synthesis_buffers] > 0} {
+  remove_buffers {*}$synthesis_buffers
+}
+puts "place: [llength $synthesis_buffers] synthesis buffers removed"
+
 # global placement
 # Routability mode is off by default. Its own estimate counts the notch's
 # obstructions against every net that spans the inside corner: it reported
