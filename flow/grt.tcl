@@ -24,14 +24,25 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $report_dir/grt_before_repair.txt
 report_worst_slack -min -digits 1 >> $report_dir/grt_before_repair.txt
-global_route -start_incremental
-repair_design
-repair_timing -setup \
-  -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
-  -max_utilization $::env(MAX_UTILIZATION_PCT) \
-  -repair_tns $::env(REPAIR_TNS_PCT)
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+# The router routes the changed nets again when it closes its incremental
+# session, and the repair's last figure was lost there: +2.9 ps became
+# -53.1 ps (run r05), +0.8 ps became -160.6 ps (run r07). A second round
+# repairs on the routes that the first one left.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup \
+    -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
+    -max_utilization $::env(MAX_UTILIZATION_PCT) \
+    -repair_tns $::env(REPAIR_TNS_PCT)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+  puts "grt: after repair round $round"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # Hold is not repaired here. On the routed estimate each hold buffer cost
 # about 2.4 s (the repair had placed 1,270 of them in 50 minutes on this

@@ -26,25 +26,31 @@ export PLACE_PAD_SITES ?= 0
 export PLACE_TIMING_DRIVEN ?= 0
 export PLACE_TIMING_OVERFLOW ?= 20
 export PLACE_ROUTABILITY ?= 0
-export ROUTING_LAYER_ADJUSTMENT ?= 0.25
+# M4 to M7 are little used (M7 carried 4 to 10% of its tracks in runs r05
+# and r07), so they keep most of their tracks for the router.
+export ROUTING_LAYER_ADJUSTMENT ?= 0.15
 export PLACE_SETUP_MARGIN_PS ?= 0
 export ENDPOINT_COUNT ?= 100000
 export CLOCK_PORTS ?= core_clk apb_clk
 
 # clock tree
 # The root buffer drives the trunk from the west pin. Clusters of about 20
-# flops within 40 um keep the leaf slew under the 60 ps limit at TT.
+# flops within 20 um keep the leaf slew under the 60 ps limit at TT. With
+# 40 um, a leaf spread over 29 um got 108 ps of wire delay and 323 ps of
+# slew at its far flop on the global-route estimate, 118 ps of skew against
+# its neighbour in the ring scheduler (run r07).
 export MACRO_CLOCK_PIN ?= clk
 export CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 20
-export CTS_CLUSTER_DIAMETER ?= 40
+export CTS_CLUSTER_DIAMETER ?= 20
 export CTS_BUFFER_DISTANCE ?= 60
 
 # timing repair after the tree and at global route
-# The hold margin covers the difference between estimated and extracted
-# wires at the fast corner.
+# The hold margin covers the difference between estimated and routed
+# wires at the fast corner: with 15 ps, hold read -58.1 ps and -71.4 ps at
+# global route (runs r05, r07).
 export SETUP_SLACK_MARGIN_PS ?= 0
-export HOLD_SLACK_MARGIN_PS ?= 15
+export HOLD_SLACK_MARGIN_PS ?= 30
 export MAX_UTILIZATION_PCT ?= 75
 export REPAIR_TNS_PCT ?= 100
 
@@ -55,8 +61,10 @@ export REPAIR_TNS_PCT ?= 100
 export GRT_ADJUSTMENT_M2 ?= 0.55
 export GRT_ADJUSTMENT_M3 ?= 0.40
 
-# detailed route and final
+# detailed route, ECO and final
+# The ECO repairs on extracted parasitics, which leave less to allow for.
 export ROUTE_END_ITERATION ?= 64
+export ECO_HOLD_MARGIN_PS ?= 10
 export GDS_ALLOW_EMPTY ?= fakeram.*
 
 # scan
@@ -67,7 +75,7 @@ export SCAN_STRIP_UM ?= 4
 export SCAN_FIRST_STAGES ?= *u_*sync*stage1* *.stage1*
 export SCAN_ASYNC_PORTS ?= core_rst_n apb_rst_n
 
-.PHONY: floorplan pdn place cts grt route final floorplan-check-bad
+.PHONY: floorplan pdn place cts grt route eco final floorplan-check-bad
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -75,6 +83,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
 final: $(FLOW_DIR)/8_final.gds $(REPORT_DIR)/final.png
 
 # These stages time setup only, so they read the slow corner alone.
@@ -93,7 +102,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tc
 	$(call run_openroad,4_place,$(FLOW)/place.tcl) || (rm -f $@ && false)
 
 # From the tree on, repair and reports need the slow and fast corners.
-$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/8_final.gds: export CORNERS = slow fast
+$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/8_final.gds: export CORNERS = slow fast
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,5_cts,$(FLOW)/cts.tcl) || (rm -f $@ && false)
@@ -104,7 +113,10 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW)/grt.tcl $(LAYOUT_INPUTS)
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(FLOW)/route.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_route,$(FLOW)/route.tcl) || (rm -f $@ && false)
 
-$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_route.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,7_eco,$(FLOW)/eco.tcl) || (rm -f $@ && false)
+
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,8_final,$(FLOW)/final.tcl) || (rm -f $@ && false)
 
 $(REPORT_DIR)/final.png: $(FLOW_DIR)/8_final.gds $(FLOW)/routed_image.py
