@@ -314,3 +314,32 @@ Each model was also run with one rule taken out, and each such run failed:
    * - triangle released after its points (``transferred_seq``)
      - messages
      - Rule 1 fails.
+
+Found after RTL freeze
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The specification gives a stitcher's ring-buffer read at most four
+       cycles from request to slot ID at the lane. Counted from acceptance
+       at the crossbar, every read of the bench's twelve runs took four.
+       Counted from the first cycle of the lane's request register, a read
+       that waits for its bank takes longer: of 207,083 reads on the frozen
+       RTL, 13,998 took five cycles, 798 took six and 5 took seven. The
+       microarchitecture page counts from the registered request and says
+       four.
+     - medium
+     - None at freeze. Throughput meets its target with the waits included
+       (0.974 triangles per lane per cycle in the workload run). The
+       microarchitecture page and the plan need to state the bound from
+       acceptance, or the crossbar needs a conflict-free bank order.
+     - monitor in a scratch copy of the RTL (not in the bench, which does
+       not reach inside the design)

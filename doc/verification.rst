@@ -97,11 +97,11 @@ Sign-off figures
 ----------------
 
 These come from ``signoff run signoff/pemba_vsu.toml --only
-lock,design,bench,coverage,mutants`` on the frozen RTL (commit b35595f) with
-the bench as committed alongside this page. The
-bench's own figures in that run were 39,584 triangles in 13,540 cycles on
-three lanes (0.974 per lane per cycle), with factor8 at 0.846 and edge32 at
-0.856.
+lock,design,bench,coverage,mutants`` on the b35595f RTL with this bench. The
+lock check had no locked copy to compare with and reported N/A. The twelve
+runs took 4.1 s of simulation together. The bench's own figures in that run
+were 39,584 triangles in 13,540 cycles on three lanes (0.974 per lane per
+cycle), with factor8 at 0.846 and edge32 at 0.856.
 
 =====================  ====================  ==============================
 check                  result                bar
@@ -117,8 +117,9 @@ middle index is count/2, which still counts as rising, so a middle index on
 the falling half exists only for an odd count, and the even arm of that
 select in the point generator and in the stitcher's key path is never taken.
 
-Five mutants survive on b35595f. Two of them only move outputs by some
-cycles, and for three we found no input that changes an output. A sixth,
+Five mutants survive on b35595f (numbers 21, 22, 27, 90 and 104 in the
+run's mutants.csv). Two of them only move outputs by some cycles, and for
+three we found no input that changes an output. A sixth,
 ``~core_ready`` stuck at 0 in the register file's ``counter_finish``,
 survived the first run on b35595f and is now caught by the registers run.
 With it, a counter read that is waiting when STATUS.CORE_READY falls waits
@@ -130,16 +131,38 @@ snapshot takes. On the frozen RTL it ends after 2 wait states (5 for a
 snapshot), and with the mutant in a scratch copy it ends without PSLVERR
 after 5.
 
+For the two timing survivors we looked for a stated cycle rule that the
+bench could hold. The plan (Timing-critical loops) gives a stitcher's
+ring-buffer read four cycles from request to slot ID at the lane, and the
+microarchitecture page (Ring buffer) lets a stitcher read entry 0 of a side
+once ``side_first`` is set and any other entry only once ``side_done`` is
+set. Both rules live inside the design. At the ports the interface page
+leaves the order within a patch free and bounds the cycle of no point or
+triangle, and the plan's only bar on their timing is the throughput.
+Sign-off takes no bench that reaches inside the design, and it simulates
+mutants without RTL assertions, so neither rule can catch a mutant there.
+
+To see what each mutant changes, we applied it to lane 0 of a scratch copy
+of the RTL, as the mutant tool does, and bound a monitor to every stitcher
+and to the ring scheduler. On the frozen RTL and with either mutant, every
+read of the twelve runs that no core reset dropped delivered its slot ID to
+the lane four cycles after the crossbar accepted it, so neither mutant
+changes the read latency. Counted from the first cycle of the request
+register, a read that waits for its bank takes longer. Of the 207,083 reads
+on the frozen RTL, 13,998 took five cycles, 798 took six and 5 took seven.
+
 ================================  ===========================================================
 mutant                            why the bench cannot catch it
 ================================  ===========================================================
 lane 2 generator ``busy`` stuck   The clock gate would close on a working point generator
 at 0                              only while the lane's stitcher holds no job and nothing is
                                   offered to it. Lane 2 gets a generation task only while
-                                  lanes 0 and 1 hold one, and it then usually also takes the stitch
-                                  job that reads the side it generates. With a monitor in a
-                                  scratch copy of the RTL, 400 random patch streams with
-                                  credit and output stalls never reached that state.
+                                  lanes 0 and 1 hold one, and it then usually also takes the
+                                  stitch job that reads the side it generates. With a monitor
+                                  in a scratch copy of the RTL, 400 random patch streams with
+                                  credit and output stalls never reached that state. In the
+                                  twelve runs lane 2's generator was busy in 66,614 cycles,
+                                  never while its stitcher held no job.
 ``gen_empty[1]`` stuck at 0       These are the flags of side 1 of a centre-point ring. Every
                                   stitch job reads only side 0 of such a ring, and the flags
                                   are set again when the slot opens, so no output changes.
@@ -147,11 +170,23 @@ at 0                              only while the lane's stitcher holds no job an
 acceptance                        before ring 1 opens. Ring 1 opens in the cycle after
                                   acceptance unless all 16 ring slots are taken, and the
                                   stitch jobs cannot load earlier than that. With the mutant
-                                  in a scratch copy, 200 random patch streams passed.
-stitcher ``favour`` reset         Only which chain reads first after a reset changes. The
-inverted                          triangles and their order stay the same, and only their
-                                  cycle can move.
-``pair`` inverted in the read     A single read of entry 0 waits for the whole side, and a
-condition                         paired read of entries 0 and 1 waits for row 0, which is
-                                  written whole. The data are the same, only later.
+                                  in a scratch copy, 200 random patch streams passed. A
+                                  monitor that kept the stale count found no cycle in the
+                                  twelve runs in which it would have let a job out early.
+stitcher ``favour`` reset         Only the chain that reads first after a core reset changes,
+inverted                          and only if both chains can read at the stitcher's first
+                                  request. After that request the state is the same as on
+                                  the frozen RTL. Of the twelve runs only grid reaches that
+                                  case. There one triangle beat leaves a cycle later and one
+                                  triangle moves within its beat. No page states which chain
+                                  reads first, so the mutant is equivalent to the
+                                  specification.
+``pair`` inverted in the read     A paired read of entries 0 and 1 waits only for
+condition                         ``side_first``, and a single read of entry 0 waits for
+                                  ``side_done``. The paired read then takes entry 1 before
+                                  ``side_done``, which the microarchitecture page rules out,
+                                  but row 0 is written whole, so the data are the same. In
+                                  the twelve runs 385 reads of lane 0 came early this way,
+                                  and the workload took 13,522 cycles instead of 13,540. The
+                                  ports see only the timing.
 ================================  ===========================================================
