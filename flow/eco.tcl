@@ -1,5 +1,11 @@
-# ECO on the routed block: timing repair on extracted parasitics, then the
-# changed nets routed again
+# ECO on the routed block: setup repair on extracted parasitics by threshold
+# voltage swaps only. A swap keeps the cell's footprint and pins, so the
+# routes stand as they are.
+#
+# An ECO that inserts buffers needs the changed nets routed again, and the
+# detailed router of this OpenROAD then routed the whole block over the
+# routes it already had (2,136,030 violations at 60% of its first pass, run
+# r08), so no cell is added or moved here. Hold is reported, not repaired.
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
@@ -26,9 +32,6 @@ proc report_figures {file title} {
 }
 
 # extracted parasitics, the same for both corners, as the final stage reads them
-# The repair reads these and estimates no wire of its own, so the router is
-# not asked for routes after each buffer (the global-route stage's hold
-# repair stalled on that).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/7_route.spef
@@ -43,85 +46,63 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 \
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 \
   -fields {slew cap fanout} > $report_dir/eco_before_setup.txt
 
-# cells as routed, to find what the repair changes
+# cells as routed
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair
-# Setup first, then hold with the same margin as after the tree, keeping
-# setup.
+# setup repair by threshold voltage swaps
+# A swap marks the cell's nets for the global router, which must then hold
+# an incremental session (the swap crashed in addDirtyNet without one). The
+# guides it makes again are not used, since the wires stay.
 global_route -start_incremental
-repair_design
-repair_timing -setup \
+repair_timing -setup -sequence vt_swap \
   -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
-  -max_utilization $::env(MAX_UTILIZATION_PCT) \
   -repair_tns $::env(REPAIR_TNS_PCT)
-repair_timing -hold \
-  -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
-  -max_utilization $::env(MAX_UTILIZATION_PCT)
+global_route -end_incremental
 
-# legalization that moves only new and resized cells
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net on a new, resized or moved cell are routed again
-set touched {}
-set new_cells 0
-set resized_cells 0
+# Every change must be a swap in place with the same footprint; anything
+# else would need new routes, and the stage fails on it.
+set swapped 0
+set problems {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    incr new_cells
-  } else {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
-    incr resized_cells
+    lappend problems "new cell $name"
+    continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  lassign [dict get $before $name] master location
+  set now [$inst getMaster]
+  if {$location ne [$inst getLocation]} {
+    lappend problems "moved cell $name"
+  }
+  if {$master ne [$now getName]} {
+    set old [[ord::get_db] findMaster $master]
+    if {[$old getWidth] != [$now getWidth] || [$old getHeight] != [$now getHeight]
+        || [regsub {_(SL|L|R)$} $master {}] ne [regsub {_(SL|L|R)$} [$now getName] {}]} {
+      lappend problems "cell $name changed from $master to [$now getName], not a swap in place"
     }
+    incr swapped
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+if {[llength $before] / 2 != [llength [$block getInsts]]} {
+  lappend problems "cell count changed from [expr {[llength $before] / 2}] to [llength [$block getInsts]]"
 }
-set handle [open $summary a]
-puts $handle "ECO: $new_cells new cells, $resized_cells resized or moved, [dict size $touched] nets routed again"
-close $handle
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-check_placement -verbose
-global_connect
+if {[llength $problems] > 0} {
+  foreach problem [lrange $problems 0 19] {
+    puts "eco: $problem"
+  }
+  error "eco: [llength $problems] changes are not threshold voltage swaps in place"
+}
 
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -verbose 1
+set handle [open $summary a]
+puts $handle "ECO: $swapped cells swapped to another threshold voltage, none added or moved"
+close $handle
+report_figures $summary "after the ECO"
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 \
+  > $report_dir/eco_after_hold.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 \
+  -fields {slew cap fanout} > $report_dir/eco_after_setup.txt
 write_db $flow_dir/7_eco.odb
-
-set handle [open $report_dir/eco_drc.rpt]
-set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-set handle [open $summary a]
-puts $handle "violations left $drc_count"
-close $handle
 puts [exec cat $summary]

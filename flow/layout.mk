@@ -61,10 +61,8 @@ export REPAIR_TNS_PCT ?= 100
 export GRT_ADJUSTMENT_M2 ?= 0.55
 export GRT_ADJUSTMENT_M3 ?= 0.40
 
-# detailed route, ECO and final
-# The ECO repairs on extracted parasitics, which leave less to allow for.
+# detailed route and final
 export ROUTE_END_ITERATION ?= 64
-export ECO_HOLD_MARGIN_PS ?= 10
 export GDS_ALLOW_EMPTY ?= fakeram.*
 
 # scan
