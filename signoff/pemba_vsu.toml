@@ -160,3 +160,16 @@ reason = "in shift every flop takes its scan input, so the reset inputs are held
 what = "unread_input"
 names = ["apb_pprot", "apb_penable"]
 reason = "PPROT carries no meaning for this register file; the slave takes each access in its setup phase and answers in the access phase, so PENABLE adds nothing"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "patch_data[6]", "patch_data[7]", "patch_data[8]", "patch_data[9]", "patch_data[10]", "patch_data[11]", "patch_data[12]", "patch_data[13]",
+  "patch_data[14]", "patch_data[15]", "patch_data[212]", "patch_data[213]", "patch_data[214]", "patch_data[215]", "patch_data[216]", "patch_data[217]",
+  "patch_data[218]", "patch_data[219]", "patch_data[220]", "patch_data[221]", "patch_data[222]", "patch_data[223]", "patch_data[224]", "patch_data[225]",
+  "patch_data[226]", "patch_data[227]", "patch_data[228]", "patch_data[229]", "patch_data[230]", "patch_data[231]", "patch_data[232]", "patch_data[233]",
+  "patch_data[234]", "patch_data[235]", "patch_data[236]", "patch_data[237]", "patch_data[238]", "patch_data[239]", "patch_data[240]", "patch_data[241]",
+  "patch_data[242]", "patch_data[243]", "patch_data[244]", "patch_data[245]", "patch_data[246]", "patch_data[247]", "patch_data[248]", "patch_data[249]",
+  "patch_data[250]", "patch_data[251]", "patch_data[252]", "patch_data[253]", "patch_data[254]", "patch_data[255]"
+]
+reason = "reserved fields of the patch word (bits 15:6 and 255:212), which the interface page marks reserved and ignored"
