@@ -149,12 +149,6 @@ to = ["u_core_reset_sync.stage1_reg", "u_apb_reset_sync.stage1_reg"]
 modes = ["func"]
 reason = "each asynchronous reset input enters only its own two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset inputs are held off and nothing captures them"
-
 # inputs the design does not need
 [[allow]]
 what = "unread_input"
