@@ -1,6 +1,7 @@
-# ECO on the routed block: setup repair on extracted parasitics by threshold
-# voltage swaps only. A swap keeps the cell's footprint and pins, so the
-# routes stand as they are.
+# ECO on the routed block, first half: setup repair on extracted parasitics
+# by threshold voltage swaps only, written to a list that eco_apply.tcl
+# applies to the routed database. A swap keeps the cell's footprint and
+# pins, so the routes stand as they are.
 #
 # An ECO that inserts buffers needs the changed nets routed again, and the
 # detailed router of this OpenROAD then routed the whole block over the
@@ -55,16 +56,18 @@ foreach inst [$block getInsts] {
 # setup repair by threshold voltage swaps
 # A swap marks the cell's nets for the global router, which must then hold
 # an incremental session (the swap crashed in addDirtyNet without one). The
-# guides it makes again are not used, since the wires stay.
+# repair routes the marked nets again and takes their detailed wires off (13
+# nets were left unrouted that way in run r08), so this database is not
+# kept: the swaps alone go on.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap \
   -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
   -repair_tns $::env(REPAIR_TNS_PCT)
-global_route -end_incremental
 
 # Every change must be a swap in place with the same footprint; anything
 # else would need new routes, and the stage fails on it.
 set swapped 0
+set swaps {}
 set problems {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -84,6 +87,7 @@ foreach inst [$block getInsts] {
       lappend problems "cell $name changed from $master to [$now getName], not a swap in place"
     }
     incr swapped
+    lappend swaps [list $name [$now getName]]
   }
 }
 if {[llength $before] / 2 != [llength [$block getInsts]]} {
@@ -96,13 +100,13 @@ if {[llength $problems] > 0} {
   error "eco: [llength $problems] changes are not threshold voltage swaps in place"
 }
 
-set handle [open $summary a]
-puts $handle "ECO: $swapped cells swapped to another threshold voltage, none added or moved"
+set handle [open $flow_dir/7_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $handle [join $swap " "]
+}
 close $handle
-report_figures $summary "after the ECO"
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 \
-  > $report_dir/eco_after_hold.txt
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 \
-  -fields {slew cap fanout} > $report_dir/eco_after_setup.txt
-write_db $flow_dir/7_eco.odb
-puts [exec cat $summary]
+set handle [open $summary a]
+puts $handle "ECO: $swapped cells to swap to another threshold voltage, none added or moved"
+puts $handle "after the swaps, on the repair's own parasitics"
+puts $handle [format "  setup WNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+close $handle

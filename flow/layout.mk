@@ -111,8 +111,9 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW)/grt.tcl $(LAYOUT_INPUTS)
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(FLOW)/route.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_route,$(FLOW)/route.tcl) || (rm -f $@ && false)
 
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_eco,$(FLOW)/eco.tcl) || (rm -f $@ && false)
+	$(call run_openroad,7_eco_apply,$(FLOW)/eco_apply.tcl) || (rm -f $@ && false)
 
 $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,8_final,$(FLOW)/final.tcl) || (rm -f $@ && false)
