@@ -2,8 +2,11 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with the functional constraints; area is standard cells
-plus macros.
+(SS, 0.63 V, 100 C) with the functional constraints; hold is the worst of
+the corners that the stage loads (the slow one up to placement, slow and
+fast from the clock tree on). From the detailed route on, timing is on
+OpenRCX parasitics. DRC is the router's count; sign-off's DRC of the final GDS is
+in the run's record. Area is standard cells plus macros, without fill.
 
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
 run    commit      stage         WNS (ps)   TNS (ns)   hold (ps)  overflow  DRC     area (um2)  record
@@ -16,4 +19,10 @@ r05    b35595f     clock tree    +3.4       0.0        +8.9       n/a       n/a 
 r05    b35595f     global route  -53.1      -1.3       -58.1      0         n/a     22,125      r05_clock_tree_global_route.rst
 r06    b35595f     detailed      n/a        n/a        n/a        n/a       49,863  22,125      r06_detailed_route.rst
 r07    2173372     global route  -160.6     -10.2      -71.4      0         n/a     n/a         r07_global_route_layers.rst
+r08    2b8ff1d     placement     +0.9       0.0        +31.5      0         n/a     21,392      r08_rebuffer_tree_route.rst
+r08    2b8ff1d     clock tree    -2.1       -0.005     -25.4      n/a       n/a     23,166      r08_rebuffer_tree_route.rst
+r08    2b8ff1d     global route  +1.1       0.0        -26.4      0         n/a     23,193      r08_rebuffer_tree_route.rst
+r08    2b8ff1d     detailed      -43.8      -1.4       -19.8      n/a       0       23,193      r08_rebuffer_tree_route.rst
+r08    38a7099     ECO           +2.0       0.0        -19.8      n/a       0       23,193      r08_rebuffer_tree_route.rst
+r08    38a7099     final         +2.0       0.0        -19.8      n/a       n/a     23,193      r08_rebuffer_tree_route.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
