@@ -147,18 +147,37 @@ ECO kept every wire, had 13 open nets; the figures here are from the second.
 Own checks on these databases
 -----------------------------
 
+``make -k own-checks SCAN_SHIFT_NETLIST=build/flow/8_final.v`` on the second
+final layout, two threads:
+
 =============================  ============================================
 check                          result
 =============================  ============================================
-early sign-off (4_place.odb)   pass, 74,908 timed endpoints
-floorplan check                pass, 53.00% at the floorplan stage
-port-register clocks           pass at SS after the tree, worst +25.2 ps
-(5_cts.odb)                    (patch group), core_clk mean 378.7 ps
+four-state run after reset     pass (990 core_clk and 120 apb_clk samples)
+scan shift, final netlist      pass, 8 chains, 2,621 shifts
+floorplan check                pass
+SLVT share (8_final)           pass, 3,913 of 127,311 cells, 3.1%
 utilization of the L           fails: 54.67% at 4_place against 53% within
-                               one point (49.61% at the floorplan stage,
-                               59.20% after the tree, 59.27% after global
-                               route)
+                               one point (49.61% at the floorplan stage
+                               before the scan swap, 59.20% after the tree,
+                               59.27% after global route and routing)
+port-register clocks           pass after the tree at SS and FF; fails
+                               after routing: the point group's
+                               ``transferred_seq[0]_reg`` arrives +33.2 ps
+                               from core_clk's mean at SS, +31.2 ps at FF
+layer RC (7_route)             fails: estimates above OpenRCX by 56.0% (R)
+                               and 33.8% (C) on M2, 18.2% and 10.2% on M3,
+                               13.7% (R) on M4, 10.0% (C) on M5; M6 within
+                               5%; M7 has 3 nets, too few to judge
+setup margins (1,000 worst)    fails: 2 endpoints over placement's 115 ps,
+                               21 over the tree's 60 ps, 79 over global
+                               route's 30 ps; worst at ``tri_data[148]``
+                               and ``tri_data[147]``
 =============================  ============================================
 
 The placed utilization rose by 0.9 points because repair_design's buffer
-trees take more area than the synthesis buffers they replace.
+trees take more area than the synthesis buffers they replace. The layer
+estimates lie above the extraction on M2 to M5, so setup read at global
+route is worse than on the extracted routes for most endpoints (mean
+drop -8.4 ps at global route); the triangle queue's outputs are the
+exception, where the estimate was better than the extraction.

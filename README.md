@@ -8,14 +8,17 @@ edge are kept in an edge-share table, so the patch across that edge reuses
 their slots. The block is one flat level, `pemba_vsu`, on ASAP7 at 800 MHz,
 with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
-![placed layout, run r04](doc/images/pemba_vsu_placed.png)
+![routed layout, run r08: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit b35595f, and
-the flow is written from synthesis to GDS. The first full pass (runs r04 to
-r06) closes setup at placement and after the clock tree and routes globally
-with no overflow, but its detailed route did not finish: after the first
-pass it had 49,863 violations, two thirds of them on M2, and it was stopped.
-No routed database, GDS or sign-off run of the full layout exists yet.
+the flow runs from synthesis to GDS. Run r08 placed, built the clock tree,
+routed with no violation left, repaired setup on the extracted layout by
+threshold-voltage swaps and streamed the GDS; the full sign-off ran on it.
+Setup closes at SS on the extracted layout (+2.0 ps). Hold does not: paths
+into scan inputs miss by up to 19.8 ps in function mode and 45.1 ps in
+shift mode, because the ECO stage can't insert buffers yet, and the GDS
+fails sign-off's DRC (see What is open). The placed picture of run r04 is in
+`doc/images/pemba_vsu_placed.png`.
 
 ## RTL freeze
 
@@ -28,53 +31,74 @@ failing test.
 
 ## Targets and measured results
 
+Run r08 is `make grt` on 2b8ff1d from a clean build, then `make route`,
+and `make eco` and `make final` with the ECO stage of 38a7099 (records in
+[runs/](runs/index.rst)). Figures from the sign-off command come from its
+full run on that final layout and are marked as such; the rest come from
+the flow's own reports and the project's own checks.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 38 ps uncertainty | 800 MHz | placement +3.3 ps (ideal clocks); clock tree +3.4 ps; global route -53.1 ps setup, -58.1 ps hold (no hold repair at that stage) | r04, r05, b35595f |
-| placement stage | WNS no worse than -62 ps | +3.3 ps, TNS 0 | r04, b35595f |
-| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.974 (39,584 triangles in 13,540 cycles, 3 lanes); factor8 0.846, edge32 0.856 | sign-off bench, b35595f |
+| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement +0.9 ps (ideal clocks); clock tree -2.1 ps; global route +1.1 ps; routed and extracted -43.8 ps, then +2.0 ps (TNS 0) on the extracted final layout after the ECO's threshold-voltage swaps | r08 |
+| hold, every mode and corner | not negative | misses: -19.8 ps at FF in func and -45.1 ps at SS in shift, all on scan-input paths (sign-off slack) | r08 |
+| placement stage | WNS no worse than -62 ps | +0.9 ps, TNS 0 | r08, 2b8ff1d |
+| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.974 (39,584 triangles in 13,540 cycles, 3 lanes); factor8 0.846, edge32 0.856 | sign-off bench |
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
-| standard cells | about 50,000 (estimate) | 105,549 after synthesis; 118,712 after global route | r04, r05 |
-| starting utilization of the L | 53% | 53.0% at the floorplan, 53.8% after placement | r04, b35595f |
-| routing layers | signals M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; detailed route on M2 to M7 stopped after its first pass with 49,863 violations | r05, r06 |
-| SLVT share | at most 35% of cells | 9.2% at synthesis, 8.3% after global route | r04, r05 |
-| size | at most 1.5 times the planned 100,000 cells (sign-off) | 105,540 synthesized cells, passes | sign-off size, b35595f |
-| scan | eight chains, shift at 100 MHz | shift passes through all eight chains on the global-route netlist, with its hold buffers | r05 |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off coverage, b35595f |
-| mutants | sign-off's bars | 27 of 30, 18 of 20 in control logic | sign-off mutants, b35595f |
-| four-state run after reset | no unknown control output | passes (990 core_clk samples) | own check, b35595f |
-
-Run records are in [runs/](runs/index.rst). Open items are listed with their
-figures in `signoff/pending`. Figures from the sign-off command are marked as
-such; the rest come from the flow's own reports.
+| standard cells | about 50,000 (estimate) | 105,539 after synthesis; 127,311 after routing | r08 |
+| starting utilization of the L | 53% | 53.00% at the floorplan with the scan twins counted; 54.67% after placement, which the project holds within one point (pending) | r08 |
+| routing layers | signals M1 to M7, M8 and M9 for power | routed on M2 to M7, no violation left after 6 passes, 672.9 mm of wire | r08 |
+| DRC, LVS | clean | DRC fails six rules (39,729 V1.M2.EN.2 markers on a fifth of the die's windows) and 24 database shapes are missing from the GDS; LVS traces no other fault (sign-off) | r08 |
+| SLVT share | at most 35% of cells | 3.1% of the final cells | r08, own check |
+| size | at most 1.5 times the planned 100,000 cells (sign-off) | passes | sign-off size |
+| scan | eight chains, shift at 100 MHz | shift passes through all eight chains on the final netlist (2,621 shifts) | r08, own check |
+| coverage | 90% of lines and branches | passes | sign-off coverage |
+| mutants | sign-off's bars | passes, five survivors (doc/verification.rst) | sign-off mutants |
+| four-state run after reset | no unknown control output | passes | own check |
+| IR drop | at most 2% | passes | sign-off ir |
 
 ## What is open
 
-- Hold after routing: the global-route stage repairs setup only, because
-  hold repair against routed estimates was far too slow on this block (run
-  r05). The ECO stage that repairs hold on extracted parasitics is not
-  written yet.
-- Clock tree: the gated branches arrive about 200 ps before the rest, so the
-  latency spread is large and port registers sit up to 39 ps from the
-  clock's mean after the tree (the project's check holds 30 ps). The scan
-  chains mix branches, which cost about 9,400 hold buffers.
-- Layer RC: the kit's per-layer resistance figures that the flow uses for
-  M2 to M4 lie 13 to 55% above OpenRCX on a routed trial region; the figures
-  must come from the extraction of the routed block.
-- Size: the synthesized netlist is about twice the specification's estimate,
-  mostly storage in flops with enable multiplexers (run r01).
-- Detailed routing: the first route left M2 crowded (run r06). The global
-  route now keeps more of M2 and M3 free (run r07). It converges with no
-  overflow, but its setup after repair fell from -53.1 to -160.6 ps, the
-  worst path now on the core reset's fan-out. Whether the detailed route
-  then converges is not known yet.
-- Sign-off in full, GDS, the routed layout picture, the scan shift on the
-  final netlist, the layer RC correlation and the setup margin table all
-  wait for the routed database.
+Each item stands in `signoff/pending` with its figures.
+
+- Hold: scan paths miss by up to 19.8 ps at FF after routing. Closing them
+  needs buffers, and an ECO that inserts buffers needs the changed nets
+  routed again. The detailed router of the installed OpenROAD then routed
+  the whole block over its own wires (2.1 million violations in its first
+  pass, run r08), so the ECO stage swaps threshold voltages only. Routing
+  only the changed nets, or routing the whole block again from kept
+  guides, is the next step.
+- Slew: 222 pins over the 320 ps limit after routing, worst 410 ps on a
+  crossbar data register. repair_design mends them with buffers, which
+  meet the same routing limit.
+- DRC: sign-off's deck finds six rules broken that stock blocks keep,
+  most of them V1.M2.EN.2 (M2 enclosure of V1 on one side: 39,729
+  markers on 112 of 560 windows), and 24 database shapes on M2 missing
+  from the GDS. The router itself ended with no violation, so the cause
+  lies between its rules and the deck's and is not found yet.
+- Clock slew: 51 register clock pins exceed 60 ps at TT (worst 95.2 ps).
+- RTL against the final netlist: sign-off's register comparison finds 183
+  of 18,417 registers whose next states differ, in the edge table's tag and
+  oldest fields, with 126 registers matched to no partner. Synthesis merges
+  and renames registers; whether any of the 183 is a real difference is not
+  known yet. The gate-level simulation (24 of 24) and the equivalence of
+  synthesis and final netlist (6 of 6) pass.
+- Port-register clocks: after routing the point group's last register
+  arrives 33.2 ps after core_clk's mean at SS (the project holds 30 ps).
+- Layer RC: the per-layer R and C that placement and global routing use lie
+  up to 56% above OpenRCX on the routed block (M2 resistance); the figures
+  must come from that extraction, and every stage moves with them.
+- Setup margins: 49 of the 1,000 worst endpoints fall more than global
+  route's 30 ps below its estimate, most in the triangle queue's output.
+- Utilization: 54.67% after placement against 53% within one point.
+- Size: the synthesized netlist is about twice the specification's
+  estimate, mostly storage in flops with enable multiplexers (run r01).
 - Mutants: five of the fifty survive within sign-off's bars. For three the
   bench found no input that changes an output (argued, not proved), and two
-  only move outputs by some cycles, which the bench does not check cycle by
-  cycle (doc/verification.rst).
+  only move outputs by some cycles, which no stated rule at the ports
+  bounds (doc/verification.rst).
+- Read latency under bank conflicts: a stitcher read can take up to seven
+  cycles from its registered request (review row F1), not fixed since the
+  RTL is frozen.
 
 ## Layout of the repository
 
@@ -84,7 +108,7 @@ such; the rest come from the flow's own reports.
 | `tb/` | the self-checking top-level testbench and behavioural SRAM models |
 | `model/` | the Python reference model with its tests, and the Murphi models |
 | `constraints/` | SDC for the functional and the scan-shift mode |
-| `flow/` | technology set-up, synthesis, floorplan, power grid and placement |
+| `flow/` | technology set-up and one script per stage, synthesis to GDS |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | plan, function, interface, microarchitecture, integration notes, review |
@@ -104,7 +128,7 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 |---|---|
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the four-state run and its bad case, the flow through placement, sign-off's early checks on the placed database and the floorplan check with its bad case |
 | `make sim TEST=workload` | one bench run in Verilator |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow, stage by stage, into `build/flow/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, stage by stage, into `build/flow/` |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | the flow to GDS, the full sign-off run, then the project's own checks (`make own-checks`) |
 | `make layout-checks-bad`, `make sim-checks-bad` | each own check refusing its bad case |
