@@ -1,4 +1,4 @@
-# Final: fill, extraction and timing at both corners, netlist, DEF, GDS, picture
+# Final: fill, netlist, DEF, GDS, then extraction and timing at both corners
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
@@ -20,25 +20,6 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 write_db $flow_dir/8_final.odb
-
-# extraction with the kit's rules, one corner for both
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/8_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $flow_dir/8_final.spef
-}
-
-set timing_report $report_dir/final_timing.txt
-report_worst_slack -max -digits 1 > $timing_report
-report_tns -max -digits 1 >> $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-report_clock_skew -digits 1 >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing_report
-report_checks -path_delay max -group_path_count 10 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 >> $timing_report
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $timing_report
-write_endpoint_slack $report_dir/route_endpoints.txt 1000
 
 # netlist and DEF
 set physical_only {}
@@ -64,3 +45,26 @@ exec klayout -zz -rd design_name=$::env(DESIGN_TOP) \
   -rd tech_file=$lyt \
   -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# extraction with the kit's rules, one corner for both
+# This comes after the DEF and GDS, because OpenRCX encodes the wires
+# again: a GDS streamed after it lacked 145,073 of the database's shapes
+# (run r08).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $flow_dir/8_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $flow_dir/8_final.spef
+}
+
+set timing_report $report_dir/final_timing.txt
+report_worst_slack -max -digits 1 > $timing_report
+report_tns -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_clock_skew -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $timing_report
+write_endpoint_slack $report_dir/route_endpoints.txt 1000
+
