@@ -181,3 +181,43 @@ estimates lie above the extraction on M2 to M5, so setup read at global
 route is worse than on the extracted routes for most endpoints (mean
 drop -8.4 ps at global route); the triangle queue's outputs are the
 exception, where the estimate was better than the extraction.
+
+Sign-off
+--------
+
+``signoff run signoff/pemba_vsu.toml`` in full ran twice on the final
+layout of r08. The first run read a final layout with 13 open nets (lvs
+opens; parasitics missing on the same nets) and found two configuration
+faults: the patch word's reserved bits were not listed as unread inputs,
+and a crossing entry for shift mode could match nothing, since sign-off
+searches crossings in func only. Both are mended, and structure and
+crossings pass. The second run, on the layout with every wire kept, gave:
+
+=============  ==============================================================
+check          result (second full run unless noted)
+=============  ==============================================================
+passed         lock, size, design, structure, placement, bench, grid,
+               crossings, coverage, equiv, mutants, gatesim, macros,
+               parasitics, corners, power, ir; sdc, constrained and
+               exceptions passed in the first run
+slack          setup -1.8 ps at SS on 4 endpoints (``patch_valid`` into the
+               patch queue); hold -19.8 ps at FF in func, -48.3 ps at SS in
+               shift, all on scan inputs
+electrical     210 pins over the 320 ps slew limit at SS, 86 at TT, 92 at FF
+clocks         51 of 18,207 clock pins over 60 ps of slew at TT, worst
+               95.2 ps (first run)
+rtl            183 of 18,417 registers' next states differ, in the edge
+               table's tag and oldest arrays; 126 registers unpaired
+lvs, drc       the GDS had been streamed after extraction, and 145,073 of
+               the database's shapes were missing from it
+=============  ==============================================================
+
+OpenRCX encodes the wires again when it extracts, and the final stage had
+streamed its DEF and GDS after extraction. It now streams them first. On
+that GDS a run of ``--only drc,lvs`` passes LVS (no shape missing, no open
+net), and DRC passes: the six rules that the earlier GDS broke (V1.M2.EN.2
+39,758 times, M3.S.6 2,604, M2.S.6 421 and three more) and the missing
+shapes are gone, and 63,319 markers lie in 16 rules that stock blocks
+break too, which sign-off does not judge. The deck ran on 112 of the
+die's 560 windows. The full run's record of figures (runs/signoff.csv) is
+not written: that run was still going at the end of the working session.
