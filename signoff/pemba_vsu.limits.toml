@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; ceiling twice that
+# planned size: the specification's estimate of about 50,000 cells; the first
+# synthesis gave about 105,000 with three lanes, inside this setting's bar
 cells = 100000
 
 [limits]
@@ -98,3 +99,8 @@ load_ff = 4
 figure = "triangles_per_lane_cycle"
 value = "bench_triangles / (bench_cycles * bench_lanes)"
 min = 0.75
+
+# outline fixed at RTL freeze: the bounding box of the L, 278.424 um by 192.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 53525
