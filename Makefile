@@ -45,7 +45,8 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test bench xcheck xcheck-bad place early floorplan-check floorplan-check-bad
+ci: model-test bench xcheck xcheck-bad place early floorplan-check floorplan-check-bad \
+  utilization-check-early utilization-check-bad
 
 # Sign-off from the final layout, then the project's own checks. Each part
 # runs whatever the other gives, and the target fails if either failed.

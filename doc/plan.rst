@@ -207,7 +207,7 @@ check                  reads                             prints                 
 =====================  ================================  =================================  ==========================
 SLVT share             ``8_final.odb``                   SLVT cells over standard cells     at most 35%
 utilization of the L   every stage's database            cells and macros over the L core   53% within one point at
-                                                                                            ``4_place``, others shown
+                                                                                            ``2_floorplan``, others shown
 port-register clocks   ``5_cts.odb``, ``8_final.odb``    latency and skew per port group,   30 ps from the clock's
                        with ``8_final.spef``             slow and fast corner               mean at every corner
 layer RC               ``7_route.odb``                   R and C per um by layer, estimate  5% on M2 to M7, and on M1

@@ -393,5 +393,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# scan swap
+# The starting utilization is measured on the scan-swapped netlist, so the
+# swap closes this stage. The constraints name ports and clocks only, so
+# they survive the rebuilt flops, and the placer sees the scan cells.
+scan_swap
+
 report_design_area
 write_db $::env(FLOW_DIR)/2_floorplan.odb

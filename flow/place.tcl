@@ -1,4 +1,4 @@
-# Placement: scan swap, global placement, chain stitch, repair, legalization
+# Placement: global placement, chain stitch, repair, legalization
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
@@ -12,12 +12,6 @@ set_routing_layers \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_LAYER_ADJUSTMENT)
-
-# scan swap
-# The constraints name ports and clocks only, so they survive the rebuilt
-# flops, and the placer sees the larger scan cells from the start.
-scan_swap
-global_connect
 
 # synthesis buffers out
 # ABC buffers high fan-out nets in chains of BUFx2 that know no placement:

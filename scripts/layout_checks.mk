@@ -6,7 +6,7 @@ LAYOUT_CASES := $(ROOT)/tests/cases
 # databases the checks read
 SLVT_DB ?= $(FLOW_DIR)/8_final.odb
 UTILIZATION_STAGES ?= 2_floorplan 4_place 5_cts 6_grt 7_route 8_final
-UTILIZATION_HELD ?= 4_place
+UTILIZATION_HELD ?= 2_floorplan
 PORT_CLOCK_CTS_DB ?= $(FLOW_DIR)/5_cts.odb
 PORT_CLOCK_ROUTED_DB ?= $(FLOW_DIR)/8_final.odb
 PORT_CLOCK_ROUTED_SPEF ?= $(FLOW_DIR)/8_final.spef
@@ -30,7 +30,7 @@ define expect_lines
 endef
 
 .PHONY: layout-checks layout-checks-bad slvt-check utilization-check port-clock-check \
-  layer-rc-check setup-margin-check slvt-check-bad utilization-check-bad \
+  layer-rc-check setup-margin-check slvt-check-bad utilization-check-early utilization-check-bad \
   port-clock-check-bad layer-rc-check-bad setup-margin-check-bad
 
 layout-checks: slvt-check utilization-check port-clock-check layer-rc-check setup-margin-check
@@ -52,6 +52,10 @@ UTILIZATION_DBS = $(foreach stage,$(UTILIZATION_STAGES),$(FLOW_DIR)/$(stage).odb
 
 utilization-check:
 	$(call layout_check,CHECK_DB="$(UTILIZATION_DBS)" CHECK_HELD=$(FLOW_DIR)/$(UTILIZATION_HELD).odb,utilization,utilization.tcl)
+
+# CI has the databases up to placement only.
+utilization-check-early:
+	$(MAKE) utilization-check UTILIZATION_STAGES="2_floorplan 4_place"
 
 utilization-check-bad:
 	mkdir -p $(LOG_DIR)

@@ -1,4 +1,4 @@
-# Utilization of the L at each stage, the placed one held to 53% within one point
+# Utilization of the L at each stage, the floorplan's held to 53% within one point
 set target_pct 53.0
 set tolerance_pct 1.0
 
@@ -13,7 +13,7 @@ if {![info exists ::env(CHECK_DB)] || [llength $::env(CHECK_DB)] == 0} {
   exit 1
 }
 if {![info exists ::env(CHECK_HELD)] || [lsearch -exact $::env(CHECK_DB) $::env(CHECK_HELD)] < 0} {
-  puts "FAIL utilization: the placed database (CHECK_HELD) is not among the databases given"
+  puts "FAIL utilization: the held database (CHECK_HELD) is not among the databases given"
   exit 1
 }
 
@@ -78,10 +78,11 @@ foreach path $::env(CHECK_DB) {
   odb::dbDatabase_destroy $database
 }
 
-# the placed database against the starting utilization
+# The starting utilization is the floorplan's, on the scan-swapped netlist.
+# The other stages are printed beside it and not judged.
 if {[info exists held]} {
   lassign $held stage utilization
-  puts [format "placed utilization (%s): %.2f%%, target %.0f%% within %.0f point" \
+  puts [format "starting utilization (%s): %.2f%%, target %.0f%% within %.0f point" \
     $stage $utilization $target_pct $tolerance_pct]
   if {abs($utilization - $target_pct) > $tolerance_pct} {
     fail [format "%.2f%% at %s, outside %.0f%% within %.0f point" $utilization $stage $target_pct $tolerance_pct]
