@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SIM_MODELS := $(wildcard tb/models/*.sv)
 TEST ?= workload
 
-.PHONY: help lint sim bench early floorplan-check model-test ci signoff own-checks
+.PHONY: help lint sim bench early floorplan-check model-test ci ci-checks signoff own-checks
 
 help:
 	@echo "make lint | sim TEST=name | bench | synth | place | cts | grt | route | final | early | floorplan-check | model | model-test | ci | signoff | own-checks"
@@ -45,7 +45,12 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test bench xcheck xcheck-bad place early floorplan-check floorplan-check-bad \
+# The function checks and the flow share nothing, so they run side by side.
+CI_JOBS ?= 3
+ci:
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: model-test bench xcheck xcheck-bad place early floorplan-check floorplan-check-bad \
   utilization-check-early utilization-check-bad
 
 # Sign-off from the final layout, then the project's own checks. Each part

@@ -54,10 +54,10 @@ utilization-check:
 	$(call layout_check,CHECK_DB="$(UTILIZATION_DBS)" CHECK_HELD=$(FLOW_DIR)/$(UTILIZATION_HELD).odb,utilization,utilization.tcl)
 
 # CI has the databases up to placement only.
-utilization-check-early:
+utilization-check-early: $(FLOW_DIR)/4_place.odb
 	$(MAKE) utilization-check UTILIZATION_STAGES="2_floorplan 4_place"
 
-utilization-check-bad:
+utilization-check-bad: $(FLOW_DIR)/$(UTILIZATION_HELD).odb
 	mkdir -p $(LOG_DIR)
 	cd $(ROOT) && ! CHECK_DB=$(FLOW_DIR)/$(UTILIZATION_HELD).odb CHECK_HELD=$(FLOW_DIR)/$(UTILIZATION_HELD).odb \
 	  CHECK_EDIT=$(LAYOUT_CASES)/utilization_bad/edit.tcl \
