@@ -15,6 +15,15 @@ foreach lib [concat $macro_libs $lib_slow] {
 read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Arrays are mapped to flops before synth, one word to each index of the
+# RTL, because sign-off's register comparison pairs flops by name. Left to
+# synth, an array written in a loop gets its ports merged and its words
+# widened (memory_share, opt_mem_widen), and tag[33] ends up in tag[1].
+yosys proc
+flatten
+memory_collect
+memory_map
+
 # Generic synthesis without its ABC pass and without the kit's adder map, so
 # that the one ABC run below maps everything for delay.
 synth -top $top -flatten -noabc
