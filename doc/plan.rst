@@ -212,7 +212,7 @@ port-register clocks   ``5_cts.odb``, ``8_final.odb``    latency and skew per po
                        with ``8_final.spef``             slow and fast corner               mean at every corner
 layer RC               ``7_route.odb``                   R and C per um by layer, estimate  5% on M2 to M7, and on M1
                                                          against OpenRCX                    when signals use it
-setup margin           ``place``, ``cts``, ``grt`` and   drop from each stage's estimate    115, 60 and 30 ps
+setup margin           ``place``, ``cts``, ``grt`` and   drop from each stage's estimate    180, 170 and 120 ps
                        ``route_endpoints.txt``           to the extracted slack
 =====================  ================================  =================================  ==========================
 
@@ -242,17 +242,54 @@ final one on its extracted SPEF.
 Layer RC
 ~~~~~~~~
 
-Global routing and the timing repair after it use the kit's per-layer
-figures set in the flow's common set-up, and they must lie within 5% of
-OpenRCX on the routed block. Placement uses one average for all layers,
-which the check shows beside the layers but does not hold. OpenRCX extracts ``7_route.odb``
-with the kit's rules before any of our figures are set. A net is measured
-when it has at least 10 um of wire and 90% of it on one layer. Its wire on
-the other layers is taken off at the estimate's figures and its vias at the
-extraction's, and what remains is divided by its length on the main layer.
-Each of M2 to M7 must have at least 20 such nets and 200 um of them. M1 is
-held as well once signals run 1% of their wire on it, which matters because
-the kit's M1 capacitance is a placeholder of 1e-10 fF/um.
+Placement, the clock tree and global routing estimate wires with R and C
+per um taken from OpenRCX on a routed run of this block. The generator
+(``make layer-rc-generate LAYER_RC_RUN=r08 LAYER_RC_SOURCE_DB=...``)
+extracts the routed database with the kit's rules and writes
+``flow/layer_rc.tcl``, which the flow's common set-up reads. It measures
+with the same procedures as the check. A net is measured when it has at
+least 10 um of wire and 90% of it on one layer. Its wire on the other layers
+is taken off at the flow's figures and its vias at the extraction's, and
+what remains is divided by its length on the main layer. Because the flow's
+own figures enter that subtraction, the generator measures again with its
+results until they settle (seven passes on r08), and the check then reads
+them back unchanged.
+
+A layer needs at least 20 measured nets and 200 um of them. With less it
+keeps the kit's figures, and the check fails it as too little to judge if
+it is held. On r08 this applies to M1, which carries no routed signal wire
+because signals start on M2 (its kit capacitance is a placeholder of
+1e-10 fF/um), and to M7, where 3 nets and 128 um of its 1,276 um could be
+measured. Placement's single figure is the measured layers weighted by
+their routed wire. The tree's figure weights the layers by the tree's own
+routed wire, because global routing gives the clock M4 and up, but the
+routed tree of r08 ran 26% of its wire on M2, 34% on M3, 24% on M4 and 14%
+on M5. The via resistances stay the kit's. Its extraction rules hold none,
+so OpenRCX reads the same figures back from the database.
+
+============  ===========  ============  ============  ===========  ===========
+layer         wire on r08  R kit         R r08         C kit        C r08
+              (mm)         (ohm/um)      (ohm/um)      (fF/um)      (fF/um)
+============  ===========  ============  ============  ===========  ===========
+M2            110.0        46.23         29.88         0.1845       0.1386
+M3            217.3        36.33         31.61         0.1540       0.1421
+M4            191.6        20.31         18.21         0.1894       0.1823
+M5            66.6         19.30         19.12         0.1716       0.1567
+M6            55.5         11.86         11.98         0.1761       0.1702
+M7            1.3          12.53         12.53 (kit)   0.1470       0.1470 (kit)
+placement     642.3        32.32         24.29         0.1733       0.1574
+clock tree    30.6         19.30 (M5)    25.90         0.1716 (M5)  0.1533
+============  ===========  ============  ============  ===========  ===========
+
+Over every routed signal net of r08, the figures and vias give 1.0% less R
+and 7.9% less C than the extraction. The measured nets agree by
+construction, so the missing capacitance sits on the short nets and on
+those spread over several layers, which the measurement leaves out.
+
+The check extracts ``7_route.odb`` before any of our figures are set and
+measures in the same way. Each of M2 to M7 must lie within 5% in R and in
+C. M1 is held as well once signals run 1% of their wire on it. Placement's
+figure is shown beside the layers but not held.
 
 Setup margins
 ~~~~~~~~~~~~~
@@ -264,25 +301,39 @@ extracted slack may fall below a stage's estimate by no more than that
 stage's margin. An endpoint that a stage did not list cannot be judged and
 fails the check.
 
-Each margin adds up what its stage cannot see. We take a quarter of a
-1.25 ns path, about 300 ps, to be wire delay. Placement times ideal clocks,
-so it misses the local skew of the tree, which we allow 40 ps, and the 5%
-OCV on the clock paths below their common point. With about 150 ps of clock
-path on each side below that point, launch late and capture early cost
-15 ps. Placement and the clock tree both estimate wires as Steiner trees
-with the average RC, and routed wire runs about 15% slower than that
-(45 ps). Hold buffers go in after the tree and again at global route, and
-one on a near-critical path costs about 15 ps at the slow corner. Global routing sees the layers and
-the guides, so it misses only the detours of the detailed route and the 5%
-layer RC tolerance, 10% of the wire delay.
+The margins are measured. ``make stage-slack`` times a run's placement,
+tree and global-route databases again on the present wire figures, each as
+its stage did, and compares them with that run's extracted slack. We ran it
+on r08 with the figures above. Timed on the kit's figures it reproduces
+r08's own placement and global-route reports exactly and the tree's to
+0.7 ps. A drop is the estimate minus the extracted slack, over the 1,000
+worst extracted endpoints (ps):
 
-=================================================  =========  ==========  ============
-what the estimate leaves out (ps)                  placement  clock tree  global route
-=================================================  =========  ==========  ============
-local skew of the tree                             40
-OCV on the clock paths below the common point      15
-routed wire against Steiner trees and average RC   45         45
-hold buffers added after the stage                 15         15
-detours beyond the guides, layer RC tolerance                             30
-margin                                             115        60          30
-=================================================  =========  ==========  ============
+============  =====================  =====================  ==============  ======
+stage         r08 on the kit's RC    r08 re-timed on the    worst without   margin
+              (median, 95th, worst)  generator's RC         tri and spare
+============  =====================  =====================  ==============  ======
+placement     4.7, 58.9, 131.8       30.2, 88.8, 175.1      123.5           180
+clock tree    7.9, 46.2, 122.1       33.8, 78.9, 164.9      98.9            170
+global route  -9.9, 32.4, 47.3       20.0, 80.8, 118.1      72.1            120
+============  =====================  =====================  ==============  ======
+
+The kit's figures lie above the extraction, so every stage overstated its
+wires and the drops looked small. On the extracted figures the stages see
+the true R and C per um but still miss how the routed wire runs. We split
+each endpoint's worst path into clock, cell and wire delay. At global route
+the clock and cell parts barely move (95th percentile 7 and 24 ps), and the
+drop is routed wire slower than the estimate, 18 ps at the median and 84 ps
+at the 95th percentile. The tree stage estimates its clock well (9 ps at the
+95th percentile) but its Steiner wires fall 33 ps short at the median.
+Placement misses the tree as well, 25 ps at the median and 49 ps at the
+95th percentile after the reconvergence credit, while the later repairs
+make its cells 36 ps faster at the median.
+
+The largest drops at every stage are the triangle queue's output and spare
+registers (``tri_data`` and ``spare_data``, 145 of the 1,000 endpoints).
+Their paths run from the queue's ``current`` register through buffer trees
+that repair_design built, with fan-outs up to 95, and the routed wires of
+those trees are up to about 80 ps slower than at global route. Each margin is
+the worst drop of the re-timed r08 rounded up to the next 10 ps, so it holds
+no headroom beyond that one run, and the signed-off run must confirm it.

@@ -31,16 +31,12 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# Wire RC, dont-use and the functional constraints, once the design is loaded.
-proc read_constraints {} {
-  # the kit's correlated figures from its setRC.tcl
-  set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10
-  set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.84542E-01
-  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.53955E-01
-  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 1.89434E-01
-  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.71593E-01
-  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.76146E-01
-  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
+# wire RC, once the design is loaded
+set layer_rc_figures [file join [file dirname [info script]] layer_rc.tcl]
+proc read_wire_rc {} {
+  source $::layer_rc_figures
+  # The kit's via figures stay. Its rules for OpenRCX hold no via resistance,
+  # so the extraction reads these same figures back from the database.
   set_layer_rc -via V1 -resistance 1.72E-02
   set_layer_rc -via V2 -resistance 1.72E-02
   set_layer_rc -via V3 -resistance 1.72E-02
@@ -49,11 +45,11 @@ proc read_constraints {} {
   set_layer_rc -via V6 -resistance 8.20E-03
   set_layer_rc -via V7 -resistance 8.20E-03
   set_layer_rc -via V8 -resistance 6.30E-03
-  set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
-  # The tree is routed from M4 up, mostly on M5, and the kit's clock figure
-  # (51 ohm/um, a mix of lower layers) would overstate its delay.
-  set_wire_rc -clock -layer M5
+}
 
+# Wire RC, dont-use and the functional constraints
+proc read_constraints {} {
+  read_wire_rc
   set_dont_use $::dont_use
 
   if {![info exists ::clock_tree_built]} {

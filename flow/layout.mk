@@ -87,7 +87,7 @@ final: $(FLOW_DIR)/8_final.gds $(REPORT_DIR)/final.png
 # These stages time setup only, so they read the slow corner alone.
 $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/4_place.odb: export CORNERS = slow
 
-LAYOUT_INPUTS := $(FLOW)/common.tcl $(ROOT)/scripts/layout/endpoint_slack.tcl $(FLOW)/settings.mk $(FLOW)/layout.mk $(TECH_DIR)/tech.tcl $(SDC_FUNC)
+LAYOUT_INPUTS := $(FLOW)/common.tcl $(FLOW)/layer_rc.tcl $(ROOT)/scripts/layout/endpoint_slack.tcl $(FLOW)/settings.mk $(FLOW)/layout.mk $(TECH_DIR)/tech.tcl $(SDC_FUNC)
 
 # A stage that stops after writing its database must not leave it behind.
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(LAYOUT_INPUTS)

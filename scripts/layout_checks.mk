@@ -12,7 +12,10 @@ PORT_CLOCK_ROUTED_DB ?= $(FLOW_DIR)/8_final.odb
 PORT_CLOCK_ROUTED_SPEF ?= $(FLOW_DIR)/8_final.spef
 PORT_CLOCK_CORNERS ?= slow fast
 LAYER_RC_DB ?= $(FLOW_DIR)/7_route.odb
+LAYER_RC_SOURCE_DB ?= $(FLOW_DIR)/7_route.odb
 SETUP_MARGIN_COUNT ?= 1000
+STAGE_SLACK_FLOW_DIR ?= $(FLOW_DIR)
+STAGE_SLACK_DIR ?= $(REPORT_DIR)/stage_slack
 
 # one check in OpenROAD: environment, log name, script
 define layout_check
@@ -30,7 +33,8 @@ define expect_lines
 endef
 
 .PHONY: layout-checks layout-checks-bad slvt-check utilization-check port-clock-check \
-  layer-rc-check setup-margin-check slvt-check-bad utilization-check-early utilization-check-bad \
+  layer-rc-generate layer-rc-check setup-margin-check stage-slack slvt-check-bad utilization-check-early \
+  utilization-check-bad \
   port-clock-check-bad layer-rc-check-bad setup-margin-check-bad
 
 layout-checks: slvt-check utilization-check port-clock-check layer-rc-check setup-margin-check
@@ -82,6 +86,12 @@ port-clock-check-bad:
 	$(call expect_lines,$(LOG_DIR)/port_clock_check_bad.log,$(LAYOUT_CASES)/port_clock_bad/expected.txt)
 
 # layer R and C of the estimates against OpenRCX
+# The generator writes the flow's figures from a routed run, which must be named.
+layer-rc-generate:
+	@test -n "$(LAYER_RC_RUN)" || { echo "layer-rc-generate: name the run of $(LAYER_RC_SOURCE_DB) in LAYER_RC_RUN"; exit 1; }
+	$(call layout_check,CORNERS=slow LAYER_RC_SOURCE_DB=$(LAYER_RC_SOURCE_DB) LAYER_RC_RUN=$(LAYER_RC_RUN) \
+	  LAYER_RC_OUT=$(ROOT)/flow/layer_rc.tcl,layer_rc_generate,layer_rc_generate.tcl)
+
 layer-rc-check:
 	$(call layout_check,CORNERS=slow CHECK_DB=$(LAYER_RC_DB),layer_rc,layer_rc.tcl)
 
@@ -102,3 +112,25 @@ setup-margin-check-bad:
 	mkdir -p $(LOG_DIR)
 	! python3 $(LAYOUT_CHECKS)/setup_margin.py $(LAYOUT_CASES)/setup_margin_bad --count 8 > $(LOG_DIR)/setup_margin_check_bad.log 2>&1
 	$(call expect_lines,$(LOG_DIR)/setup_margin_check_bad.log,$(LAYOUT_CASES)/setup_margin_bad/expected.txt)
+
+# The stages' databases of a routed run timed again on the present wire
+# figures, and the setup margin table against that run's extracted slack.
+# Each stage reads the corners it had, because the port budgets count from
+# the register whose clock arrival lies nearest the mean at every corner
+# read. STAGE_SLACK_EDIT can set other figures on top.
+stage-slack:
+	mkdir -p $(STAGE_SLACK_DIR)
+	cp $(STAGE_SLACK_FLOW_DIR)/reports/route_endpoints.txt $(STAGE_SLACK_DIR)/
+	cd $(ROOT) && for stage in place cts grt; do \
+	  case $$stage in \
+	    place) database=4_place corners=slow ;; \
+	    cts) database=5_cts corners="slow fast" ;; \
+	    grt) database=6_grt corners="slow fast" ;; \
+	  esac; \
+	  CORNERS="$$corners" CHECK_STAGE=$$stage CHECK_DB=$(STAGE_SLACK_FLOW_DIR)/$$database.odb \
+	    CHECK_OUT=$(STAGE_SLACK_DIR)/$${stage}_endpoints.txt CHECK_EDIT=$(STAGE_SLACK_EDIT) \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(STAGE_SLACK_DIR)/$$stage.log \
+	    $(LAYOUT_CHECKS)/stage_slack.tcl || exit 1; \
+	done
+	python3 $(LAYOUT_CHECKS)/setup_margin.py $(STAGE_SLACK_DIR) --count $(SETUP_MARGIN_COUNT) > $(STAGE_SLACK_DIR)/setup_margin.txt; \
+	  status=$$?; cat $(STAGE_SLACK_DIR)/setup_margin.txt; exit $$status
