@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SIM_MODELS := $(wildcard tb/models/*.sv)
 TEST ?= workload
 
-.PHONY: help lint sim bench early floorplan-check model-test ci ci-checks signoff own-checks
+.PHONY: help lint sim bench early floorplan-check chain-check model-test ci ci-checks signoff own-checks
 
 help:
 	@echo "make lint | sim TEST=name | bench | synth | place | cts | grt | route | final | early | floorplan-check | model | model-test | ci | signoff | own-checks"
@@ -41,6 +41,11 @@ early: $(BUILD)/flow/4_place.odb
 floorplan-check: $(BUILD)/flow/4_place.odb
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# the same check on the final layout, with the chains as the tree stage stitched them
+chain-check: $(BUILD)/flow/8_final.odb
+	CHECK_DB=$(BUILD)/flow/8_final.odb CHECK_CHAINS=$(BUILD)/flow/reports/scan_chains_cts.txt \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
 model-test:
 	python3 -m pytest -q model
 
@@ -61,4 +66,4 @@ signoff: $(FLOW_DIR)/8_final.gds
 	$(MAKE) -k own-checks SCAN_SHIFT_NETLIST=$(FLOW_DIR)/8_final.v || status=1; \
 	exit $$status
 
-own-checks: xcheck scan-shift floorplan-check layout-checks
+own-checks: xcheck scan-shift floorplan-check chain-check layout-checks

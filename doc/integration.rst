@@ -85,7 +85,10 @@ Scan
 
 There are eight chains: chains 0 to 6 on core_clk, chain 7 on apb_clk. The
 scan flops have only a QN output, so each chain inverts at every flop. The
-chain lists are written by the flow with the layout.
+chain lists are written by the flow with the layout. Chains are stitched
+again once the clock tree is built, so that neighbours in a chain hang on
+the same clock leaf or gated branch, and the order can change with every
+layout.
 
 Views
 -----

@@ -58,6 +58,28 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
 }
 
+# Shift-mode constraints over the functional ones. read_sdc adds to what is
+# in force, so the functional false paths on the scan ports are taken off
+# first, and clocks, case analysis, port delays and crossing bounds are
+# replaced by the shift file's.
+proc read_shift_constraints {} {
+  unset_path_exceptions -from [get_ports scan_in*]
+  unset_path_exceptions -to [get_ports scan_out*]
+  read_sdc $::env(SDC_SHIFT)
+}
+
+# Fails the stage when the shift-mode hold repair moved functional setup,
+# read once the functional constraints are back.
+proc check_shift_setup {stage setup tns} {
+  set after [sta::worst_slack_cmd max]
+  set after_tns [sta::total_negative_slack_cmd max]
+  puts [format "%s: setup %.1f ps, TNS %.1f ps after the shift-mode hold repair (%.1f ps, %.1f ps before)" \
+    $stage [expr {$after * 1e12}] [expr {$after_tns * 1e12}] [expr {$setup * 1e12}] [expr {$tns * 1e12}]]
+  if {$after < $setup - $::env(SHIFT_SETUP_LOSS_PS) * 1e-12} {
+    error [format "%s: the shift-mode hold repair cost %.1f ps of functional setup" $stage [expr {($setup - $after) * 1e12}]]
+  }
+}
+
 proc load_stage {name} {
   if {$name eq "1_synth"} {
     read_verilog $::env(FLOW_DIR)/1_synth.v

@@ -107,6 +107,10 @@ foreach entry $macro_clocks {
   puts [format "cts: %s on %s, %.1f um away" [$iterm getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# chains stitched again on the tree's branches
+source [file join [file dirname [info script]] scan_reorder.tcl]
+scan_reorder $report_dir/scan_chains.txt $report_dir/scan_chains_cts.txt
+
 # constraints again with the tree built
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -114,7 +118,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.txt
 
-# repair at the slow and fast corners together
+# repair at the slow and fast corners together, function mode
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -hold \
@@ -123,6 +127,29 @@ repair_timing -setup -hold \
   -max_utilization $::env(MAX_UTILIZATION_PCT) \
   -repair_tns $::env(REPAIR_TNS_PCT)
 detailed_placement
+estimate_parasitics -placement
+set function_setup [sta::worst_slack_cmd max]
+set function_tns [sta::total_negative_slack_cmd max]
+
+# hold in shift mode
+# Function mode leaves scan_in untimed, and shift mode sees the same scan
+# paths under its own port budgets.
+read_shift_constraints
+estimate_parasitics -placement
+set shift_report $report_dir/cts_shift_hold.txt
+report_worst_slack -min -digits 1 > $shift_report
+repair_timing -hold \
+  -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT)
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -min -digits 1 >> $shift_report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $shift_report
+
+# function mode again
+read_constraints
+estimate_parasitics -placement
+check_shift_setup cts $function_setup $function_tns
 optimize_mirroring
 check_placement -verbose
 global_connect

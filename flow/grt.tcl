@@ -28,9 +28,18 @@ report_worst_slack -min -digits 1 >> $report_dir/grt_before_repair.txt
 # session, and the repair's last figure was lost there: +2.9 ps became
 # -53.1 ps (run r05), +0.8 ps became -160.6 ps (run r07). A second round
 # repairs on the routes that the first one left.
+# Slew and capacitance are repaired with a margin, since the routed wires
+# load some nets more than this estimate does. The functional constraints
+# hold scan_en at 0, which hides its loads from the repair, so the case is
+# lifted around it as at placement.
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design
+  unset_case_analysis [get_ports scan_en]
+  repair_design \
+    -slew_margin $::env(GRT_SLEW_MARGIN_PCT) \
+    -cap_margin $::env(GRT_CAP_MARGIN_PCT) \
+    -max_utilization $::env(MAX_UTILIZATION_PCT)
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup \
     -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
     -max_utilization $::env(MAX_UTILIZATION_PCT) \
@@ -44,12 +53,34 @@ foreach round {1 2} {
   report_worst_slack -min -digits 1
 }
 
-# Hold is not repaired here. On the routed estimate each hold buffer cost
-# about 2.4 s (the repair had placed 1,270 of them in 50 minutes on this
-# block), and in the router's incremental mode it made no progress in an
-# hour. Hold is repaired after the tree on placement estimates with a
-# margin, and what the routed wires take from it is left to the ECO stage
-# on extracted parasitics.
+# hold on the routed estimate, function mode then shift mode
+# The tree's repair holds a wider margin, so this mends what routing and
+# the setup repair took from it. On run r08's global route that was 828
+# endpoints, 1,264 buffers in 6.5 minutes in the router's incremental mode.
+proc repair_hold_routed {} {
+  global_route -start_incremental
+  repair_timing -hold \
+    -hold_margin $::env(GRT_HOLD_SLACK_MARGIN_PS) \
+    -max_utilization $::env(MAX_UTILIZATION_PCT)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+repair_hold_routed
+set function_setup [sta::worst_slack_cmd max]
+set function_tns [sta::total_negative_slack_cmd max]
+
+read_shift_constraints
+estimate_parasitics -global_routing
+set shift_report $report_dir/grt_shift_hold.txt
+report_worst_slack -min -digits 1 > $shift_report
+repair_hold_routed
+report_worst_slack -min -digits 1 >> $shift_report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $shift_report
+
+read_constraints
+estimate_parasitics -global_routing
+check_shift_setup grt $function_setup $function_tns
 check_placement -verbose
 global_connect
 write_db $::env(FLOW_DIR)/6_grt.odb

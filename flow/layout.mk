@@ -46,11 +46,17 @@ export CTS_CLUSTER_DIAMETER ?= 20
 export CTS_BUFFER_DISTANCE ?= 60
 
 # timing repair after the tree and at global route
-# The hold margin covers the difference between estimated and routed
-# wires at the fast corner: with 15 ps, hold read -58.1 ps and -71.4 ps at
-# global route (runs r05, r07).
+# Hold is repaired in function and shift mode at both stages. Each margin
+# covers the loss of hold slack from that stage's estimate to the extracted
+# routes, endpoint by endpoint at the fast corner in run r08: 99.9% of the
+# endpoints lost at most 17.3 ps from the tree (worst 45.9 ps, most of it
+# before global route) and 10.6 ps from global route (worst 22.6 ps). At
+# the slow corner 99% lost at most 11.3 ps from global route. The setup
+# loss is how far the shift-mode repair may move the functional setup.
 export SETUP_SLACK_MARGIN_PS ?= 0
-export HOLD_SLACK_MARGIN_PS ?= 30
+export HOLD_SLACK_MARGIN_PS ?= 20
+export GRT_HOLD_SLACK_MARGIN_PS ?= 15
+export SHIFT_SETUP_LOSS_PS ?= 1
 export MAX_UTILIZATION_PCT ?= 75
 export REPAIR_TNS_PCT ?= 100
 
@@ -60,6 +66,13 @@ export REPAIR_TNS_PCT ?= 100
 # on M2 (run r06). These keep more of their tracks free.
 export GRT_ADJUSTMENT_M2 ?= 0.55
 export GRT_ADJUSTMENT_M3 ?= 0.40
+# In run r08 no pin was over the 320 ps slew limit on this estimate, and
+# 214 were at the slow corner after routing, with up to 1.53 times their
+# estimated slew. The margin keeps every estimate under 320 / 1.53 ps.
+# Capacitance and fanout broke no limit after routing, and capacitance
+# keeps a smaller margin.
+export GRT_SLEW_MARGIN_PCT ?= 35
+export GRT_CAP_MARGIN_PCT ?= 10
 
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64

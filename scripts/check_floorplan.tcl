@@ -127,8 +127,8 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     $utilization $target_utilization $utilization_tolerance]
 }
 
-# placed design
-read_db $::env(FLOW_DIR)/4_place.odb
+# placed design, or a later one whose chains the tree stage stitched again
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(FLOW_DIR)/4_place.odb"}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [$die xMax]

@@ -50,10 +50,12 @@ xcheck-bad:
 # The routed netlist is used once the flow writes it, else one written here
 # from the placed database. Cell functions come from the kit's typical
 # Liberty. ICGx1 has no function there, so its model is the one in tb/models.
+# The tree stage stitches the chains again, so any netlist but the placed
+# one goes with the tree's chain list.
 SCAN_SHIFT_DIR = $(BUILD)/scan_shift
 SCAN_SHIFT_BAD = $(ROOT)/tests/cases/scan_shift_bad
-SCAN_SHIFT_CHAINS = $(FLOW_DIR)/reports/scan_chains.txt
 SCAN_SHIFT_NETLIST = $(or $(wildcard $(FLOW_DIR)/8_final.v),$(SCAN_SHIFT_DIR)/4_place.v)
+SCAN_SHIFT_CHAINS = $(FLOW_DIR)/reports/$(if $(filter %/4_place.v,$(SCAN_SHIFT_NETLIST)),scan_chains.txt,scan_chains_cts.txt)
 SCAN_SHIFT_LIBS = $(foreach vt,$(VT_LIST),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 SCAN_SHIFT_TB = $(ROOT)/scripts/scan_shift/pemba_vsu_scan_tb.sv
 SCAN_SHIFT_PY = python3 $(ROOT)/scripts/scan_shift/chains.py --chains $(SCAN_SHIFT_CHAINS) --count $(SCAN_CHAINS)
