@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/pemba_vsu.toml
 -include model/model.mk
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
+-include flow/handoff.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := $(wildcard tb/models/*.sv)
@@ -16,7 +17,7 @@ TEST ?= workload
 .PHONY: help lint sim bench early floorplan-check chain-check model-test ci ci-checks signoff own-checks
 
 help:
-	@echo "make lint | sim TEST=name | bench | synth | place | cts | grt | route | final | early | floorplan-check | model | model-test | ci | signoff | own-checks"
+	@echo "make lint | sim TEST=name | bench | synth | place | cts | grt | route | final | handoff | early | floorplan-check | model | model-test | ci | signoff | own-checks"
 
 # RTL lint and a quick bench run of our own
 lint:

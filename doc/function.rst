@@ -134,13 +134,13 @@ runs along that side (the edge's set for ring 0, X or Y for quad rings by
 side, P for triangle rings). Where ring ``k`` degenerates, its chain on each
 side is:
 
-==================  =============================  =============================  =============================  =============================
-ring k              side 0                         side 1                         side 2                         side 3
-==================  =============================  =============================  =============================  =============================
-vertical line       bottom point                   bottom up to the top           top point                      top down to the bottom
-horizontal line     left end up to the right end   right end                      right end down to the left end left end
-centre point        centre                         centre                         centre                         centre
-==================  =============================  =============================  =============================  =============================
+==================  =============================  =============================  ==============================  =============================
+ring k              side 0                         side 1                         side 2                          side 3
+==================  =============================  =============================  ==============================  =============================
+vertical line       bottom point                   bottom up to the top           top point                       top down to the bottom
+horizontal line     left end up to the right end   right end                      right end down to the left end  left end
+centre point        centre                         centre                         centre                          centre
+==================  =============================  =============================  ==============================  =============================
 
 A chain with one point has ``B = 0``, and its side becomes a fan.
 

@@ -12,18 +12,18 @@ register bus, its south edge toward the vertex cache, and the notch in its
 northeast quarter holding primitive assembly. The triangle port faces the
 notch on its inner vertical edge.
 
-=================  ==============  ================================================
-interface          edge            neighbour
-=================  ==============  ================================================
-patch input        west            hull-shader front end
-slot-credit return west            vertex cache
-APB4               west            register bus, apb_clk domain
-domain points      south           vertex cache
-triangles          notch, inner    primitive assembly
-                   vertical edge
-clocks, resets     west            clock and reset controller
-scan               west            test controller
-=================  ==============  ================================================
+==================  ==============  ================================================
+interface           edge            neighbour
+==================  ==============  ================================================
+patch input         west            hull-shader front end
+slot-credit return  west            vertex cache
+APB4                west            register bus, apb_clk domain
+domain points       south           vertex cache
+triangles           notch, inner    primitive assembly
+                    vertical edge
+clocks, resets      west            clock and reset controller
+scan                west            test controller
+==================  ==============  ================================================
 
 Requirements on the neighbours
 ------------------------------
@@ -93,6 +93,182 @@ layout.
 Views
 -----
 
-The hand-off holds the GDS, the netlist, a LEF abstract with the notch, a
-Liberty timing view per corner, the SPEF and the SDC of each mode, built by
-``make``.
+``make handoff`` builds the hand-off views from the final layout into
+``build/handoff/`` and checks each of them against that layout. The figures
+below come from the final layout of run r08.
+
+====================================  ==================================================
+file                                  contents
+====================================  ==================================================
+``pemba_vsu.gds``                     GDS of the final layout
+``pemba_vsu.v``                       final netlist, without fill, tap and decap cells
+``pemba_vsu.spef``                    OpenRCX parasitics of the final layout
+``pemba_vsu.lef``                     LEF abstract with the notch
+``pemba_vsu_slow.lib``,               Liberty timing views of function mode for setup
+``pemba_vsu_fast.lib``
+``pemba_vsu_slow_early.lib``,         the same views for hold
+``pemba_vsu_fast_early.lib``
+``sdc/pemba_vsu_MODE_CORNER.sdc``     constraints of func and shift at the slow and the
+                                      fast corner, each standing alone
+====================================  ==================================================
+
+The kit has one set of extraction rules, so one SPEF serves both corners.
+
+LEF abstract
+~~~~~~~~~~~~
+
+The macro's size is the bounding box, 278.424 um by 192.24 um. The notch,
+from (139.212, 96.12) um to the northeast corner, holds no pin, obstruction
+or supply shape, so the neighbouring block can be placed in it.
+Obstructions cover the L on M1 to M7 and on the cuts V1 to V7. Each signal
+pin is cut out of the obstruction on its own layer, so it is reached from
+outside the block.
+
+==================================  =========  ===========================
+edge                                pins       layers
+==================================  =========  ===========================
+west (x = 0)                        377        M4, M6
+south (y = 0)                       194        M5, M7
+notch, inner vertical edge          194        M4, M6
+(x = 139.212 um)
+==================================  =========  ===========================
+
+VDD and VSS are pins on their straps on M8 and M9 (1.6 um wide, 21.6 um
+apart). Nothing else of the block lies on those layers, so the chip can
+route over the block between the straps. The abstract carries no antenna
+figures.
+
+The check reads the technology LEF and the abstract in OpenROAD, reports
+the macro's size, pins and obstructions, and fails if any shape lies in
+the notch or outside the box, if a signal pin is off the outline's edge, if
+the pin count differs from the final DEF, if a supply lacks its M8 or M9
+shape, or if a signal wire of the final DEF runs on M8 or M9.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own SDC sources the sign-off helper, which counts each port
+budget from the arrival of the clock at the register nearest the mean
+arrival of all its registers. The hand-off SDC has those arrivals written
+as numbers, measured on the final layout, and sources nothing. OpenSTA
+counts a port delay from that register's late arrival in setup and from
+its early arrival in hold, so the late arrival is added to every ``-max``
+input delay and the early one to every ``-min``, and both are taken from
+the output delays. The arrivals differ by corner, so each mode has a file
+for each corner.
+
+=====  ======  ==========================================  =========  =========
+mode   corner  core_clk reference register                 early      late
+=====  ======  ==========================================  =========  =========
+func   slow    ``u_point_queue.storage[7][173]_reg``       322.3 ps   379.0 ps
+func   fast    ``u_edge_unit.u_table.oldest[1][23]_reg``   190.8 ps   219.6 ps
+shift  slow    ``u_ring_scheduler.slot_seq[15][7]_reg``    324.3 ps   374.7 ps
+shift  fast    ``u_edge_unit.u_table.valid[35]_reg``       190.2 ps   218.6 ps
+=====  ======  ==========================================  =========  =========
+
+For apb_clk the reference register is ``counter_value[0]_reg`` in both
+modes, at 120.6 ps early and 144.9 ps late at the slow corner and 70.8 ps
+and 83.0 ps at the fast one.
+
+The check reads each hand-off SDC with OpenSTA alone on the final netlist
+and SPEF, and compares its worst and total negative slack of setup and hold
+with the flow's own SDC read in OpenROAD on the final database after its
+SPEF, one corner a session, as sign-off reads it. The tolerance is 0.1 ps,
+and every figure agreed within 0.005 ps:
+
+=====  ======  ==============  ==============
+mode   corner  setup WNS (ps)  hold WNS (ps)
+=====  ======  ==============  ==============
+func   slow    -1.789          -9.811
+func   fast    +169.587        -19.765
+shift  slow    +5,369.355      -46.308
+shift  fast    +5,667.839      -32.685
+=====  ======  ==============  ==============
+
+Note that the final stage's own report reads +2.0 ps of setup at the slow
+corner. It loads the SDC before the SPEF and with both corners, so the
+helper picks another reference register there.
+
+Timing views
+~~~~~~~~~~~~
+
+The views describe function mode at the slow and the fast corner. Each is
+written by OpenSTA's ``write_timing_model`` from the final netlist and SPEF
+with one corner loaded, under the hand-off SDC of that corner without its
+``set_driving_cell``, because the tool would count the driver into every
+arc. The views were therefore made under the budgets of the port timing
+table, counted from the reference registers above, with undriven inputs
+and 4 fF on every output. An input's setup and hold constraints are single
+figures for an ideal input transition, and a clock-to-output delay is a
+table over the output load.
+
+The view that ``write_timing_model`` writes leaves out the SDC's 5% derates,
+has one clock-to-output table per arc, taken from the late paths and used
+for hold too, and folds the clock latency into the reset inputs' arcs,
+where ``set_max_delay -ignore_clock_latency`` can't take it out again. Timed
+against the flat layout under the same constraints, it is optimistic
+everywhere:
+
+==============  ====================  ====================
+port slacks     slow corner           fast corner
+==============  ====================  ====================
+input setup     up to 41.5 ps         up to 28.1 ps
+input hold      up to 29.8 ps         up to 17.0 ps
+output setup    up to 16.5 ps         up to 11.4 ps
+output hold     182.5 ps              96.2 ps
+                (``patch_ready``)     (``patch_ready``)
+reset setup     279.6 ps              183.1 ps
+==============  ====================  ====================
+
+We therefore set every margin of the view to the flat timing. Each input
+constraint and each clock-to-output table is moved by the difference
+between the view's slack and the flat slack of that port and transition,
+at the SDC's load. The late view takes the late clock-to-output delays and
+the early view the early ones, and both carry the same input constraints.
+Away from 4 fF the tables keep the slope that ``write_timing_model`` found.
+Arcs that function mode never times, such as the scan outputs', are left
+as written.
+
+The views include the block's derates, so the chip must not derate them
+again. In OpenSTA, for example::
+
+    read_liberty -max pemba_vsu_slow.lib
+    read_liberty -min pemba_vsu_slow_early.lib
+    set_timing_derate -early -cell_delay 1.0 [get_lib_cells */pemba_vsu]
+    set_timing_derate -late -cell_delay 1.0 [get_lib_cells */pemba_vsu]
+
+The reset inputs' constraints hold where the chip bounds the resets as the
+block does, with ``set_max_delay 1250 -ignore_clock_latency``. The clock
+pins' insertion delays in the views (core_clk 237 ps to 338 ps at the slow
+corner, 156 ps to 220 ps at the fast one) are ``write_timing_model``'s own,
+without derates.
+
+The check times the views alone in a wrapper with the constraints that
+they were written from, and compares the setup and hold slack of every
+data port, for a rising and a falling transition, with the flat timing.
+The tolerance is 0.1 ps. At each corner 2,748 slacks were compared, and
+the largest difference was 0.001 ps. The undriven clock reaches the
+registers earlier than with the block's driver, so the input slacks here
+are lower than the sign-off figures; they serve only the comparison.
+
+==============  ==============================  ==============================
+worst path      slow corner (ps)                fast corner (ps)
+==============  ==============================  ==============================
+input setup     -60.104, ``patch_valid``        +152.616, ``patch_valid``
+input hold      +84.438, ``credit_valid``       +17.493, ``credit_valid``
+output setup    +334.353, ``patch_ready``       +440.979, ``patch_ready``
+output hold     +29.655, ``point_data[159]``    +22.387, ``point_data[51]``
+==============  ==============================  ==============================
+
+Not checked: the views at other loads and input transitions than the
+SDC's, shift mode (which has no timing view), and the abstract in a
+chip-level route.
+
+Checks of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-checks-bad`` shows each check refusing a bad input from
+``tests/cases``: an abstract with an obstruction in the notch
+(``abstract_bad``), an SDC whose budgets count from the ideal clock edge
+(``handoff_sdc_bad``), and ``write_timing_model``'s own view before its
+margins are set (``view_bad``).

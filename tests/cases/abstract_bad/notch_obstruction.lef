@@ -1,0 +1,2 @@
+    LAYER M5 ;
+      RECT 200 150 210 160 ;

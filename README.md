@@ -108,7 +108,7 @@ Each item stands in `signoff/pending` with its figures.
 | `model/` | the Python reference model with its tests, and the Murphi models |
 | `constraints/` | SDC for the functional and the scan-shift mode |
 | `flow/` | technology set-up and one script per stage, synthesis to GDS |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and the hand-off's writers and checks |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | plan, function, interface, microarchitecture, integration notes, review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -130,7 +130,8 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, stage by stage, into `build/flow/` |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | the flow to GDS, the full sign-off run, then the project's own checks (`make own-checks`) |
-| `make layout-checks-bad`, `make sim-checks-bad` | each own check refusing its bad case |
+| `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, netlist, SPEF, LEF abstract, Liberty views at both corners, stand-alone SDC of each mode and corner), each checked against that layout (doc/integration.rst) |
+| `make layout-checks-bad`, `make sim-checks-bad`, `make handoff-checks-bad` | each own check refusing its bad case |
 
 `build/` is not committed. `make` rebuilds every result from the committed
 files.
