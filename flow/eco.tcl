@@ -39,6 +39,10 @@ write_spef $flow_dir/7_route.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $flow_dir/7_route.spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints measure as they are read, so they are read again on the
+# extracted wires, as sign-off reads them.
+read_constraints
 set summary $report_dir/eco_summary.txt
 file delete $summary
 report_figures $summary "routed, extracted (before the ECO)"
@@ -61,7 +65,7 @@ foreach inst [$block getInsts] {
 # kept: the swaps alone go on.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap \
-  -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
+  -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
   -repair_tns $::env(REPAIR_TNS_PCT)
 
 # Every change must be a swap in place with the same footprint; anything

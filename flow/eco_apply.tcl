@@ -69,6 +69,10 @@ if {[llength $problems] > 0} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $flow_dir/7_route.spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints measure as they are read, so they are read again on the
+# extracted wires, as sign-off reads them.
+read_constraints
 set handle [open $summary a]
 puts $handle "applied to the routed database: $swapped swaps, every wire kept"
 puts $handle [format "  setup WNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]

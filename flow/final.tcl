@@ -56,6 +56,10 @@ write_spef $flow_dir/8_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $flow_dir/8_final.spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints measure as they are read, so they are read again on the
+# extracted wires, as sign-off reads them.
+read_constraints
 
 set timing_report $report_dir/final_timing.txt
 report_worst_slack -max -digits 1 > $timing_report

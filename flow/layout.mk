@@ -74,6 +74,12 @@ export GRT_ADJUSTMENT_M3 ?= 0.40
 export GRT_SLEW_MARGIN_PCT ?= 35
 export GRT_CAP_MARGIN_PCT ?= 10
 
+# routed ECO
+# Sign-off times one corner a session and reads -1.8 ps where the flow,
+# with both corners loaded, read +2.0 ps on the same layout (run r08), so
+# the swaps aim a few picoseconds above zero.
+export ECO_SETUP_MARGIN_PS ?= 5
+
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64
 export GDS_ALLOW_EMPTY ?= fakeram.*
