@@ -154,6 +154,71 @@ straps, with the block's supply pins on M9. core_clk enters at the middle of
 the west edge and is built as a trunk to the inside corner with a tree below
 it. The SRAM clock pins hang on the register tree.
 
+Clock tree
+----------
+
+core_clk enters at the middle of the west edge, level with the inside
+corner of the L, and the inside corner is also the centre of the bounding
+box. A root buffer sits at the pin, and a trunk of three more buffers runs
+east along that line to the corner, so no trunk segment is longer than the
+60 um between tree buffers. The last trunk buffer is the centre of the
+tree. From there one buffer drives the ungated registers, and one feed for
+each clock gate runs to that gate, with a buffer at the centre and another
+every 60 um along the way. The gates (the ICG cells behind the clock-gate
+wrapper) are moved to the mean place of their own registers. The tree
+builder then makes a tree below the ungated net and below each gated net.
+It is given only those nets, so it keeps the trunk and the feeds as they
+are. apb_clk's registers all sit by its pin, so its root buffer is its
+centre and it has no trunk.
+
+=====================  ===================================  ============
+branch                 where it starts                      registers
+=====================  ===================================  ============
+core_clk, ungated      the centre                           8,774
+triangle queue gate    the centre, two feed buffers         3,270
+point queue gate       the centre, two feed buffers         1,742
+lane gates (three)     the centre, one feed buffer each     1,445 each
+apb_clk, ungated       the root                             83
+register file gate     the root, one feed buffer            3
+=====================  ===================================  ============
+
+The SRAM clock pins hang on the register tree, never on a tree of their
+own. Each one loads as much as 40 flops (25 fF), so each gets a leaf of its
+own: a copy of the nearest register leaf's buffer, fed from the same net as
+that leaf and placed at the SRAM's pin. The SRAM is then clocked with the
+registers next to it. In run r08 two SRAMs shared a leaf with about 20
+flops, and that leaf's registers had up to 122 ps of clock slew at the slow
+corner on the placement estimate.
+
+The tree builder balances each net on its own, so a gated branch and the
+ungated registers differ by the gate, its feed and the depth of the two
+trees. After the trees are built the clock-tree stage measures the mean
+late arrival of each branch's registers at the slow corner. It then gives
+each branch the number of delay buffers at its feed (BUFx4, 25 to 28 ps
+each) that brings the branch means closest to the clock's mean, and
+measures again. Next it looks at each leaf net. Where a leaf's registers
+come more than 20 ps before their clock's mean, they move behind a copy of
+the leaf's buffer and as many delay buffers as the difference needs. Late
+leaves are not touched, because a stronger leaf buffer loads the level
+above it and delays every leaf there.
+
+We split the port registers' 30 ps (see Port registers below) between the
+branches and the leaves. Each branch's mean lies within 15 ps of its
+clock's mean, which is about half a delay buffer and so as close as the
+stage can set it. Every register lies within 30 ps of the clock's mean
+(so a clock's registers spread over 60 ps at most), and no port register
+can then fail for its place in the tree. Neighbouring registers share a branch and
+mostly a leaf, so their skew stays well inside the 40 ps of local skew
+that the placement margin allows (see Setup margins below). Hold is
+repaired after the tree with 20 ps of margin, and every picosecond by which
+a capturing register is clocked late must come back as data delay, so the
+branch offsets also set how many hold buffers the tree costs.
+
+The clock-pin slew of registers must stay within 60 ps at the typical
+corner. Clusters of at most 20 flops within 20 um keep the leaves inside
+it on the placement estimate, and the SRAM leaves above take off the loads
+that broke it.
+
 Sizes
 -----
 
@@ -210,6 +275,9 @@ utilization of the L   every stage's database            cells and macros over t
                                                                                             ``2_floorplan``, others shown
 port-register clocks   ``5_cts.odb``, ``8_final.odb``    latency and skew per port group,   30 ps from the clock's
                        with ``8_final.spef``             slow and fast corner               mean at every corner
+clock skew             ``5_cts.odb``, ``8_final.odb``    insertion delay and spread per     branch means 15 ps and
+                       with ``8_final.spef``             clock and branch, worst clock-pin  registers 30 ps from the
+                                                         slew, slow, fast and typical       clock's mean, every corner
 layer RC               ``7_route.odb``                   R and C per um by layer, estimate  5% on M2 to M7, and on M1
                                                          against OpenRCX                    when signals use it
 setup margin           ``place``, ``cts``, ``grt`` and   drop from each stage's estimate    180, 170 and 120 ps

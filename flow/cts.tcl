@@ -1,4 +1,4 @@
-# Clock tree: register tree, SRAM clock pins on its leaves, repair at both corners
+# Clock tree: roots, trunk and gates from the floorplan, trees below, repair at both corners
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 4_place
@@ -26,22 +26,201 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
-# register tree
-# The trunk runs from core_clk's pin at the middle of the west edge to the
-# tree's centre, which lies by the inside corner of the L.
+# clock structure from the floorplan
+# Each clock gets a root buffer at its port. core_clk then runs as a trunk
+# of placed buffers to the tree's centre, which lies at the inside corner of
+# the L, and from there it feeds its ungated registers and one feed for each
+# clock gate. The gates move to their sinks. The trunks and feeds are ours,
+# so the tree builder is given only the nets below them.
+source [file join [file dirname [info script]] .. scripts layout clock_branches.tcl]
+set buffer_distance [ord::microns_to_dbu $::env(CTS_BUFFER_DISTANCE)]
+set core [$block getCoreArea]
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer placed at a point, clamped into the core. Detailed placement
+# legalizes it with the tree's own buffers.
+proc place_clock_buffer {name master input output x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Evenly spaced points on the way from one point to another, first across
+# and then up or down, no further apart than the spacing and with the end
+# point last.
+proc path_points {from to spacing} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set across [expr {abs($x2 - $x1)}]
+  set length [expr {$across + abs($y2 - $y1)}]
+  set segments [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  set points {}
+  for {set index 1} {$index <= $segments} {incr index} {
+    set distance [expr {double($length) * $index / $segments}]
+    if {$distance <= $across} {
+      lappend points [list [expr {$x1 + ($x2 > $x1 ? 1 : -1) * $distance}] $y1]
+    } else {
+      lappend points [list $x2 [expr {$y1 + ($y2 > $y1 ? 1 : -1) * ($distance - $across)}]]
+    }
+  }
+  return $points
+}
+
+# centre of the sinks on a net, as the mean of their places
+proc sink_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
+
+# The inside corner is the one vertex of the die's L that lies on no side
+# of its bounding box.
+set die [$block getDieArea]
+set points [[$block getDieAreaPolygon] getPoints]
+set inside_corner ""
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] &&
+      [$point getY] > [$die yMin] && [$point getY] < [$die yMax]} {
+    set inside_corner [list [$point getX] [$point getY]]
+  }
+}
+if {$inside_corner eq ""} {
+  error "cts: the die has no inside corner"
+}
+
+# One clock from its port: root buffer, trunk to the centre, the ungated
+# registers on a net of their own and a feed to each clock gate, whose
+# gate then stands at the centre of its sinks. Returns the nets for the
+# tree builder.
+proc build_clock_structure {port centre} {
+  global buffer_distance
+  set block [ord::get_db_block]
+  set master $::env(CTS_ROOT_BUFFER)
+  set port_net [[$block findBTerm $port] getNet]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+  set gates {}
+  set registers {}
+  foreach iterm [$port_net getITerms] {
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend gates [$iterm getInst]
+    } else {
+      lappend registers $iterm
+    }
+  }
+
+  # root and trunk
+  set net [new_clock_net ${port}_root]
+  place_clock_buffer clock_root_$port $master $port_net $net {*}$pin_point
+  set index 0
+  if {abs([lindex $centre 0] - [lindex $pin_point 0]) + abs([lindex $centre 1] - [lindex $pin_point 1]) > $buffer_distance / 10} {
+    foreach point [path_points $pin_point $centre $buffer_distance] {
+      incr index
+      set next [new_clock_net ${port}_trunk$index]
+      place_clock_buffer clock_trunk${index}_$port $master $net $next {*}$point
+      set net $next
+    }
+  }
+  puts [format "cts: %s root at (%.1f, %.1f) um, %d trunk buffers to (%.1f, %.1f) um" $port \
+    [ord::dbu_to_microns [lindex $pin_point 0]] [ord::dbu_to_microns [lindex $pin_point 1]] $index \
+    [ord::dbu_to_microns [lindex $centre 0]] [ord::dbu_to_microns [lindex $centre 1]]]
+
+  # ungated registers
+  set register_net [new_clock_net ${port}_regs]
+  place_clock_buffer clock_regs_$port $master $net $register_net {*}$centre
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+  set tree_nets [list [$register_net getName]]
+
+  # clock gates at their sinks, each on its own feed from the centre
+  foreach gate $gates {
+    set gated_net [[$gate getFirstOutput] getNet]
+    lassign [sink_centre $gated_net] x y
+    $gate setLocation $x $y
+    set clock_pin ""
+    foreach iterm [$gate getITerms] {
+      if {[$iterm getNet] eq $port_net} {
+        set clock_pin $iterm
+      }
+    }
+    $clock_pin disconnect
+    set feed [new_clock_net [$gated_net getName]_feed0]
+    place_clock_buffer clock_feed0_[$gated_net getName] $master $net $feed {*}$centre
+    set feeds 0
+    foreach point [lrange [path_points $centre [list $x $y] $buffer_distance] 0 end-1] {
+      incr feeds
+      set next [new_clock_net [$gated_net getName]_feed$feeds]
+      place_clock_buffer clock_feed${feeds}_[$gated_net getName] $master $feed $next {*}$point
+      set feed $next
+    }
+    $clock_pin connect $feed
+    lappend tree_nets [$gated_net getName]
+    puts [format "cts: %s at (%.1f, %.1f) um, %d sinks, %d feed buffers" [$gate getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {[llength [$gated_net getITerms]] - 1}] [expr {$feeds + 1}]]
+  }
+  return $tree_nets
+}
+
+# The centre sits two rows inside the core's inside corner, in the lower leg.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+lassign $inside_corner corner_x corner_y
+set margin [expr {[$core xMin] - [$die xMin]}]
+set centre [list [expr {$corner_x - $margin - 2 * $row_height}] [expr {$corner_y - $margin - 2 * $row_height}]]
+set tree_nets [build_clock_structure core_clk $centre]
+
+# apb_clk's registers sit by its pin, so its centre is the root.
+set apb_box [[lindex [[$block findBTerm apb_clk] getBPins] 0] getBBox]
+lappend tree_nets {*}[build_clock_structure apb_clk \
+  [list [expr {([$apb_box xMin] + [$apb_box xMax]) / 2}] [expr {([$apb_box yMin] + [$apb_box yMax]) / 2}]]]
+
+# trees below the structure
+# Nets behind a clock gate get a tree only when they are listed.
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets] \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -balance_levels \
   -repair_clock_nets
 
-# SRAM clock pins on the nearest leaf
+# SRAM clock pins on register leaves
 # A leaf is a tree buffer that drives registers and was built under the net
-# the macro had, so a gated branch is never chosen.
+# the macro had, so a gated branch is never chosen. An SRAM clock pin loads
+# as much as 40 flops (25 fF), and two of them on one leaf of 21 flops gave
+# its registers 120 ps of slew at the slow corner. So each SRAM gets a leaf
+# of its own: a copy of the nearest register leaf's buffer, fed from the
+# same net and placed at the SRAM's clock pin.
 proc tree_root_net {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -74,38 +253,231 @@ foreach inst [$block getInsts] {
   set drives_registers 0
   foreach load [[$output getNet] getITerms] {
     set master [[$load getInst] getMaster]
-    if {[$load isInputSignal] && ![$master isBlock] &&
+    if {[$load isInputSignal] && ![$master isBlock] && ![is_clock_gate [$load getInst]] &&
         [lsearch -exact $cts_buffers [$master getName]] < 0} {
       set drives_registers 1
       break
     }
   }
   if {$drives_registers} {
-    lappend leaves [list [$output getNet] [[tree_root_net [$output getNet]] getName] [iterm_location $output]]
+    lappend leaves [list $inst [[tree_root_net [$output getNet]] getName] [iterm_location $output]]
   }
 }
+set macro_leaves 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   lassign [iterm_location $iterm] x y
   set best ""
   set best_distance inf
   foreach leaf $leaves {
-    lassign $leaf net leaf_root location
+    lassign $leaf leaf_inst leaf_root location
     if {$leaf_root ne $root_name} {
       continue
     }
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf_inst
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "cts: no register leaf under $root_name for [$iterm getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s on %s, %.1f um away" [$iterm getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  foreach leaf_pin [$best getITerms] {
+    if {[$leaf_pin isInputSignal]} {
+      set feed [$leaf_pin getNet]
+    }
+  }
+  incr macro_leaves
+  set net [new_clock_net [[[$best getFirstOutput] getNet] getName]_macro$macro_leaves]
+  place_clock_buffer clock_macro$macro_leaves [[$best getMaster] getName] $feed $net $x $y
+  $iterm connect $net
+  puts [format "cts: %s on a copy of %s, fed from %s, %.1f um away" [$iterm getName] [$best getName] \
+    [$feed getName] [ord::dbu_to_microns $best_distance]]
 }
+detailed_placement
+
+# gated branches against the ungated one
+# The tree builder balances each listed net on its own, so a gate's branch
+# and the ungated registers differ by the gate, its feed and the depth of
+# the two trees. Each branch gets the number of delay buffers at its feed
+# that brings the branch means at the slow corner closest to their clock's
+# mean. A buffer adds 25 to 28 ps there, so a branch can only be set to
+# within about half of that.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc branch_feed_pin {clock branch} {
+  set block [ord::get_db_block]
+  if {$branch eq $clock} {
+    set inst [$block findInst clock_regs_$clock]
+  } else {
+    set inst [$block findInst $branch]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  error "cts: no clock input on [$inst getName]"
+}
+
+# Delay buffers for each branch (at most limit each) that bring the branch
+# means closest to the clock's mean, fewest buffers first among equals.
+proc branch_delay_counts {figures step limit} {
+  set size [llength $figures]
+  set counts [lrepeat $size 0]
+  set best $counts
+  set best_cost inf
+  set best_total 0
+  while {1} {
+    set sum 0.0
+    set weight 0
+    foreach figure $figures count $counts {
+      lassign $figure branch_weight branch_mean
+      set sum [expr {$sum + $branch_weight * ($branch_mean + $count * $step)}]
+      incr weight $branch_weight
+    }
+    set mean [expr {$sum / $weight}]
+    set cost 0.0
+    foreach figure $figures count $counts {
+      set cost [expr {max($cost, abs([lindex $figure 1] + $count * $step - $mean))}]
+    }
+    set total [tcl::mathop::+ {*}$counts]
+    if {$cost < $best_cost - 0.5 || ($cost < $best_cost + 0.5 && $total < $best_total)} {
+      set best $counts
+      set best_cost $cost
+      set best_total $total
+    }
+    set index 0
+    while {$index < $size} {
+      lset counts $index [expr {[lindex $counts $index] + 1}]
+      if {[lindex $counts $index] <= $limit} {
+        break
+      }
+      lset counts $index 0
+      incr index
+    }
+    if {$index == $size} {
+      break
+    }
+  }
+  return [list $best $best_cost]
+}
+set delay_buffers 0
+set step $::env(CTS_DELAY_STEP_PS)
+foreach clock {core_clk apb_clk} {
+  set branch_of [clock_branches $clock]
+  for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    set latencies [branch_latencies $clock $branch_of]
+    set figures [lmap {branch figure} $latencies {lrange $figure 0 1}]
+    set means [lmap figure $figures {lindex $figure 1}]
+    set limit [expr {min(4, int(ceil(([tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]) / $step)) + 1)}]
+    lassign [branch_delay_counts $figures $step $limit] counts cost
+    foreach {branch figure} $latencies count $counts {
+      puts [format "cts: %s round %d, %s: %d registers, mean %.1f ps, %d delay buffers" \
+        $clock $round $branch [lindex $figure 0] [lindex $figure 1] $count]
+      if {$count == 0} {
+        continue
+      }
+      set pin [branch_feed_pin $clock $branch]
+      lassign [[$pin getInst] getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        incr delay_buffers
+        set input [$pin getNet]
+        set output [new_clock_net ${clock}_delay$delay_buffers]
+        $pin disconnect
+        $pin connect $output
+        place_clock_buffer clock_delay${delay_buffers}_$clock $::env(CTS_DELAY_BUFFER) $input $output $x $y
+      }
+    }
+    puts [format "cts: %s round %d, branch means expected within %.1f ps of the clock's" $clock $round $cost]
+    if {[tcl::mathop::+ {*}$counts] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# leaves against their clock's mean
+# Within one net the tree builder still leaves some leaves early, and a few
+# registers hang one level up. The registers of such a net move behind
+# delay buffers of their own, so that no leaf's mean lies more than
+# CTS_LEAF_SKEW_PS before its clock's mean. The net's own driver stays as
+# it is, since it may feed a lower level too. Late leaves are left alone: a
+# stronger buffer there loads the level above, and with 38 leaves resized
+# every branch came 25 to 35 ps later.
+set leaf_delays 0
+set leaf_nets 0
+foreach clock {core_clk apb_clk} {
+  set branch_of [clock_branches $clock]
+  set arrivals {}
+  set sum 0.0
+  set count 0
+  sta::find_timing
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $branch_of [$inst getName]]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        dict lappend arrivals [[$iterm getNet] getName] $arrival
+      }
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  foreach {leaf_name values} $arrivals {
+    set leaf_sum 0.0
+    foreach value $values {
+      set leaf_sum [expr {$leaf_sum + $value}]
+    }
+    set offset [expr {$leaf_sum / [llength $values] - $mean}]
+    if {$offset >= -$::env(CTS_LEAF_SKEW_PS)} {
+      continue
+    }
+    set leaf [$block findNet $leaf_name]
+    set driver [[$leaf getFirstOutput] getInst]
+    if {[is_clock_gate $driver]} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && ![is_clock_repeater [$iterm getInst]] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0} {
+      continue
+    }
+    lassign [[[lindex $registers 0] getInst] getLocation] x y
+    set target [new_clock_net ${clock}_leaf[incr leaf_nets]]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $target
+    }
+
+    # The buffer next to the registers copies the leaf's driver, the rest
+    # are delay buffers.
+    set buffers [expr {max(1, int(round(-$offset / $step)))}]
+    set master [[$driver getMaster] getName]
+    for {set index 1} {$index <= $buffers} {incr index} {
+      incr delay_buffers
+      incr leaf_delays
+      if {$index == $buffers} {
+        set input $leaf
+      } else {
+        set input [new_clock_net ${clock}_delay$delay_buffers]
+      }
+      place_clock_buffer clock_delay${delay_buffers}_$clock $master $input $target $x $y
+      set master $::env(CTS_DELAY_BUFFER)
+      set target $input
+    }
+  }
+}
+puts "cts: $delay_buffers delay buffers, $leaf_delays of them on $leaf_nets early leaves"
 
 # chains stitched again on the tree's branches
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -44,6 +44,14 @@ export CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 20
 export CTS_BUFFER_DISTANCE ?= 60
+# Clock gates are found by master. A delay buffer adds 25 to 28 ps at the
+# slow corner ahead of a tree buffer, which sets how closely the branches
+# and leaves can be balanced.
+export CLOCK_GATE_MASTERS ?= ICGx*
+export CTS_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+export CTS_DELAY_STEP_PS ?= 27
+export CTS_LEAF_SKEW_PS ?= 20
+export CTS_BALANCE_ROUNDS ?= 3
 
 # timing repair after the tree and at global route
 # Hold is repaired in function and shift mode at both stages. Each margin
@@ -121,7 +129,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tc
 # From the tree on, repair and reports need the slow and fast corners.
 $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/8_final.gds: export CORNERS = slow fast
 
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(ROOT)/scripts/layout/clock_branches.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,5_cts,$(FLOW)/cts.tcl) || (rm -f $@ && false)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW)/grt.tcl $(LAYOUT_INPUTS)

@@ -11,6 +11,10 @@ PORT_CLOCK_CTS_DB ?= $(FLOW_DIR)/5_cts.odb
 PORT_CLOCK_ROUTED_DB ?= $(FLOW_DIR)/8_final.odb
 PORT_CLOCK_ROUTED_SPEF ?= $(FLOW_DIR)/8_final.spef
 PORT_CLOCK_CORNERS ?= slow fast
+CLOCK_SKEW_CTS_DB ?= $(FLOW_DIR)/5_cts.odb
+CLOCK_SKEW_ROUTED_DB ?= $(FLOW_DIR)/8_final.odb
+CLOCK_SKEW_ROUTED_SPEF ?= $(FLOW_DIR)/8_final.spef
+CLOCK_SKEW_CORNERS ?= slow fast typical
 LAYER_RC_DB ?= $(FLOW_DIR)/7_route.odb
 LAYER_RC_SOURCE_DB ?= $(FLOW_DIR)/7_route.odb
 SETUP_MARGIN_COUNT ?= 1000
@@ -33,12 +37,12 @@ define expect_lines
 endef
 
 .PHONY: layout-checks layout-checks-bad slvt-check utilization-check port-clock-check \
-  layer-rc-generate layer-rc-check setup-margin-check stage-slack slvt-check-bad utilization-check-early \
-  utilization-check-bad \
-  port-clock-check-bad layer-rc-check-bad setup-margin-check-bad
+  clock-skew-check clock-skew-check-cts layer-rc-generate layer-rc-check setup-margin-check stage-slack \
+  slvt-check-bad utilization-check-early utilization-check-bad port-clock-check-bad clock-skew-check-bad \
+  layer-rc-check-bad setup-margin-check-bad
 
-layout-checks: slvt-check utilization-check port-clock-check layer-rc-check setup-margin-check
-layout-checks-bad: slvt-check-bad utilization-check-bad port-clock-check-bad layer-rc-check-bad \
+layout-checks: slvt-check utilization-check port-clock-check clock-skew-check layer-rc-check setup-margin-check
+layout-checks-bad: slvt-check-bad utilization-check-bad port-clock-check-bad clock-skew-check-bad layer-rc-check-bad \
   setup-margin-check-bad
 
 # SLVT share of the final cells
@@ -84,6 +88,36 @@ port-clock-check-bad:
 	cd $(ROOT) && ! CORNERS=slow CHECK_DB=$(PORT_CLOCK_CTS_DB) CHECK_EDIT=$(LAYOUT_CASES)/port_clock_bad/edit.tcl \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) $(LAYOUT_CHECKS)/port_clock.tcl > $(LOG_DIR)/port_clock_check_bad.log 2>&1
 	$(call expect_lines,$(LOG_DIR)/port_clock_check_bad.log,$(LAYOUT_CASES)/port_clock_bad/expected.txt)
+
+# insertion delay and skew of each clock and branch, after the tree and after routing, at each corner
+# A branch mean may lie 15 ps from its clock's mean, and a register 30 ps
+# (the plan's clock tree section).
+export CLOCK_BRANCH_LIMIT_PS ?= 15
+export CLOCK_REGISTER_LIMIT_PS ?= 30
+
+clock-skew-check:
+	mkdir -p $(REPORT_DIR)
+	cd $(ROOT) && status=0; for corner in $(CLOCK_SKEW_CORNERS); do \
+	  CORNERS=$$corner CHECK_DB=$(CLOCK_SKEW_CTS_DB) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(REPORT_DIR)/clock_skew_cts_$$corner.txt $(LAYOUT_CHECKS)/clock_skew.tcl || status=1; \
+	  CORNERS=$$corner CHECK_DB=$(CLOCK_SKEW_ROUTED_DB) CHECK_SPEF=$(CLOCK_SKEW_ROUTED_SPEF) \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(REPORT_DIR)/clock_skew_routed_$$corner.txt $(LAYOUT_CHECKS)/clock_skew.tcl || status=1; \
+	done; exit $$status
+
+# only the tree's database, for the clock tree stage
+clock-skew-check-cts:
+	mkdir -p $(REPORT_DIR)
+	cd $(ROOT) && status=0; for corner in $(CLOCK_SKEW_CORNERS); do \
+	  CORNERS=$$corner CHECK_DB=$(CLOCK_SKEW_CTS_DB) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(REPORT_DIR)/clock_skew_cts_$$corner.txt $(LAYOUT_CHECKS)/clock_skew.tcl || status=1; \
+	done; exit $$status
+
+clock-skew-check-bad:
+	mkdir -p $(LOG_DIR)
+	cd $(ROOT) && ! CORNERS=slow CHECK_DB=$(CLOCK_SKEW_CTS_DB) CHECK_EDIT=$(LAYOUT_CASES)/clock_skew_bad/edit.tcl \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) $(LAYOUT_CHECKS)/clock_skew.tcl > $(LOG_DIR)/clock_skew_check_bad.log 2>&1
+	$(call expect_lines,$(LOG_DIR)/clock_skew_check_bad.log,$(LAYOUT_CASES)/clock_skew_bad/expected.txt)
 
 # layer R and C of the estimates against OpenRCX
 # The generator writes the flow's figures from a routed run, which must be named.
