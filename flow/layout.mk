@@ -129,7 +129,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tc
 # From the tree on, repair and reports need the slow and fast corners.
 $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/8_final.gds: export CORNERS = slow fast
 
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(ROOT)/scripts/layout/clock_branches.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(FLOW)/scan_reorder.tcl $(ROOT)/scripts/layout/clock_branches.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,5_cts,$(FLOW)/cts.tcl) || (rm -f $@ && false)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW)/grt.tcl $(LAYOUT_INPUTS)
