@@ -53,8 +53,9 @@ model-test:
 # what CI runs on every landing
 # The function checks and the flow share nothing, so they run side by side.
 CI_JOBS ?= 3
+CI_THREADS ?= 8
 ci:
-	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks THREADS=$(CI_THREADS)
 
 ci-checks: model-test bench xcheck xcheck-bad place early floorplan-check floorplan-check-bad \
   utilization-check-early utilization-check-bad
