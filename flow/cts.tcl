@@ -519,9 +519,25 @@ report_worst_slack -min -digits 1 >> $shift_report
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $shift_report
 
 # function mode again
+# Shift mode sees none of the functional setup paths, and its hold buffers
+# on SRAM inputs cost 13.2 ps of functional setup in a trial on the frozen
+# RTL. Setup is repaired again without taking buffers out, so the shift
+# repair's buffers stay, and shift hold is reported once more.
 read_constraints
 estimate_parasitics -placement
+repair_timing -setup -skip_buffer_removal \
+  -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT) \
+  -repair_tns $::env(REPAIR_TNS_PCT)
+detailed_placement
+estimate_parasitics -placement
 check_shift_setup cts $function_setup $function_tns
+read_shift_constraints
+estimate_parasitics -placement
+puts "cts: shift-mode hold after the setup repair"
+report_worst_slack -min -digits 1 >> $shift_report
+read_constraints
+estimate_parasitics -placement
 optimize_mirroring
 check_placement -verbose
 global_connect

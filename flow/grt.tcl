@@ -78,9 +78,25 @@ repair_hold_routed
 report_worst_slack -min -digits 1 >> $shift_report
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $shift_report
 
+# function mode again, setup repaired without taking buffers out as after
+# the tree, and shift hold reported once more
 read_constraints
 estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_buffer_removal \
+  -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT) \
+  -repair_tns $::env(REPAIR_TNS_PCT)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 check_shift_setup grt $function_setup $function_tns
+read_shift_constraints
+estimate_parasitics -global_routing
+puts "grt: shift-mode hold after the setup repair"
+report_worst_slack -min -digits 1 >> $shift_report
+read_constraints
+estimate_parasitics -global_routing
 check_placement -verbose
 global_connect
 write_db $::env(FLOW_DIR)/6_grt.odb
