@@ -17,7 +17,7 @@ TEST ?= workload
 .PHONY: help lint sim bench early floorplan-check chain-check model-test ci ci-checks signoff own-checks
 
 help:
-	@echo "make lint | sim TEST=name | bench | synth | place | cts | grt | route | final | handoff | early | floorplan-check | model | model-test | ci | signoff | own-checks"
+	@echo "make lint | sim TEST=name | bench | read-check | synth | place | cts | grt | route | final | handoff | early | floorplan-check | model | model-test | ci | signoff | own-checks"
 
 # RTL lint and a quick bench run of our own
 lint:
@@ -57,7 +57,7 @@ CI_THREADS ?= 8
 ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks THREADS=$(CI_THREADS)
 
-ci-checks: model-test bench xcheck xcheck-bad place early floorplan-check floorplan-check-bad \
+ci-checks: model-test bench read-check read-check-bad xcheck xcheck-bad place early floorplan-check floorplan-check-bad \
   utilization-check-early utilization-check-bad
 
 # Sign-off from the final layout, then the project's own checks. Each part
@@ -68,4 +68,4 @@ signoff: $(FLOW_DIR)/8_final.gds
 	$(MAKE) -k own-checks SCAN_SHIFT_NETLIST=$(FLOW_DIR)/8_final.v || status=1; \
 	exit $$status
 
-own-checks: xcheck scan-shift floorplan-check chain-check layout-checks
+own-checks: xcheck read-check scan-shift floorplan-check chain-check layout-checks

@@ -343,3 +343,226 @@ Found after RTL freeze
        acceptance, or the crossbar needs a conflict-free bank order.
      - monitor in a scratch copy of the RTL (not in the bench, which does
        not reach inside the design)
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (RTL at b35595f, layout run r08) was read as a block
+owner's hand-off would be: constraints, floorplan and flow scripts, the run
+record, the pending list and the layout pictures. Each finding names the
+failing case and the fix at its cause. The two RTL changes of this review
+(S1 and S2) are the reasons the RTL freeze was lifted once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A stitcher's ring-buffer read must take at most four cycles from
+       request to slot ID at the lane. On the frozen RTL a read that waits
+       for its bank takes five to seven cycles from the lane's registered
+       request (row F1). Counting from acceptance at the crossbar would ease
+       the requirement.
+     - high
+     - A fixed rotation gives each lane one column of banks in every cycle,
+       and a lane's read goes to its request register only in its own slot,
+       where a read always wins its bank over the writes. Nothing can then
+       refuse a read, so each takes four cycles from request. Each side is
+       striped over two banks to keep the read rate. A first design that
+       booked banks one cycle ahead was rejected (row V1 below).
+     - ``make read-check``: the bench built again with a read-latency
+       checker bound into the crossbar (sign-off's bench may not reach
+       inside the design), over every run of the bench. It fails on the
+       frozen RTL (14,801 of 207,078 reads over four cycles, worst 7) and
+       passes after the change (203,498 reads, worst 4). An assertion in the
+       crossbar that every read is taken in its first cycle runs in
+       sign-off's bench, and failed on the frozen RTL too. Throughput:
+       workload 0.954, factor8 0.763, edge32 0.755 triangles per lane per
+       cycle, against 0.75.
+   * - S2
+     - The patch queue holds 4 x 256 bits behind enable multiplexers with no
+       clock gate, although queue state must be clock gated. Its write
+       enable from ``patch_valid`` reaches 1,024 loads, and that buffer
+       tree carried r08's worst setup path (-1.8 ps at SS in sign-off) and
+       worst slew (424 ps).
+     - high
+     - Each patch-queue entry loads behind its own clock gate through the
+       clock-gate wrapper, so ``patch_valid`` reaches four gate enables.
+       The lanes and the point and triangle queues keep their unit gates.
+       The other arrays stay behind multiplexers in this pass (see V7 and
+       V8 below).
+     - bench, coverage and mutants; the next placed and routed runs show the
+       enable tree gone from the worst paths and slews
+   * - S3
+     - Hold was left to a routed ECO that cannot insert buffers. After the
+       tree 19,944 endpoints sat under the 30 ps hold margin, global route
+       repaired no hold, shift mode was never repaired, and scan-input paths
+       missed by 19.8 ps (func, FF) and 48.3 ps (shift, SS). The capturing
+       clocks arrived 48 to 59 ps after the launching ones, because the
+       gated branches were not balanced and the chains were stitched by
+       location across branches.
+     - high
+     - The tree stage balances the gated branches against the ungated
+       registers with delay buffers (S7), stitches the eight chains again
+       by clock branch and leaf, and repairs hold in function and shift
+       mode at a 20 ps margin. Global route repairs hold again in both modes
+       at 15 ps. Both margins come from r08's loss of hold slack from each
+       stage's estimate to extraction, endpoint by endpoint at FF.
+     - chain neighbours on different branches fall from 1,240 to 6 on r08's
+       tree; hold per stage and mode in the run records; sign-off slack on
+       the next routed run
+   * - S4
+     - Placement and global route timed on the platform's per-layer R and C,
+       which lay up to 56% above OpenRCX of the routed block (M2
+       resistance), and every stage's estimate, repair and margin rested on
+       them.
+     - high
+     - ``flow/layer_rc.tcl`` is generated from OpenRCX of run r08's routed
+       block by ``scripts/layout/layer_rc_generate.tcl``, and every stage
+       reads it. The stage margins were re-derived by re-timing r08's
+       placement, tree and global-route databases on the new figures
+       against its extraction: 180, 170 and 120 ps.
+     - layer RC check (M2 to M6 at 0.0% on r08), setup margin table
+   * - S5
+     - Sign-off's register comparison found 183 registers of the edge-share
+       table whose next states differed and 126 unpaired, because
+       synthesis widened the table's two arrays 32 times and renamed their
+       bits.
+     - high
+     - Synthesis maps every array to flops before ``synth``, so each
+       register keeps its RTL name.
+     - sign-off rtl on the new synthesis: 18,328 of 18,405 registers
+       proved, the rest without difference over 64 random runs
+   * - S6
+     - 210 data pins exceeded the 320 ps slew limit at SS and 51 register
+       clock pins exceeded 60 ps at TT. Slew was repaired only in the routed
+       ECO, where buffers cannot be placed.
+     - medium
+     - Global route repairs slew and capacitance with margins of 35% and
+       10% (r08's routed slews reached 1.53 times their estimate). The
+       tree's SRAM clock pins get leaves of their own.
+     - no pin over 208 ps on r08's global route after the repair; clock
+       skew check (worst clock-pin slew 26.4 ps at TT on r08's placement);
+       sign-off electrical and clocks on the next routed run
+   * - S7
+     - The clock-tree script named a trunk from the west pin to the inside
+       corner, but it called the stock tree builder, and nothing placed or
+       checked a trunk.
+     - medium
+     - The tree stage builds the structure from the floorplan by query:
+       root buffer at the west pin, three trunk buffers to the inside
+       corner, a feed from the centre to each clock gate, gates moved to
+       their registers, then the tree builder below those nets only.
+     - clock skew check at SS, FF and TT (branch means within 15 ps and
+       registers within 30 ps of the clock's mean), its bad case, and the
+       tree stage's log
+   * - S8
+     - The utilization check judged the placed design, but the starting
+       utilization is the floorplan's, on the scan-swapped netlist.
+     - medium
+     - The scan swap closes the floorplan stage, and the check judges
+       ``2_floorplan`` against 53% with the placed figure printed beside it.
+     - utilization check in CI
+   * - S9
+     - The full sign-off record was never written, so sign-off's record
+       check had nothing to compare.
+     - medium
+     - The full run records ``runs/signoff.csv`` with ``--record``.
+     - sign-off record
+   * - S10
+     - The functional SDC sources the sign-off tool's own helper by its
+       installed path, so the SDC that chip integration receives does not
+       stand alone.
+     - medium
+     - ``make handoff`` writes an SDC per mode and corner with the
+       reference arrivals measured on the final layout and written as
+       numbers, and refuses to write one that still calls the helper.
+     - hand-off SDC check: in OpenSTA alone on r08's final netlist and
+       SPEF the worst setup and hold slacks equal the flow's within 0.005
+       ps, and its bad case (budgets from the ideal edge) fails
+
+Review of the S1 and S2 designs
+-------------------------------
+
+Both designs were reviewed against the specification and the
+microarchitecture page before the RTL changed, working the cases of bank
+conflicts with three lanes, back-pressure and each reset alone in
+mid-traffic. The first S1 design booked each bank for one lane a cycle
+ahead of the request register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Booking a bank a cycle ahead is a valid/ready handshake in front of
+       the request register, so counting from the grant is counting from
+       acceptance. Counted from the first offer, 14,503 of 205,926 reads of
+       the trial took five to eight cycles, and no read came sooner than on
+       the frozen RTL.
+     - critical
+     - A wait that comes from contention with other lanes or writers is
+       part of the read. A wait that depends only on the lane's own state
+       and a fixed schedule known at the lane is not, because nothing can
+       refuse that request. S1 is built as a fixed rotation.
+     - the read-latency assertion, which counts from the first cycle a
+       read is presented
+   * - V2
+     - The booking's want-to-grant path would have closed in one cycle on
+       the stitcher's walk loop, which had 1.4 ps of slack at global route
+       in r08.
+     - high
+     - Moot with the rotation, whose slot comes from a registered phase.
+     - placed timing of the lane's read paths
+   * - V3
+     - The trial still fed ``read_ready`` back into the lane's next request.
+     - medium
+     - The lane never waits on ``read_ready``; the assertion checks that
+       ``read_ready`` is high whenever ``read_valid`` is, and that a read is
+       presented for one cycle.
+     - read-latency assertion
+   * - V4
+     - The booking's stated wait bounds were right but derived wrongly.
+     - medium
+     - Moot with the rotation.
+     - none needed
+   * - V5
+     - The plan said no bank serves more than two stitchers and one writer,
+       which the bank map does not give (three lanes and two writers can
+       meet on one bank), and that read arbitration sits next to the bank.
+     - medium
+     - Plan corrected.
+     - review of the plan page
+   * - V6
+     - The assertion's overdue state was recomputed every cycle, and a read
+       dropped by a core reset after passing the bound was not failed.
+     - low
+     - Overdue is sticky, and such a dropped read fails the run.
+     - read-latency assertion
+   * - V7
+     - The first S2 text described 349 gates, far beyond what is built.
+     - high
+     - The clock-gating section describes the patch-queue entry gates and
+       the unit gates, and lists the rest as not gated, with the estimated
+       saving.
+     - review of the microarchitecture page
+   * - V8
+     - The patch-queue gate enables come from ``patch_valid``, the input
+       with the tightest budget, and must reach each gate before its clock.
+     - medium
+     - The tree stage finds the four gates by query, moves them to their
+       registers and balances their branches. The point and triangle
+       queues' port registers (195 selects each on ``point_ready`` and
+       ``tri_ready``) stay behind multiplexers until a routed run shows
+       whether their enable trees are among the worst paths.
+     - placed and routed timing of the gate enables

@@ -4,8 +4,9 @@ Pemba-VSU microarchitecture
 This page describes the units inside ``pemba_vsu`` and the signals between
 them. Types and constants are in ``rtl/vsu_pkg.sv``; the top level
 ``rtl/pemba_vsu.sv`` shows every connection. All core units run on
-``core_clk`` (lanes and output queues on gated copies of it) and are reset
-synchronously by ``core_reset``, the synchronized core reset.
+``core_clk`` (lanes, output queues and the patch queue's entries on gated
+copies of it, see Clock gating) and are reset synchronously by
+``core_reset``, the synchronized core reset.
 
 Sequence numbers
 ----------------
@@ -40,12 +41,27 @@ Ring buffer
 -----------
 
 Each ring in flight holds one of 16 ring slots, opened in order (ring slot
-``r = global ring number mod 16``). Side ``s`` of ring slot ``r`` lives in
-bank ``4 * (r mod 2) + s`` at rows ``32 * (r div 2) + 0 .. 31``; entry ``j`` of
-the side is in row ``j div 2``, low half for even ``j`` and high half for odd
-``j``. The four sides of a ring sit in four banks, so the stitch jobs of one
-ring pair read eight different banks. A row is written whole; a side with an
-odd number of entries leaves the high half of its last row undefined.
+``r = global ring number mod 16``). Entry ``j`` of a side is in the side's
+row ``w = j div 2``, low half for even ``j`` and high half for odd ``j``. A
+row is written whole, and a side with an odd number of entries leaves the
+high half of its last row undefined.
+
+The banks form two halves of four columns. Ring slot ``r`` lives in half
+``h = r mod 2`` (banks ``4h`` to ``4h + 3``), and row ``w`` of side ``s`` is
+striped over two columns by the row's lowest bit:
+
+====================  ==========================================================
+item                  value
+====================  ==========================================================
+bank                  ``{r[0], s[1] ^ w[0], s[0]}``, so column ``s`` for even rows
+                      and column ``s ^ 2`` for odd rows
+row in the bank       ``{r[3:1], w[0], w[4:1]}``
+====================  ==========================================================
+
+For example, side 1 of ring slot 3 keeps its rows 0, 2, 4 and so on in bank
+5 and its rows 1, 3, 5 in bank 7. A stream that walks a side moves to the
+other column with every row, which is what lets it read a row every second
+cycle under the rotation below.
 
 For each ring slot and side the scheduler keeps two flags, cleared when the
 slot opens:
@@ -63,13 +79,132 @@ A ring slot is freed when the last stitch job that reads it ends (ring 0:
 jobs ``(1, s)``; ring ``k``: jobs ``(k, s)`` and ``(k + 1, s)``; the innermost
 ring also the close job).
 
+Read rotation
+~~~~~~~~~~~~~
+
+A bank takes one access a cycle. Reads follow a fixed rotation instead of
+arbitration, so that a read is never refused. A 2-bit phase counter in the
+crossbar, cleared by the core reset, advances every cycle. In phase ``p``
+lane ``l`` owns column ``(p + l) mod 4`` of the even half and column
+``(p + l + 1) mod 4`` of the odd half, and only the owner may read a bank in
+that cycle. Three lanes and four columns leave every bank one phase in four
+that no lane owns. The one-column offset between the halves puts the two
+chains of a job, which read rings of opposite halves and often the same
+side, on different cycles.
+
+========  ===============  ===============  ===============  ===============
+phase     lane 0           lane 1           lane 2           no lane
+========  ===============  ===============  ===============  ===============
+0         banks 0 and 5    banks 1 and 6    banks 2 and 7    banks 3 and 4
+1         banks 1 and 6    banks 2 and 7    banks 3 and 4    banks 0 and 5
+2         banks 2 and 7    banks 3 and 4    banks 0 and 5    banks 1 and 6
+3         banks 3 and 4    banks 0 and 5    banks 1 and 6    banks 2 and 7
+========  ===============  ===============  ===============  ===============
+
+The stitcher loads its request register a cycle before the read is
+presented, so the crossbar tells each lane its even-half column of the next
+phase (``read_column``). A stream is a candidate only when the bank of its
+next row is the lane's own in that phase, in addition to the usual
+conditions (a side flag and room in its queue). Of two candidates the lane
+takes the chain that did not read last. The request register presents the
+read for exactly one cycle, and the crossbar takes it in that cycle, ahead
+of any write to the bank. No other lane can ask for that bank in that cycle,
+so ``read_ready`` is high with every ``read_valid`` and the lane does not
+look at it.
+
+A read therefore takes exactly four cycles from request to slot ID at the
+lane: the request register at the lane, the bank input register next to the
+bank, the SRAM access and the return register at the lane. A read starts in
+the first cycle that the stitcher offers it on ``read_valid``.
+
+Before that cycle a row waits for the lane's own turn at its bank. The wait
+depends only on the phase and on the lane's own two chains, and nothing else
+can take the turn. A row that is ready in cycle ``t`` (flag set, room in the
+queue) is presented in cycle ``t + 1`` at best and ``t + 4`` at worst. When
+the lane's other chain takes that turn it is presented at the next one, by
+``t + 8``, because the chain that lost has priority then. A stream whose
+rows alternate between two columns two phases apart can read a row (two
+entries) every second cycle, the rate of the stitch decision at its
+fastest.
+
+Writes get every bank cycle that no read takes: the phase in four that no
+lane owns, and any owned phase in which the owner reads another bank. A
+round-robin over the ``LANES + 1`` write ports picks among the writes that
+ask for the bank, and its pointer moves only when a write wins. A write
+therefore never starves. At most three other writers go before it, and its
+bank is free of reads at least once in every four cycles, so it is accepted
+within 16 cycles of its request. Writes depend on no read, a read waits only
+for flags that earlier writes set and for room in its own queues, and reads
+are never refused, so the rotation cannot deadlock. With four lanes no phase
+would be free of owners, and the crossbar refuses to elaborate with more
+than three.
+
+Worked cases
+~~~~~~~~~~~~
+
+Three lanes on one bank. Bank 5 holds the even rows of side 1 and the odd
+rows of side 3 of the odd ring slots. In cycle 0 all three lanes have a row
+in bank 5 as their next read, the edge unit and lane 0's point generator
+both want to write to it, and the phase is 3. Lane 0 owns bank 5 in phase 0,
+lane 2 in phase 2 and lane 1 in phase 3.
+
+=====  =====  ============================================  ====================
+cycle  phase  bank 5                                        lane holds the row
+=====  =====  ============================================  ====================
+0      3      lane 1's turn, but no request could be loaded
+              for it yet, so the edge unit writes
+1      0      lane 0's read, the generator waits
+2      1      no owner, the generator writes
+3      2      lane 2's read
+4      3      lane 1's read                                 lane 0
+5      0
+6      1                                                    lane 2
+7      2                                                    lane 1
+=====  =====  ============================================  ====================
+
+Every read is at the lane four cycles after its request. Lane 0 was
+presented in cycle 1, lane 2 in cycle 3 and lane 1 in cycle 4, the latest
+that a row ready in cycle 0 can be, and all three waits follow from the
+phase alone. The writes took the two cycles that no read used.
+
+Triangle port held. With ``tri_ready`` low the triangle queue fills, then
+each lane's triangle buffer, and the decisions stop. Each stream's queue
+fills, counting the reads in flight, and the stream is no longer a
+candidate, so no read is requested and every bank cycle goes to writes.
+Reads already requested return within their four cycles, because the return
+path has no back-pressure and their room was counted at the request. When
+``tri_ready`` rises the decisions take entries, and each stream reads again
+at its lane's next turn at its bank.
+
+Point queue held. With ``point_ready`` low the slot allocator stops
+granting, so the edge unit and the point generators stop making rows once
+the rows they hold are written. Sides still being generated get no
+``side_done``, and the stitchers that need them request nothing. Stitchers on
+complete sides read on until their triangles back up behind the points that
+have not left.
+
+Core reset alone. The synchronized core reset clears the phase, the request
+registers, the crossbar's return registers, the bank selects and the write
+round-robins. Reads in flight are dropped with the rest of the work and no
+word returns after the reset. Every lane takes its turn from the one phase
+counter, so the lanes cannot disagree about the schedule after the reset.
+The banks keep stale rows, but the side flags are cleared, so no stitcher
+reads a row before the next patch writes it. In the first cycle after the
+reset no lane holds a job, and the first read follows the first patch's
+ring 0.
+
+APB reset alone. The rotation is core state and keeps running. CTRL.ENABLE
+falls and the core finishes the patches it has accepted, reading and
+writing the ring buffer as usual.
+
 Units
 -----
 
 patch_queue
-    Four 256-bit entries. ``patch_ready`` is high when ``accept`` is high
-    (core configured and CTRL.ENABLE) and an entry is free. ``accepted``
-    pulses for each patch taken.
+    Four 256-bit entries, each behind a clock gate of its own that opens in
+    the cycle that writes it (see Clock gating). ``patch_ready`` is high
+    when ``accept`` is high (core configured and CTRL.ENABLE) and an entry
+    is free. ``accepted`` pulses for each patch taken.
 
 factor_decoder
     Turns a raw patch word into a ``patch_t``: culling and the error flag,
@@ -171,7 +306,8 @@ lane
     numbers are written to the ring buffer through the lane's write port.
 
     Stitcher: for its job it fetches the outer and inner chains through the
-    lane's read port, computes each chain point's key ``P[offset + position]``
+    lane's read port, each row in the lane's turn at its bank (see Read
+    rotation), computes each chain point's key ``P[offset + position]``
     from the stream's key factor, runs the stitch rule at one triangle a cycle
     and hands triangles (sequence numbers, winding applied) to the triangle
     queue with the job's tag. A stream is two runs of entries: each run is
@@ -185,12 +321,14 @@ lane
 
 ring_crossbar
     Eight ``vsu_ring_bank`` instances, ``LANES + 1`` write ports (port 0 the
-    edge unit, ``1 + i`` lane ``i``) and ``LANES`` read ports. A port holds
-    its request until ``ready``. Per bank one access a cycle. A read returns its row on
-    ``read_data_valid`` in the fourth cycle after the request was registered
-    at the lane: request register at the lane, arbitration and the bank input
-    register next to the bank, the SRAM access, the return register at the
-    lane. Reads of one port return in request order.
+    edge unit, ``1 + i`` lane ``i``), ``LANES`` read ports and the phase
+    counter of the read rotation. Per bank one access a cycle: the read of
+    the lane that owns the bank in this phase, else a write by round-robin.
+    A write port holds its request until ``write_ready``. A read is taken in
+    the cycle it is presented and drives its row on ``read_data_valid`` two
+    cycles later. Reads of one port return in request order.
+    ``read_ready`` stays on the crossbar for the bench's read check, and the
+    top level leaves it open.
 
 slot_allocator
     Grants up to four points a cycle to the edge unit (one or two) and the
@@ -252,6 +390,62 @@ apb_regs, config_sync, counter_sync
 event_counters
     Seven 32-bit counters in the core, in the order of the register map.
 
+Clock gating
+------------
+
+Every clock gate is a ``vsu_clock_gate``, the wrapper around ICGx1 that
+takes ``scan_en`` as its test enable and ORs the domain's synchronized reset
+into its enable. The gates hold the state of the lanes, the queues and the
+register file:
+
+==========================  ==============================  =====================================
+gate                        enable                          state behind it
+==========================  ==============================  =====================================
+one for each lane           ``busy`` or an offered task     point generator and stitcher
+                            or job
+point queue                 the queue is busy or the        entries, port register, counts
+                            allocator offers entries
+triangle queue              the queue is busy, a lane       FIFOs, holding, port and spare
+                            offers a triangle or            registers
+                            ``patch_done``
+register file               a register write                CTRL.ENABLE and the slot code
+patch queue, one for each   ``push && write_pointer == e``  the 256 bits of entry ``e``
+entry ``e``
+==========================  ==============================  =====================================
+
+The patch queue's four gates take the ungated ``core_clk``, so no flop sits
+behind two gates. An entry's flops take ``patch_data`` at every edge of
+their gated clock and need no hold multiplexer. ASAP7 has no enable flop, so
+a held bit otherwise costs two cells. ``patch_valid`` now reaches four gate
+enables through the AND with ``patch_ready`` and the pointer decode, where
+it used to drive the hold multiplexers of all 1,024 bits. That enable's
+buffer tree was the worst setup path (-1.8 ps at SS) and the worst slew
+(424 ps) of run r08. Note that the gate's enable must now arrive before the
+clock at the gate, and ``patch_valid`` comes 625 ps into the cycle, so the
+four gates must sit beside the patch queue near the west pins. While the
+core reset lasts all four gates are open and the entries load whatever
+``patch_data`` holds, which is harmless because the fill count is zero.
+
+The edge-share table's flops, the ring scheduler, the factor decoder, the
+edge unit and the slot allocator's output are not lane, queue or
+register-file state and run on the ungated clock. Inside the gated units
+most arrays still hold their words by enable multiplexers. A gate per entry
+would suit many of them, and also the edge table's tags and the scheduler's
+records. Gating all of those together with the patch queue would take out
+about 25,600 cells, or 5.6 points of the fixed outline's core area. This is
+an estimate from run r08's synthesis netlist at two cells for each held bit
+(an AO21 and a NOR2), not from a synthesis of gated RTL, and the patch
+queue's own share is 1,612 cells (0.4 points). We do not gate the rest in
+this pass because every gate starts a small gated branch that the clock
+tree has to place next to its flops and balance against the rest of the
+tree, and the unbalanced gated branches are already the cause of run r08's
+hold misses. Several of those arrays also have an enable that arrives too
+late for a gate (the allocator's grant, the stitch key compare) or load in
+every cycle anyway. The point and triangle queues' port and spare registers
+load on ``point_ready`` and ``tri_ready`` through 195 selects each, and
+``tri_data`` held 100 of run r08's 1,000 worst routed endpoints, so the next
+routed run has to show whether those enable trees are among the worst paths.
+
 Streams of a stitch job
 -----------------------
 
@@ -299,10 +493,11 @@ Handshake timing
 - Ring-buffer write: ``write_valid`` with address and row until
   ``write_ready``. The SRAM is written two cycles later.
 - Ring-buffer read: ``read_valid`` and address come from a register in the
-  lane and are held until ``read_ready``. For a read accepted in cycle ``c``,
-  ``read_data_valid`` and ``read_data`` are driven in cycle ``c + 2`` straight
-  from the bank, and the lane registers them. With the request register in
-  cycle ``c`` that is four cycles from request to slot at the lane.
+  lane and are high for one cycle ``c``, the lane's turn at the bank. The
+  read is accepted in that cycle, ``read_data_valid`` and ``read_data`` are
+  driven in cycle ``c + 2`` straight from the bank, and the lane registers
+  them, so the slot is at the lane in cycle ``c + 3``, four cycles from
+  request.
 - Triangles: ``triangle_valid`` with the triangle and tag until
   ``triangle_ready``.
 - Flags: ``gen_first``, ``gen_done``, ``side_first`` and ``side_done`` pulses are

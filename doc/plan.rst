@@ -89,12 +89,19 @@ registers, fed by small FIFOs whose key pipelines run ahead, so the loop is a
 16-bit compare, a select and two FIFO pops.
 
 A ring-buffer read takes four cycles from request to slot ID at the lane:
-the request register at the lane, arbitration and the bank input register
-next to the bank, the SRAM access, and the return register at the lane. The
-SRAM's clock-to-output of 218 ps (typical view, 10% derate: 240 ps) leaves
-about 950 ps for the return path across the die and the lane's register.
-Each stream keeps at least four entries prefetched, so bank conflicts and the
-read latency do not stall the loop.
+the request register at the lane, the bank input register next to the bank,
+the SRAM access, and the return register at the lane. Nothing arbitrates a
+read. The bank map lets all three lanes and two writers ask for one bank in
+the same cycle, so reads follow a fixed rotation in which each lane owns one
+bank of each half in every cycle, and a lane requests a row only in its own
+turn at the row's bank. A read is then never refused at the bank, and its
+wait for the turn depends only on the lane's own phase. Writes take the bank
+cycles that no read uses. The microarchitecture page (Read rotation) gives
+the schedule and its bounds. The SRAM's clock-to-output of 218 ps (typical
+view, 10% derate: 240 ps) leaves about 950 ps for the return path across the
+die and the lane's register. Each stream keeps at least four entries
+prefetched, so the wait for a turn and the read latency do not stall the
+loop.
 
 The reciprocal steps are iterative, since the decoder has 16 cycles per
 patch.
@@ -108,8 +115,8 @@ synchronously, since ASAP7's scan flop (SDFHx1) has no reset and only a QN
 output. Each reset input passes its own two-flop synchronizer.
 
 Clock gates sit behind a wrapper around ICGx1 with SE on ``scan_en``: one for
-each lane, one for each output queue and one for the register file's write
-enables. The wrapper ORs the domain's synchronized reset into the enable, so
+each lane, one for each output queue, one for the register file's write
+enables and one for each of the patch queue's four entries. The wrapper ORs the domain's synchronized reset into the enable, so
 gated registers see the reset.
 
 Only three kinds of signal cross between the clocks: CTRL.ENABLE and the

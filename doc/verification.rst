@@ -45,6 +45,61 @@ throughput             The workload, factor8 and edge32 runs fail below 0.75 tri
                        per lane per cycle.
 =====================  ================================================================
 
+Ring-buffer read check
+----------------------
+
+The plan bounds a stitcher's ring-buffer read at four cycles from request to
+slot ID at the lane. That rule lives inside the design, so its check,
+``tb/ring_read_check.sv``, is bound into ``ring_crossbar`` and reads the
+crossbar's read and write ports and its bank map. Sign-off's bench may not
+reach inside the design, so the check is not part of it. ``make
+read-check`` builds the same bench a second time with the check bound in and
+runs it with every ``+test=`` that sign-off runs. A run passes when it ends
+with BENCH PASS and the check prints ``ring-buffer read check: PASS``. If the
+bind finds no crossbar, that line is missing and the run fails.
+
+A read starts in the first cycle that the lane's request register presents
+it and ends in the cycle the lane holds the word, the cycle after
+``read_data_valid``. The check fails a run on:
+
+- any read that takes more than four cycles;
+- any read that passes the bound without returning, counted once when it
+  passes and kept even if a core reset drops it later;
+- ``read_valid`` without ``read_ready``, since the rotation takes every read
+  in the cycle it is presented;
+- one read presented for a second cycle, withdrawn or changed before it
+  was accepted;
+- a word returned with no read accepted, or a run with no read at all.
+
+Reads that a core reset drops before they pass the bound are counted apart.
+At the end of each run the check prints the reads, their latencies above
+four cycles, the drops, and two counts of worked cases: how often every lane
+read the same bank within four cycles, and how many write cycles were lost
+to a read on the same bank.
+
+``make read-check-bad`` patches a copy of the RTL so that a write takes the
+bank ahead of a read in its turn (``tests/cases/read_check_bad``). The
+factor8 run must then fail with the lines listed there.
+
+With ``make read-check`` all twelve runs pass. They make 203,498 reads, and
+every read takes exactly four cycles. Four reads were dropped by the core
+reset of the resets run, none of them past the bound. All three lanes read
+one bank within four cycles 5,438 times, and a write lost a cycle to a read
+on its bank 25,823 times. The same check fails every run on b35595f, where
+14,801 of 207,078 reads take more than four cycles (13,998 five, 798 six
+and 5 seven) and a read waiting for its bank is refused. The bench itself
+passes all twelve runs there.
+
+=============  ================================  ================================
+run            b35595f, over four cycles         read rotation, over four cycles
+=============  ================================  ================================
+workload       1,303 of 23,968                   0 of 23,968
+factor8        1,429 of 10,560                   0 of 10,560
+edge32         1,157 of 8,640                    0 of 8,640
+credits        3,015 of 45,347                   0 of 44,387
+all twelve     14,801 of 207,078                 0 of 203,498
+=============  ================================  ================================
+
 The next-patch rule follows from the interface page (sections Edge sharing
 and Where requests meet). Until another patch writes the table, an entry
 leaves it only by age or a new draw, so the patch that follows sees it. The
@@ -97,19 +152,33 @@ Sign-off figures
 ----------------
 
 These come from ``signoff run signoff/pemba_vsu.toml --only
-lock,design,bench,coverage,mutants`` on the b35595f RTL with this bench. The
-lock check had no locked copy to compare with and reported N/A. The twelve
-runs took 4.1 s of simulation together. The bench's own figures in that run
-were 39,584 triangles in 13,540 cycles on three lanes (0.974 per lane per
-cycle), with factor8 at 0.846 and edge32 at 0.856.
+lock,design,bench,coverage,mutants`` on the RTL with the read rotation and
+the patch queue's entry gates, with this bench. The lock check had no
+locked copy to compare with and reported N/A. The twelve runs took 3.4 s of
+simulation together. The bench's own figures in that run were 39,584
+triangles in 13,838 cycles on three lanes, with factor8 at 12,960 triangles
+in 5,665 cycles and edge32 at 12,384 in 5,465.
+
+========  ======================  ======================
+run       b35595f                 read rotation
+========  ======================  ======================
+workload  0.974                   0.954
+factor8   0.846                   0.763
+edge32    0.856                   0.755
+========  ======================  ======================
+
+Throughput is in triangles per lane per cycle, and the bar is 0.75. The
+rotation costs factor8 and edge32 about a tenth, because their short jobs
+near a patch's centre cannot hide the wait for the lane's turn at a bank,
+and both now sit within 0.015 of the bar.
 
 =====================  ====================  ==============================
 check                  result                bar
 =====================  ====================  ==============================
-lines                  1,761 of 1,761, 100%  90%
-branches               849 of 851, 99.8%     90%
+lines                  1,764 of 1,764, 100%  90%
+branches               851 of 853, 99.8%     90%
 mutants, all           27 of 30, 90%         85%
-mutants, control       18 of 20, 90%         70%
+mutants, control       19 of 20, 95%         70%
 =====================  ====================  ==============================
 
 The two branches not reached cannot be reached. With an even count the
@@ -117,39 +186,30 @@ middle index is count/2, which still counts as rising, so a middle index on
 the falling half exists only for an odd count, and the even arm of that
 select in the point generator and in the stitcher's key path is never taken.
 
-Five mutants survive on b35595f (numbers 21, 22, 27, 90 and 104 in the
-run's mutants.csv). Two of them only move outputs by some cycles, and for
-three we found no input that changes an output. A sixth,
+Four mutants survive (numbers 21, 22, 27 and 104 in the run's
+mutants.csv). They are four of the five that survived on b35595f, and the
+table below gives what we found for each on that RTL. We have not repeated
+those scratch runs on the rotation. The fifth, the stitcher's ``favour``
+reset inverted (number 90), is now caught by the factor8 run. A sixth,
 ``~core_ready`` stuck at 0 in the register file's ``counter_finish``,
-survived the first run on b35595f and is now caught by the registers run.
-With it, a counter read that is waiting when STATUS.CORE_READY falls waits
-for the snapshot and ends without PSLVERR, which the interface page rules
-out. The registers run now starts a counter read in the apb_clk cycle in
-which ``core_rst_n`` is asserted. The read is decoded while CORE_READY is
-still high and must end with PSLVERR and data 0, in fewer wait states than a
-snapshot takes. On the frozen RTL it ends after 2 wait states (5 for a
-snapshot), and with the mutant in a scratch copy it ends without PSLVERR
-after 5.
+survived the first run on b35595f and is caught by the registers run. With
+it, a counter read that is waiting when STATUS.CORE_READY falls waits for
+the snapshot and ends without PSLVERR, which the interface page rules out.
+The registers run starts a counter read in the apb_clk cycle in which
+``core_rst_n`` is asserted. The read is decoded while CORE_READY is still
+high and must end with PSLVERR and data 0, in fewer wait states than a
+snapshot takes. On b35595f it ends after 2 wait states (5 for a snapshot),
+and with the mutant in a scratch copy it ends without PSLVERR after 5.
 
-For the two timing survivors we looked for a stated cycle rule that the
-bench could hold. The plan (Timing-critical loops) gives a stitcher's
-ring-buffer read four cycles from request to slot ID at the lane, and the
-microarchitecture page (Ring buffer) lets a stitcher read entry 0 of a side
-once ``side_first`` is set and any other entry only once ``side_done`` is
-set. Both rules live inside the design. At the ports the interface page
-leaves the order within a patch free and bounds the cycle of no point or
-triangle, and the plan's only bar on their timing is the throughput.
-Sign-off takes no bench that reaches inside the design, and it simulates
-mutants without RTL assertions, so neither rule can catch a mutant there.
-
-To see what each mutant changes, we applied it to lane 0 of a scratch copy
-of the RTL, as the mutant tool does, and bound a monitor to every stitcher
-and to the ring scheduler. On the frozen RTL and with either mutant, every
-read of the twelve runs that no core reset dropped delivered its slot ID to
-the lane four cycles after the crossbar accepted it, so neither mutant
-changes the read latency. Counted from the first cycle of the request
-register, a read that waits for its bank takes longer. Of the 207,083 reads
-on the frozen RTL, 13,998 took five cycles, 798 took six and 5 took seven.
+For the timing survivor (``pair`` inverted) we looked for a stated cycle
+rule that the bench could hold. The microarchitecture page (Ring buffer)
+lets a stitcher read entry 0 of a side once ``side_first`` is set and any
+other entry only once ``side_done`` is set. That rule lives inside the
+design. At the ports the interface page leaves the order within a patch
+free and bounds the cycle of no point or triangle, and the plan's only bar
+on their timing is the throughput. Sign-off simulates mutants with its own
+bench alone, without the read check and without RTL assertions, so no
+inside rule can catch a mutant there.
 
 ================================  ===========================================================
 mutant                            why the bench cannot catch it
@@ -173,14 +233,6 @@ acceptance                        before ring 1 opens. Ring 1 opens in the cycle
                                   in a scratch copy, 200 random patch streams passed. A
                                   monitor that kept the stale count found no cycle in the
                                   twelve runs in which it would have let a job out early.
-stitcher ``favour`` reset         Only the chain that reads first after a core reset changes,
-inverted                          and only if both chains can read at the stitcher's first
-                                  request. After that request the state is the same as on
-                                  the frozen RTL. Of the twelve runs only grid reaches that
-                                  case. There one triangle beat leaves a cycle later and one
-                                  triangle moves within its beat. No page states which chain
-                                  reads first, so the mutant is equivalent to the
-                                  specification.
 ``pair`` inverted in the read     A paired read of entries 0 and 1 waits only for
 condition                         ``side_first``, and a single read of entry 0 waits for
                                   ``side_done``. The paired read then takes entry 1 before

@@ -4,6 +4,7 @@ module patch_queue
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         accept,
   input  logic         patch_valid,
   output logic         patch_ready,
@@ -26,10 +27,25 @@ module patch_queue
   assign push = patch_valid & patch_ready;
   assign accepted = push;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= patch_data;
+  // Each entry loads behind a clock gate of its own, so patch_valid reaches
+  // four gate enables instead of the hold multiplexers of every bit.
+  for (genvar entry_index = 0; entry_index < 4; entry_index++) begin : g_entry
+    logic entry_clk;
+    logic [255:0] stored;
+
+    vsu_clock_gate u_entry_clock_gate (
+      .clk      (clk),
+      .enable   (push && write_pointer == 2'(entry_index)),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= patch_data;
     end
+
+    assign entries[entry_index] = stored;
   end
 
   // decoder side

@@ -1,7 +1,9 @@
-// Ring-buffer crossbar. Every bank takes one access a cycle: a round-robin
-// arbiter picks among the write and read ports that address it, and the
-// winner goes to the bank through its input register. Read data is steered
-// back to the port that asked in the second cycle after acceptance.
+// Ring-buffer crossbar. Every bank takes one access a cycle through its
+// input register. Reads follow a fixed rotation: a phase counter gives each
+// lane one bank column per cycle in each half, and a read in its own slot
+// always wins the bank, so no read is ever refused. Writes share the bank
+// cycles that no read takes, round-robin over the writers. Read data is
+// steered back to the lane in the second cycle after acceptance.
 module ring_crossbar
   import vsu_pkg::*;
 (
@@ -14,6 +16,7 @@ module ring_crossbar
   input  logic [LANES-1:0]               read_valid,
   output logic [LANES-1:0]               read_ready,
   input  ring_address_t [LANES-1:0]      read_address,
+  output logic [LANES-1:0][1:0]          read_column,
   output logic [LANES-1:0]               read_data_valid,
   output logic [LANES-1:0][31:0]         read_data
 );
@@ -29,10 +32,13 @@ module ring_crossbar
   logic [7:0][PORTS-1:0] row_bits;
   logic [31:0][WRITERS-1:0] data_bits;
 
+  // Bank {ring[0], side[1] ^ row[0], side[0]} stripes each side over two
+  // banks of its half by row, so a side's reads move to the next column as
+  // the walk moves to the next row.
   for (genvar port = 0; port < WRITERS; port++) begin : g_writer
     assign port_valid[port] = write_valid[port];
-    assign port_bank[port] = {write_address[port].ring[0], write_address[port].side};
-    assign port_row[port] = {write_address[port].ring[3:1], write_address[port].row};
+    assign port_bank[port] = {write_address[port].ring[0], write_address[port].side[1] ^ write_address[port].row[0], write_address[port].side[0]};
+    assign port_row[port] = {write_address[port].ring[3:1], write_address[port].row[0], write_address[port].row[4:1]};
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_data
       assign data_bits[bit_index][port] = write_data[port][bit_index];
     end
@@ -40,8 +46,8 @@ module ring_crossbar
 
   for (genvar port = 0; port < LANES; port++) begin : g_reader
     assign port_valid[WRITERS + port] = read_valid[port];
-    assign port_bank[WRITERS + port] = {read_address[port].ring[0], read_address[port].side};
-    assign port_row[WRITERS + port] = {read_address[port].ring[3:1], read_address[port].row};
+    assign port_bank[WRITERS + port] = {read_address[port].ring[0], read_address[port].side[1] ^ read_address[port].row[0], read_address[port].side[0]};
+    assign port_row[WRITERS + port] = {read_address[port].ring[3:1], read_address[port].row[0], read_address[port].row[4:1]};
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port_row
@@ -50,31 +56,62 @@ module ring_crossbar
     end
   end
 
+  // In phase p, lane l owns column p + l of the even half and column
+  // p + l + 1 of the odd half. The lane loads its request a cycle ahead,
+  // so it is told the column of the next phase.
+  // With four columns and at most three lanes, every bank has one phase in
+  // four that no lane owns, which is what keeps writes moving.
+  if (LANES > 3) begin : g_lane_limit
+    $error("the read rotation leaves writes a free phase only with at most three lanes");
+  end
+
+  logic [1:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      phase <= '0;
+    else
+      phase <= phase + 2'd1;
+  end
+
+  for (genvar port = 0; port < LANES; port++) begin : g_column
+    assign read_column[port] = phase + 2'd1 + 2'(port);
+  end
+
   // banks: arbiter, input register and macro
   logic [BANKS-1:0][PORTS-1:0] grant;
   logic [BANKS-1:0][31:0] bank_read_data;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [PORTS-1:0] request;
-    logic [PORTS-1:0] masked;
     logic [PORTS-1:0] winner;
-    logic [PORTS-1:0] winner_shifted;
-    logic [PORTS-1:0] priority_mask;
+    logic [WRITERS-1:0] priority_mask;
     logic [7:0] winner_row;
     logic [31:0] winner_data;
     logic select;
     logic write;
     logic [7:0] address;
     logic [31:0] data;
+    logic [LANES-1:0] read_request;
+    logic [WRITERS-1:0] write_request;
+    logic [WRITERS-1:0] write_masked;
+    logic [WRITERS-1:0] write_winner;
 
-    for (genvar port = 0; port < PORTS; port++) begin : g_request
-      assign request[port] = port_valid[port] && port_bank[port] == 3'(bank);
+    for (genvar port = 0; port < WRITERS; port++) begin : g_request
+      assign write_request[port] = port_valid[port] && port_bank[port] == 3'(bank);
+    end
+    for (genvar port = 0; port < LANES; port++) begin : g_read_request
+      assign read_request[port] = port_valid[WRITERS + port] && port_bank[WRITERS + port] == 3'(bank)
+                                  && 2'(bank % 4) == 2'(phase + 2'(port) + 2'(bank / 4));
     end
 
-    // the mask holds the ports after the last winner
-    assign masked = request & priority_mask;
-    assign winner = masked != '0 ? masked & (~masked + 1'b1) : request & (~request + 1'b1);
-    assign winner_shifted = winner << 1;
+    assign request = {read_request, write_request};
+
+    // A read in its slot takes the bank. Writes rotate among themselves, and
+    // the mask moves only when a write wins.
+    assign write_masked = write_request & priority_mask;
+    assign write_winner = write_masked != '0 ? write_masked & (~write_masked + 1'b1) : write_request & (~write_request + 1'b1);
+    assign winner = read_request != '0 ? {read_request, {WRITERS{1'b0}}} : {{LANES{1'b0}}, write_winner};
     assign grant[bank] = winner;
 
     for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_row
@@ -91,8 +128,8 @@ module ring_crossbar
         select <= 1'b0;
         write <= 1'b0;
       end else begin
-        if (request != '0)
-          priority_mask <= ~(winner_shifted - 1'b1);
+        if (read_request == '0 && write_request != '0)
+          priority_mask <= ~((write_winner << 1) - 1'b1);
         select <= request != '0;
         write <= winner[WRITERS-1:0] != '0;
       end
@@ -125,6 +162,17 @@ module ring_crossbar
       assign write_ready[port] = granted != '0;
     end else begin : g_read
       assign read_ready[port - WRITERS] = granted != '0;
+    end
+  end
+
+  // read bound
+  // A read must be taken in the cycle it is presented. The return path is
+  // fixed, so the lane then holds the word four cycles after its request.
+  for (genvar port = 0; port < LANES; port++) begin : g_read_bound
+    always_ff @(posedge clk) begin
+      if (!reset && read_valid[port])
+        assert (read_ready[port])
+          else $error("ring crossbar: read port %0d waited for its bank", port);
     end
   end
 

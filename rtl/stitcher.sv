@@ -1,9 +1,10 @@
 // Stitcher of a lane. A job names two chains of ring-buffer entries, the
 // outer and the inner, each made of up to two runs of one side. The fetch
-// side reads each chain in rows through the lane's read port into an entry
-// queue, and a small position pipeline computes the chain's keys into a key
-// queue. A window holds the current and the next point of both chains, and
-// the decision compares the two next keys to emit one triangle a cycle.
+// side reads each chain in rows through the lane's read port, each row in
+// the lane's turn at its bank, into an entry queue, and a small position
+// pipeline computes the chain's keys into a key queue. A window holds the
+// current and the next point of both chains, and the decision compares the
+// two next keys to emit one triangle a cycle.
 // The fetch side takes the next job as soon as it has issued every read and
 // key of the current one, and the final step of a job drops both chains'
 // last points, so jobs follow each other without an idle cycle.
@@ -20,8 +21,8 @@ module stitcher
   input  logic [RING_SLOTS-1:0][3:0] side_first,
   input  logic [RING_SLOTS-1:0][3:0] side_done,
   output logic                       read_valid,
-  input  logic                       read_ready,
   output ring_address_t              read_address,
+  input  logic [1:0]                 read_column,
   input  logic                       read_data_valid,
   input  logic [31:0]                read_data,
   output logic                       triangle_valid,
@@ -120,29 +121,30 @@ module stitcher
   ring_address_t [1:0] candidate_address;
   logic favour;
   logic choice;
-  logic request_free;
   logic request_load;
   logic request_stream;
   logic request_pair;
   logic request_high;
 
+  // A stream is a candidate only in the lane's own slot of the bank it
+  // reads, where the crossbar takes it without arbitration. So the request
+  // register loads every cycle and never waits for read_ready.
   assign choice = candidate[favour] ? favour : !favour;
-  assign request_free = !read_valid || read_ready;
-  assign request_load = request_free && candidate != 2'b00;
+  assign request_load = candidate != 2'b00;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
       favour <= 1'b0;
-    end else if (request_load) begin
-      read_valid <= 1'b1;
-      read_address <= choice ? candidate_address[INNER] : candidate_address[OUTER];
-      request_stream <= choice;
-      request_pair <= candidate_pair[choice];
-      request_high <= candidate_high[choice];
-      favour <= !choice;
-    end else if (read_ready) begin
-      read_valid <= 1'b0;
+    end else begin
+      read_valid <= request_load;
+      if (request_load) begin
+        read_address <= choice ? candidate_address[INNER] : candidate_address[OUTER];
+        request_stream <= choice;
+        request_pair <= candidate_pair[choice];
+        request_high <= candidate_high[choice];
+        favour <= !choice;
+      end
     end
   end
 
@@ -236,6 +238,7 @@ module stitcher
     entry_count_t entry_count;
     logic allowed;
     logic loaded;
+    logic [1:0] column;
 
     assign pair = walk_left >= 7'd2 && walk_entry[0] == walk_down;
     assign taken = pair ? 7'd2 : 7'd1;
@@ -245,7 +248,9 @@ module stitcher
     // Entry 0 of a side may be read once the side's first row is written, any
     // other entry only once the whole side is written.
     assign allowed = !pair && walk_entry == 6'd0 ? first_flags[{walk_ring, walk_side}] : done_flags[{walk_ring, walk_side}];
-    assign candidate[stream] = walk_left != 7'd0 && allowed && entry_count + in_flight + requested <= entry_count_t'(ENTRY_DEPTH);
+    assign column = {walk_side[1] ^ walk_entry[1], walk_side[0]};
+    assign candidate[stream] = walk_left != 7'd0 && allowed && entry_count + in_flight + requested <= entry_count_t'(ENTRY_DEPTH)
+                               && column == read_column + 2'(walk_ring[0]);
     assign candidate_pair[stream] = pair;
     assign candidate_high[stream] = walk_entry[0];
     assign candidate_address[stream] = {walk_ring, walk_side, walk_entry[5:1]};

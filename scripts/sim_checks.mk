@@ -1,9 +1,9 @@
-# Four-state run of the RTL and scan shift on the layout netlist, each with its bad case
+# Four-state run of the RTL, ring-buffer read check and scan shift on the layout netlist, each with its bad case
 
-.PHONY: sim-checks sim-checks-bad xcheck xcheck-bad scan-shift scan-shift-bad
+.PHONY: sim-checks sim-checks-bad xcheck xcheck-bad read-check read-check-bad scan-shift scan-shift-bad
 
-sim-checks: xcheck scan-shift
-sim-checks-bad: xcheck-bad scan-shift-bad
+sim-checks: xcheck read-check scan-shift
+sim-checks-bad: xcheck-bad read-check-bad scan-shift-bad
 
 # four-state run
 # Icarus does not read every construct of the RTL, so Yosys elaborates it
@@ -45,6 +45,48 @@ xcheck-bad:
 	  grep -qF -- "$$expected" $(XCHECK_DIR)/bad/xcheck.log || { echo "not reported: $$expected"; exit 1; }; \
 	done < $(XCHECK_BAD)/expected.txt
 	@echo "xcheck refused $(XCHECK_BAD) as expected"
+
+# ring-buffer read check
+# The check binds into ring_crossbar, and sign-off's bench may not reach
+# inside the design, so it is built here as a second copy of the bench and
+# run with every plusarg that sign-off's bench runs, with its seed and its
+# unknown-value options.
+READ_CHECK_DIR = $(BUILD)/read_check
+READ_CHECK_BAD = $(ROOT)/tests/cases/read_check_bad
+READ_CHECK_TESTS = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"])' $(ROOT)/design.json)
+
+# one build and its runs: folder holding rtl/, output folder, plusargs
+define read_check_run
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique --Mdir $(2) -I$(ROOT)/tb --top-module pemba_vsu_tb $(XCHECK_MODELS) $(addprefix $(1)/,$(XCHECK_FILES)) \
+	  $(ROOT)/tb/ring_read_check.sv $(ROOT)/tb/pemba_vsu_tb.sv > $(2)/build.log 2>&1 \
+	  || { tail -40 $(2)/build.log; false; }
+	status=0; \
+	for plusarg in $(3); do \
+	  log=$(2)/$$(echo $$plusarg | tr -c 'a-z0-9\n' '_').log; \
+	  (cd $(ROOT) && timeout 120 $(2)/Vpemba_vsu_tb +verilator+seed+1 $$plusarg +period_ns=1.25) > $$log 2>&1; \
+	  grep -qx 'BENCH PASS' $$log && grep -qx 'ring-buffer read check: PASS' $$log || status=1; \
+	  echo "$$plusarg: $$(grep -h '^ring-buffer read' $$log | tr '\n' ' ')"; \
+	done; \
+	echo $$status > $(2)/status
+endef
+
+read-check:
+	rm -rf $(READ_CHECK_DIR)/rtl && mkdir -p $(READ_CHECK_DIR)/rtl
+	$(call read_check_run,$(ROOT),$(READ_CHECK_DIR)/rtl,$(READ_CHECK_TESTS))
+	test "$$(cat $(READ_CHECK_DIR)/rtl/status)" = 0
+
+# A copy of the RTL whose crossbar lets writes take a bank from a read in its slot must fail.
+read-check-bad:
+	rm -rf $(READ_CHECK_DIR)/bad && mkdir -p $(READ_CHECK_DIR)/bad
+	cd $(ROOT) && cp --parents $(XCHECK_FILES) $(READ_CHECK_DIR)/bad/
+	patch -d $(READ_CHECK_DIR)/bad -p1 --fuzz=0 < $(READ_CHECK_BAD)/crossbar_writes_first.patch
+	$(call read_check_run,$(READ_CHECK_DIR)/bad,$(READ_CHECK_DIR)/bad,+test=factor8)
+	test "$$(cat $(READ_CHECK_DIR)/bad/status)" != 0
+	while read -r expected; do \
+	  grep -qF -- "$$expected" $(READ_CHECK_DIR)/bad/_test_factor8.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < $(READ_CHECK_BAD)/expected.txt
+	@echo "read check refused $(READ_CHECK_BAD) as expected"
 
 # scan shift
 # The routed netlist is used once the flow writes it, else one written here

@@ -42,7 +42,7 @@ the flow's own reports and the project's own checks.
 | core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement +0.9 ps (ideal clocks); clock tree -2.1 ps; global route +1.1 ps; routed and extracted -43.8 ps, then +2.0 ps (TNS 0) on the extracted final layout after the ECO's threshold-voltage swaps; sign-off reads -1.8 ps on 4 endpoints | r08 |
 | hold, every mode and corner | not negative | misses: -19.8 ps at FF in func and -48.3 ps at SS in shift, all on scan-input paths (sign-off slack) | r08 |
 | placement stage | WNS no worse than -62 ps | +0.9 ps, TNS 0 | r08, 2b8ff1d |
-| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.974 (39,584 triangles in 13,540 cycles, 3 lanes); factor8 0.846, edge32 0.856 | sign-off bench |
+| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.954 (39,584 triangles in 13,838 cycles, 3 lanes); factor8 0.763, edge32 0.755 | sign-off bench |
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
 | standard cells | about 50,000 (estimate) | 105,539 after synthesis; 127,311 after routing | r08 |
 | starting utilization of the L | 53% | 53.00% at the floorplan with the scan twins counted; 54.67% after placement, which the project holds within one point (pending) | r08 |
@@ -52,7 +52,7 @@ the flow's own reports and the project's own checks.
 | size | at most 1.5 times the planned 100,000 cells (sign-off) | passes | sign-off size |
 | scan | eight chains, shift at 100 MHz | shift passes through all eight chains on the final netlist (2,621 shifts) | r08, own check |
 | coverage | 90% of lines and branches | passes | sign-off coverage |
-| mutants | sign-off's bars | passes, five survivors (doc/verification.rst) | sign-off mutants |
+| mutants | sign-off's bars | passes, four survivors (doc/verification.rst) | sign-off mutants |
 | four-state run after reset | no unknown control output | passes | own check |
 | IR drop | at most 2% | passes | sign-off ir |
 
@@ -125,7 +125,7 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the four-state run and its bad case, the flow through placement, sign-off's early checks on the placed database and the floorplan check with its bad case |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the ring-buffer read check and the four-state run with their bad cases, the flow through placement, sign-off's early checks on the placed database and the floorplan check with its bad case |
 | `make sim TEST=workload` | one bench run in Verilator |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, stage by stage, into `build/flow/` |
 | `make model` | the Murphi models (outside CI) |
