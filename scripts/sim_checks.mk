@@ -56,8 +56,11 @@ READ_CHECK_BAD = $(ROOT)/tests/cases/read_check_bad
 READ_CHECK_TESTS = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"])' $(ROOT)/design.json)
 
 # one build and its runs: folder holding rtl/, output folder, plusargs
+# The crossbar's own assertion of the same bound would stop a failing run
+# before the checker reports, so it is left out here; sign-off's bench runs
+# it.
 define read_check_run
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
+	verilator --binary --timing --no-assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
 	  --x-assign unique --x-initial unique --Mdir $(2) -I$(ROOT)/tb --top-module pemba_vsu_tb $(XCHECK_MODELS) $(addprefix $(1)/,$(XCHECK_FILES)) \
 	  $(ROOT)/tb/ring_read_check.sv $(ROOT)/tb/pemba_vsu_tb.sv > $(2)/build.log 2>&1 \
 	  || { tail -40 $(2)/build.log; false; }
