@@ -25,4 +25,7 @@ r08    2b8ff1d     global route  +1.1       0.0        -26.4      0         n/a 
 r08    2b8ff1d     detailed      -43.8      -1.4       -19.8      n/a       0       23,193      r08_rebuffer_tree_route.rst
 r08    38a7099     ECO           +2.0       0.0        -19.8      n/a       0       23,193      r08_rebuffer_tree_route.rst
 r08    38a7099     final         +2.0       0.0        -19.8      n/a       n/a     23,193      r08_rebuffer_tree_route.rst
+r09    49aba33     placement     +0.6       0.0        +32.0      0         n/a     21,364      r09_new_flow_frozen_rtl.rst
+r09    49aba33     clock tree    -0.1       -0.0001    +6.8       n/a       n/a     22,689      r09_new_flow_frozen_rtl.rst
+r09    49aba33     global route  +0.2       0.0        +15.2      0         n/a     22,883      r09_new_flow_frozen_rtl.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
