@@ -80,6 +80,20 @@ M9 pins. The static IR drop inside the block is held to the 2% limit with
 the macros at their stated full-load power; the chip's own drop above M9
 comes on top and must be budgeted by the chip.
 
+On the last routed layout (run r08, sign-off's static analysis with ideal
+supplies on the 13 M9 pin shapes of each rail) the block takes 1.93% of VDD
+(13.5 mV, at ring bank 3 in the southeast leg) and 1.42% of VSS (9.9 mV).
+That leaves the chip almost nothing of a 2% budget counted from the block's
+pins, so the chip's grid above M9 needs its own budget. Total power on the
+workload run is 94.3 mW at the typical corner, of which 59.1 mW is the ten
+SRAMs as the kit's SRAM Liberty gives them (more than the 36 mW that the
+specification's 3 mW for each 256x32 and 6 mW for each 256x128 add up to,
+so the drop above errs high), 9.7 mW the clock tree and 1.4 mW leakage.
+
+The SRAMs have only a typical timing model in the kit. Every figure that
+rests on them (their clock-to-output and setup at the slow and fast
+corners, the macros' share of power and IR drop) is an estimate.
+
 Scan
 ----
 
