@@ -152,9 +152,9 @@ Sign-off figures
 ----------------
 
 These come from ``signoff run signoff/pemba_vsu.toml --only
-lock,design,bench,coverage,mutants`` on the RTL with the read rotation and
-the patch queue's entry gates, with this bench. The lock check had no
-locked copy to compare with and reported N/A. The twelve runs took 3.4 s of
+lock,design,bench,coverage,mutants`` on bd77237 (the read rotation, the
+patch queue's entry gates and the crossbar's read assertion), with this
+bench. Lock, design, bench, coverage and mutants passed. The twelve runs took 3.4 s of
 simulation together. The bench's own figures in that run were 39,584
 triangles in 13,838 cycles on three lanes, with factor8 at 12,960 triangles
 in 5,665 cycles and edge32 at 12,384 in 5,465.
@@ -175,8 +175,8 @@ and both now sit within 0.015 of the bar.
 =====================  ====================  ==============================
 check                  result                bar
 =====================  ====================  ==============================
-lines                  1,764 of 1,764, 100%  90%
-branches               851 of 853, 99.8%     90%
+lines                  1,765 of 1,765, 100%  90%
+branches               852 of 854, 99.8%     90%
 mutants, all           27 of 30, 90%         85%
 mutants, control       19 of 20, 95%         70%
 =====================  ====================  ==============================
