@@ -178,23 +178,28 @@ It is given only those nets, so it keeps the trunk and the feeds as they
 are. apb_clk's registers all sit by its pin, so its root buffer is its
 centre and it has no trunk.
 
-=====================  ===================================  ============
-branch                 where it starts                      registers
-=====================  ===================================  ============
-core_clk, ungated      the centre                           8,774
-triangle queue gate    the centre, two feed buffers         3,270
-point queue gate       the centre, two feed buffers         1,742
-lane gates (three)     the centre, one feed buffer each     1,445 each
-apb_clk, ungated       the root                             83
-register file gate     the root, one feed buffer            3
-=====================  ===================================  ============
+=========================  ===================================  ============
+branch                     where it starts                      registers
+=========================  ===================================  ============
+core_clk, ungated          the centre                           7,939
+triangle queue gate        the centre, two feed buffers         3,270
+point queue gate           the centre, two feed buffers         1,742
+lane gates (three)         the centre, one or two feed buffers  1,445 each
+patch queue gates (four)   the centre, four feed buffers        202 each
+apb_clk, ungated           the root                             83
+register file gate         the root, one feed buffer            3
+=========================  ===================================  ============
+
+The counts are those of RTL bd77237 (run r10).
 
 The SRAM clock pins hang on the register tree, never on a tree of their
 own. Each one loads as much as 40 flops (25 fF), so each gets a leaf of its
-own: a copy of the nearest register leaf's buffer, fed from the same net as
-that leaf and placed at the SRAM's pin. The SRAM is then clocked with the
-registers next to it. In run r08 two SRAMs shared a leaf with about 20
-flops, and that leaf's registers had up to 122 ps of clock slew at the slow
+own: a copy of the nearest register leaf's buffer, placed at the SRAM's
+pin. The copies hang on a copy of that leaf's parent buffer, fed from the
+level above, because four of them on the parent's own net slowed every leaf
+under it and put 150 registers up to 57 ps after the mean (run r10's first
+tree). The SRAM is then clocked with the registers next to it. In run r08
+two SRAMs shared a leaf with about 20 flops, and that leaf's registers had up to 122 ps of clock slew at the slow
 corner on the placement estimate.
 
 The tree builder balances each net on its own, so a gated branch and the

@@ -220,7 +220,7 @@ clock_tree_synthesis \
 # as much as 40 flops (25 fF), and two of them on one leaf of 21 flops gave
 # its registers 120 ps of slew at the slow corner. So each SRAM gets a leaf
 # of its own: a copy of the nearest register leaf's buffer, fed from the
-# same net and placed at the SRAM's clock pin.
+# same level and placed at the SRAM's clock pin.
 proc tree_root_net {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -263,6 +263,32 @@ foreach inst [$block getInsts] {
     lappend leaves [list $inst [[tree_root_net [$output getNet]] getName] [iterm_location $output]]
   }
 }
+# The SRAM leaves of a net hang on a copy of that net's driver, fed from the
+# level above. Loaded on the net itself, four SRAM leaves slowed every leaf
+# under it and put 150 registers up to 57 ps after core_clk's mean (run
+# r10's first tree).
+set macro_feeds [dict create]
+proc macro_feed {feed} {
+  if {[dict exists $::macro_feeds [$feed getName]]} {
+    return [dict get $::macro_feeds [$feed getName]]
+  }
+  set output [$feed getFirstOutput]
+  if {$output eq "NULL" || [lsearch -exact $::cts_buffers [[[$output getInst] getMaster] getName]] < 0} {
+    return $feed
+  }
+  set driver [$output getInst]
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal]} {
+      set upper [$pin getNet]
+    }
+  }
+  lassign [$driver getLocation] x y
+  set net [new_clock_net [$feed getName]_macros]
+  place_clock_buffer clock_macro_feed[dict size $::macro_feeds] [[$driver getMaster] getName] $upper $net $x $y
+  dict set ::macro_feeds [$feed getName] $net
+  return $net
+}
+
 set macro_leaves 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
@@ -290,6 +316,7 @@ foreach entry $macro_clocks {
   }
   incr macro_leaves
   set net [new_clock_net [[[$best getFirstOutput] getNet] getName]_macro$macro_leaves]
+  set feed [macro_feed $feed]
   place_clock_buffer clock_macro$macro_leaves [[$best getMaster] getName] $feed $net $x $y
   $iterm connect $net
   puts [format "cts: %s on a copy of %s, fed from %s, %.1f um away" [$iterm getName] [$best getName] \
