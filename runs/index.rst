@@ -28,4 +28,7 @@ r08    38a7099     final         +2.0       0.0        -19.8      n/a       n/a 
 r09    49aba33     placement     +0.6       0.0        +32.0      0         n/a     21,364      r09_new_flow_frozen_rtl.rst
 r09    49aba33     clock tree    -0.1       -0.0001    +6.8       n/a       n/a     22,689      r09_new_flow_frozen_rtl.rst
 r09    49aba33     global route  +0.2       0.0        +15.2      0         n/a     22,883      r09_new_flow_frozen_rtl.rst
+r10    bd77237     placement     +2.3       0.0        +23.7      0         n/a     21,117      r10_rotation_gates_grt.rst
+r10    bd77237     clock tree    +3.6       0.0        -10.7      n/a       n/a     22,408      r10_rotation_gates_grt.rst
+r10    bd77237     global route  +1.3       0.0        +15.3      0         n/a     22,600      r10_rotation_gates_grt.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
