@@ -396,8 +396,9 @@ failing case and the fix at its cause. The two RTL changes of this review
        The lanes and the point and triangle queues keep their unit gates.
        The other arrays stay behind multiplexers in this pass (see V7 and
        V8 below).
-     - bench, coverage and mutants; the next placed and routed runs show the
-       enable tree gone from the worst paths and slews
+     - bench, coverage and mutants on bd77237; at r10's global route the
+       four gate enables have 64.9 ps of slack or more, and the worst
+       endpoints are elsewhere (routed runs still to come)
    * - S3
      - Hold was left to a routed ECO that cannot insert buffers. After the
        tree 19,944 endpoints sat under the 30 ps hold margin, global route
@@ -414,8 +415,8 @@ failing case and the fix at its cause. The two RTL changes of this review
        at 15 ps. Both margins come from r08's loss of hold slack from each
        stage's estimate to extraction, endpoint by endpoint at FF.
      - chain neighbours on different branches fall from 1,240 to 6 on r08's
-       tree; hold per stage and mode in the run records; sign-off slack on
-       the next routed run
+       tree; global route reads +15.2 ps (r09) and +15.3 ps (r10) in both
+       modes; sign-off slack on the next routed run
    * - S4
      - Placement and global route timed on the platform's per-layer R and C,
        which lay up to 56% above OpenRCX of the routed block (M2
@@ -459,8 +460,9 @@ failing case and the fix at its cause. The two RTL changes of this review
        corner, a feed from the centre to each clock gate, gates moved to
        their registers, then the tree builder below those nets only.
      - clock skew check at SS, FF and TT (branch means within 15 ps and
-       registers within 30 ps of the clock's mean), its bad case, and the
-       tree stage's log
+       registers within 30 ps of the clock's mean) and its bad case. The
+       branch means pass (8.8 ps in r10); late leaves still put registers
+       45.2 ps after the mean, so the check stays pending
    * - S8
      - The utilization check judged the placed design, but the starting
        utilization is the floorplan's, on the scan-swapped netlist.
