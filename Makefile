@@ -52,13 +52,16 @@ model-test:
 
 # what CI runs on every landing
 # The function checks and the flow share nothing, so they run side by side.
+# The flow to placement is the longest chain, so it is listed first and make
+# starts it first: in a clean-checkout run that began with the function
+# checks, synthesis waited five minutes for a free job.
 CI_JOBS ?= 3
 CI_THREADS ?= 8
 ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks THREADS=$(CI_THREADS)
 
-ci-checks: model-test bench read-check read-check-bad xcheck xcheck-bad place early floorplan-check floorplan-check-bad \
-  utilization-check-early utilization-check-bad
+ci-checks: place early floorplan-check floorplan-check-bad utilization-check-early utilization-check-bad \
+  bench model-test read-check read-check-bad xcheck xcheck-bad
 
 # Sign-off from the final layout, then the project's own checks. Each part
 # runs whatever the other gives, and the target fails if either failed.
