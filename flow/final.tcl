@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 7_eco
+load_stage 7_eco_route
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set flow_dir $::env(FLOW_DIR)

@@ -87,6 +87,10 @@ export GRT_CAP_MARGIN_PCT ?= 10
 # with both corners loaded, read +2.0 ps on the same layout (run r08), so
 # the swaps aim a few picoseconds above zero.
 export ECO_SETUP_MARGIN_PS ?= 5
+# Hold buffers added on the routed block aim as far above zero as the
+# swaps do, for the same reason: sign-off times one corner a session on its
+# own extraction.
+export ECO_HOLD_MARGIN_PS ?= 5
 
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64
@@ -108,7 +112,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/7_route.odb
-eco: $(FLOW_DIR)/7_eco.odb
+eco: $(FLOW_DIR)/7_eco_route.odb
 final: $(FLOW_DIR)/8_final.gds $(REPORT_DIR)/final.png
 
 # These stages time setup only, so they read the slow corner alone.
@@ -127,7 +131,8 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tc
 	$(call run_openroad,4_place,$(FLOW)/place.tcl) || (rm -f $@ && false)
 
 # From the tree on, repair and reports need the slow and fast corners.
-$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/8_final.gds: export CORNERS = slow fast
+$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco_route.odb \
+  $(FLOW_DIR)/8_final.gds: export CORNERS = slow fast
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(FLOW)/scan_reorder.tcl $(ROOT)/scripts/layout/clock_branches.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,5_cts,$(FLOW)/cts.tcl) || (rm -f $@ && false)
@@ -138,11 +143,17 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW)/grt.tcl $(LAYOUT_INPUTS)
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(FLOW)/route.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_route,$(FLOW)/route.tcl) || (rm -f $@ && false)
 
+# The ECO has three steps: threshold voltage swaps chosen on the extracted
+# routes, the swaps applied with every wire kept, then buffers for what is
+# left, with only their nets routed again.
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_eco,$(FLOW)/eco.tcl) || (rm -f $@ && false)
 	$(call run_openroad,7_eco_apply,$(FLOW)/eco_apply.tcl) || (rm -f $@ && false)
 
-$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/7_eco_route.odb: $(FLOW_DIR)/7_eco.odb $(FLOW)/eco_route.tcl $(LAYOUT_INPUTS)
+	$(call run_openroad,7_eco_route,$(FLOW)/eco_route.tcl) || (rm -f $@ && false)
+
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco_route.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,8_final,$(FLOW)/final.tcl) || (rm -f $@ && false)
 
 $(REPORT_DIR)/final.png: $(FLOW_DIR)/8_final.gds $(FLOW)/routed_image.py

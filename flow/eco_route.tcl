@@ -1,0 +1,320 @@
+# ECO on the routed block, third step: hold and slew misses that the
+# threshold voltage swaps could not mend get buffers, and only the nets that
+# the new cells touch are routed again
+#
+# It reads the swapped database (7_eco.odb) and writes 7_eco_route.odb.
+# The block stays as routed: every cell that was there is locked while the
+# new ones are legalized, and only the wires of nets whose pins changed are
+# taken off before the router runs. The router keeps the other wires. The
+# stage fails if a net that kept its pins lost its wire, or if a signal net
+# is left without one.
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage 7_eco
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+set flow_dir $::env(FLOW_DIR)
+set summary $report_dir/eco_route_summary.txt
+file delete $summary
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUSTMENT_M2)
+set_global_routing_layer_adjustment M3 $::env(GRT_ADJUSTMENT_M3)
+
+proc report_figures {title} {
+  set handle [open $::summary a]
+  puts $handle $title
+  puts $handle [format "  setup WNS %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  puts $handle [format "  hold WNS %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  close $handle
+}
+
+# extracted parasitics
+# OpenRCX encodes the wires again in the database it extracts, and a GDS
+# streamed after it lacked 145,073 shapes (run r08). The repair therefore
+# reads the SPEF that the ECO's first step extracted from the same wires
+# (the swaps changed cells, not wires), and this stage extracts only after
+# its database is written.
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  # The port budgets count from the registers' mean clock arrival, measured
+  # as the constraints are read, so they are read again on these wires.
+  read_constraints
+}
+read_parasitics $flow_dir/7_route.spef
+report_figures "routed with the swaps, extracted (function mode)"
+read_shift_constraints
+report_figures "routed with the swaps, extracted (shift mode)"
+read_constraints
+
+# the block as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+set locked {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+set pins_before {}
+set wired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
+
+# repair
+# Slew first, with the functional case on scan_en lifted as at global route,
+# then hold in function and shift mode. repair_timing keeps setup as it is
+# while it mends hold.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -max_utilization $::env(MAX_UTILIZATION_PCT)
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT)
+read_shift_constraints
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT)
+read_constraints
+# A resized cell may overlap its neighbours, so it is legalized with the
+# new ones; every other cell stays where it was.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets to route again: those whose pins changed, or that reach a new,
+# moved or resized cell
+set added 0
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    dict set changed_cells $name 1
+    continue
+  }
+  lassign [dict get $cells_before $name] master location orient
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    dict set changed_cells $name 1
+  }
+}
+set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set change [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$change} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set change 1
+        break
+      }
+    }
+  }
+  if {$change} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set handle [open $summary a]
+puts $handle "ECO: $added cells added, $removed removed, [dict size $changed_cells] new, moved or resized; [llength $touched] nets to route again"
+close $handle
+puts [exec cat $summary]
+
+# route the touched nets alone
+# Given the routed block, this detailed router routes every net that has a
+# guide again, over the wires it already has (2.1 million violations at 60%
+# of its first pass, run r08). Every other routed net is therefore shown to
+# it as a special net, with its wire copied shape by shape into special
+# wiring, which the router keeps as it is and routes around. The copies go
+# again after routing, and the nets are ordinary once more with the wires
+# they had.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        lappend shapes [list via $via $x $y]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+
+  # The path iterator leaves out the router's patches (RECT in DEF). The
+  # decoder gives each patch's layer and point, and the wire's own entries
+  # its four offsets: opcode 14 under the mask 31 in OpenDB's wire coding.
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set patches 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_RECT} {
+      lassign [$decoder getPoint] x y
+      lassign [lindex $offsets $patches] dx0 dy0 dx1 dy1
+      lappend shapes [list rect [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+        [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      incr patches
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  if {$patches != [llength $offsets]} {
+    error "eco route: [[$wire getNet] getName] has [llength $offsets] patches in its wire and $patches decoded"
+  }
+  return $shapes
+}
+set touched_names {}
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+set hidden {}
+set hidden_shapes 0
+if {[llength $touched] > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_names [$net getName]]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+      incr hidden_shapes
+    }
+    $net setSpecial
+    lappend hidden $net
+  }
+  set guided 0
+  foreach net $touched {
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+  }
+  puts "eco route: [llength $hidden] routed nets shown to the router as special wiring, $hidden_shapes shapes;\
+    $guided of [llength $touched] nets to route have global-route guides"
+  detailed_route \
+    -output_drc $report_dir/eco_route_drc.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -verbose 1
+  foreach net $hidden {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+  set handle [open $report_dir/eco_route_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+} else {
+  set drc_count 0
+}
+
+# every net that kept its pins keeps its wire, and no signal net is open
+set problems {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && [$net getWire] eq "NULL"} {
+    if {[dict exists $touched_names $name]} {
+      lappend problems "net $name was not routed again"
+    } else {
+      lappend problems "net $name lost its wire"
+    }
+  }
+}
+if {[llength $problems] > 0} {
+  foreach problem [lrange $problems 0 19] {
+    puts "eco route: $problem"
+  }
+  error "eco route: [llength $problems] nets without a wire"
+}
+check_placement -verbose
+global_connect
+write_db $flow_dir/7_eco_route.odb
+
+# figures on the new routes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $flow_dir/7_eco_route.spef
+read_parasitics $flow_dir/7_eco_route.spef
+set handle [open $summary a]
+puts $handle "routed again: $drc_count violations left"
+close $handle
+report_figures "after the ECO, extracted (function mode)"
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 \
+  > $report_dir/eco_route_hold.txt
+read_shift_constraints
+report_figures "after the ECO, extracted (shift mode)"
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 \
+  >> $report_dir/eco_route_hold.txt
+read_constraints
+puts [exec cat $summary]
