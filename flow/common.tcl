@@ -62,10 +62,25 @@ proc read_constraints {} {
 # in force, so the functional false paths on the scan ports are taken off
 # first, and clocks, case analysis, port delays and crossing bounds are
 # replaced by the shift file's.
+#
+# The shift SDC holds scan_en at 1 on its port, as sign-off reads it. This
+# STA then passes no clock edge through an integrated clock gate whose test
+# enable is held at 1, so every register behind a gate went untimed in the
+# flow's shift mode, and its hold repair never saw them: sign-off found
+# scan-input hold misses behind the patch queue's gates (-48.4 ps at SS on
+# entries[969], run r11). The constant is therefore held at
+# the scan flops' own enables instead, and the gates pass the clock. On r11's
+# routed database this gives the same three misses as sign-off.
 proc read_shift_constraints {} {
   unset_path_exceptions -from [get_ports scan_in*]
   unset_path_exceptions -to [get_ports scan_out*]
   read_sdc $::env(SDC_SHIFT)
+  unset_case_analysis [get_ports scan_en]
+  set enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  if {[llength $enables] == 0} {
+    error "shift constraints: no scan flop enable found"
+  }
+  set_case_analysis 1 $enables
 }
 
 # Fails the stage when the shift-mode hold repair moved functional setup,
