@@ -8,6 +8,11 @@
 # taken off before the router runs. The router keeps the other wires. The
 # stage fails if a net that kept its pins lost its wire, or if a signal net
 # is left without one.
+#
+# The routing is off unless ECO_ROUTE_CHANGED_NETS is 1, because this
+# router crashed after routing the changed nets in the only trial (see
+# flow/layout.mk). Off, the step runs the repair only to list what it would
+# change (reports/eco_route_plan.txt) and writes the database as it came.
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
@@ -50,6 +55,9 @@ proc read_parasitics {spef} {
   read_constraints
 }
 read_parasitics $flow_dir/7_route.spef
+# The database as it came, which stands unless the changed nets are routed
+# below (ECO_ROUTE_CHANGED_NETS).
+write_db $flow_dir/7_eco_route.odb
 report_figures "routed with the swaps, extracted (function mode)"
 read_shift_constraints
 report_figures "routed with the swaps, extracted (shift mode)"
@@ -94,6 +102,84 @@ foreach net [$block getNets] {
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization $::env(MAX_UTILIZATION_PCT)
+
+# Slew that repair_design leaves
+# On these wires repair_design reads new nets on wire-load models
+# (EST-0027), and in r11 it counted its one slew miss as mended without a
+# change: net5349, a BUFx16f wire buffer with 67 loads, 43 ps at its output
+# and up to 338 ps at its far pins at SS against 320. A net still over the
+# limit is split instead: its loads farther from the driver than the median
+# go to a copy of the driver at their centre, fed from the driver's input,
+# or to a new buffer on the net itself when the driver is not a buffer.
+proc slew_violator_nets {file} {
+  report_check_types -max_slew -violators -digits 1 > $file
+  set nets {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  close $handle
+  return [dict keys $nets]
+}
+set slew_splits 0
+foreach net_name [slew_violator_nets $report_dir/eco_route_slew_before.txt] {
+  set net [$block findNet $net_name]
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [$output getInst]
+  lassign [$driver getLocation] dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set sx 0
+  set sy 0
+  foreach load $far {
+    lassign [[[lindex $load 1] getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set inputs [lsearch -all -inline -not -exact [lmap iterm [$driver getITerms] \
+    {expr {[$iterm isInputSignal] ? [$iterm getNet] : ""}}] ""]
+  if {[llength $inputs] == 1 && [llength [lsearch -all [lmap iterm [$driver getITerms] {$iterm isOutputSignal}] 1]] == 1} {
+    set master [$driver getMaster]
+    set feed [lindex $inputs 0]
+  } else {
+    set master [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)]
+    set feed $net
+  }
+  set split_net [odb::dbNet_create $block ${net_name}_slew[incr slew_splits]]
+  set split [odb::dbInst_create $block $master eco_slew$slew_splits]
+  foreach iterm [$split getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $split_net
+    }
+  }
+  $split setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $split setPlacementStatus PLACED
+  foreach load $far {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  puts "eco route: $net_name split, [llength $far] of [llength $loads] loads on [$split getName] ([$master getName])"
+}
+global_connect
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -max_utilization $::env(MAX_UTILIZATION_PCT)
@@ -153,15 +239,36 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
+set handle [open $summary a]
+puts $handle "ECO: $added cells added, $removed removed, [dict size $changed_cells] new, moved or resized; [llength $touched] nets to route again"
+close $handle
+
+# Without routing, the repair only lists what it would change, and the
+# database written above stands as it came.
+if {[llength $touched] > 0 && !$::env(ECO_ROUTE_CHANGED_NETS)} {
+  set handle [open $report_dir/eco_route_plan.txt w]
+  foreach name [lsort [dict keys $changed_cells]] {
+    set inst [$block findInst $name]
+    puts $handle "cell $name [[$inst getMaster] getName]"
+  }
+  foreach net $touched {
+    puts $handle "net [$net getName]"
+  }
+  close $handle
+  set handle [open $summary a]
+  puts $handle "not applied: the changed nets are routed only with ECO_ROUTE_CHANGED_NETS = 1 (flow/layout.mk),\
+    so the database stands as it came; the changes are listed in eco_route_plan.txt"
+  close $handle
+  puts [exec cat $summary]
+  exit
+}
+
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-set handle [open $summary a]
-puts $handle "ECO: $added cells added, $removed removed, [dict size $changed_cells] new, moved or resized; [llength $touched] nets to route again"
-close $handle
 puts [exec cat $summary]
 
 # route the touched nets alone
@@ -246,6 +353,11 @@ if {[llength $touched] > 0} {
         odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
       }
       incr hidden_shapes
+    }
+    # The router reads every guide in the database and stops on a guide of a
+    # net it does not route (DRT-0218), and no later stage routes globally.
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
     }
     $net setSpecial
     lappend hidden $net

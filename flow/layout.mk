@@ -91,6 +91,18 @@ export ECO_SETUP_MARGIN_PS ?= 5
 # swaps do, for the same reason: sign-off times one corner a session on its
 # own extraction.
 export ECO_HOLD_MARGIN_PS ?= 5
+# A net that repair_design leaves over the slew limit is split; when its
+# driver is not a buffer, the far loads get this one.
+export ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_R
+# Routing the changed nets alone is off: on a copy of r11's ECO database,
+# with every other routed net shown to the router as special wiring, the
+# router routed the three changed nets of one slew split with no violation
+# left after three passes (4 min 43 s), then crashed writing its pin access
+# back (signal 11 in dbITerm::setAccessPoint). With -no_pin_access it
+# stopped on an assertion, and with only the other nets' guides taken off
+# it routed every net again (39 GB at 30% of its first pass). With this at
+# 0 the step lists what it would change and keeps the database as it came.
+export ECO_ROUTE_CHANGED_NETS ?= 0
 
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64
