@@ -416,7 +416,12 @@ failing case and the fix at its cause. The two RTL changes of this review
        stage's estimate to extraction, endpoint by endpoint at FF.
      - chain neighbours on different branches fall from 1,240 to 6 on r08's
        tree; global route reads +15.2 ps (r09) and +15.3 ps (r10) in both
-       modes; sign-off slack on the next routed run
+       modes. Routed (r11), sign-off hold passes in function mode and
+       misses on 3 scan-input endpoints in shift mode (-48.4 ps at SS):
+       registers behind the patch queue's gates, which the flow's shift
+       mode did not time, since this STA stops the clock at a gate whose
+       test enable is held at 1. The flow now holds the scan flops' enables
+       instead; not yet re-run, so S3 stays open
    * - S4
      - Placement and global route timed on the platform's per-layer R and C,
        which lay up to 56% above OpenRCX of the routed block (M2
@@ -438,7 +443,8 @@ failing case and the fix at its cause. The two RTL changes of this review
      - Synthesis maps every array to flops before ``synth``, so each
        register keeps its RTL name.
      - sign-off rtl on the new synthesis: 18,328 of 18,405 registers
-       proved, the rest without difference over 64 random runs
+       proved, the rest without difference over 64 random runs; sign-off
+       rtl passes on r11's routed netlist
    * - S6
      - 210 data pins exceeded the 320 ps slew limit at SS and 51 register
        clock pins exceeded 60 ps at TT. Slew was repaired only in the routed
@@ -448,8 +454,10 @@ failing case and the fix at its cause. The two RTL changes of this review
        10% (r08's routed slews reached 1.53 times their estimate). The
        tree's SRAM clock pins get leaves of their own.
      - no pin over 208 ps on r08's global route after the repair; clock
-       skew check (worst clock-pin slew 26.4 ps at TT on r08's placement);
-       sign-off electrical and clocks on the next routed run
+       skew check (worst clock-pin slew 26.4 ps at TT on r08's placement).
+       Routed (r11): sign-off clocks passes; electrical finds 18 pins over
+       at FF (worst 338.1 ps), all on one 67-load net whose far end the
+       routed wire slows, so S6 stays open for that net
    * - S7
      - The clock-tree script named a trunk from the west pin to the inside
        corner, but it called the stock tree builder, and nothing placed or
@@ -462,7 +470,9 @@ failing case and the fix at its cause. The two RTL changes of this review
      - clock skew check at SS, FF and TT (branch means within 15 ps and
        registers within 30 ps of the clock's mean) and its bad case. The
        branch means pass (8.8 ps in r10); late leaves still put registers
-       45.2 ps after the mean, so the check stays pending
+       45.2 ps after the mean on the tree stage's estimate, so the check
+       stays pending. On r11's routed layout every register lies within
+       30 ps of the mean at SS, FF and TT (worst +29.3 ps at FF)
    * - S8
      - The utilization check judged the placed design, but the starting
        utilization is the floorplan's, on the scan-swapped netlist.
@@ -475,7 +485,7 @@ failing case and the fix at its cause. The two RTL changes of this review
        check had nothing to compare.
      - medium
      - The full run records ``runs/signoff.csv`` with ``--record``.
-     - sign-off record
+     - sign-off record; recorded from r08's and then r11's full runs
    * - S10
      - The functional SDC sources the sign-off tool's own helper by its
        installed path, so the SDC that chip integration receives does not

@@ -31,4 +31,8 @@ r09    49aba33     global route  +0.2       0.0        +15.2      0         n/a 
 r10    bd77237     placement     +2.3       0.0        +23.7      0         n/a     21,117      r10_rotation_gates_grt.rst
 r10    bd77237     clock tree    +3.6       0.0        -10.7      n/a       n/a     22,408      r10_rotation_gates_grt.rst
 r10    bd77237     global route  +1.3       0.0        +15.3      0         n/a     22,600      r10_rotation_gates_grt.rst
+r11    3c05868     global route  +2.4       0.0        +15.1      0         n/a     22,579      r11_routed_bd77237.rst
+r11    3c05868     detailed      -38.8      -1.3       +6.7       n/a       0       22,579      r11_routed_bd77237.rst
+r11    4ba3f9b     ECO           +5.5       0.0        +6.7       n/a       0       22,579      r11_routed_bd77237.rst
+r11    4ba3f9b     final         +5.5       0.0        +6.7       n/a       n/a     22,579      r11_routed_bd77237.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

@@ -8,14 +8,21 @@ edge are kept in an edge-share table, so the patch across that edge reuses
 their slots. The block is one flat level, `pemba_vsu`, on ASAP7 at 800 MHz,
 with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
-![routed layout, run r08: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
+![routed layout, run r11: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
 
-The design is **not signed off**. The last routed layout is run r08, on the
-RTL frozen at b35595f: it routed with no violation left, closed setup at SS
-on the flow's extraction by threshold-voltage swaps, and passed DRC and LVS.
-Its full sign-off run is recorded in `runs/signoff.csv` (SIGNOFF OPEN: hold
-on scan-input paths, data and clock-pin slew, setup 1.8 ps short on four
-endpoints, and the register comparison, each in `signoff/pending`).
+The design is **not signed off**. The last routed layout is run r11, the
+first of the RTL frozen at bd77237: it routed with no violation left and
+closed setup at SS on extraction with 35 threshold-voltage swaps. Its full
+sign-off run is recorded in `runs/signoff.csv`: SIGNOFF FAIL, with 24
+checks passing, among them setup, register clock-pin slew, DRC, LVS, IR
+drop and the register comparison. Two items of the design remain, each in
+`signoff/pending` with its figures: hold in shift mode on three scan-input
+paths behind the patch queue's gates (worst -48.4 ps at SS), and data slew
+on the 18 far loads of one net (worst 338.1 ps against 320). The rest of
+the failing verdict was three pending rows that the design now passes;
+they are taken out. The hold misses have a cause found on r11 and a fix in
+the flow that has not yet been run through routing; the slew net needs a
+split that the routed ECO could not route (runs/r11).
 
 Since r08 the RTL freeze was lifted once, at bd77237, for two review
 findings (doc/design_review.rst, S1 and S2): ring-buffer reads now run on a
@@ -25,12 +32,9 @@ was reworked for the rest of that review: per-layer R and C from OpenRCX of
 r08, a clock structure built from the floorplan, scan chains stitched again
 by clock branch, hold repaired in function and shift mode before routing,
 slew repaired at global route with a margin, synthesis that keeps the RTL's
-register names, and the hand-off views (`make handoff`). Run r09 took the
-frozen RTL through the new flow to global route; run r10 took bd77237
-to global route (+1.3 ps, TNS 0, hold +15.3 ps in both modes, no
-overflow). No layout of the new RTL has been routed yet, so the figures
-below that come from a routed layout are r08's. The placed picture of run
-r04 is in `doc/images/pemba_vsu_placed.png`.
+register names, and the hand-off views (`make handoff`). Runs r09 and r10
+judged those changes up to global route, and r11 routed bd77237 with them.
+The placed picture of run r04 is in `doc/images/pemba_vsu_placed.png`.
 
 ## RTL freeze
 
@@ -47,69 +51,74 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Run r08 is `make grt` on 2b8ff1d from a clean build, then `make route`,
-and `make eco` and `make final` with the ECO stage of 38a7099 (records in
-[runs/](runs/index.rst)). Figures from the sign-off command come from its
-full run on that final layout and are marked as such; the rest come from
-the flow's own reports and the project's own checks.
+Run r11 takes r10's placement of bd77237 through the tree and global
+route on 3c05868 (`make grt`, eight threads), `make route` on twelve
+threads, and `make eco` and `make final` with the ECO stages of 4ba3f9b
+(records in [runs/](runs/index.rst)). Figures from the sign-off command
+come from its full run on that final layout (`runs/signoff.csv`) and are
+marked as such; the rest come from the flow's own reports and the
+project's own checks on the same layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement +0.9 ps (ideal clocks); clock tree -2.1 ps; global route +1.1 ps; routed and extracted -43.8 ps, then +2.0 ps (TNS 0) on the extracted final layout after the ECO's threshold-voltage swaps; sign-off reads -1.8 ps on 4 endpoints. On bd77237 (r10): placement +2.3 ps, tree +3.6 ps, global route +1.3 ps, TNS 0, not yet routed | r08, r10 |
-| hold, every mode and corner | not negative | misses: -19.8 ps at FF in func and -48.3 ps at SS in shift, all on scan-input paths (sign-off slack). On bd77237 (r10) global route reads +15.3 ps in function and shift mode, not yet routed | r08, r10 |
-| placement stage | WNS no worse than -62 ps | +2.3 ps, TNS 0 on bd77237 (r10); +0.9 ps on the frozen RTL (r08) | r10, r08 |
+| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement +2.3 ps (ideal clocks); clock tree +3.6 ps; global route +2.4 ps; routed and extracted -38.8 ps, then +5.5 ps (TNS 0) after the ECO's 35 threshold-voltage swaps; sign-off setup passes in both modes at every corner | r11, 4ba3f9b |
+| hold, every mode and corner | not negative | flow +6.7 ps in both modes at SS and FF; sign-off: function mode passes, shift mode misses on 3 of 36,976 endpoints (worst -48.4 ps at SS, scan_in[0] into the patch queue), paths the flow's shift mode did not time | r11 |
+| placement stage | WNS no worse than -62 ps | +2.3 ps, TNS 0 | r10 (r11's placement) |
 | throughput, workload run | at least 0.75 triangles per lane per cycle | 0.954 (39,584 triangles in 13,838 cycles, 3 lanes); factor8 0.763, edge32 0.755 | sign-off bench |
 | ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs (203,498 reads), by a fixed bank rotation; the frozen RTL took up to seven | read check, bd77237 |
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
-| standard cells | about 50,000 (estimate) | 103,807 after synthesis of bd77237 (r10); 127,311 after routing the frozen RTL (r08) | r10, r08 |
-| starting utilization of the L | 53% | 52.58% at the floorplan of bd77237 with the scan swap in place (53.06% for the frozen RTL, r09); placement 53.96% | r10 |
-| routing layers | signals M1 to M7, M8 and M9 for power | routed on M2 to M7, no violation left after 6 passes, 672.9 mm of wire | r08 |
-| DRC, LVS | clean | both pass on the GDS streamed before extraction: no rule broken beyond those stock blocks break, on the 112 of 560 windows the deck ran on; no shape missing, no open net (sign-off drc and lvs) | r08, 5a77e33 |
-| SLVT share | at most 35% of cells | 3.1% of the final cells | r08, own check |
-| size | at most 1.5 times the planned 100,000 cells (sign-off) | passes | sign-off size |
-| scan | eight chains, shift at 100 MHz | shift passes through all eight chains on the final netlist (2,621 shifts) | r08, own check |
+| standard cells | about 50,000 (estimate) | 103,807 after synthesis of bd77237; 119,266 after routing | r10, r11 |
+| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place (53.06% for the frozen RTL, r09); 53.96% after placement, 57.70% after routing | r11, own check |
+| routing layers | signals M1 to M7, M8 and M9 for power | routed on M2 to M7, no violation left after five passes, 655.8 mm of wire (M7 1.6 mm) | r11 |
+| DRC, LVS | clean | both pass (sign-off drc and lvs): no rule broken beyond those stock blocks break, on the 112 of 560 windows the deck ran on; no shape missing, no open net | r11 |
+| data slew | at most 320 ps at every corner | 18 pins over at FF (12 at SS, 15 at TT), worst 338.1 ps, all loads of one net (sign-off electrical) | r11 |
+| register clock-pin slew | at most 60 ps at TT (sign-off clocks) | passes | r11 |
+| clock tree, registers against core_clk's mean | within 30 ps (the plan) | routed: +28.4 ps at SS, +29.3 at FF, +29.2 at TT; the tree stage's estimate reads +45.2 ps at SS | r11, own check |
+| SLVT share | at most 35% of cells | 3.5% of the final cells | r11, own check |
+| size | at most 1.5 times the planned 100,000 cells (sign-off) | passes | r11, sign-off size |
+| scan | eight chains, shift at 100 MHz | shift passes through all eight chains on the final netlist (2,617 shifts); chains end on no synchronizer's first stage (sign-off crossings) | r11, own check |
+| register comparison with the RTL | sign-off rtl | passes | r11 |
 | coverage | 90% of lines and branches | passes | sign-off coverage |
 | mutants | sign-off's bars | passes, four survivors (doc/verification.rst) | sign-off mutants |
-| four-state run after reset | no unknown control output | passes | own check |
-| IR drop | at most 2% | passes | sign-off ir |
+| four-state run after reset | no unknown control output | passes | r11, own check |
+| IR drop | at most 2% | passes | r11, sign-off ir |
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figures. The layout items
-are r08's, on the frozen RTL; the flow has changed at their causes since,
-and the next routed run must show each of them closed.
+Each item stands in `signoff/pending` with its figures from r11.
 
-- Hold: r08's scan-input paths miss by up to 19.8 ps at FF in function
-  mode and 48.3 ps at SS in shift mode. The flow now stitches the chains
-  again by clock branch and repairs hold in both modes after the tree and
-  at global route (r09: +15.2 ps in both modes at global route). The routed
-  ECO still can't insert buffers, because this OpenROAD's detailed router
-  routed the whole block over its own wires when asked to route the changed
-  nets (r08).
-- Setup: sign-off reads -1.8 ps at SS on four r08 endpoints where
-  `patch_valid` reaches the patch queue's storage through a buffer tree on
-  its enable. The patch queue's entries now load behind four clock gates,
-  and the ECO and final stages read the constraints as sign-off does and
-  aim 5 ps above zero.
-- Data slew (210 pins over 320 ps at SS on r08) and clock-pin slew (51 pins
-  over 60 ps at TT): global route now repairs slew with a 35% margin, and
-  the tree gives each SRAM a leaf of its own (38.7 ps worst clock-pin slew
-  at SS on r09's tree).
-- Clock tree: the branch means meet their 15 ps, but late leaves put
-  registers up to 45.2 ps after core_clk's mean at SS on r10's placement
-  (57.4 ps before the SRAM leaves got their own parent copy), against the
-  30 ps the plan holds (clock skew check). The stage trims early leaves
-  only.
-- Port-register clocks: after routing r08's point group arrived 33.2 ps
-  after core_clk's mean at SS (the project holds 30 ps).
-- Register comparison: synthesis now keeps the RTL's register names, and
-  sign-off's rtl check passed on the new synthesis; r08's netlist still
-  fails it.
-- Layer RC: the flow's per-layer figures now come from OpenRCX of r08
-  (`flow/layer_rc.tcl`, generated). M2 to M6 read 0.0% on r08; M7 carries
-  too little wire to judge (1,276 um, 3 measured nets).
-- Scan chains after the tree: the chain check and scan shift on a layout
-  with re-stitched chains wait for the next routed run.
+- Hold in shift mode: three scan-input paths into registers behind the
+  patch queue's entry gates miss by up to 48.4 ps at SS. In the flow's
+  shift mode this STA stopped the clock at every gate, because the SDC
+  holds `scan_en` at 1 on its port and so on the gates' test enables; the
+  registers behind gates were untimed there and the hold repair skipped
+  them. The flow now holds the scan flops' own enables instead (the same
+  three misses appear on r11's database); no layout has been repaired with
+  it yet.
+- Data slew: one net, a BUFx16f wire buffer with 67 loads, reaches 338.1 ps
+  at its far pins at FF. The driver's own slew is 43 ps, so only a split of
+  the net mends it, and a split needs routing on the routed block. The
+  routed ECO's third step now splits such a net. On a copy of r11's ECO
+  database, with every other routed net shown to the router as fixed
+  special wiring, the router routed the three changed nets alone with no
+  violation left, then crashed writing its pin access back; without the
+  special wiring it routed the whole block again. Routing in that step is
+  therefore off, and it lists what it would change. Global route's
+  estimate had kept that net under its 35% slew margin, so the next
+  attempt belongs before detailed routing: a wider margin or a fan-out
+  bound for such wire buffers.
+- Clock tree: routed, every register lies within 30 ps of core_clk's mean
+  (+28.4 ps at SS), with little room. The check also judges the tree
+  stage's database on placement estimates, where leaves at the far end of
+  long parent nets put registers 45.2 ps after the mean. A trial that hung
+  such leaves on a copy of their parent, at the midpoint, brought that to
+  31.6 ps in one round and made it worse in further rounds; it is not in
+  the flow.
+- Setup margin table: placement's written 180 ps is exceeded by 9.6 ps on 8
+  of r11's 1,000 worst endpoints; the tree's and global route's margins
+  hold.
+- Layer RC: M2 to M6 within 3.1% of OpenRCX on r11; M7 carries 1.6 mm, too
+  little to judge.
 - Size: the synthesized netlist is about twice the specification's
   estimate, mostly storage in flops with enable multiplexers. Entry clock
   gates on the rest of the arrays would save about 25,600 cells (an
@@ -119,6 +128,7 @@ and the next routed run must show each of them closed.
   (0.763) and edge32 (0.755) sit just above the 0.75 goal.
 - Mutants: four of the fifty survive within sign-off's bars
   (doc/verification.rst).
+- Hand-off views and their correlations have not been written from r11.
 
 ## Layout of the repository
 
