@@ -89,6 +89,9 @@ workload run is 94.3 mW at the typical corner, of which 59.1 mW is the ten
 SRAMs as the kit's SRAM Liberty gives them (more than the 36 mW that the
 specification's 3 mW for each 256x32 and 6 mW for each 256x128 add up to,
 so the drop above errs high), 9.7 mW the clock tree and 1.4 mW leakage.
+The first routed layout of bd77237 (run r11, the same analysis) reads
+1.93% of VDD (13.5 mV) and 93.0 mW in all, of which 59.1 mW is the SRAMs,
+9.4 mW the clock tree and 1.4 mW leakage.
 
 The SRAMs have only a typical timing model in the kit. Every figure that
 rests on them (their clock-to-output and setup at the slow and fast
