@@ -32,6 +32,12 @@ report_worst_slack -min -digits 1 >> $report_dir/grt_before_repair.txt
 # load some nets more than this estimate does. The functional constraints
 # hold scan_en at 0, which hides its loads from the repair, so the case is
 # lifted around it as at placement.
+# Nets of more than GRT_MAX_FANOUT loads are split as well. In run r11 the
+# far loads of such nets, 37 to 80 of them on one buffer, came out of routing
+# with up to 1.74 times the slew estimated here, where 99% of all pins over
+# 150 ps stayed within 1.53 times; one BUFx16f net with 67 loads then missed
+# the 320 ps limit at every corner (338 ps at FF).
+set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
 foreach round {1 2} {
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]

@@ -81,6 +81,7 @@ export GRT_ADJUSTMENT_M3 ?= 0.40
 # keeps a smaller margin.
 export GRT_SLEW_MARGIN_PCT ?= 35
 export GRT_CAP_MARGIN_PCT ?= 10
+export GRT_MAX_FANOUT ?= 32
 
 # routed ECO
 # Sign-off times one corner a session and reads -1.8 ps where the flow,
