@@ -14,7 +14,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SIM_MODELS := $(wildcard tb/models/*.sv)
 TEST ?= workload
 
-.PHONY: help lint sim bench early floorplan-check chain-check model-test ci ci-checks signoff own-checks
+.PHONY: help lint sim bench early floorplan-check chain-check model-test ci ci-checks ci-flow ci-function signoff own-checks
 
 help:
 	@echo "make lint | sim TEST=name | bench | read-check | synth | place | cts | grt | route | final | handoff | early | floorplan-check | model | model-test | ci | signoff | own-checks"
@@ -51,17 +51,23 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-# The function checks and the flow share nothing, so they run side by side.
-# The flow to placement is the longest chain, so it is listed first and make
-# starts it first: in a clean-checkout run that began with the function
-# checks, synthesis waited five minutes for a free job.
-CI_JOBS ?= 3
+# The function checks and the flow share nothing, so they run as two makes
+# side by side. In one make, the slots left free while the technology set-up
+# ran went to function checks, and synthesis began five minutes late in a
+# clean-checkout run.
+CI_FLOW_JOBS ?= 2
+CI_FUNCTION_JOBS ?= 2
 CI_THREADS ?= 8
 ci:
-	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks THREADS=$(CI_THREADS)
+	status=0; \
+	$(MAKE) -j$(CI_FLOW_JOBS) --output-sync=target ci-flow THREADS=$(CI_THREADS) & flow=$$!; \
+	$(MAKE) -j$(CI_FUNCTION_JOBS) --output-sync=target ci-function THREADS=$(CI_THREADS) || status=1; \
+	wait $$flow || status=1; \
+	exit $$status
 
-ci-checks: place early floorplan-check floorplan-check-bad utilization-check-early utilization-check-bad \
-  bench model-test read-check read-check-bad xcheck xcheck-bad
+ci-flow: place early floorplan-check floorplan-check-bad utilization-check-early utilization-check-bad
+ci-function: bench model-test read-check read-check-bad xcheck xcheck-bad
+ci-checks: ci-flow ci-function
 
 # Sign-off from the final layout, then the project's own checks. Each part
 # runs whatever the other gives, and the target fails if either failed.
