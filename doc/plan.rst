@@ -292,7 +292,7 @@ clock skew             ``5_cts.odb``, ``8_final.odb``    insertion delay and spr
                                                          slew, slow, fast and typical       clock's mean, every corner
 layer RC               ``7_route.odb``                   R and C per um by layer, estimate  5% on M2 to M7, and on M1
                                                          against OpenRCX                    when signals use it
-setup margin           ``place``, ``cts``, ``grt`` and   drop from each stage's estimate    180, 170 and 120 ps
+setup margin           ``place``, ``cts``, ``grt`` and   drop from each stage's estimate    190, 170 and 120 ps
                        ``route_endpoints.txt``           to the extracted slack
 =====================  ================================  =================================  ==========================
 
@@ -389,14 +389,14 @@ r08's own placement and global-route reports exactly and the tree's to
 0.7 ps. A drop is the estimate minus the extracted slack, over the 1,000
 worst extracted endpoints (ps):
 
-============  =====================  =====================  ==============  ======
-stage         r08 on the kit's RC    r08 re-timed on the    worst without   margin
-              (median, 95th, worst)  generator's RC         tri and spare
-============  =====================  =====================  ==============  ======
-placement     4.7, 58.9, 131.8       30.2, 88.8, 175.1      123.5           180
-clock tree    7.9, 46.2, 122.1       33.8, 78.9, 164.9      98.9            170
-global route  -9.9, 32.4, 47.3       20.0, 80.8, 118.1      72.1            120
-============  =====================  =====================  ==============  ======
+============  =====================  =====================  ==============  =====================  ======
+stage         r08 on the kit's RC    r08 re-timed on the    worst without   r11 as routed          margin
+              (median, 95th, worst)  generator's RC         tri and spare   (median, 95th, worst)
+============  =====================  =====================  ==============  =====================  ======
+placement     4.7, 58.9, 131.8       30.2, 88.8, 175.1      123.5           13.0, 73.3, 189.6      190
+clock tree    7.9, 46.2, 122.1       33.8, 78.9, 164.9      98.9            6.8, 43.7, 118.1       170
+global route  -9.9, 32.4, 47.3       20.0, 80.8, 118.1      72.1            6.6, 39.2, 59.0        120
+============  =====================  =====================  ==============  =====================  ======
 
 The kit's figures lie above the extraction, so every stage overstated its
 wires and the drops looked small. On the extracted figures the stages see
@@ -415,5 +415,8 @@ registers (``tri_data`` and ``spare_data``, 145 of the 1,000 endpoints).
 Their paths run from the queue's ``current`` register through buffer trees
 that repair_design built, with fan-outs up to 95, and the routed wires of
 those trees are up to about 80 ps slower than at global route. Each margin is
-the worst drop of the re-timed r08 rounded up to the next 10 ps, so it holds
-no headroom beyond that one run, and the signed-off run must confirm it.
+the worst drop of the re-timed r08 and of r11 rounded up to the next 10 ps,
+so it holds no headroom beyond those two runs, and the signed-off run must
+confirm it. r11 raised placement's from 180 to 190 ps. Its worst drops are
+lane 0's ``half_step`` registers, which placement, with ideal clocks, saw
+282 ps above zero and which routed at 93 ps.
