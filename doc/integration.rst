@@ -112,7 +112,8 @@ Views
 
 ``make handoff`` builds the hand-off views from the final layout into
 ``build/handoff/`` and checks each of them against that layout. The figures
-below come from the final layout of run r08.
+below come from the final layout of run r11, which is not signed off (the
+README lists what is open).
 
 ====================================  ==================================================
 file                                  contents
@@ -130,6 +131,10 @@ file                                  contents
 ====================================  ==================================================
 
 The kit has one set of extraction rules, so one SPEF serves both corners.
+Every timing view and every timing check is made in a session of its own
+with one corner loaded and the SPEF read for that corner, because with
+several corners in one session a view can take the slow corner's
+clock-to-output at the fast one.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -151,15 +156,18 @@ notch, inner vertical edge          194        M4, M6
 ==================================  =========  ===========================
 
 VDD and VSS are pins on their straps on M8 and M9 (1.6 um wide, 21.6 um
-apart). Nothing else of the block lies on those layers, so the chip can
-route over the block between the straps. The abstract carries no antenna
-figures.
+apart, nine on M8 and 13 on M9 for each supply). Nothing else of the block
+lies on those layers, so the chip can route over the block between the
+straps. The abstract carries no antenna figures.
 
 The check reads the technology LEF and the abstract in OpenROAD, reports
 the macro's size, pins and obstructions, and fails if any shape lies in
 the notch or outside the box, if a signal pin is off the outline's edge, if
 the pin count differs from the final DEF, if a supply lacks its M8 or M9
-shape, or if a signal wire of the final DEF runs on M8 or M9.
+shape, or if a signal wire of the final DEF runs on M8 or M9. On r11 it
+found none of the 765 signal pin shapes, 44 supply shapes and 992
+obstruction rectangles in the notch, and the obstructions covered the L on
+every layer from M1 to M7 but for the pin cut-outs.
 
 Constraints
 ~~~~~~~~~~~
@@ -174,37 +182,49 @@ input delay and the early one to every ``-min``, and both are taken from
 the output delays. The arrivals differ by corner, so each mode has a file
 for each corner.
 
-=====  ======  ==========================================  =========  =========
-mode   corner  core_clk reference register                 early      late
-=====  ======  ==========================================  =========  =========
-func   slow    ``u_point_queue.storage[7][173]_reg``       322.3 ps   379.0 ps
-func   fast    ``u_edge_unit.u_table.oldest[1][23]_reg``   190.8 ps   219.6 ps
-shift  slow    ``u_ring_scheduler.slot_seq[15][7]_reg``    324.3 ps   374.7 ps
-shift  fast    ``u_edge_unit.u_table.valid[35]_reg``       190.2 ps   218.6 ps
-=====  ======  ==========================================  =========  =========
+=====  ======  ========  ==================================================================  ========  ========
+mode   corner  clock     reference register                                                  early     late
+=====  ======  ========  ==================================================================  ========  ========
+func   slow    core_clk  ``u_edge_unit.u_table.tag[1][9]_reg``                               326.0 ps  383.7 ps
+func   slow    apb_clk   ``counter_value[14]_reg``                                           112.9 ps  135.2 ps
+func   fast    core_clk  ``g_lane[2].u_lane.u_stitcher.g_stream[0].entry_memory[6][3]_reg``  204.5 ps  237.7 ps
+func   fast    apb_clk   ``apb_prdata[30]_reg``                                              68.2 ps   79.7 ps
+shift  slow    core_clk  ``u_edge_unit.u_table.tag[39][0]_reg``                              326.5 ps  384.5 ps
+shift  slow    apb_clk   ``apb_reset_reg``                                                   112.9 ps  135.3 ps
+shift  fast    core_clk  ``u_edge_unit.u_table.tag[8][24]_reg``                              206.1 ps  239.1 ps
+shift  fast    apb_clk   ``apb_reset_reg``                                                   68.5 ps   80.1 ps
+=====  ======  ========  ==================================================================  ========  ========
 
-For apb_clk the reference register is ``counter_value[0]_reg`` in both
-modes, at 120.6 ps early and 144.9 ps late at the slow corner and 70.8 ps
-and 83.0 ps at the fast one.
+In shift mode the hand-off SDC holds scan_en's constant at the scan flops'
+own enables (the SE pin of every SDFH cell) instead of at its port, as the
+flow's shift mode does. Held at the port, scan_en holds every clock gate's
+test enable at 1, and OpenSTA then passes no clock through the gate, so
+every register behind a gate goes untimed. On r11 the shift SDC read that
+way gives +38.2 ps of hold at the slow corner and hides the three
+scan-input misses that sign-off reports.
 
 The check reads each hand-off SDC with OpenSTA alone on the final netlist
 and SPEF, and compares its worst and total negative slack of setup and hold
-with the flow's own SDC read in OpenROAD on the final database after its
-SPEF, one corner a session, as sign-off reads it. The tolerance is 0.1 ps,
-and every figure agreed within 0.005 ps:
+with the flow's own constraints read in OpenROAD on the final database
+after its SPEF, one corner a session, and in shift mode with scan_en held
+at the scan flops' enables as above. The tolerance is 0.1 ps, and on r11
+every figure agreed within 0.001 ps:
 
-=====  ======  ==============  ==============
-mode   corner  setup WNS (ps)  hold WNS (ps)
-=====  ======  ==============  ==============
-func   slow    -1.789          -9.811
-func   fast    +169.587        -19.765
-shift  slow    +5,369.355      -46.308
-shift  fast    +5,667.839      -32.685
-=====  ======  ==============  ==============
+=====  ======  ==============  ==============  ==============
+mode   corner  setup WNS (ps)  hold WNS (ps)   hold TNS (ps)
+=====  ======  ==============  ==============  ==============
+func   slow    +5.547          +37.072         0
+func   fast    +299.686        +6.692          0
+shift  slow    +5,409.342      -47.830         -65.848
+shift  fast    +5,678.432      -33.270         -47.017
+=====  ======  ==============  ==============  ==============
 
-Note that the final stage's own report reads +2.0 ps of setup at the slow
-corner. It loads the SDC before the SPEF and with both corners, so the
-helper picks another reference register there.
+Setup TNS is 0 everywhere. The final stage's own report, which reads the
+SPEF for each corner and the constraints after it, gives +5.5 ps of setup
+and +6.7 ps of hold in function mode, the worst of the two corners here.
+Sign-off's record of r11
+reads +5.547 ps of setup and -48.4 ps of hold (shift mode at SS), 0.6 ps
+below the shift SDC's figure here.
 
 Timing views
 ~~~~~~~~~~~~
@@ -222,19 +242,20 @@ table over the output load.
 The view that ``write_timing_model`` writes leaves out the SDC's 5% derates,
 has one clock-to-output table per arc, taken from the late paths and used
 for hold too, and folds the clock latency into the reset inputs' arcs,
-where ``set_max_delay -ignore_clock_latency`` can't take it out again. Timed
-against the flat layout under the same constraints, it is optimistic
-everywhere:
+where ``set_max_delay -ignore_clock_latency`` can't take it out again.
+Timed against the flat layout of r11 under the same constraints, it is
+optimistic on every slack but 65 output setup slacks of the APB outputs at
+the slow corner, which it reads up to 2.8 ps low:
 
 ==============  ====================  ====================
 port slacks     slow corner           fast corner
 ==============  ====================  ====================
-input setup     up to 41.5 ps         up to 28.1 ps
-input hold      up to 29.8 ps         up to 17.0 ps
-output setup    up to 16.5 ps         up to 11.4 ps
-output hold     182.5 ps              96.2 ps
+input setup     up to 43.1 ps         up to 25.3 ps
+input hold      up to 28.5 ps         up to 16.3 ps
+output setup    up to 26.5 ps         up to 16.7 ps
+output hold     307.1 ps              170.8 ps
                 (``patch_ready``)     (``patch_ready``)
-reset setup     279.6 ps              183.1 ps
+reset setup     339.9 ps              216.6 ps
 ==============  ====================  ====================
 
 We therefore set every margin of the view to the flat timing. Each input
@@ -244,7 +265,7 @@ at the SDC's load. The late view takes the late clock-to-output delays and
 the early view the early ones, and both carry the same input constraints.
 Away from 4 fF the tables keep the slope that ``write_timing_model`` found.
 Arcs that function mode never times, such as the scan outputs', are left
-as written.
+as written (16 tables in each view).
 
 The views include the block's derates, so the chip must not derate them
 again. In OpenSTA, for example::
@@ -256,25 +277,25 @@ again. In OpenSTA, for example::
 
 The reset inputs' constraints hold where the chip bounds the resets as the
 block does, with ``set_max_delay 1250 -ignore_clock_latency``. The clock
-pins' insertion delays in the views (core_clk 237 ps to 338 ps at the slow
-corner, 156 ps to 220 ps at the fast one) are ``write_timing_model``'s own,
+pins' insertion delays in the views (core_clk 302 ps to 396 ps at the slow
+corner, 193 ps to 261 ps at the fast one) are ``write_timing_model``'s own,
 without derates.
 
 The check times the views alone in a wrapper with the constraints that
 they were written from, and compares the setup and hold slack of every
 data port, for a rising and a falling transition, with the flat timing.
-The tolerance is 0.1 ps. At each corner 2,748 slacks were compared, and
-the largest difference was 0.001 ps. The undriven clock reaches the
-registers earlier than with the block's driver, so the input slacks here
-are lower than the sign-off figures; they serve only the comparison.
+The tolerance is 0.1 ps. On r11, 2,748 slacks were compared at each
+corner, and the largest difference was 0.001 ps. The inputs and the clock
+ports are undriven here, so these slacks differ from sign-off's and serve
+only the comparison.
 
 ==============  ==============================  ==============================
 worst path      slow corner (ps)                fast corner (ps)
 ==============  ==============================  ==============================
-input setup     -60.104, ``patch_valid``        +152.616, ``patch_valid``
-input hold      +84.438, ``credit_valid``       +17.493, ``credit_valid``
-output setup    +334.353, ``patch_ready``       +440.979, ``patch_ready``
-output hold     +29.655, ``point_data[159]``    +22.387, ``point_data[51]``
+input setup     +65.011, ``point_ready``        +296.441, ``point_ready``
+input hold      +60.449, ``point_ready``        +20.309, ``patch_valid``
+output setup    +153.165, ``patch_ready``       +349.794, ``patch_ready``
+output hold     +69.388, ``point_data[84]``     +30.725, ``point_data[84]``
 ==============  ==============================  ==============================
 
 Not checked: the views at other loads and input transitions than the
@@ -288,4 +309,8 @@ Checks of the hand-off
 ``tests/cases``: an abstract with an obstruction in the notch
 (``abstract_bad``), an SDC whose budgets count from the ideal clock edge
 (``handoff_sdc_bad``), and ``write_timing_model``'s own view before its
-margins are set (``view_bad``).
+margins are set (``view_bad``). On r11 the abstract check found the added
+M5 obstruction in the notch, the SDC check read -246.4 ps of setup and
+-277.1 ps of hold in function mode at the slow corner against the flow's
++5.5 ps and +37.1 ps, and the view check found 2,747 of the 2,748 slacks at
+the slow corner out of tolerance, the worst by 339.9 ps (``core_rst_n``).

@@ -115,18 +115,26 @@ proc edge_of {rect} {
   return ""
 }
 
-proc check_shape {what rect} {
-  global box notch
+# shapes read and shapes in the notch, by kind
+set notch_count [dict create pin {0 0} supply {0 0} obstruction {0 0}]
+
+proc check_shape {kind what rect} {
+  global box notch notch_count
   lassign $box bx1 by1 bx2 by2
   lassign $rect x1 y1 x2 y2
+  lassign [dict get $notch_count $kind] read inside
+  incr read
   if {$x1 < $bx1 || $y1 < $by1 || $x2 > $bx2 || $y2 > $by2} {
     fail "$what at [rect_text $rect] lies outside the macro"
   }
   foreach area $notch {
     if {[overlap_area $rect $area] > 0} {
       fail "$what at [rect_text $rect] lies in the notch"
+      incr inside
+      break
     }
   }
+  dict set notch_count $kind [list $read $inside]
 }
 
 # pins
@@ -142,7 +150,7 @@ foreach mterm [$master getMTerms] {
     foreach shape [$mpin getGeometry] {
       set layer [[$shape getTechLayer] getName]
       set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      check_shape "pin $name on $layer" $rect
+      check_shape [expr {$type in {POWER GROUND} ? "supply" : "pin"}] "pin $name on $layer" $rect
       incr shapes
       if {$type in {POWER GROUND}} {
         dict set supply_layers $name $layer 1
@@ -198,7 +206,7 @@ set obstruction_count {}
 foreach obstruction [$master getObstructions] {
   set layer [[$obstruction getTechLayer] getName]
   set rect [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-  check_shape "obstruction on $layer" $rect
+  check_shape obstruction "obstruction on $layer" $rect
   dict incr obstruction_count $layer
   if {![dict exists $obstruction_area $layer]} {
     dict set obstruction_area $layer 0
@@ -223,10 +231,17 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+dict for {kind counts} $notch_count {
+  puts "in the notch: [lindex $counts 1] of [lindex $counts 0] $kind shapes"
+}
+if {[lindex [dict get $notch_count obstruction] 0] == 0 || [lindex [dict get $notch_count supply] 0] == 0} {
+  fail "the abstract has no obstruction or no supply shape to judge"
+}
+
 foreach message $failures {
   puts "FAIL check abstract: $message"
 }
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "check abstract: $::env(HANDOFF_LEF) passed, no pin or obstruction in the notch"
+puts "check abstract: $::env(HANDOFF_LEF) passed, no pin, supply or obstruction shape in the notch"

@@ -15,7 +15,7 @@ foreach name {HANDOFF_DB HANDOFF_SPEF HANDOFF_SDC} {
 # The SPEF is read ahead of the SDC, as sign-off reads them, so that the
 # sign-off helper picks its reference registers on the extracted layout.
 read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_SPEF)
+read_spef -corner $corner $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
@@ -24,30 +24,55 @@ proc ps {seconds} {
 }
 
 # reference register of each clock
-# at_mean_arrival picks the same register that the SDC got. OpenSTA counts
-# an input or output delay from that register's late arrival in setup and
-# from its early arrival in hold.
-set lines [list "mode $mode" "corner $corner"]
+# at_mean_arrival picks the same register that the SDC got, so it is asked
+# before anything of the SDC changes. OpenSTA counts an input or output
+# delay from that register's late arrival in setup and from its early
+# arrival in hold.
+set references {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set words [at_mean_arrival $clock]
   if {[lsearch $words -reference_pin] < 0} {
     error "clock arrivals: $clock has no reference register: $words"
   }
-  set pin [lindex $words end]
+  dict set references $clock [list [lindex $words end] [format %.3f [mean_clock_arrival $clock]]]
+}
+
+# Shift mode is timed as the flow times it, with scan_en's constant moved
+# from its port to the scan flops' own enables. Held at the port, it holds
+# every clock gate's test enable at 1, and this STA then passes no clock
+# through the gate, so the registers behind the gates would go untimed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  if {[llength $enables] == 0} {
+    error "clock arrivals: no scan flop enable found"
+  }
+  set_case_analysis 1 $enables
+  puts "clock arrivals: scan_en held at [llength $enables] scan flop enables"
+}
+
+# the flow's own slacks
+# They come first, because the arrivals below are read straight from the
+# search, which a change of case analysis leaves to the next timing query.
+set slacks [list \
+  "setup_wns [ps [sta::worst_slack_cmd max]]" \
+  "setup_tns [ps [sta::total_negative_slack_cmd max]]" \
+  "hold_wns [ps [sta::worst_slack_cmd min]]" \
+  "hold_tns [ps [sta::total_negative_slack_cmd min]]"]
+
+set lines [list "mode $mode" "corner $corner"]
+dict for {clock reference} $references {
+  lassign $reference pin mean
   set vertex [lindex [$pin vertices] 0]
   set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
   set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$early eq "NULL" || $late eq "NULL"} {
     error "clock arrivals: [get_full_name $pin] has no arrival of $clock"
   }
-  lappend lines "clock $clock [get_full_name $pin] [ps [$early arrival]] [ps [$late arrival]] [format %.3f [mean_clock_arrival $clock]]"
+  lappend lines "clock $clock [get_full_name $pin] [ps [$early arrival]] [ps [$late arrival]] $mean"
 }
 
-# the flow's own slacks
-lappend lines "setup_wns [ps [sta::worst_slack_cmd max]]"
-lappend lines "setup_tns [ps [sta::total_negative_slack_cmd max]]"
-lappend lines "hold_wns [ps [sta::worst_slack_cmd min]]"
-lappend lines "hold_tns [ps [sta::total_negative_slack_cmd min]]"
+lappend lines {*}$slacks
 
 file mkdir [file dirname $::env(HANDOFF_OUT)]
 set handle [open $::env(HANDOFF_OUT) w]

@@ -34,7 +34,7 @@ proc load_layout {netlist spef} {
   require_file $spef SPEF
   read_verilog $netlist
   link_design $::env(DESIGN_TOP)
-  read_spef $spef
+  read_spef -corner $::corner $spef
 }
 
 proc ps {seconds} {

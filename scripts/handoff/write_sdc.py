@@ -12,6 +12,13 @@ PORT_DELAY = re.compile(r"^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+(?:(-
 PROPAGATED = re.compile(
     r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n(\s*set_propagated_clock [^\n]+)\n\}\n",
     re.MULTILINE)
+SCAN_ENABLE = re.compile(r"^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$")
+SCAN_FLOP_ENABLES = [
+    "# scan_en's constant is held at the scan flops' own enables. Held at the port,",
+    "# it holds every clock gate's test enable at 1, and OpenSTA then passes no",
+    "# clock through the gate, so the registers behind the gates would go untimed.",
+    'set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]',
+]
 LEFTOVER = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_tree_built|::|^\s*source\b", re.MULTILINE)
 
 
@@ -71,9 +78,15 @@ def main():
     ]
     outside = {}
     helper_read = False
+    scan_enables = 0
     for line in lines:
         if HELPER.match(line):
             helper_read = True
+            continue
+
+        if mode == "shift" and SCAN_ENABLE.match(line):
+            output += SCAN_FLOP_ENABLES
+            scan_enables += 1
             continue
 
         match = OUTSIDE.match(line)
@@ -117,6 +130,8 @@ def main():
         fail(f"{args.sdc}: the written SDC still depends on the flow: '{leftover.group(0)}'")
     if not outside:
         fail(f"{args.sdc}: no budget counts from a clock arrival")
+    if mode == "shift" and scan_enables != 1:
+        fail(f"{args.sdc}: expected scan_en held at 1 once on its port, found {scan_enables}")
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
