@@ -3,16 +3,15 @@
 # the new cells touch are routed again
 #
 # It reads the swapped database (7_eco.odb) and writes 7_eco_route.odb.
-# The block stays as routed: every cell that was there is locked while the
-# new ones are legalized, and only the wires of nets whose pins changed are
-# taken off before the router runs. The router keeps the other wires. The
-# stage fails if a net that kept its pins lost its wire, or if a signal net
-# is left without one.
+# Every cell that was there is locked while the new ones are legalized. The
+# changed nets are routed in a second session (flow/eco_route_nets.tcl) on
+# the patched block written as DEF, and only their wiring is read back, so
+# every other wire stays as it was. The stage fails if a net that kept its
+# pins lost or changed its wire, or if a signal net is left without one.
 #
-# The routing is off unless ECO_ROUTE_CHANGED_NETS is 1, because this
-# router crashed after routing the changed nets in the only trial (see
-# flow/layout.mk). Off, the step runs the repair only to list what it would
-# change (reports/eco_route_plan.txt) and writes the database as it came.
+# With ECO_ROUTE_CHANGED_NETS at 0 the step runs the repair only to list
+# what it would change (reports/eco_route_plan.txt) and writes the database
+# as it came.
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
@@ -64,6 +63,9 @@ report_figures "routed with the swaps, extracted (shift mode)"
 read_constraints
 
 # the block as routed
+set eco_dir $flow_dir/eco_route
+file mkdir $eco_dir
+write_def $eco_dir/before.def
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -271,123 +273,173 @@ foreach net $touched {
 global_route -end_incremental
 puts [exec cat $summary]
 
-# route the touched nets alone
-# Given the routed block, this detailed router routes every net that has a
-# guide again, over the wires it already has (2.1 million violations at 60%
-# of its first pass, run r08). Every other routed net is therefore shown to
-# it as a special net, with its wire copied shape by shape into special
-# wiring, which the router keeps as it is and routes around. The copies go
-# again after routing, and the nets are ordinary once more with the wires
-# they had.
-proc wire_shapes {wire} {
-  set shapes {}
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        lappend shapes [list via $via $x $y]
-      } else {
-        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  odb::delete_dbWirePathShape $path_shape
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathItr $paths
-
-  # The path iterator leaves out the router's patches (RECT in DEF). The
-  # decoder gives each patch's layer and point, and the wire's own entries
-  # its four offsets: opcode 14 under the mask 31 in OpenDB's wire coding.
-  set offsets {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 31) == 14} {
-      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-    }
-  }
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  set patches 0
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_RECT} {
-      lassign [$decoder getPoint] x y
-      lassign [lindex $offsets $patches] dx0 dy0 dx1 dy1
-      lappend shapes [list rect [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
-        [expr {$x + $dx1}] [expr {$y + $dy1}]]
-      incr patches
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  if {$patches != [llength $offsets]} {
-    error "eco route: [[$wire getNet] getName] has [llength $offsets] patches in its wire and $patches decoded"
-  }
-  return $shapes
+# wiring in DEF
+# A net's wiring as DEF gives it, from + ROUTED to the closing semicolon, by
+# its name without DEF's escapes. Nets without wiring map to an empty
+# string. With names given, only those nets are kept.
+proc plain_name {name} {
+  regsub -all {\\(.)} $name {\1}
 }
+proc def_wiring {file {names {}}} {
+  set wiring {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0 && ![string match "NETS *" $line]} {}
+  set name ""
+  set routing 0
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "END NETS"} {
+      break
+    }
+    if {[string match "- *" $line]} {
+      set name [plain_name [lindex [split $line] 1]]
+      set text ""
+      set routing 0
+    }
+    if {!$routing && [regexp -indices {\+ (ROUTED|FIXED|COVER|NOSHIELD) } $line at]} {
+      set routing 1
+      set line [string range $line [lindex $at 0] end]
+    }
+    if {$routing} {
+      append text $line \n
+    }
+    if {[string index $line end] eq ";"} {
+      if {$name eq ""} {
+        error "eco route: unparsed line in the NETS of $file: $line"
+      }
+      if {[llength $names] == 0 || [dict exists $names $name]} {
+        dict set wiring $name $text
+      }
+      set name ""
+    }
+  }
+  close $handle
+  return $wiring
+}
+
+# A net's wire from its DEF wiring, made as the DEF reader makes it: each
+# path and each NEW starts a path of its own, on the net's rule unless it
+# tapers.
+proc encode_wiring {net text} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set rule [$net getNonDefaultRule]
+  set tokens [regexp -all -inline {[^\s();]+|[()]} $text]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin $wire
+  set count [llength $tokens]
+  set index 0
+  while {$index < $count} {
+    set token [lindex $tokens $index]
+    if {$token eq "+"} {
+      if {[lindex $tokens [incr index]] ne "ROUTED"} {
+        error "eco route: [$net getName] has [lindex $tokens $index] wiring"
+      }
+      set token NEW
+    }
+    if {$token eq "NEW"} {
+      set layer [$tech findLayer [lindex $tokens [incr index]]]
+      if {$layer eq "NULL"} {
+        error "eco route: [$net getName] has wiring on layer [lindex $tokens $index]"
+      }
+      incr index
+      if {[lindex $tokens $index] eq "TAPER" || $rule eq "NULL"} {
+        if {[lindex $tokens $index] eq "TAPER"} {
+          incr index
+        }
+        $encoder newPath $layer ROUTED
+      } else {
+        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+      }
+    } elseif {$token eq "("} {
+      lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]] px py extension close
+      if {$px ne "*"} {
+        set x $px
+      }
+      if {$py ne "*"} {
+        set y $py
+      }
+      if {$extension eq ")"} {
+        $encoder addPoint $x $y
+        incr index 4
+      } elseif {$close eq ")"} {
+        $encoder addPoint $x $y $extension
+        incr index 5
+      } else {
+        error "eco route: [$net getName] has an unparsed point at token $index"
+      }
+    } elseif {$token eq "RECT"} {
+      lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 6}]] open dx0 dy0 dx1 dy1 close
+      if {$open ne "(" || $close ne ")"} {
+        error "eco route: [$net getName] has an unparsed patch at token $index"
+      }
+      $encoder addRect $dx0 $dy0 $dx1 $dy1
+      incr index 7
+    } elseif {[set via [$tech findVia $token]] ne "NULL"} {
+      $encoder addTechVia $via
+      incr index
+    } elseif {[set via [$block findVia $token]] ne "NULL"} {
+      $encoder addVia $via
+      incr index
+    } else {
+      error "eco route: [$net getName] has the unknown via or keyword $token in its wiring"
+    }
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+}
+
+# route the touched nets in a session of their own
+# This router crashed writing its pin access back into a block read from
+# .odb (signal 11 in dbITerm::setAccessPoint, after it had routed the
+# changed nets), so a second session routes them on the patched block read
+# from DEF, and only their wiring comes back.
 set touched_names {}
+set touched_plain {}
 foreach net $touched {
   dict set touched_names [$net getName] 1
+  dict set touched_plain [plain_name [$net getName]] 1
 }
-set hidden {}
-set hidden_shapes 0
+set drc_count 0
 if {[llength $touched] > 0} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_names [$net getName]]} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes [$net getWire]] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind via x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        lassign $shape kind layer x0 y0 x1 y1
-        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-      }
-      incr hidden_shapes
-    }
-    # The router reads every guide in the database and stops on a guide of a
-    # net it does not route (DRT-0218), and no later stage routes globally.
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    $net setSpecial
-    lappend hidden $net
-  }
-  set guided 0
+  write_def $eco_dir/patched.def
+  set handle [open $eco_dir/nets.txt w]
   foreach net $touched {
-    if {[llength [$net getGuides]] > 0} {
-      incr guided
-    }
+    puts $handle [$net getName]
   }
-  puts "eco route: [llength $hidden] routed nets shown to the router as special wiring, $hidden_shapes shapes;\
-    $guided of [llength $touched] nets to route have global-route guides"
-  detailed_route \
-    -output_drc $report_dir/eco_route_drc.rpt \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -verbose 1
-  foreach net $hidden {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
+  close $handle
+  set handle [open $eco_dir/guides.txt w]
+  foreach net $touched {
+    puts $handle "[$net getName]\n("
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
     }
-    $net clearSpecial
+    puts $handle ")"
+  }
+  close $handle
+  file delete $eco_dir/routed.def $report_dir/eco_route_drc.rpt
+  exec openroad -exit -no_init -no_splash -threads $::env(THREADS) \
+    -log $::env(LOG_DIR)/7_eco_route_nets.log [file join [file dirname [info script]] eco_route_nets.tcl] \
+    >@ stdout 2>@ stderr
+
+  # the routed nets' wiring, as the DEF reader would encode it
+  set routed [def_wiring $eco_dir/routed.def $touched_plain]
+  foreach net $touched {
+    set name [plain_name [$net getName]]
+    if {![dict exists $routed $name] || [dict get $routed $name] eq ""} {
+      error "eco route: net $name has no wiring in the routed DEF"
+    }
+    encode_wiring $net [dict get $routed $name]
   }
   set handle [open $report_dir/eco_route_drc.rpt]
   set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
-} else {
-  set drc_count 0
 }
 
-# every net that kept its pins keeps its wire, and no signal net is open
+# Every net that kept its pins keeps its wire exactly, as the block's DEF
+# shows it before the repair and now, and no signal net is open.
 set problems {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -403,11 +455,32 @@ foreach net [$block getNets] {
     }
   }
 }
+write_def $eco_dir/after.def
+set before [def_wiring $eco_dir/before.def]
+set after [def_wiring $eco_dir/after.def]
+set kept 0
+dict for {name text} $before {
+  if {$text eq "" || [dict exists $touched_plain $name] || ![dict exists $after $name]} {
+    continue
+  }
+  set now [dict get $after $name]
+  if {$now eq ""} {
+    lappend problems "net $name lost its wire"
+  } elseif {$now ne $text} {
+    lappend problems "net $name changed its wire"
+  } else {
+    incr kept
+  }
+}
+unset before after
+set handle [open $summary a]
+puts $handle "wires: $kept nets kept theirs exactly, [llength $touched] routed again"
+close $handle
 if {[llength $problems] > 0} {
   foreach problem [lrange $problems 0 19] {
     puts "eco route: $problem"
   }
-  error "eco route: [llength $problems] nets without a wire"
+  error "eco route: [llength $problems] nets open or with changed wires"
 }
 check_placement -verbose
 global_connect

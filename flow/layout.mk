@@ -95,15 +95,17 @@ export ECO_HOLD_MARGIN_PS ?= 5
 # A net that repair_design leaves over the slew limit is split; when its
 # driver is not a buffer, the far loads get this one.
 export ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_R
-# Routing the changed nets alone is off: on a copy of r11's ECO database,
-# with every other routed net shown to the router as special wiring, the
-# router routed the three changed nets of one slew split with no violation
-# left after three passes (4 min 43 s), then crashed writing its pin access
-# back (signal 11 in dbITerm::setAccessPoint). With -no_pin_access it
-# stopped on an assertion, and with only the other nets' guides taken off
-# it routed every net again (39 GB at 30% of its first pass). With this at
-# 0 the step lists what it would change and keeps the database as it came.
-export ECO_ROUTE_CHANGED_NETS ?= 0
+# The changed nets are routed in a session of their own, on the patched
+# block read from DEF with every other net held as special wiring. Read
+# from .odb, the router crashed writing its pin access back (signal 11 in
+# dbITerm::setAccessPoint). On a copy of r11's ECO database (7 hold buffers
+# and one slew split, 15 nets) it left no violation after three passes, in
+# 6 to 7 min at 6.2 GB at most. With this at 0 the step lists what it would
+# change and keeps the database as it came.
+export ECO_ROUTE_CHANGED_NETS ?= 1
+# Routed nets farther than this from every changed net's guides keep no
+# shapes in that session, to save the router's memory. A GCell is 0.57 um.
+export ECO_ROUTE_WINDOW_UM ?= 20
 
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64
@@ -163,7 +165,7 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(FLOW)/eco_apply
 	$(call run_openroad,7_eco,$(FLOW)/eco.tcl) || (rm -f $@ && false)
 	$(call run_openroad,7_eco_apply,$(FLOW)/eco_apply.tcl) || (rm -f $@ && false)
 
-$(FLOW_DIR)/7_eco_route.odb: $(FLOW_DIR)/7_eco.odb $(FLOW)/eco_route.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/7_eco_route.odb: $(FLOW_DIR)/7_eco.odb $(FLOW)/eco_route.tcl $(FLOW)/eco_route_nets.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_eco_route,$(FLOW)/eco_route.tcl) || (rm -f $@ && false)
 
 $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco_route.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)

@@ -21,8 +21,9 @@ paths behind the patch queue's gates (worst -48.4 ps at SS), and data slew
 on the 18 far loads of one net (worst 338.1 ps against 320). The rest of
 the failing verdict was three pending rows that the design now passes;
 they are taken out. The hold misses have a cause found on r11 and a fix in
-the flow that has not yet been run through routing; the slew net needs a
-split that the routed ECO could not route (runs/r11).
+the flow, and the slew net needs a split on the routed block (runs/r11).
+On a copy of r11's ECO database the routed ECO now does both and routes
+the changed nets alone, but no run has taken that through sign-off yet.
 
 Since r08 the RTL freeze was lifted once, at bd77237, for two review
 findings (doc/design_review.rst, S1 and S2): ring-buffer reads now run on a
@@ -93,20 +94,21 @@ Each item stands in `signoff/pending` with its figures from r11.
   holds `scan_en` at 1 on its port and so on the gates' test enables; the
   registers behind gates were untimed there and the hold repair skipped
   them. The flow now holds the scan flops' own enables instead (the same
-  three misses appear on r11's database); no layout has been repaired with
-  it yet.
+  three misses appear on r11's database). On a copy of that database the
+  routed ECO added seven hold buffers for them, and the flow's shift-mode
+  hold went from -47.6 to +6.7 ps on its own extraction. Sign-off has not
+  timed that layout.
 - Data slew: one net, a BUFx16f wire buffer with 67 loads, reaches 338.1 ps
   at its far pins at FF. The driver's own slew is 43 ps, so only a split of
   the net mends it, and a split needs routing on the routed block. The
-  routed ECO's third step now splits such a net. On a copy of r11's ECO
-  database, with every other routed net shown to the router as fixed
-  special wiring, the router routed the three changed nets alone with no
-  violation left, then crashed writing its pin access back; without the
-  special wiring it routed the whole block again. Routing in that step is
-  therefore off, and it lists what it would change. Global route's
-  estimate had kept that net under its 35% slew margin, so the next
-  attempt belongs before detailed routing: a wider margin or a fan-out
-  bound for such wire buffers.
+  routed ECO's third step splits such a net and routes the changed nets in
+  a second session, on the block read from DEF with every other net held
+  as special wiring (in the block's own session the router crashed writing
+  its pin access back). On a copy of r11's ECO database it routed the 15
+  changed nets with no violation left, every other net kept its wire
+  exactly, and the final timing report lists no slew violator. Global
+  route's estimate had kept that net under its 35% slew margin, so a wider
+  margin or a fan-out bound for such wire buffers would avoid the split.
 - Clock tree: routed, every register lies within 30 ps of core_clk's mean
   (+28.4 ps at SS), with little room. The check also judges the tree
   stage's database on placement estimates, where leaves at the far end of
