@@ -186,59 +186,114 @@ middle index is count/2, which still counts as rising, so a middle index on
 the falling half exists only for an odd count, and the even arm of that
 select in the point generator and in the stitcher's key path is never taken.
 
-Four mutants survive (numbers 21, 22, 27 and 104 in the run's
-mutants.csv). They are four of the five that survived on b35595f, and the
-table below gives what we found for each on that RTL. We have not repeated
-those scratch runs on the rotation. The fifth, the stitcher's ``favour``
-reset inverted (number 90), is now caught by the factor8 run. A sixth,
-``~core_ready`` stuck at 0 in the register file's ``counter_finish``,
-survived the first run on b35595f and is caught by the registers run. With
-it, a counter read that is waiting when STATUS.CORE_READY falls waits for
-the snapshot and ends without PSLVERR, which the interface page rules out.
-The registers run starts a counter read in the apb_clk cycle in which
-``core_rst_n`` is asserted. The read is decoded while CORE_READY is still
-high and must end with PSLVERR and data 0, in fewer wait states than a
-snapshot takes. On b35595f it ends after 2 wait states (5 for a snapshot),
-and with the mutant in a scratch copy it ends without PSLVERR after 5.
+Surviving mutants
+-----------------
 
-For the timing survivor (``pair`` inverted) we looked for a stated cycle
-rule that the bench could hold. The microarchitecture page (Ring buffer)
-lets a stitcher read entry 0 of a side once ``side_first`` is set and any
-other entry only once ``side_done`` is set. That rule lives inside the
-design. At the ports the interface page leaves the order within a patch
-free and bounds the cycle of no point or triangle, and the plan's only bar
-on their timing is the throughput. Sign-off simulates mutants with its own
-bench alone, without the read check and without RTL assertions, so no
-inside rule can catch a mutant there.
+Four mutants survive, numbers 21, 22, 27 and 104 in the run's
+mutants.csv. We ran sign-off's check again on f81fdb6, whose RTL and bench
+are those of bd77237 (``signoff run signoff/pemba_vsu.toml --only
+lock,design,bench,coverage,mutants -j 4``). It gave the same verdict for
+every one of the 50 mutants, the same bench, coverage and mutant figures as
+above, and took 628 s for the mutant check. No run catches any of the four
+survivors yet, and none is proved equivalent.
 
-================================  ===========================================================
-mutant                            why the bench cannot catch it
-================================  ===========================================================
-lane 2 generator ``busy`` stuck   The clock gate would close on a working point generator
-at 0                              only while the lane's stitcher holds no job and nothing is
-                                  offered to it. Lane 2 gets a generation task only while
-                                  lanes 0 and 1 hold one, and it then usually also takes the
-                                  stitch job that reads the side it generates. With a monitor
-                                  in a scratch copy of the RTL, 400 random patch streams with
-                                  credit and output stalls never reached that state. In the
-                                  twelve runs lane 2's generator was busy in 66,614 cycles,
-                                  never while its stitcher held no job.
-``gen_empty[1]`` stuck at 0       These are the flags of side 1 of a centre-point ring. Every
-                                  stitch job reads only side 0 of such a ring, and the flags
-                                  are set again when the slot opens, so no output changes.
-``opened_ring`` not cleared at    The stale count lets the first stitch jobs of a patch go out
-acceptance                        before ring 1 opens. Ring 1 opens in the cycle after
-                                  acceptance unless all 16 ring slots are taken, and the
-                                  stitch jobs cannot load earlier than that. With the mutant
-                                  in a scratch copy, 200 random patch streams passed. A
-                                  monitor that kept the stale count found no cycle in the
-                                  twelve runs in which it would have let a job out early.
-``pair`` inverted in the read     A paired read of entries 0 and 1 waits only for
-condition                         ``side_first``, and a single read of entry 0 waits for
-                                  ``side_done``. The paired read then takes entry 1 before
-                                  ``side_done``, which the microarchitecture page rules out,
-                                  but row 0 is written whole, so the data are the same. In
-                                  the twelve runs 385 reads of lane 0 came early this way,
-                                  and the workload took 13,522 cycles instead of 13,540. The
-                                  ports see only the timing.
-================================  ===========================================================
+Two other mutants survived the first runs on b35595f and are now caught.
+The stitcher's ``favour`` reset inverted (number 90) is caught by the
+factor8 run. With ``~core_ready`` stuck at 0 in the register file's
+``counter_finish``, a counter read that is waiting when STATUS.CORE_READY
+falls waits for the snapshot and ends without PSLVERR, which the interface
+page rules out. The registers run starts a counter read in the apb_clk
+cycle in which ``core_rst_n`` is asserted. The read is decoded while
+CORE_READY is still high and must end with PSLVERR and data 0, in fewer
+wait states than a snapshot takes. On b35595f it ends after 2 wait states
+(5 for a snapshot), and with the mutant in a scratch copy it ends without
+PSLVERR after 5.
+
+We studied the four survivors on a scratch copy of the RTL and the bench.
+``tests/cases/survivors/scratch.patch`` adds a plusarg that switches each
+mutant on (``+mutant_21``, ``+mutant_22``, ``+mutant_27`` and
+``+mutant_104``, and ``+mutant_lane=0`` to make mutant 21's change in lane
+0 instead), counters that print at the end of a run how close the run came
+to each mutant's condition, an ``END cycle`` line, and a ``+test=stream``
+run whose patches, output stalls and credit returns are set by plusargs.
+``tests/cases/survivors/survivor_runs.py`` copies ``rtl/`` and ``tb/`` into
+``build/survivors/``, applies the patch, builds the bench with Verilator,
+and runs every case on the RTL as it is and with each mutant on. The cases
+are the twelve bench runs as sign-off starts them (``+verilator+seed+1``)
+and a number of random streams. The script fails when the RTL fails a case,
+when a counter line is missing, or when a switch does not report itself.
+The figures below come from these two calls on f81fdb6::
+
+    python3 tests/cases/survivors/survivor_runs.py --streams 120 --seed 1
+    python3 tests/cases/survivors/survivor_runs.py --no-build --profile small --streams 3000 --seed 2
+
+The first adds 120 streams of meshes and lone patches of every size, with
+SLOT_COUNT from 4096 to 16384, credit bursts and output stalls. The second
+adds 3,000 short streams of 1 to 17 small patches, mostly triangles, with
+long stalls on both outputs. The RTL passed every case, and so did every
+mutant.
+
+We made no proof. Mutants 21, 22 and 27 reach the ports only through other
+modules (lane 2's clock gate in ``pemba_vsu``, and the side flags and stitch
+jobs that all three stitchers read), so a proof has to be made on
+``pemba_vsu``. It needs invariants that tie the scheduler's slot and job
+records to the tasks and jobs that the lanes hold. Sign-off's own proof of
+each was undecided within its time limit. Mutant 104 changes the cycle in
+which lane 0 reads, and with it the cycle in which outputs leave (table), so
+it is not equivalent at the ports and no proof can settle it.
+
+For mutant 104 we looked for a stated cycle rule that the bench could hold.
+The microarchitecture page (Ring buffer) lets a stitcher read entry 0 of a
+side once ``side_first`` is set and any other entry only once
+``side_done`` is set. That rule lives inside the design. At the ports the
+interface page leaves the order within a patch free and bounds the cycle
+of no point or triangle, and the plan's only bar on their timing is the
+throughput. Sign-off simulates mutants with its own bench alone, without
+the read check and without RTL assertions, so no inside rule can catch a
+mutant there.
+
+=======  ==================================================  ==============================================
+mutant   what it changes, and why the bench cannot catch it  scratch runs on f81fdb6
+=======  ==================================================  ==============================================
+21       Lane 2's generator ``busy`` is stuck at 0 in the    Twelve runs: lane 2's generator was busy in
+         lane's ``busy``, so lane 2's clock gate follows     66,516 cycles, never with its stitcher idle.
+         only the stitcher's jobs and the two offers. The    Lanes 0 and 1 had 7 such cycles in corners,
+         gate then closes on a working point generator       each with a job offered to the lane. 120
+         when the stitcher holds no job and neither stream   streams: none in any lane. 3,000 small
+         offers lane 2 anything. Lane 2 gets a generation    streams: 83 such cycles in lanes 0 and 1, and
+         task only while lanes 0 and 1 hold one, and the     lane 0's gate closed on a busy generator for
+         stitch stream, which also serves idle lanes         one cycle in 11 streams, lane 2's never. With
+         first, usually gives lane 2 a job that waits for    the change made in lane 0 those 11 streams
+         its own generator. Lane 0's gate can close for      passed and ended in the same cycle. With the
+         one cycle: when its last job retires, the           mutant every case passed in the same cycle
+         scheduler still counts the job for a cycle and      as the RTL.
+         offers the next one to an idle lane.
+22       ``gen_empty[1]`` is stuck at 0. These flags mark    Twelve runs: 233 centre rings and 774 stitch
+         side 1 of a ring opened for a centre point as       jobs on them, none with a run on side 1. 120
+         written, since that side owns no points, and with   streams: 944 rings and 2,939 jobs, 3,000
+         the mutant they stay clear until the slot opens     small streams: 7,867 rings and 24,581 jobs,
+         again. Every stitch job on a centre ring reads      none on side 1. With the mutant every case
+         one entry of side 0, and a centre ring is the       passed in the same cycle as the RTL.
+         last of its patch and has no close job, so no
+         read waits on the cleared flags. We expect the
+         mutant to be equivalent but have no proof.
+27       ``opened_ring`` is not cleared at acceptance. The   Twelve runs: ring 1 could not open in the
+         count then keeps the last ring that the patch two   cycle after acceptance 31 times, 120 streams:
+         places back opened, until the new patch opens its   946 times, small streams: never. Each time
+         ring 1, and a stitch job loads once the count       the stitch stream was still on the patch
+         reaches its ring. So it can act only if the stitch  before, and the kept count would have let no
+         stream reaches the new patch before that patch's    job load early. With the mutant every case
+         ring 1 opens. Ring 1 opens in the cycle after       passed in the same cycle as the RTL.
+         acceptance unless all 16 ring slots are taken.
+104      ``pair`` is inverted in lane 0's outer read         Twelve runs: 186 reads early (lane 0 makes
+         condition. A pair of entries 0 and 1 is then read   37,640 outer reads on the RTL). The end cycle
+         once ``side_first`` is set, and a single entry 0    moved in seven runs: edge32 from 5,594 to
+         only once ``side_done`` is set. The pair takes      5,605 (0.755 to 0.754 triangles per lane per
+         entry 1 before the side is done, which the          cycle), and corners, grid, backpressure,
+         microarchitecture page rules out, but row 0 is      credits, registers and resets by -40 to +902
+         written whole, so the data are the same. Single     cycles, partly because random stalls then
+         reads of entry 0, mostly the corner of the next     fall differently. Workload and factor8 did
+         side, wait longer. The ports see only the timing.   not move. 120 streams: 476 early reads, 25
+                                                             moved. Small streams: 8,692 early reads, 82
+                                                             moved. Every case passed.
+=======  ==================================================  ==============================================
