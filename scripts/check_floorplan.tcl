@@ -322,8 +322,10 @@ proc clock_of {inst} {
 }
 
 # the register or port that drives a net, past buffers
+# The depth bound only stops a loop. Repair buffers scan_en's fan-out as
+# chains: 64 buffers deep from the port on r12's final netlist, 26 on r11's.
 proc source_of {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 512 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
