@@ -421,7 +421,9 @@ failing case and the fix at its cause. The two RTL changes of this review
        registers behind the patch queue's gates, which the flow's shift
        mode did not time, since this STA stops the clock at a gate whose
        test enable is held at 1. The flow now holds the scan flops' enables
-       instead; not yet re-run, so S3 stays open
+       instead (562cf8b). Routed again with it (r12), the flow read +7.4 ps
+       of shift-mode hold on extraction, and sign-off's slack check passed
+       all 36 views, shift-mode hold included, before that run was cut off
    * - S4
      - Placement and global route timed on the platform's per-layer R and C,
        which lay up to 56% above OpenRCX of the routed block (M2
@@ -457,7 +459,9 @@ failing case and the fix at its cause. The two RTL changes of this review
        skew check (worst clock-pin slew 26.4 ps at TT on r08's placement).
        Routed (r11): sign-off clocks passes; electrical finds 18 pins over
        at FF (worst 338.1 ps), all on one 67-load net whose far end the
-       routed wire slows, so S6 stays open for that net
+       routed wire slows. Global route now also splits nets of more than
+       32 loads (5ab2bb2). Routed with it (r12), no pin was over a limit in
+       the flow's final report, and sign-off's electrical check passed
    * - S7
      - The clock-tree script named a trunk from the west pin to the inside
        corner, but it called the stock tree builder, and nothing placed or
@@ -494,9 +498,10 @@ failing case and the fix at its cause. The two RTL changes of this review
      - ``make handoff`` writes an SDC per mode and corner with the
        reference arrivals measured on the final layout and written as
        numbers, and refuses to write one that still calls the helper.
-     - hand-off SDC check: in OpenSTA alone on r08's final netlist and
-       SPEF the worst setup and hold slacks equal the flow's within 0.005
-       ps, and its bad case (budgets from the ideal edge) fails
+     - hand-off SDC check: in OpenSTA alone on r11's final netlist and
+       SPEF the worst setup and hold slacks equal the flow's within 0.001
+       ps at SS and FF, and its bad case (budgets from the ideal edge)
+       fails
 
 Review of the S1 and S2 designs
 -------------------------------

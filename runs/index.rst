@@ -35,4 +35,9 @@ r11    3c05868     global route  +2.4       0.0        +15.1      0         n/a 
 r11    3c05868     detailed      -38.8      -1.3       +6.7       n/a       0       22,579      r11_routed_bd77237.rst
 r11    4ba3f9b     ECO           +5.5       0.0        +6.7       n/a       0       22,579      r11_routed_bd77237.rst
 r11    4ba3f9b     final         +5.5       0.0        +6.7       n/a       n/a     22,579      r11_routed_bd77237.rst
+r12    53434ea     clock tree    +3.6       0.0        +17.6      n/a       n/a     22,378      r12_routed_shift_fanout.rst
+r12    f81fdb6     global route  0.0        0.0        +14.6      0         n/a     22,769      r12_routed_shift_fanout.rst
+r12    f81fdb6     detailed      -43.1      -0.7       +9.4       n/a       0       22,769      r12_routed_shift_fanout.rst
+r12    8ba9205     ECO           +5.2       0.0        +9.4       n/a       0       22,769      r12_routed_shift_fanout.rst
+r12    8ba9205     final         +5.2       0.0        +9.4       n/a       n/a     22,769      r12_routed_shift_fanout.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
