@@ -30,6 +30,7 @@ export PLACE_ROUTABILITY ?= 0
 # and r07), so they keep most of their tracks for the router.
 export ROUTING_LAYER_ADJUSTMENT ?= 0.15
 export PLACE_SETUP_MARGIN_PS ?= 0
+export PLACE_MAX_FANOUT ?= 32
 export ENDPOINT_COUNT ?= 100000
 export CLOCK_PORTS ?= core_clk apb_clk
 

@@ -78,6 +78,13 @@ repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 # The functional constraints hold scan_en at 0, so the repair would see no
 # slew on its thousands of scan-enable loads and leave them on one buffer.
 # The case is lifted for the repair only.
+# Nets of more than PLACE_MAX_FANOUT loads are split here as at global
+# route, so that the buffer levels the split adds are in this stage's and the
+# tree's estimates. In run r12 the bound was applied at global route only,
+# and the decoded registers fell up to 381 ps from placement's estimate to
+# the extracted routes (the tree's: 316 ps), against written margins of 190
+# and 170 ps.
+set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
