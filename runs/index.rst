@@ -40,4 +40,10 @@ r12    f81fdb6     global route  0.0        0.0        +14.6      0         n/a 
 r12    f81fdb6     detailed      -43.1      -0.7       +9.4       n/a       0       22,769      r12_routed_shift_fanout.rst
 r12    8ba9205     ECO           +5.2       0.0        +9.4       n/a       0       22,769      r12_routed_shift_fanout.rst
 r12    8ba9205     final         +5.2       0.0        +9.4       n/a       n/a     22,769      r12_routed_shift_fanout.rst
+r13a   dc98e11     placement     +2.3       0.0        +23.7      0         n/a     21,117      r13_placement_fanout.rst
+r13a   dc98e11     clock tree    +3.6       0.0        +17.6      n/a       n/a     22,378      r13_placement_fanout.rst
+r13a   dc98e11     global route  0.0        0.0        +14.6      0         n/a     22,768      r13_placement_fanout.rst
+r13    7531292     placement     -0.7       -0.0007    +23.7      0         n/a     20,472      r13_placement_fanout.rst
+r13    7531292     clock tree    +1.7       0.0        +19.1      n/a       n/a     21,759      r13_placement_fanout.rst
+r13    7531292     global route  +0.5       0.0        +15.3      0         n/a     22,460      r13_placement_fanout.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
