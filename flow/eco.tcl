@@ -63,8 +63,12 @@ foreach inst [$block getInsts] {
 # repair routes the marked nets again and takes their detailed wires off (13
 # nets were left unrouted that way in run r08), so this database is not
 # kept: the swaps alone go on.
+#
+# The sequence alone does not hold the repair to swaps: on r13 its last
+# phase also sized one cell up and swapped the pins of another, so both
+# are turned off.
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap \
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp \
   -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
   -repair_tns $::env(REPAIR_TNS_PCT)
 
