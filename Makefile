@@ -70,10 +70,11 @@ ci-function: bench model-test read-check read-check-bad xcheck xcheck-bad
 ci-checks: ci-flow ci-function
 
 # Sign-off from the final layout, then the project's own checks. Each part
-# runs whatever the other gives, and the target fails if either failed.
+# runs whatever the other gives, and the target fails if either failed. The
+# run's figures go to runs/signoff.csv, which is committed with the run.
 signoff: $(FLOW_DIR)/8_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks SCAN_SHIFT_NETLIST=$(FLOW_DIR)/8_final.v || status=1; \
 	exit $$status
 
