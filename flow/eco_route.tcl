@@ -401,6 +401,35 @@ foreach net $touched {
   dict set touched_names [$net getName] 1
   dict set touched_plain [plain_name [$net getName]] 1
 }
+
+# wires that the router's session took
+# Closing the incremental session takes the wire off every net that it had
+# marked, and a move that the repair tries and takes back marks its nets
+# too: on r13 one net lost its wire with no cell changed. Such a net has not
+# changed, so its wire comes back from the DEF written before the repair.
+set lost {}
+foreach net [$block getNets] {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![$net isSpecial] && $pins > 1 && [$net getWire] eq "NULL"
+      && ![dict exists $touched_names [$net getName]]} {
+    dict set lost [plain_name [$net getName]] $net
+  }
+}
+set restored 0
+if {[dict size $lost] > 0} {
+  set wiring [def_wiring $eco_dir/before.def $lost]
+  dict for {name net} $lost {
+    if {[dict exists $wiring $name] && [dict get $wiring $name] ne ""} {
+      encode_wiring $net [dict get $wiring $name]
+      incr restored
+    }
+  }
+  unset wiring
+}
+set handle [open $summary a]
+puts $handle "wires: $restored unchanged nets that the router's session had taken got theirs back"
+close $handle
+
 set drc_count 0
 if {[llength $touched] > 0} {
   write_def $eco_dir/patched.def
