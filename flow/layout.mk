@@ -31,6 +31,7 @@ export PLACE_ROUTABILITY ?= 0
 export ROUTING_LAYER_ADJUSTMENT ?= 0.15
 export PLACE_SETUP_MARGIN_PS ?= 0
 export PLACE_MAX_FANOUT ?= 32
+export PLACE_GATE_ADVANCE_PS ?= 160
 export ENDPOINT_COUNT ?= 100000
 export CLOCK_PORTS ?= core_clk apb_clk
 

@@ -89,6 +89,21 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# clock gates ahead of their registers
+# The tree clocks every gate early, at the head of its own branch: 167 to
+# 226 ps ahead of the registers' mean at the slow corner in run r13. With
+# ideal clocks a gate's enable seemed to have that much more time than it
+# had, and two patch queue enables fell 260 ps from this stage's estimate to
+# global route's. The gates are therefore seen early from here on, by the
+# least of that advance, and every register stays at the clock's edge.
+set gate_clock_pins {}
+foreach cell [get_cells -filter "ref_name =~ $::env(CLOCK_GATE_MASTERS)"] {
+  lappend gate_clock_pins [get_pins -of_objects $cell -filter "direction == input && lib_pin_name == CLK"]
+}
+set_clock_latency 0 [all_registers -clock_pins]
+set_clock_latency -$::env(PLACE_GATE_ADVANCE_PS) $gate_clock_pins
+puts "placement: [llength $gate_clock_pins] clock gates seen $::env(PLACE_GATE_ADVANCE_PS) ps early"
+
 # legalization, then setup repair at the slow corner with ideal clocks
 # The repair sizes, swaps to faster flavours and buffers on the legal
 # placement, and the cells it touched are legalized again.
