@@ -48,3 +48,45 @@ is built, the port's budget counts from the registers' mean clock arrival
 (378 ps at SS), while the gate's own clock pin is reached at 212 ps, and
 the tree's hold repair puts three BUFx2 (75 ps) on ``patch_valid``. Neither
 can be seen at placement.
+
+Detailed route
+--------------
+
+``make route THREADS=12`` on r13b's global route: no violation left after
+the eighth pass (33,395 after the first, then 4,601, 3,639, 114, 4, 1, 1,
+0), in about 46 minutes with pin access, at a peak of 38.7 GB. 702.6 mm of
+wire: M2 118.4 mm, M3 227.0, M4 210.0, M5 78.7, M6 66.5, M7 2.0; 1,245,502
+vias.
+
+ECO and final
+-------------
+
+Extracted, the routed block read -39.3 ps at SS (TNS -2.39 ns, 245
+endpoints, worst at ``tri_data[76]``). The repair's last phase first sized
+an AND3 up and swapped another cell's pins, which the stage refuses on
+routed wires, so the setup repair is now held to threshold-voltage swaps
+(be67827): 79 swaps gave +5.3 ps, TNS 0. Hold read +1.7 ps in function and
+in shift mode, and the third step added nothing. On the way the router's
+incremental session left one unchanged net (``_017184_``) without its wire
+after the hold repair tried a move and took it back; the stage now gives
+such a net its wire back from the DEF written before the repair (6601d92),
+and the other 119,375 nets kept theirs exactly.
+
+The final stage read setup +5.3 ps, TNS 0 and hold +1.7 ps at the two
+corners, with no slew, capacitance or fan-out violator.
+
+Sign-off
+--------
+
+``signoff run signoff/pemba_vsu.toml -D flow=... -j 11 --record`` ran to
+its end on the final layout and wrote its figures to ``runs/signoff.csv``:
+setup +5.3 ps, hold +1.7 ps, 92.7 mW, 702.6 mm of wire, 16,842.5 um2 of
+cell area. The machine was then replaced before its verdict and report
+were read, and the build went with it, so r13's verdict is not known and
+its own checks were not read. The figures in ``runs/signoff.csv`` are
+r13's until the next recorded run.
+
+Proxy margins, from the flow's own databases timed against global route's:
+the tree's worst drop (77.9 ps) is within its 170 ps. Placement's two
+patch queue gate enables stay over its 190 ps (260.4 ps), for the reason
+given above, which the next run (r14) takes up at placement.
