@@ -202,6 +202,23 @@ tree). The SRAM is then clocked with the registers next to it. In run r08
 two SRAMs shared a leaf with about 20 flops, and that leaf's registers had up to 122 ps of clock slew at the slow
 corner on the placement estimate.
 
+The tree builder places its branch points on a regular pattern over the
+sinks' bounding box, and a point that falls on an SRAM is moved out of the
+macro. The buffer there can end up far from the leaves it drives, and those
+leaves are then clocked late by the long wire to them. This happens where
+the leaves sit in the channels between SRAMs. So once the trees and the
+SRAM leaves are in place, the clock-tree stage measures the mean late
+arrival of each leaf's registers at the slow corner. A tree buffer that
+drives a leaf more than 20 ps after its clock's mean, and that stands more
+than 30 um (half the buffer distance) from the centre of its loads, is
+moved to that centre. It is then fed from a new copy of the buffer above
+it, placed on the way from their common driver and as far from that driver
+as the buffer above, so the net at that level keeps about its load. In a
+trial on r13's placement this moved one buffer of the ungated tree 51 um,
+from below ring bank 5 into the channel between banks 6 and 7, among its
+nine leaves. Their registers had come up to 44 ps after core_clk's mean at
+the slow corner, and came at most 17 ps after it once the buffer was moved.
+
 The tree builder balances each net on its own, so a gated branch and the
 ungated registers differ by the gate, its feed and the depth of the two
 trees. After the trees are built the clock-tree stage measures the mean
@@ -211,8 +228,9 @@ each) that brings the branch means closest to the clock's mean, and
 measures again. Next it looks at each leaf net. Where a leaf's registers
 come more than 20 ps before their clock's mean, they move behind a copy of
 the leaf's buffer and as many delay buffers as the difference needs. Late
-leaves are not touched, because a stronger leaf buffer loads the level
-above it and delays every leaf there.
+leaves get no stronger buffer, because that loads the level above it and
+delays every leaf there. They are only brought in by moving a far branch
+buffer as above.
 
 We split the port registers' 30 ps (see Port registers below) between the
 branches and the leaves. Each branch's mean lies within 15 ps of its

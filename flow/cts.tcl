@@ -324,6 +324,114 @@ foreach entry $macro_clocks {
 }
 detailed_placement
 
+# leaf offsets from the clock's mean
+# Mean late arrival of each leaf net's registers against their clock's
+# mean, in ps, as a dict of leaf net name to offset.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc leaf_offsets {clock} {
+  set branch_of [clock_branches $clock]
+  set arrivals {}
+  set sum 0.0
+  set count 0
+  sta::find_timing
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $branch_of [$inst getName]]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        dict lappend arrivals [[$iterm getNet] getName] $arrival
+      }
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set offsets {}
+  foreach {leaf_name values} $arrivals {
+    dict set offsets $leaf_name [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values] - $mean}]
+  }
+  return $offsets
+}
+
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_tree_buffer {inst} {
+  return [expr {$inst ne "NULL" && [lsearch -exact $::cts_buffers [[$inst getMaster] getName]] >= 0}]
+}
+
+# branch buffers pushed off an SRAM
+# The tree builder moves a branch point that falls on a macro out of it,
+# which can leave the buffer far from its loads. In a trial on r13's
+# placement one buffer of the ungated tree stood 51 um south of the ring
+# banks between which its nine leaves sit, and their registers came up to
+# 44 ps after core_clk's mean at the slow corner, 28 ps of it in that
+# buffer's output wire. A buffer with a leaf more than CTS_LEAF_SKEW_PS
+# late that stands more than half the buffer distance from the centre of
+# its loads is moved to that centre. It is then fed from a new copy of the
+# buffer above it, placed on the way from their common driver and as far
+# from it as the one above, so the net at that level keeps about its load.
+set moved_buffers 0
+foreach clock {core_clk apb_clk} {
+  set late_nets {}
+  foreach {leaf_name offset} [leaf_offsets $clock] {
+    set output [[$block findNet $leaf_name] getFirstOutput]
+    if {$offset > $::env(CTS_LEAF_SKEW_PS) && $output ne "NULL" && [is_tree_buffer [$output getInst]]} {
+      lappend late_nets [[[buffer_input [$output getInst]] getNet] getName]
+    }
+  }
+  foreach net_name [lsort -unique $late_nets] {
+    set net [$block findNet $net_name]
+    set buffer [[$net getFirstOutput] getInst]
+    # root, trunk and feeds stay where the structure put them
+    if {[lsearch -exact $tree_nets $net_name] >= 0 || ![is_tree_buffer $buffer]} {
+      continue
+    }
+    lassign [sink_centre $net] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $buffer_distance / 2} {
+      continue
+    }
+    set upper_net [[buffer_input $buffer] getNet]
+    set upper [[$upper_net getFirstOutput] getInst]
+    if {![is_tree_buffer $upper] || [[buffer_input $upper] getNet] eq "NULL"} {
+      continue
+    }
+    set tap_net [[buffer_input $upper] getNet]
+    if {[$tap_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [[[$tap_net getFirstOutput] getInst] getLocation] tap_x tap_y
+    lassign [$upper getLocation] upper_x upper_y
+    set reach [expr {abs($upper_x - $tap_x) + abs($upper_y - $tap_y)}]
+    set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    set fraction [expr {min(1.0, double($reach) / max(1, $length))}]
+    set feed [new_clock_net ${net_name}_feed]
+    place_clock_buffer clock_branch_feed[incr moved_buffers] [[$upper getMaster] getName] $tap_net $feed \
+      [expr {$tap_x + $fraction * ($x - $tap_x)}] [expr {$tap_y + $fraction * ($y - $tap_y)}]
+    set input [buffer_input $buffer]
+    $input disconnect
+    $input connect $feed
+    $buffer setLocation $x $y
+    puts [format "cts: %s moved %.1f um to the centre of its loads, fed from a copy of %s" [$buffer getName] \
+      [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]] [$upper getName]]
+  }
+}
+if {$moved_buffers > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # gated branches against the ungated one
 # The tree builder balances each listed net on its own, so a gate's branch
 # and the ungated registers differ by the gate, its feed and the depth of
@@ -331,8 +439,6 @@ detailed_placement
 # that brings the branch means at the slow corner closest to their clock's
 # mean. A buffer adds 25 to 28 ps there, so a branch can only be set to
 # within about half of that.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 proc branch_feed_pin {clock branch} {
   set block [ord::get_db_block]
   if {$branch eq $clock} {
@@ -430,38 +536,13 @@ foreach clock {core_clk apb_clk} {
 # registers hang one level up. The registers of such a net move behind
 # delay buffers of their own, so that no leaf's mean lies more than
 # CTS_LEAF_SKEW_PS before its clock's mean. The net's own driver stays as
-# it is, since it may feed a lower level too. Late leaves are left alone: a
-# stronger buffer there loads the level above, and with 38 leaves resized
-# every branch came 25 to 35 ps later.
+# it is, since it may feed a lower level too. Late leaves are left to the
+# step above: a stronger buffer there loads the level above, and with 38
+# leaves resized every branch came 25 to 35 ps later.
 set leaf_delays 0
 set leaf_nets 0
 foreach clock {core_clk apb_clk} {
-  set branch_of [clock_branches $clock]
-  set arrivals {}
-  set sum 0.0
-  set count 0
-  sta::find_timing
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![dict exists $branch_of [$inst getName]]} {
-      continue
-    }
-    set arrival [clock_arrival $pin]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        dict lappend arrivals [[$iterm getNet] getName] $arrival
-      }
-    }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  set mean [expr {$sum / $count}]
-  foreach {leaf_name values} $arrivals {
-    set leaf_sum 0.0
-    foreach value $values {
-      set leaf_sum [expr {$leaf_sum + $value}]
-    }
-    set offset [expr {$leaf_sum / [llength $values] - $mean}]
+  foreach {leaf_name offset} [leaf_offsets $clock] {
     if {$offset >= -$::env(CTS_LEAF_SKEW_PS)} {
       continue
     }
