@@ -49,4 +49,10 @@ r13    7531292     global route  +0.5       0.0        +15.3      0         n/a 
 r13    7531292     detailed      -39.3      -2.4       +1.7       n/a       0       22,460      r13_placement_fanout.rst
 r13    6601d92     ECO           +5.3       0.0        +1.7       n/a       0       22,460      r13_placement_fanout.rst
 r13    6601d92     final         +5.3       0.0        +1.7       n/a       n/a     22,460      r13_placement_fanout.rst
+r14    87f2bd3     placement     -0.7       -0.0007    +23.7      0         n/a     20,472      r14_gate_advance.rst
+r14    87f2bd3     clock tree    +1.7       0.0        +19.1      n/a       n/a     21,759      r14_gate_advance.rst
+r14    87f2bd3     global route  +0.5       0.0        +15.3      0         n/a     22,457      r14_gate_advance.rst
+r14    87f2bd3     detailed      -34.7      -2.0       +1.6       n/a       0       22,457      r14_gate_advance.rst
+r14    87f2bd3     ECO           +5.2       0.0        +1.6       n/a       0       22,457      r14_gate_advance.rst
+r14    87f2bd3     final         +5.2       0.0        +1.6       n/a       n/a     22,457      r14_gate_advance.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
