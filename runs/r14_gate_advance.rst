@@ -78,7 +78,7 @@ Sign-off
 ``signoff run signoff/pemba_vsu.toml --record`` from a clean checkout of
 87f2bd3 with the built layout in its ``build/`` (the first half of ``make
 signoff``; the second half, the project's own checks, ran beside it as
-below), 15:55 to 16:41 UTC:
+below), 15:55 to 16:26 UTC:
 
 ::
 
