@@ -423,7 +423,9 @@ failing case and the fix at its cause. The two RTL changes of this review
        test enable is held at 1. The flow now holds the scan flops' enables
        instead (562cf8b). Routed again with it (r12), the flow read +7.4 ps
        of shift-mode hold on extraction, and sign-off's slack check passed
-       all 36 views, shift-mode hold included, before that run was cut off
+       all 36 views, shift-mode hold included, before that run was cut off.
+       r14 routed with +1.6 ps of hold in both modes and its full sign-off
+       passed every view (SIGNOFF PASS)
    * - S4
      - Placement and global route timed on the platform's per-layer R and C,
        which lay up to 56% above OpenRCX of the routed block (M2
@@ -435,7 +437,11 @@ failing case and the fix at its cause. The two RTL changes of this review
        reads it. The stage margins were re-derived by re-timing r08's
        placement, tree and global-route databases on the new figures
        against its extraction: 180, 170 and 120 ps.
-     - layer RC check (M2 to M6 at 0.0% on r08), setup margin table
+     - layer RC check (M2 to M6 at 0.0% on r08), setup margin table. On
+       r14 the setup margin table holds at every stage (worst drops 120.0,
+       103.4 and 72.5 ps), and R holds within 1.5% on every layer, but M5's
+       C reads 6.0% below extraction and M7 has too little wire to judge,
+       so layer RC stays pending
    * - S5
      - Sign-off's register comparison found 183 registers of the edge-share
        table whose next states differed and 126 unpaired, because
@@ -461,7 +467,10 @@ failing case and the fix at its cause. The two RTL changes of this review
        at FF (worst 338.1 ps), all on one 67-load net whose far end the
        routed wire slows. Global route now also splits nets of more than
        32 loads (5ab2bb2). Routed with it (r12), no pin was over a limit in
-       the flow's final report, and sign-off's electrical check passed
+       the flow's final report, and sign-off's electrical check passed.
+       With the same bound at placement too (r14), sign-off's electrical
+       and clocks checks pass (worst data slew 293.4 ps at SS, clock pins
+       34.5 ps at TT)
    * - S7
      - The clock-tree script named a trunk from the west pin to the inside
        corner, but it called the stock tree builder, and nothing placed or
@@ -476,7 +485,12 @@ failing case and the fix at its cause. The two RTL changes of this review
        branch means pass (8.8 ps in r10); late leaves still put registers
        45.2 ps after the mean on the tree stage's estimate, so the check
        stays pending. On r11's routed layout every register lies within
-       30 ps of the mean at SS, FF and TT (worst +29.3 ps at FF)
+       30 ps of the mean at SS, FF and TT (worst +29.3 ps at FF). On r14's
+       routed layout registers lie within +25.1 / -26.6 ps at SS, but the
+       point queue's branch mean is -15.7 ps at SS. The tree stage's late
+       registers hung under one branch buffer placed 51 um from its leaves;
+       the stage now moves it (64bff55), which brings the tree's estimate
+       to +27.3 ps at SS on r14's placement, not yet routed
    * - S8
      - The utilization check judged the placed design, but the starting
        utilization is the floorplan's, on the scan-swapped netlist.
@@ -489,7 +503,8 @@ failing case and the fix at its cause. The two RTL changes of this review
        check had nothing to compare.
      - medium
      - The full run records ``runs/signoff.csv`` with ``--record``.
-     - sign-off record; recorded from r08's and then r11's full runs
+     - sign-off record; recorded from the full runs of r08, r11, r13 and
+       r14 (release 1.0)
    * - S10
      - The functional SDC sources the sign-off tool's own helper by its
        installed path, so the SDC that chip integration receives does not
