@@ -513,10 +513,10 @@ failing case and the fix at its cause. The two RTL changes of this review
      - ``make handoff`` writes an SDC per mode and corner with the
        reference arrivals measured on the final layout and written as
        numbers, and refuses to write one that still calls the helper.
-     - hand-off SDC check: in OpenSTA alone on r11's final netlist and
-       SPEF the worst setup and hold slacks equal the flow's within 0.001
-       ps at SS and FF, and its bad case (budgets from the ideal edge)
-       fails
+     - hand-off SDC check: in OpenSTA alone on the final netlist and SPEF
+       of r11 and then of r14 (release 1.0) the worst setup and hold
+       slacks equal the flow's within 0.001 ps at SS and FF in both modes,
+       and its bad case (budgets from the ideal edge) fails
 
 Review of the S1 and S2 designs
 -------------------------------

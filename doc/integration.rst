@@ -80,18 +80,16 @@ M9 pins. The static IR drop inside the block is held to the 2% limit with
 the macros at their stated full-load power; the chip's own drop above M9
 comes on top and must be budgeted by the chip.
 
-On the last routed layout (run r08, sign-off's static analysis with ideal
-supplies on the 13 M9 pin shapes of each rail) the block takes 1.93% of VDD
-(13.5 mV, at ring bank 3 in the southeast leg) and 1.42% of VSS (9.9 mV).
-That leaves the chip almost nothing of a 2% budget counted from the block's
-pins, so the chip's grid above M9 needs its own budget. Total power on the
-workload run is 94.3 mW at the typical corner, of which 59.1 mW is the ten
-SRAMs as the kit's SRAM Liberty gives them (more than the 36 mW that the
-specification's 3 mW for each 256x32 and 6 mW for each 256x128 add up to,
-so the drop above errs high), 9.7 mW the clock tree and 1.4 mW leakage.
-The first routed layout of bd77237 (run r11, the same analysis) reads
-1.93% of VDD (13.5 mV) and 93.0 mW in all, of which 59.1 mW is the SRAMs,
-9.4 mW the clock tree and 1.4 mW leakage.
+On the signed-off layout (run r14, release 1.0, sign-off's static analysis
+with ideal supplies on the 13 M9 pin shapes of each rail) the block takes
+1.93% of VDD (13.5 mV, at ring bank 3's SRAM at (271.156, 73.008) um in
+the southeast leg) and 1.42% of VSS (9.93 mV). That leaves the chip
+almost nothing of a 2% budget counted from the block's pins, so the chip's
+grid above M9 needs its own budget. Total power on the workload run is
+92.7 mW at the typical corner, of which 59.2 mW is the ten SRAMs as the
+kit's SRAM Liberty gives them (more than the 36 mW that the specification's
+3 mW for each 256x32 and 6 mW for each 256x128 add up to, so the drop above
+errs high), 9.4 mW the clock tree and 1.4 mW leakage.
 
 The SRAMs have only a typical timing model in the kit. Every figure that
 rests on them (their clock-to-output and setup at the slow and fast
@@ -112,8 +110,8 @@ Views
 
 ``make handoff`` builds the hand-off views from the final layout into
 ``build/handoff/`` and checks each of them against that layout. The figures
-below come from the final layout of run r11, which is not signed off (the
-README lists what is open).
+below come from the final layout of run r14, which is signed off as release
+1.0 (commit 87f2bd3).
 
 ====================================  ==================================================
 file                                  contents
@@ -164,7 +162,7 @@ The check reads the technology LEF and the abstract in OpenROAD, reports
 the macro's size, pins and obstructions, and fails if any shape lies in
 the notch or outside the box, if a signal pin is off the outline's edge, if
 the pin count differs from the final DEF, if a supply lacks its M8 or M9
-shape, or if a signal wire of the final DEF runs on M8 or M9. On r11 it
+shape, or if a signal wire of the final DEF runs on M8 or M9. On r14 it
 found none of the 765 signal pin shapes, 44 supply shapes and 992
 obstruction rectangles in the notch, and the obstructions covered the L on
 every layer from M1 to M7 but for the pin cut-outs.
@@ -185,46 +183,47 @@ for each corner.
 =====  ======  ========  ==================================================================  ========  ========
 mode   corner  clock     reference register                                                  early     late
 =====  ======  ========  ==================================================================  ========  ========
-func   slow    core_clk  ``u_edge_unit.u_table.tag[1][9]_reg``                               326.0 ps  383.7 ps
-func   slow    apb_clk   ``counter_value[14]_reg``                                           112.9 ps  135.2 ps
-func   fast    core_clk  ``g_lane[2].u_lane.u_stitcher.g_stream[0].entry_memory[6][3]_reg``  204.5 ps  237.7 ps
-func   fast    apb_clk   ``apb_prdata[30]_reg``                                              68.2 ps   79.7 ps
-shift  slow    core_clk  ``u_edge_unit.u_table.tag[39][0]_reg``                              326.5 ps  384.5 ps
-shift  slow    apb_clk   ``apb_reset_reg``                                                   112.9 ps  135.3 ps
-shift  fast    core_clk  ``u_edge_unit.u_table.tag[8][24]_reg``                              206.1 ps  239.1 ps
-shift  fast    apb_clk   ``apb_reset_reg``                                                   68.5 ps   80.1 ps
+func   slow    core_clk  ``u_edge_unit.u_table.tag[55][7]_reg``                              317.3 ps  373.1 ps
+func   slow    apb_clk   ``u_config_sync.u_request_sync.stage1_reg``                         112.6 ps  134.8 ps
+func   fast    core_clk  ``u_triangle_queue.storage[1][827]_reg``                            195.9 ps  228.0 ps
+func   fast    apb_clk   ``u_config_sync.slot_code_held[1]_reg``                             67.8 ps   79.2 ps
+shift  slow    core_clk  ``u_edge_unit.gather[66]_reg``                                      319.7 ps  376.3 ps
+shift  slow    apb_clk   ``apb_prdata[30]_reg``                                              112.7 ps  135.0 ps
+shift  fast    core_clk  ``u_ring_crossbar.g_bank[1].priority_mask[1]_reg``                  199.7 ps  231.4 ps
+shift  fast    apb_clk   ``u_config_sync.u_request_sync.stage1_reg``                         68.0 ps   79.4 ps
 =====  ======  ========  ==================================================================  ========  ========
 
 In shift mode the hand-off SDC holds scan_en's constant at the scan flops'
 own enables (the SE pin of every SDFH cell) instead of at its port, as the
 flow's shift mode does. Held at the port, scan_en holds every clock gate's
 test enable at 1, and OpenSTA then passes no clock through the gate, so
-every register behind a gate goes untimed. On r11 the shift SDC read that
-way gives +38.2 ps of hold at the slow corner and hides the three
-scan-input misses that sign-off reports.
+every register behind a gate goes untimed. Read that way, the shift SDC
+would time hold only on the ungated registers and could show a margin
+that sign-off does not find.
 
 The check reads each hand-off SDC with OpenSTA alone on the final netlist
 and SPEF, and compares its worst and total negative slack of setup and hold
 with the flow's own constraints read in OpenROAD on the final database
 after its SPEF, one corner a session, and in shift mode with scan_en held
-at the scan flops' enables as above. The tolerance is 0.1 ps, and on r11
+at the scan flops' enables as above. The tolerance is 0.1 ps, and on r14
 every figure agreed within 0.001 ps:
 
 =====  ======  ==============  ==============  ==============
 mode   corner  setup WNS (ps)  hold WNS (ps)   hold TNS (ps)
 =====  ======  ==============  ==============  ==============
-func   slow    +5.547          +37.072         0
-func   fast    +299.686        +6.692          0
-shift  slow    +5,409.342      -47.830         -65.848
-shift  fast    +5,678.432      -33.270         -47.017
+func   slow    +5.238          +30.068         0
+func   fast    +305.620        +1.624          0
+shift  slow    +5,412.117      +30.068         0
+shift  fast    +5,680.201      +1.624          0
 =====  ======  ==============  ==============  ==============
 
 Setup TNS is 0 everywhere. The final stage's own report, which reads the
-SPEF for each corner and the constraints after it, gives +5.5 ps of setup
-and +6.7 ps of hold in function mode, the worst of the two corners here.
-Sign-off's record of r11
-reads +5.547 ps of setup and -48.4 ps of hold (shift mode at SS), 0.6 ps
-below the shift SDC's figure here.
+SPEF for each corner and the constraints after it, gives +5.2 ps of setup
+and +1.6 ps of hold in function mode, the worst of the two corners here.
+Sign-off's record of r14 reads +5.238 ps of setup and +1.624 ps of hold
+(function mode at FF, from ring bank 3's data into its SRAM), the same as
+the function-mode figures here. Its report gives +27.6 ps of hold in shift
+mode at SS (from ``scan_in[2]``), 2.4 ps below the shift SDC's figure here.
 
 Timing views
 ~~~~~~~~~~~~
@@ -243,19 +242,19 @@ The view that ``write_timing_model`` writes leaves out the SDC's 5% derates,
 has one clock-to-output table per arc, taken from the late paths and used
 for hold too, and folds the clock latency into the reset inputs' arcs,
 where ``set_max_delay -ignore_clock_latency`` can't take it out again.
-Timed against the flat layout of r11 under the same constraints, it is
-optimistic on every slack but 65 output setup slacks of the APB outputs at
-the slow corner, which it reads up to 2.8 ps low:
+Timed against the flat layout of r14 under the same constraints, it is
+optimistic on every slack but 64 output setup slacks of the APB outputs at
+the slow corner, which it reads up to 2.9 ps low:
 
 ==============  ====================  ====================
 port slacks     slow corner           fast corner
 ==============  ====================  ====================
-input setup     up to 43.1 ps         up to 25.3 ps
-input hold      up to 28.5 ps         up to 16.3 ps
-output setup    up to 26.5 ps         up to 16.7 ps
-output hold     307.1 ps              170.8 ps
+input setup     up to 43.0 ps         up to 22.8 ps
+input hold      up to 29.4 ps         up to 16.9 ps
+output setup    up to 29.5 ps         up to 18.0 ps
+output hold     373.9 ps              200.1 ps
                 (``patch_ready``)     (``patch_ready``)
-reset setup     339.9 ps              216.6 ps
+reset setup     331.4 ps              208.3 ps
 ==============  ====================  ====================
 
 We therefore set every margin of the view to the flat timing. Each input
@@ -277,14 +276,14 @@ again. In OpenSTA, for example::
 
 The reset inputs' constraints hold where the chip bounds the resets as the
 block does, with ``set_max_delay 1250 -ignore_clock_latency``. The clock
-pins' insertion delays in the views (core_clk 302 ps to 396 ps at the slow
-corner, 193 ps to 261 ps at the fast one) are ``write_timing_model``'s own,
+pins' insertion delays in the views (core_clk 294 ps to 382 ps at the slow
+corner, 184 ps to 248 ps at the fast one) are ``write_timing_model``'s own,
 without derates.
 
 The check times the views alone in a wrapper with the constraints that
 they were written from, and compares the setup and hold slack of every
 data port, for a rising and a falling transition, with the flat timing.
-The tolerance is 0.1 ps. On r11, 2,748 slacks were compared at each
+The tolerance is 0.1 ps. On r14, 2,748 slacks were compared at each
 corner, and the largest difference was 0.001 ps. The inputs and the clock
 ports are undriven here, so these slacks differ from sign-off's and serve
 only the comparison.
@@ -292,10 +291,10 @@ only the comparison.
 ==============  ==============================  ==============================
 worst path      slow corner (ps)                fast corner (ps)
 ==============  ==============================  ==============================
-input setup     +65.011, ``point_ready``        +296.441, ``point_ready``
-input hold      +60.449, ``point_ready``        +20.309, ``patch_valid``
-output setup    +153.165, ``patch_ready``       +349.794, ``patch_ready``
-output hold     +69.388, ``point_data[84]``     +30.725, ``point_data[84]``
+input setup     +55.075, ``point_ready``        +313.648, ``point_ready``
+input hold      +60.162, ``apb_paddr[3]``       +21.689, ``apb_paddr[3]``
+output setup    +57.138, ``patch_ready``        +312.915, ``patch_ready``
+output hold     +69.863, ``point_data[142]``    +31.884, ``point_data[142]``
 ==============  ==============================  ==============================
 
 Not checked: the views at other loads and input transitions than the
@@ -309,8 +308,9 @@ Checks of the hand-off
 ``tests/cases``: an abstract with an obstruction in the notch
 (``abstract_bad``), an SDC whose budgets count from the ideal clock edge
 (``handoff_sdc_bad``), and ``write_timing_model``'s own view before its
-margins are set (``view_bad``). On r11 the abstract check found the added
-M5 obstruction in the notch, the SDC check read -246.4 ps of setup and
--277.1 ps of hold in function mode at the slow corner against the flow's
-+5.5 ps and +37.1 ps, and the view check found 2,747 of the 2,748 slacks at
-the slow corner out of tolerance, the worst by 339.9 ps (``core_rst_n``).
+margins are set (``view_bad``). On r14 the abstract check found the added
+M5 obstruction in the notch, the SDC check read -331.7 ps of setup and
+-253.4 ps of hold in function mode at the slow corner against the flow's
++5.2 ps and +30.1 ps, and the view check found every one of the 2,748
+slacks at the slow corner out of tolerance, the worst by 373.9 ps
+(``patch_ready``).
