@@ -8,129 +8,115 @@ edge are kept in an edge-share table, so the patch across that edge reuses
 their slots. The block is one flat level, `pemba_vsu`, on ASAP7 at 800 MHz,
 with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
-![routed layout, run r11: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
+![routed layout, run r14: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
 
-The design is **not signed off**. The last routed layout is run r11, the
-first of the RTL frozen at bd77237: it routed with no violation left and
-closed setup at SS on extraction with 35 threshold-voltage swaps. Its full
-sign-off run is recorded in `runs/signoff.csv`: SIGNOFF FAIL, with 24
-checks passing, among them setup, register clock-pin slew, DRC, LVS, IR
-drop and the register comparison. Two items of the design remain, each in
-`signoff/pending` with its figures: hold in shift mode on three scan-input
-paths behind the patch queue's gates (worst -48.4 ps at SS), and data slew
-on the 18 far loads of one net (worst 338.1 ps against 320). The rest of
-the failing verdict was three pending rows that the design now passes;
-they are taken out. The hold misses have a cause found on r11 and a fix in
-the flow, and the slew net needs a split on the routed block (runs/r11).
-On a copy of r11's ECO database the routed ECO now does both and routes
-the changed nets alone, but no run has taken that through sign-off yet.
+**Release 1.0** is the layout of run r14, built from commit **87f2bd3**
+(RTL frozen at bd77237). Its full sign-off run gave **SIGNOFF PASS**, with
+all 28 applicable checks passing, and a second run against the release
+bars (`signoff run --release`) passed too, with every figure matching the
+record. Both are recorded in `runs/release_1.0.rst`, and the figures in
+`runs/signoff.csv`. Two of the project's own checks are still
+open on the same layout, so the closure is not complete: the clock tree
+misses the plan's limits on one branch and on the tree stage's estimate,
+and the M5 capacitance that the flow estimates with is 6.0% below the
+routed extraction, against the 5% the specification allows (see What is
+open). Commits after 87f2bd3 change the clock tree stage and the flow's
+per-layer R and C (now from r14's extraction), besides records and
+documents; no routed run has used either change yet.
 
-Since r08 the RTL freeze was lifted once, at bd77237, for two review
-findings (doc/design_review.rst, S1 and S2): ring-buffer reads now run on a
-fixed bank rotation, so every read takes four cycles from request, and the
-patch queue's four entries load behind clock gates of their own. The flow
-was reworked for the rest of that review: per-layer R and C from OpenRCX of
-r08, a clock structure built from the floorplan, scan chains stitched again
-by clock branch, hold repaired in function and shift mode before routing,
-slew repaired at global route with a margin, synthesis that keeps the RTL's
-register names, and the hand-off views (`make handoff`). Runs r09 and r10
-judged those changes up to global route, and r11 routed bd77237 with them.
-The placed picture of run r04 is in `doc/images/pemba_vsu_placed.png`.
+Since the first frozen RTL (b35595f) the freeze was lifted once, at
+bd77237, for two review findings (doc/design_review.rst, S1 and S2):
+ring-buffer reads run on a fixed bank rotation, so every read takes four
+cycles from request, and the patch queue's four entries load behind clock
+gates of their own. The flow was reworked for the rest of that review:
+per-layer R and C from OpenRCX, a clock structure built from the
+floorplan, scan chains stitched again by clock branch, hold repaired in
+function and shift mode before routing, slew and fan-out repaired at
+placement and global route, synthesis that keeps the RTL's register names,
+a routed ECO that keeps every wire, and the hand-off views
+(`make handoff`). The placed picture of run r04 is in
+`doc/images/pemba_vsu_placed.png`.
 
 ## RTL freeze
 
-The RTL was frozen at b35595f and is frozen again at **bd77237**, after the
-two changes of review findings S1 and S2 (doc/design_review.rst). The
-outline stays as it was fixed from the frozen netlist after the scan swap at
-53% starting utilization: a box of 278.424 um by 192.24 um with the
-northeast quarter cut out, 40,143.2 um2 of die and 39,131.2 um2 of core
-(`OUTLINE_WIDTH_UM` in `flow/layout.mk`, and the plan's sizes). On bd77237
-the floorplan's starting utilization is 52.58% against 53.06% for the
-frozen RTL under the same flow (runs r10 and r09), because the patch
-queue's 1,024 hold multiplexers gave way to four clock gates. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen at **bd77237**. The outline was fixed from the frozen
+netlist after the scan swap at 53% starting utilization: a box of
+278.424 um by 192.24 um with the northeast quarter cut out, 40,143.2 um2
+of die and 39,131.2 um2 of core (`OUTLINE_WIDTH_UM` in `flow/layout.mk`,
+and the plan's sizes). On bd77237 the floorplan's starting utilization is
+52.58%, against 53.06% for the first frozen RTL under the same flow (runs
+r10 and r09), because the patch queue's 1,024 hold multiplexers gave way
+to four clock gates. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and measured results
 
-Run r11 takes r10's placement of bd77237 through the tree and global
-route on 3c05868 (`make grt`, eight threads), `make route` on twelve
-threads, and `make eco` and `make final` with the ECO stages of 4ba3f9b
-(records in [runs/](runs/index.rst)). Figures from the sign-off command
-come from its full run on that final layout (`runs/signoff.csv`) and are
-marked as such; the rest come from the flow's own reports and the
+Run r14 built the flow from synthesis on 87f2bd3 (`make place`, `cts`,
+`grt`, `route`, `eco`, `final`; records in [runs/](runs/index.rst)).
+Figures marked sign-off come from its full run on that final layout
+(`runs/signoff.csv`); the rest come from the flow's own reports and the
 project's own checks on the same layout.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | source |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement +2.3 ps (ideal clocks); clock tree +3.6 ps; global route +2.4 ps; routed and extracted -38.8 ps, then +5.5 ps (TNS 0) after the ECO's 35 threshold-voltage swaps; sign-off setup passes in both modes at every corner | r11, 4ba3f9b |
-| hold, every mode and corner | not negative | flow +6.7 ps in both modes at SS and FF; sign-off: function mode passes, shift mode misses on 3 of 36,976 endpoints (worst -48.4 ps at SS, scan_in[0] into the patch queue), paths the flow's shift mode did not time | r11 |
-| placement stage | WNS no worse than -62 ps | +2.3 ps, TNS 0 | r10 (r11's placement) |
-| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.954 (39,584 triangles in 13,838 cycles, 3 lanes); factor8 0.763, edge32 0.755 | sign-off bench |
-| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs (203,498 reads), by a fixed bank rotation; the frozen RTL took up to seven | read check, bd77237 |
+| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement -0.7 ps (ideal clocks, clock gates 160 ps early); clock tree +1.7 ps; global route +0.5 ps; routed and extracted -34.7 ps, then +5.2 ps (TNS 0) after the ECO's 72 threshold-voltage swaps; sign-off setup passes in both modes at every corner (+5.24 ps) | r14, sign-off slack |
+| hold, every mode and corner | not negative | +1.6 ps at FF in both modes (ring bank 3's data into its SRAM); sign-off +1.62 ps | r14, sign-off slack |
+| placement stage | WNS no worse than -62 ps | -0.7 ps, TNS -0.7 ps | r14 |
+| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.954 (39,584 triangles in 13,838 cycles, 3 lanes); factor8 0.763, edge32 0.755 | sign-off bench and goals |
+| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs, by a fixed bank rotation | read check, r14 |
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
-| standard cells | about 50,000 (estimate) | 103,807 after synthesis of bd77237; 119,266 after routing | r10, r11 |
-| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place (53.06% for the frozen RTL, r09); 53.96% after placement, 57.70% after routing | r11, own check |
-| routing layers | signals M1 to M7, M8 and M9 for power | routed on M2 to M7, no violation left after five passes, 655.8 mm of wire (M7 1.6 mm) | r11 |
-| DRC, LVS | clean | both pass (sign-off drc and lvs): no rule broken beyond those stock blocks break, on the 112 of 560 windows the deck ran on; no shape missing, no open net | r11 |
-| data slew | at most 320 ps at every corner | 18 pins over at FF (12 at SS, 15 at TT), worst 338.1 ps, all loads of one net (sign-off electrical) | r11 |
-| register clock-pin slew | at most 60 ps at TT (sign-off clocks) | passes | r11 |
-| clock tree, registers against core_clk's mean | within 30 ps (the plan) | routed: +28.4 ps at SS, +29.3 at FF, +29.2 at TT; the tree stage's estimate reads +45.2 ps at SS | r11, own check |
-| SLVT share | at most 35% of cells | 3.5% of the final cells | r11, own check |
-| size | at most 1.5 times the planned 100,000 cells (sign-off) | passes | r11, sign-off size |
-| scan | eight chains, shift at 100 MHz | shift passes through all eight chains on the final netlist (2,617 shifts); chains end on no synchronizer's first stage (sign-off crossings) | r11, own check |
-| register comparison with the RTL | sign-off rtl | passes | r11 |
+| standard cells | about 50,000 (estimate) | 103,797 after synthesis; 118,723 after routing | sign-off, r14 |
+| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place; 52.32% placed, 57.39% routed | own check, r14 |
+| outline | 278.424 um by 192.24 um, the L | 53,524 um2 bounding box | sign-off goals |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, no violation after eight passes, 702.4 mm of wire (M7 1.9 mm), no marker, open or short | r14, sign-off routing |
+| DRC, LVS | clean | both pass | sign-off drc, lvs |
+| data slew and capacitance | at most 320 ps at every corner | worst 293.4 ps at SS | sign-off electrical |
+| register clock-pin slew | at most 60 ps at TT | 34.5 ps | sign-off clocks |
+| port-register skew | sign-off's bar | 25.5 ps at SS (bar 62.5 ps) | sign-off clocks |
+| clock tree, registers against core_clk's mean | within 30 ps, branch means within 15 ps (the plan) | routed: registers +25.1 / -26.6 ps at SS, within 30 ps at FF and TT; **point queue branch -15.7 ps at SS**; tree stage's estimate **+43.9 ps** | own check, r14 (open) |
+| per-layer R and C against OpenRCX | within 5% on every signal layer | R within 1.5%; C within 2.9% on M2, M3, M4, M6; **M5 C -6.0%**; M7 too little wire to judge (1,818 um) | own check, r14 (open) |
+| setup margin table | routed slack below each stage's estimate by no more than its margin | placement 120.0 ps worst drop (margin 190), tree 103.4 (170), global route 72.5 (120) | own check, r14 |
+| IR drop | at most 2% | 1.93% of VDD (13.5 mV), 1.42% of VSS | sign-off ir |
+| power | | 92.7 mW on the workload run at TT, 1.4 mW leakage | sign-off power |
+| SLVT share | at most 35% of cells | 3.3% | own check, r14 |
+| size | at most 1.5 times the planned 100,000 cells | passes | sign-off size |
+| scan | eight chains, shift at 100 MHz | all eight chains shift on the final netlist (2,617 shifts); no chain ends on a synchronizer's first stage | own check, sign-off crossings |
+| register comparison with the RTL | sign-off rtl | passes | sign-off rtl |
 | coverage | 90% of lines and branches | passes | sign-off coverage |
 | mutants | sign-off's bars | passes, four survivors (doc/verification.rst) | sign-off mutants |
-| four-state run after reset | no unknown control output | passes | r11, own check |
-| IR drop | at most 2% | passes | r11, sign-off ir |
+| four-state run after reset | no unknown control output | passes | own check, r14 |
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figures from r11.
+Each item stands in `signoff/pending` with its figures from r14.
 
-- Hold in shift mode: three scan-input paths into registers behind the
-  patch queue's entry gates miss by up to 48.4 ps at SS. In the flow's
-  shift mode this STA stopped the clock at every gate, because the SDC
-  holds `scan_en` at 1 on its port and so on the gates' test enables; the
-  registers behind gates were untimed there and the hold repair skipped
-  them. The flow now holds the scan flops' own enables instead (the same
-  three misses appear on r11's database). On a copy of that database the
-  routed ECO added seven hold buffers for them, and the flow's shift-mode
-  hold went from -47.6 to +6.7 ps on its own extraction. Sign-off has not
-  timed that layout.
-- Data slew: one net, a BUFx16f wire buffer with 67 loads, reaches 338.1 ps
-  at its far pins at FF. The driver's own slew is 43 ps, so only a split of
-  the net mends it, and a split needs routing on the routed block. The
-  routed ECO's third step splits such a net and routes the changed nets in
-  a second session, on the block read from DEF with every other net held
-  as special wiring (in the block's own session the router crashed writing
-  its pin access back). On a copy of r11's ECO database it routed the 15
-  changed nets with no violation left, every other net kept its wire
-  exactly, and the final timing report lists no slew violator. Global
-  route's estimate had kept that net under its 35% slew margin, so a wider
-  margin or a fan-out bound for such wire buffers would avoid the split.
-- Clock tree: routed, every register lies within 30 ps of core_clk's mean
-  (+28.4 ps at SS), with little room. The check also judges the tree
-  stage's database on placement estimates, where leaves at the far end of
-  long parent nets put registers 45.2 ps after the mean. A trial that hung
-  such leaves on a copy of their parent, at the midpoint, brought that to
-  31.6 ps in one round and made it worse in further rounds; it is not in
-  the flow.
-- Setup margin table: placement's written 180 ps is exceeded by 9.6 ps on 8
-  of r11's 1,000 worst endpoints; the tree's and global route's margins
-  hold.
-- Layer RC: M2 to M6 within 3.1% of OpenRCX on r11; M7 carries 1.6 mm, too
-  little to judge.
-- Size: the synthesized netlist is about twice the specification's
+- Clock tree. Routed, every register lies within 30 ps of core_clk's
+  mean, but the point queue's branch mean is 15.7 ps early at SS against
+  the plan's 15 ps. It read -8.1 ps on the tree's estimate, and its 88 um
+  feed came out faster once routed. Branches are set with whole delay
+  buffers of about 27 ps, which leaves little room for that drift. On the
+  tree stage's own database a register reads +43.9 ps from the mean,
+  under one branch buffer that the tree builder had put 51 um from its
+  leaves to clear an SRAM. The tree stage moves such buffers since
+  64bff55 (+27.3 ps at SS on r14's placement), which no routed run has
+  used yet.
+- Layer RC. r14's stages estimated with figures from OpenRCX of r08. M5
+  now carries more wire and its capacitance reads 6.0% above the figure.
+  The figures have been taken again from r14's extraction, and the flow
+  must be rebuilt from placement with them to show the check passing. M7
+  carries too little wire to judge.
+- Size. The synthesized netlist is about twice the specification's
   estimate, mostly storage in flops with enable multiplexers. Entry clock
   gates on the rest of the arrays would save about 25,600 cells (an
   estimate), and need a tier of small gated branches in the clock
   structure.
-- Throughput margin: the bank rotation costs read bandwidth, and factor8
-  (0.763) and edge32 (0.755) sit just above the 0.75 goal.
-- Mutants: four of the fifty survive within sign-off's bars
-  (doc/verification.rst).
-- Hand-off views and their correlations have not been written from r11.
+- Margins. Setup closes at +5.2 ps and hold at +1.6 ps. The bank rotation
+  costs read bandwidth, and factor8 (0.763) and edge32 (0.755) sit just
+  above the 0.75 goal.
+- Scan enable. Repair builds scan_en's fan-out as buffer trees, and no
+  mode times scan_en, since every mode holds it constant.
+- Mutants. Four of the fifty survive within sign-off's bars; none is
+  caught by a further test or proved equivalent (doc/verification.rst).
 
 ## Layout of the repository
 
@@ -169,4 +155,6 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 | `make layout-checks-bad`, `make sim-checks-bad`, `make handoff-checks-bad` | each own check refusing its bad case |
 
 `build/` is not committed. `make` rebuilds every result from the committed
-files.
+files. Release 1.0 is rebuilt from a checkout of 87f2bd3 with the stage
+thread counts given in `runs/release_1.0.rst`, since the router and the
+repairs repeat exactly only at the same thread count.
