@@ -1,7 +1,7 @@
-# ECO on the routed block, first half: setup repair on extracted parasitics
-# by threshold voltage swaps only, written to a list that eco_apply.tcl
-# applies to the routed database. A swap keeps the cell's footprint and
-# pins, so the routes stand as they are.
+# ECO on the routed block, first half: clock branch balance and setup
+# repair on extracted parasitics by threshold voltage swaps only, written to
+# a list that eco_apply.tcl applies to the routed database. A swap keeps the
+# cell's footprint and pins, so the routes stand as they are.
 #
 # An ECO that inserts buffers needs the changed nets routed again, and the
 # detailed router of this OpenROAD then routed the whole block over the
@@ -57,17 +57,223 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# setup repair by threshold voltage swaps
+# threshold voltage swaps
 # A swap marks the cell's nets for the global router, which must then hold
 # an incremental session (the swap crashed in addDirtyNet without one). The
 # repair routes the marked nets again and takes their detailed wires off (13
 # nets were left unrouted that way in run r08), so this database is not
 # kept: the swaps alone go on.
-#
+global_route -start_incremental
+
+# clock branch balance by threshold voltage swaps
+# The tree stage balances the gated branches on its own estimate, and a
+# routed feed can come out faster or slower than that (r14: the point
+# gate's branch read -8.1 ps after the tree and -15.7 ps routed at SS). A
+# branch whose mean lies more than ECO_CLOCK_BRANCH_LIMIT_PS from its
+# clock's mean at SS gets its feed buffers, then its gate, swapped one
+# threshold voltage at a time toward the mean. A swap is kept only if it
+# brings the branch closer at SS and takes no other branch or register
+# further past its limit at SS or FF.
+source [file join [file dirname [info script]] .. scripts layout clock_branches.tcl]
+
+# Both corners are loaded, and STA gives each clock pin one late arrival
+# per corner with no corner attached, so the slow corner's is taken as the
+# latest and the fast corner's as the earliest.
+if {[lsort $::env(CORNERS)] ne {fast slow}} {
+  error "eco: the clock branch step needs exactly the slow and fast corners, not '$::env(CORNERS)'"
+}
+proc corner_arrivals {pin} {
+  set arrivals {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    lappend arrivals [expr {[[$paths next] arrival] * 1e12}]
+  }
+  $paths finish
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  if {[llength $arrivals] != 2} {
+    error "eco: [get_full_name $pin] has [llength $arrivals] late clock arrivals, not one per corner"
+  }
+  return [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+}
+
+# Mean, earliest and latest register, and each branch's mean, at SS and FF,
+# as the clock skew check counts them
+proc clock_figures {clock branch_of} {
+  sta::find_timing
+  set macros [dict get $branch_of macros]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $macros $name] || ![dict exists $branch_of $name]} {
+      continue
+    }
+    set pair [corner_arrivals $pin]
+    if {$pair ne ""} {
+      dict lappend arrivals [dict get $branch_of $name] $pair
+    }
+  }
+  set figures {}
+  foreach corner {slow fast} index {0 1} {
+    set all {}
+    set means {}
+    foreach {branch pairs} $arrivals {
+      set values [lmap pair $pairs {lindex $pair $index}]
+      lappend all {*}$values
+      dict set means $branch [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    dict set figures $corner registers [list [expr {[tcl::mathfunc::min {*}$all] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$all] - $mean}]]
+    dict for {branch value} $means {
+      dict set figures $corner branches $branch [expr {$value - $mean}]
+    }
+  }
+  return $figures
+}
+
+# The cells whose whole fan-out is one gate's branch: the repeaters of its
+# feed, from the centre down, then the gate itself.
+proc branch_feeds {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set feeds {}
+  set stack [list [list [$bterm getNet] {}]]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] net chain
+    set stack [lrange $stack 0 end-1]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      set chain {}
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_clock_gate $inst]} {
+        dict set feeds [$inst getName] [concat $chain [list $inst]]
+        lappend stack [list [[$inst getFirstOutput] getNet] {}]
+      } elseif {[is_clock_repeater $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend stack [list [$output getNet] [concat $chain [list $inst]]]
+        }
+      }
+    }
+  }
+  return $feeds
+}
+
+# the next flavour toward slower (R) or faster (SL), if the kit has it and it may be used
+proc next_flavour {master slower} {
+  if {![regexp {^(.*)_(SL|L|R)$} $master -> base flavour]} {
+    return {}
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $flavour] + ($slower ? 1 : -1)}]
+  if {$index < 0 || $index > 2} {
+    return {}
+  }
+  set name ${base}_[lindex $order $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return {}
+  }
+  foreach pattern $::dont_use {
+    if {[string match $pattern $name]} {
+      return {}
+    }
+  }
+  return $name
+}
+
+# A swap may not take a branch or register past its limit, nor one that is
+# already past further out.
+proc swap_holds {before after branch limit} {
+  if {abs([dict get $after slow branches $branch]) >= abs([dict get $before slow branches $branch])} {
+    return 0
+  }
+  foreach corner {slow fast} {
+    dict for {other offset} [dict get $after $corner branches] {
+      set was [dict get $before $corner branches $other]
+      if {!($corner eq "slow" && $other eq $branch) && abs($offset) > max($limit, abs($was))} {
+        return 0
+      }
+    }
+    foreach offset [dict get $after $corner registers] was [dict get $before $corner registers] {
+      if {abs($offset) > max($::env(CLOCK_REGISTER_LIMIT_PS), abs($was))} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set branch_limit $::env(ECO_CLOCK_BRANCH_LIMIT_PS)
+set clock_lines {}
+foreach clock $::env(CLOCK_PORTS) {
+  set branch_of [clock_branches $clock]
+  set feeds [branch_feeds $clock]
+  set start [clock_figures $clock $branch_of]
+  set figures $start
+  dict for {branch offset} [dict get $figures slow branches] {
+    if {![dict exists $feeds $branch]} {
+      continue
+    }
+    set tried {}
+    while {abs([dict get $figures slow branches $branch]) > $branch_limit} {
+      set slower [expr {[dict get $figures slow branches $branch] < 0}]
+      set kept 0
+      foreach inst [dict get $feeds $branch] {
+        set old [[$inst getMaster] getName]
+        set new [next_flavour $old $slower]
+        if {$new eq "" || [dict exists $tried [$inst getName]/$new]} {
+          continue
+        }
+        dict set tried [$inst getName]/$new 1
+        replace_cell [$inst getName] $new
+        set after [clock_figures $clock $branch_of]
+        set kept [swap_holds $figures $after $branch $branch_limit]
+        puts [format "eco: clock branch %s: %s %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF, %s" \
+          $branch [$inst getName] $old $new \
+          [dict get $figures slow branches $branch] [dict get $after slow branches $branch] \
+          [dict get $figures fast branches $branch] [dict get $after fast branches $branch] \
+          [expr {$kept ? "kept" : "undone"}]]
+        if {$kept} {
+          set figures $after
+          break
+        }
+        replace_cell [$inst getName] $old
+      }
+      if {!$kept} {
+        break
+      }
+    }
+  }
+  dict for {branch offset} [dict get $start slow branches] {
+    lappend clock_lines [format "%-52s %+6.1f to %+6.1f ps at SS, %+6.1f to %+6.1f ps at FF" $branch \
+      $offset [dict get $figures slow branches $branch] \
+      [dict get $start fast branches $branch] [dict get $figures fast branches $branch]]
+  }
+}
+set handle [open $summary a]
+puts $handle "clock branches from their clock's mean, before and after the swaps (limit $branch_limit ps at SS)"
+foreach line $clock_lines {
+  puts "eco: clock branch $line"
+  puts $handle "  $line"
+}
+close $handle
+report_figures $summary "after the clock branch swaps"
+
+# setup repair on the balanced clock
 # The sequence alone does not hold the repair to swaps: on r13 its last
 # phase also sized one cell up and swapped the pins of another, so both
 # are turned off.
-global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp \
   -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
   -repair_tns $::env(REPAIR_TNS_PCT)
@@ -108,9 +314,12 @@ if {[llength $problems] > 0} {
   error "eco: [llength $problems] changes are not threshold voltage swaps in place"
 }
 
+# Each line is written as a Tcl list because eco_apply.tcl reads it as one.
+# A plain line lost the backslashes of an escaped name (the feed buffer
+# clock_feed0_u_patch_queue.g_entry\[0\].entry_clk), which was then not found.
 set handle [open $flow_dir/7_eco_swaps.txt w]
 foreach swap $swaps {
-  puts $handle [join $swap " "]
+  puts $handle $swap
 }
 close $handle
 set handle [open $summary a]

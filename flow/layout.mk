@@ -90,6 +90,13 @@ export GRT_MAX_FANOUT ?= 32
 # with both corners loaded, read +2.0 ps on the same layout (run r08), so
 # the swaps aim a few picoseconds above zero.
 export ECO_SETUP_MARGIN_PS ?= 5
+# A gated clock branch whose routed mean lies further than this from its
+# clock's mean at SS gets its feed swapped to another threshold voltage
+# before the setup repair. The 3 ps under the check's 15 ps are for TT,
+# which this stage does not load: in r14 a branch read up to 2.9 ps further
+# from the mean at TT or FF than at SS. One swap of a feed buffer moved its
+# branch 5 to 8 ps at SS, so a much tighter limit would overshoot.
+export ECO_CLOCK_BRANCH_LIMIT_PS ?= 12
 # Hold buffers added on the routed block aim as far above zero as the
 # swaps do, for the same reason: sign-off times one corner a session on its
 # own extraction.
@@ -163,7 +170,8 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(FLOW)/route.tcl $(LAYOUT_INPUTS
 # The ECO has three steps: threshold voltage swaps chosen on the extracted
 # routes, the swaps applied with every wire kept, then buffers for what is
 # left, with only their nets routed again.
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl \
+  $(ROOT)/scripts/layout/clock_branches.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_eco,$(FLOW)/eco.tcl) || (rm -f $@ && false)
 	$(call run_openroad,7_eco_apply,$(FLOW)/eco_apply.tcl) || (rm -f $@ && false)
 
