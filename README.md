@@ -20,9 +20,9 @@ open on the same layout, so the closure is not complete: the clock tree
 misses the plan's limits on one branch and on the tree stage's estimate,
 and the M5 capacitance that the flow estimates with is 6.0% below the
 routed extraction, against the 5% the specification allows (see What is
-open). Commits after 87f2bd3 change the clock tree stage and the flow's
-per-layer R and C (now from r14's extraction), besides records and
-documents; no routed run has used either change yet.
+open). Commits after 87f2bd3 change the clock tree stage, the flow's
+per-layer R and C (now from r14's extraction) and the routed ECO, besides
+records and documents; no full run has used all three yet.
 
 Since the first frozen RTL (b35595f) the freeze was lifted once, at
 bd77237, for two review findings (doc/design_review.rst, S1 and S2):
@@ -94,12 +94,14 @@ Each item stands in `signoff/pending` with its figures from r14.
   mean, but the point queue's branch mean is 15.7 ps early at SS against
   the plan's 15 ps. It read -8.1 ps on the tree's estimate, and its 88 um
   feed came out faster once routed. Branches are set with whole delay
-  buffers of about 27 ps, which leaves little room for that drift. On the
-  tree stage's own database a register reads +43.9 ps from the mean,
-  under one branch buffer that the tree builder had put 51 um from its
-  leaves to clear an SRAM. The tree stage moves such buffers since
-  64bff55 (+27.3 ps at SS on r14's placement), which no routed run has
-  used yet.
+  buffers of about 27 ps, which leaves little room for that drift. The
+  routed ECO now swaps a drifted branch's feed buffers toward the mean
+  (736f540); on a copy of r14's routed database that took the branch to
+  -8.1 ps with every branch and register within the limits at SS, FF and
+  TT. On the tree stage's own database a register reads +43.9 ps from the
+  mean, under one branch buffer that the tree builder had put 51 um from
+  its leaves to clear an SRAM. The tree stage moves such buffers since
+  64bff55 (+27.3 ps at SS on r14's placement).
 - Layer RC. r14's stages estimated with figures from OpenRCX of r08. M5
   now carries more wire and its capacitance reads 6.0% above the figure.
   The figures have been taken again from r14's extraction, and the flow
