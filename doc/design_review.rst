@@ -490,7 +490,9 @@ failing case and the fix at its cause. The two RTL changes of this review
        point queue's branch mean is -15.7 ps at SS. The tree stage's late
        registers hung under one branch buffer placed 51 um from its leaves;
        the stage now moves it (64bff55), which brings the tree's estimate
-       to +27.3 ps at SS on r14's placement, not yet routed
+       to +27.3 ps at SS on r14's placement. The routed ECO now swaps a
+       drifted branch's feed buffers toward the mean (736f540), which on a
+       copy of r14's routed database took the point branch to -8.1 ps
    * - S8
      - The utilization check judged the placed design, but the starting
        utilization is the floorplan's, on the scan-swapped netlist.
