@@ -55,4 +55,9 @@ r14    87f2bd3     global route  +0.5       0.0        +15.3      0         n/a 
 r14    87f2bd3     detailed      -34.7      -2.0       +1.6       n/a       0       22,457      r14_gate_advance.rst
 r14    87f2bd3     ECO           +5.2       0.0        +1.6       n/a       0       22,457      r14_gate_advance.rst
 r14    87f2bd3     final         +5.2       0.0        +1.6       n/a       n/a     22,457      r14_gate_advance.rst
+r15    64bff55     clock tree    +1.0       0.0        +19.0      n/a       n/a     21,779      r15_tree_branch_eco.rst
+r15    64bff55     global route  +1.0       0.0        +15.5      0         n/a     22,482      r15_tree_branch_eco.rst
+r15    64bff55     detailed      -42.8      -2.4       +5.3       n/a       0       22,482      r15_tree_branch_eco.rst
+r15    736f540     ECO           +5.6       0.0        +5.3       n/a       0       22,482      r15_tree_branch_eco.rst
+r15    736f540     final         +5.6       0.0        +5.3       n/a       n/a     22,482      r15_tree_branch_eco.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

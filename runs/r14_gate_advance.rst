@@ -129,7 +129,7 @@ utilization         pass      52.58% at the floorplan, 52.32% placed
 port-register       pass      SS and FF, tree and routed
 setup margin        pass      table above
 clock skew          fail      tree stage: a register +43.9 ps after the
-                              mean at SS (+41.8 FF, +42.7 TT); routed:
+                              mean at SS (+41.9 FF, +42.7 TT); routed:
                               registers +25.1 / -26.6 ps at SS, but the
                               point queue's branch mean -15.7 ps at SS
 layer RC            fail      M5 C -6.0%; M7 1,818 um, 4 nets and 91 um
@@ -144,6 +144,21 @@ earlier once routed: its two feed buffers drive 88 um from the centre to
 the gate, and the routed feed is faster than estimated. Branches are set
 with whole delay buffers of about 27 ps, so any branch can sit up to 13.5
 ps from the mean on the estimate, which leaves little for that drift.
+
+Layer RC, the flow's figures (from r08) against OpenRCX of r14's routed
+block:
+
+=====  ========  =====  =======  ======  ======  ======  ======  ======  ======
+layer  wire um   nets   meas um  R est   R rcx   R err   C est   C rcx   C err
+                                 ohm/um  ohm/um  %       fF/um   fF/um   %
+=====  ========  =====  =======  ======  ======  ======  ======  ======  ======
+M2     110,256   23     379      29.88   29.86   +0.0    0.1386  0.1427  -2.9
+M3     216,274   216    3,887    31.61   31.55   +0.2    0.1421  0.1434  -0.9
+M4     202,929   1,190  25,818   18.21   18.23   -0.1    0.1823  0.1850  -1.5
+M5     73,879    275    8,489    19.12   19.10   +0.1    0.1567  0.1667  -6.0
+M6     65,309    387    14,999   11.98   11.98   +0.0    0.1702  0.1780  -4.4
+M7     1,818     4      91       12.53   12.72   -1.5    0.1470  0.1389  +5.8
+=====  ========  =====  =======  ======  ======  ======  ======  ======  ======
 
 M5 carries more wire than in r08, whose extraction gave the flow's figures
 (73.9 mm against 66.6 mm on the measured nets' layer totals), and its

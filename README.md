@@ -101,12 +101,18 @@ Each item stands in `signoff/pending` with its figures from r14.
   TT. On the tree stage's own database a register reads +43.9 ps from the
   mean, under one branch buffer that the tree builder had put 51 um from
   its leaves to clear an SRAM. The tree stage moves such buffers since
-  64bff55 (+27.3 ps at SS on r14's placement).
+  64bff55. Run r15 (r14's placement, the tree of 64bff55, the ECO of
+  736f540) passes the clock skew check at SS, FF and TT on both the tree
+  stage's database (+27.3 ps at SS) and the routed layout (+20.6 / -22.2
+  ps, branches within 14.9 ps); see `runs/r15_tree_branch_eco.rst`. r15 is
+  not the released layout.
 - Layer RC. r14's stages estimated with figures from OpenRCX of r08. M5
   now carries more wire and its capacitance reads 6.0% above the figure.
-  The figures have been taken again from r14's extraction, and the flow
-  must be rebuilt from placement with them to show the check passing. M7
-  carries too little wire to judge.
+  The figures have been taken again from r14's extraction, but no run has
+  used them yet. M2's figure rests on only 23 to 25 nets that keep 90% of
+  their wire on M2, and it moved from -2.9% (r14) to +6.9% (r15) on the
+  same figure, so the measurement needs a larger sample before M2 can be
+  held to 5%. M7 carries too little wire to judge.
 - Size. The synthesized netlist is about twice the specification's
   estimate, mostly storage in flops with enable multiplexers. Entry clock
   gates on the rest of the arrays would save about 25,600 cells (an
