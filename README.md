@@ -88,7 +88,9 @@ project's own checks on the same layout.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figures from r14.
+The first two items are the project's own checks that fail on the released
+layout, and stand in `signoff/pending` with their figures. The others pass
+their bars and are listed for what they leave to the next revision.
 
 - Clock tree. Routed, every register lies within 30 ps of core_clk's
   mean, but the point queue's branch mean is 15.7 ps early at SS against
