@@ -193,25 +193,31 @@ proc next_flavour {master slower} {
 }
 
 # A swap may not take a branch or register past its limit, nor one that is
-# already past further out.
+# already past further out than the mean's own shift allows. Moving one
+# branch moves its clock's mean, and with it every other branch a little:
+# on r15, speeding up patch queue entry 1's branch from +14.8 to +9.7 ps at
+# SS was undone because entry 3, then at +14.9 ps, moved out with the mean,
+# and neither came below the limit. ECO_CLOCK_MEAN_SHIFT_PS is that
+# allowance. Returns the empty string when the swap holds, or the reason.
 proc swap_holds {before after branch limit} {
+  set shift $::env(ECO_CLOCK_MEAN_SHIFT_PS)
   if {abs([dict get $after slow branches $branch]) >= abs([dict get $before slow branches $branch])} {
-    return 0
+    return "branch not closer at SS"
   }
   foreach corner {slow fast} {
     dict for {other offset} [dict get $after $corner branches] {
       set was [dict get $before $corner branches $other]
-      if {!($corner eq "slow" && $other eq $branch) && abs($offset) > max($limit, abs($was))} {
-        return 0
+      if {!($corner eq "slow" && $other eq $branch) && abs($offset) > max($limit, abs($was) + $shift)} {
+        return [format "branch %s at %s from %+.1f to %+.1f ps" $other $corner $was $offset]
       }
     }
-    foreach offset [dict get $after $corner registers] was [dict get $before $corner registers] {
-      if {abs($offset) > max($::env(CLOCK_REGISTER_LIMIT_PS), abs($was))} {
-        return 0
+    foreach side {earliest latest} offset [dict get $after $corner registers] was [dict get $before $corner registers] {
+      if {abs($offset) > max($::env(CLOCK_REGISTER_LIMIT_PS), abs($was) + $shift)} {
+        return [format "%s register at %s from %+.1f to %+.1f ps" $side $corner $was $offset]
       }
     }
   }
-  return 1
+  return ""
 }
 
 set branch_limit $::env(ECO_CLOCK_BRANCH_LIMIT_PS)
@@ -238,12 +244,13 @@ foreach clock $::env(CLOCK_PORTS) {
         dict set tried [$inst getName]/$new 1
         replace_cell [$inst getName] $new
         set after [clock_figures $clock $branch_of]
-        set kept [swap_holds $figures $after $branch $branch_limit]
+        set reason [swap_holds $figures $after $branch $branch_limit]
+        set kept [expr {$reason eq ""}]
         puts [format "eco: clock branch %s: %s %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF, %s" \
           $branch [$inst getName] $old $new \
           [dict get $figures slow branches $branch] [dict get $after slow branches $branch] \
           [dict get $figures fast branches $branch] [dict get $after fast branches $branch] \
-          [expr {$kept ? "kept" : "undone"}]]
+          [expr {$kept ? "kept" : "undone: $reason"}]]
         if {$kept} {
           set figures $after
           break

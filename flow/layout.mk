@@ -97,6 +97,10 @@ export ECO_SETUP_MARGIN_PS ?= 5
 # from the mean at TT or FF than at SS. One swap of a feed buffer moved its
 # branch 5 to 8 ps at SS, so a much tighter limit would overshoot.
 export ECO_CLOCK_BRANCH_LIMIT_PS ?= 12
+# A swap is kept though another branch or register already past its limit
+# moves this much further out with the clock's mean (r15: one swap moved
+# the mean about 0.2 ps, while a feed swap moves its own branch 5 to 8 ps).
+export ECO_CLOCK_MEAN_SHIFT_PS ?= 0.5
 # Hold buffers added on the routed block aim as far above zero as the
 # swaps do, for the same reason: sign-off times one corner a session on its
 # own extraction.
