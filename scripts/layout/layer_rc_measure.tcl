@@ -1,10 +1,10 @@
 # Layer R and C per um from OpenRCX on a routed block, for the layer RC check and its generator
 
-# A net is measured on its main layer when that layer carries this share of
-# its wire and the net is long enough that pins and vias stay small.
-set main_share 0.9
+# Every routed signal net with at least this much wire enters the fit, so
+# that pins and vias stay small beside its wire.
 set minimum_net_um 10.0
-# A layer needs this much measured wire to be judged at all.
+# A layer's fit is taken only with this much fitted wire on this many nets.
+# The check then judges it by the fit's standard error as well.
 set minimum_layer_um 200.0
 set minimum_layer_nets 20
 
@@ -103,58 +103,148 @@ proc routed_nets {kind} {
   return [list $total $nets]
 }
 
-# R and C of the nets that run mainly on one layer, summed by that layer
-# Wire on the other layers is taken off at the given figures and the vias
-# at the extraction's, which leaves the main layer's share of each net.
-proc measure_layers {nets figures via_rcx} {
-  set measured {}
+# Per um R and C of each layer, fitted over the nets by least squares.
+# Each net's extracted C (coupling included) is taken as the sum over its
+# layers of wire length times the layer's figure, as the flow's estimate
+# takes it; its extracted R likewise, after its vias at the extraction's
+# resistance. Every layer that carries fitted wire is a term of the fit,
+# judged or not, so that no layer's wire is counted on another. Returns by
+# layer: um and nets of fitted wire, r and c, and r_error and c_error, the
+# standard errors as a share of the figure.
+proc fit_layers {nets via_rcx} {
+  set rows {}
+  set layers {}
   foreach net $nets {
     lassign $net main lengths vias resistance capacitance
-    set length_um [::tcl::mathop::+ 0.0 {*}[dict values $lengths]]
-    if {$main eq "" || $length_um < $::minimum_net_um} {
+    if {[::tcl::mathop::+ 0.0 {*}[dict values $lengths]] < $::minimum_net_um} {
       continue
-    }
-    set main_um [dict get $lengths $main]
-    if {$main_um < $::main_share * $length_um} {
-      continue
-    }
-    dict for {layer um} $lengths {
-      if {$layer ne $main} {
-        set resistance [expr {$resistance - [dict get $figures $layer r] * $um}]
-        set capacitance [expr {$capacitance - [dict get $figures $layer c] * $um}]
-      }
     }
     dict for {cut count} $vias {
       set resistance [expr {$resistance - [dict get $via_rcx $cut] * $count}]
     }
-    foreach {key value} [list um $main_um r $resistance c $capacitance nets 1] {
-      dict set measured $main $key [expr {[dict exists $measured $main $key] ? [dict get $measured $main $key] + $value : $value}]
+    lappend rows [list $lengths $resistance $capacitance]
+    foreach layer [dict keys $lengths] {
+      if {$layer ni $layers} {
+        lappend layers $layer
+      }
     }
   }
-  return $measured
+  set layers [lsort $layers]
+  set count [llength $layers]
+  if {[llength $rows] <= $count} {
+    error "layer rc: [llength $rows] nets of at least $::minimum_net_um um, too few to fit $count layers"
+  }
+  # normal equations
+  set normal [lrepeat $count [lrepeat $count 0.0]]
+  foreach quantity {r c} {
+    set moment($quantity) [lrepeat $count 0.0]
+    set square($quantity) 0.0
+  }
+  set fitted {}
+  foreach row $rows {
+    lassign $row lengths resistance capacitance
+    set vector [lmap layer $layers {expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}}]
+    for {set i 0} {$i < $count} {incr i} {
+      set a [lindex $vector $i]
+      if {$a == 0} {
+        continue
+      }
+      set layer [lindex $layers $i]
+      dict set fitted $layer um [expr {[dict exists $fitted $layer um] ? [dict get $fitted $layer um] + $a : $a}]
+      dict set fitted $layer nets [expr {[dict exists $fitted $layer nets] ? [dict get $fitted $layer nets] + 1 : 1}]
+      for {set j 0} {$j < $count} {incr j} {
+        lset normal $i $j [expr {[lindex $normal $i $j] + $a * [lindex $vector $j]}]
+      }
+      lset moment(r) $i [expr {[lindex $moment(r) $i] + $a * $resistance}]
+      lset moment(c) $i [expr {[lindex $moment(c) $i] + $a * $capacitance}]
+    }
+    set square(r) [expr {$square(r) + $resistance * $resistance}]
+    set square(c) [expr {$square(c) + $capacitance * $capacitance}]
+  }
+  set inverse [invert_matrix $normal]
+  set freedom [expr {[llength $rows] - $count}]
+  foreach quantity {r c} {
+    set solution [lmap row $inverse {
+      set sum 0.0
+      foreach a $row b $moment($quantity) {
+        set sum [expr {$sum + $a * $b}]
+      }
+      set sum
+    }]
+    # residual sum of squares: y.y - x.(A^T y)
+    set explained 0.0
+    foreach x $solution b $moment($quantity) {
+      set explained [expr {$explained + $x * $b}]
+    }
+    set variance [expr {max(0.0, $square($quantity) - $explained) / $freedom}]
+    foreach layer $layers x $solution i [lsearch -all $layers *] {
+      if {$x <= 0} {
+        error "layer rc: the fit gives $layer a $quantity of $x"
+      }
+      dict set fitted $layer $quantity $x
+      dict set fitted $layer ${quantity}_error [expr {sqrt($variance * [lindex $inverse $i $i]) / $x}]
+    }
+  }
+  return $fitted
 }
 
-# per um figures of a measured layer, and whether there is enough to judge
-proc layer_figure {measured layer} {
-  set um [dict get $measured $layer um]
-  return [list [expr {[dict get $measured $layer r] / $um}] [expr {[dict get $measured $layer c] / $um}]]
+# inverse of a symmetric positive definite matrix by Gauss-Jordan elimination
+proc invert_matrix {matrix} {
+  set size [llength $matrix]
+  set work {}
+  for {set i 0} {$i < $size} {incr i} {
+    set unit [lrepeat $size 0.0]
+    lset unit $i 1.0
+    lappend work [concat [lindex $matrix $i] $unit]
+  }
+  for {set i 0} {$i < $size} {incr i} {
+    set best $i
+    for {set k [expr {$i + 1}]} {$k < $size} {incr k} {
+      if {abs([lindex $work $k $i]) > abs([lindex $work $best $i])} {
+        set best $k
+      }
+    }
+    set row [lindex $work $best]
+    lset work $best [lindex $work $i]
+    set pivot [lindex $row $i]
+    if {abs($pivot) < 1e-12} {
+      error "layer rc: the fit's normal matrix is singular"
+    }
+    set row [lmap value $row {expr {$value / $pivot}}]
+    lset work $i $row
+    for {set k 0} {$k < $size} {incr k} {
+      if {$k == $i} {
+        continue
+      }
+      set factor [lindex $work $k $i]
+      if {$factor != 0} {
+        lset work $k [lmap value [lindex $work $k] own $row {expr {$value - $factor * $own}}]
+      }
+    }
+  }
+  return [lmap row $work {lrange $row $size end}]
 }
 
-proc layer_judged {measured layer} {
-  return [expr {[dict exists $measured $layer] &&
-                [dict get $measured $layer um] >= $::minimum_layer_um &&
-                [dict get $measured $layer nets] >= $::minimum_layer_nets}]
+# per um figures of a fitted layer, and whether it has enough wire for a fit
+proc layer_figure {fitted layer} {
+  return [list [dict get $fitted $layer r] [dict get $fitted $layer c]]
 }
 
-# The measured layers weighted by their share of the routed wire, which is
+proc layer_judged {fitted layer} {
+  return [expr {[dict exists $fitted $layer] &&
+                [dict get $fitted $layer um] >= $::minimum_layer_um &&
+                [dict get $fitted $layer nets] >= $::minimum_layer_nets}]
+}
+
+# The fitted layers weighted by their share of the routed wire, which is
 # what placement's single figure stands for. Returns um, ohm/um and fF/um.
-proc wire_mix {total measured} {
+proc wire_mix {total fitted} {
   set weighted_um 0.0
   set weighted_r 0.0
   set weighted_c 0.0
   dict for {layer um} $total {
-    if {[dict exists $measured $layer]} {
-      lassign [layer_figure $measured $layer] r c
+    if {[dict exists $fitted $layer]} {
+      lassign [layer_figure $fitted $layer] r c
       set weighted_um [expr {$weighted_um + $um}]
       set weighted_r [expr {$weighted_r + $um * $r}]
       set weighted_c [expr {$weighted_c + $um * $c}]
