@@ -345,49 +345,66 @@ per um taken from OpenRCX on a routed run of this block. The generator
 (``make layer-rc-generate LAYER_RC_RUN=r08 LAYER_RC_SOURCE_DB=...``)
 extracts the routed database with the kit's rules and writes
 ``flow/layer_rc.tcl``, which the flow's common set-up reads. It measures
-with the same procedures as the check. A net is measured when it has at
-least 10 um of wire and 90% of it on one layer. Its wire on the other layers
-is taken off at the flow's figures and its vias at the extraction's, and
-what remains is divided by its length on the main layer. Because the flow's
-own figures enter that subtraction, the generator measures again with its
-results until they settle (seven passes on r08), and the check then reads
-them back unchanged.
+with the same procedures as the check. Every routed signal net with at
+least 10 um of wire enters a least-squares fit: its extracted C, coupling
+included, is taken as the sum over its layers of wire length times the
+layer's C per um, and its extracted R, less its vias at the extraction's
+resistance, likewise with R per um. This is how placement and global
+routing compose a net's estimate, so the fitted figures are those that
+bring the estimate of every net closest to the extraction. The fit also
+gives each figure's standard error. Every layer with wire on a fitted net
+is a term of the fit, so that no layer's wire is counted on another.
 
-A layer needs at least 20 measured nets and 200 um of them. With less it
-keeps the kit's figures, and the check fails it as too little to judge if
-it is held. On r08 this applies to M1, which carries no routed signal wire
-because signals start on M2 (its kit capacitance is a placeholder of
-1e-10 fF/um), and to M7, where 3 nets and 128 um of its 1,276 um could be
-measured. Placement's single figure is the measured layers weighted by
-their routed wire. The tree's figure weights the layers by the tree's own
-routed wire, because global routing gives the clock M4 and up, but the
-routed tree of r08 ran 26% of its wire on M2, 34% on M3, 24% on M4 and 14%
-on M5. The via resistances stay the kit's. Its extraction rules hold none,
-so OpenRCX reads the same figures back from the database.
+The first generator measured only nets that keep 90% of their wire on one
+layer and took the rest off at the flow's own figures. That left M2, which
+mostly carries short hops between other layers, with 23 to 25 nets, and
+its figure moved 10% between r14 and r15 on nearly the same routing. With
+the fit, M2 rests on 13,440 nets of r14, and r14 and r15 agree within 1.2%
+on M2 to M6 (standard errors 0.03% to 1.3%).
 
-============  ===========  ============  ============  ===========  ===========
-layer         wire on r08  R kit         R r08         C kit        C r08
-              (mm)         (ohm/um)      (ohm/um)      (fF/um)      (fF/um)
-============  ===========  ============  ============  ===========  ===========
-M2            110.0        46.23         29.88         0.1845       0.1386
-M3            217.3        36.33         31.61         0.1540       0.1421
-M4            191.6        20.31         18.21         0.1894       0.1823
-M5            66.6         19.30         19.12         0.1716       0.1567
-M6            55.5         11.86         11.98         0.1761       0.1702
-M7            1.3          12.53         12.53 (kit)   0.1470       0.1470 (kit)
-placement     642.3        32.32         24.29         0.1733       0.1574
-clock tree    30.6         19.30 (M5)    25.90         0.1716 (M5)  0.1533
-============  ===========  ============  ============  ===========  ===========
+A layer needs at least 20 fitted nets and 200 um of wire on them. With less
+it keeps the kit's figures, and the check reports it as too little wire to
+judge if it is held. M1 carries no routed signal wire, because signals
+start on M2 (its kit capacitance is a placeholder of 1e-10 fF/um).
+Placement's single figure is the fitted layers weighted by their routed
+wire. The tree's figure weights the layers by the tree's own routed wire,
+because global routing gives the clock M4 and up, but the routed tree of
+r14 ran 25% of its wire on M2, 34% on M3, 23% on M4 and 15% on M5. The via
+resistances stay the kit's. Its extraction rules hold none, so OpenRCX
+reads the same figures back from the database.
 
-Over every routed signal net of r08, the figures and vias give 1.0% less R
-and 7.9% less C than the extraction. The measured nets agree by
-construction, so the missing capacitance sits on the short nets and on
-those spread over several layers, which the measurement leaves out.
+The figures in ``flow/layer_rc.tcl`` are fitted on r14's routed database
+(the generator's log, run with this commit's scripts):
+
+============  ===========  ============  ============  ====  ===========  ===========  ====
+layer         wire on r14  R kit         R r14         se    C kit        C r14        se
+              (mm)         (ohm/um)      (ohm/um)      (%)   (fF/um)      (fF/um)      (%)
+============  ===========  ============  ============  ====  ===========  ===========  ====
+M2            110.3        46.23         31.60         0.06  0.1845       0.1664       1.2
+M3            216.3        36.33         32.08         0.03  0.1540       0.1591       0.55
+M4            202.9        20.31         18.30         0.03  0.1894       0.1933       0.28
+M5            73.9         19.30         19.03         0.03  0.1716       0.1714       0.37
+M6            65.3         11.86         11.94         0.05  0.1761       0.1770       0.30
+M7            1.8          12.53         12.56         0.29  0.1470       0.1565       2.27
+placement     670.5        32.32         24.38         -     0.1733       0.1737       -
+clock tree    32.0         19.30 (M5)    26.23         -     0.1716 (M5)  0.1711       -
+============  ===========  ============  ============  ====  ===========  ===========  ====
+
+Over every routed signal net of r14, these figures and the vias give 0.2%
+less R and 0.3% more C than the extraction. The 90% measurement's figures
+had given 7.9% less C on r08, since the short nets and those spread over
+several layers, which it left out, carry more capacitance per um.
 
 The check extracts ``7_route.odb`` before any of our figures are set and
-measures in the same way. Each of M2 to M7 must lie within 5% in R and in
-C. M1 is held as well once signals run 1% of their wire on it. Placement's
-figure is shown beside the layers but not held.
+fits in the same way. Each of M2 to M7 must lie within 5% in R and in C,
+judged at two standard errors: a layer passes when its fitted figure
+with its 95% interval lies within 5% of the estimate, fails when the
+interval lies wholly outside, and is reported as too little wire to judge,
+with its wire length, when the interval straddles the limit. Such a layer
+is not a pass, and the check fails. M7 is the layer this can happen on:
+r14 and r15 route 1.8 and 2.0 mm on it, and its C has a standard error
+over 2%. M1 is held as well once signals run 1% of their wire on it.
+Placement's figure is shown beside the layers but not held.
 
 Setup margins
 ~~~~~~~~~~~~~
