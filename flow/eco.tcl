@@ -199,9 +199,10 @@ proc next_flavour {master slower} {
 # SS was undone because entry 3, then at +14.9 ps, moved out with the mean,
 # and neither came below the limit. ECO_CLOCK_MEAN_SHIFT_PS is that
 # allowance. Returns the empty string when the swap holds, or the reason.
+# An empty branch judges only the others, for the leaf step below.
 proc swap_holds {before after branch limit} {
   set shift $::env(ECO_CLOCK_MEAN_SHIFT_PS)
-  if {abs([dict get $after slow branches $branch]) >= abs([dict get $before slow branches $branch])} {
+  if {$branch ne "" && abs([dict get $after slow branches $branch]) >= abs([dict get $before slow branches $branch])} {
     return "branch not closer at SS"
   }
   foreach corner {slow fast} {
@@ -276,6 +277,135 @@ foreach line $clock_lines {
 }
 close $handle
 report_figures $summary "after the clock branch swaps"
+
+# clock leaf trim by threshold voltage swaps
+# A balanced branch can still hold a register far from the clock's mean,
+# under a leaf buffer whose routed wire came out slower or faster than the
+# tree's estimate. On r16 the clock skew check read one register of lane 1
+# +32.6 ps from core_clk's mean at SS on the final layout, against 30 ps,
+# after the branch step had brought lane 1's mean from +15.4 to +10.8 ps.
+# A register further than ECO_CLOCK_REGISTER_LIMIT_PS from its clock's mean
+# at SS or FF gets the repeater that drives its clock pin swapped one
+# threshold voltage toward the mean. A swap is kept only if that register
+# comes closer at the corner where it is furthest out, and no branch or
+# other register moves further past its limit than the mean's shift allows.
+
+# Each register's offset from its clock's mean at SS and FF, with the
+# repeater that drives its clock pin (NULL if none): a list of
+# {name driver slow fast}, furthest out first.
+proc register_offsets {clock branch_of} {
+  sta::find_timing
+  set macros [dict get $branch_of macros]
+  set rows {}
+  set sums {0.0 0.0}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set name [$inst getName]
+    if {[dict exists $macros $name] || ![dict exists $branch_of $name]} {
+      continue
+    }
+    set pair [corner_arrivals $pin]
+    if {$pair eq ""} {
+      continue
+    }
+    set driver NULL
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set candidate [$iterm getInst]
+          if {[is_clock_repeater $candidate] && ![is_clock_gate $candidate]} {
+            set driver $candidate
+          }
+        }
+      }
+    }
+    lappend rows [list $name $driver {*}$pair]
+    lset sums 0 [expr {[lindex $sums 0] + [lindex $pair 0]}]
+    lset sums 1 [expr {[lindex $sums 1] + [lindex $pair 1]}]
+  }
+  set count [llength $rows]
+  set slow_mean [expr {[lindex $sums 0] / $count}]
+  set fast_mean [expr {[lindex $sums 1] / $count}]
+  set offsets [lmap row $rows {
+    lassign $row name driver slow fast
+    list $name $driver [expr {$slow - $slow_mean}] [expr {$fast - $fast_mean}]
+  }]
+  return [lsort -decreasing -command {apply {{a b} {
+    expr {max(abs([lindex $a 2]), abs([lindex $a 3])) - max(abs([lindex $b 2]), abs([lindex $b 3])) > 0 ? 1 : -1}
+  }}} $offsets]
+}
+
+set register_limit $::env(ECO_CLOCK_REGISTER_LIMIT_PS)
+set leaf_lines {}
+foreach clock $::env(CLOCK_PORTS) {
+  set branch_of [clock_branches $clock]
+  set tried {}
+  for {set swap 0} {$swap < $::env(ECO_CLOCK_LEAF_SWAPS)} {incr swap} {
+    # the furthest register past the limit whose driver has a swap left to try
+    set chosen {}
+    foreach row [register_offsets $clock $branch_of] {
+      lassign $row name driver slow fast
+      if {max(abs($slow), abs($fast)) <= $register_limit} {
+        break
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set corner [expr {abs($slow) >= abs($fast) ? "slow" : "fast"}]
+      set offset [expr {$corner eq "slow" ? $slow : $fast}]
+      set old [[$driver getMaster] getName]
+      set new [next_flavour $old [expr {$offset < 0}]]
+      if {$new ne "" && ![dict exists $tried [$driver getName]/$new]} {
+        set chosen [list $name $driver $corner $offset $old $new]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    lassign $chosen name driver corner offset old new
+    dict set tried [$driver getName]/$new 1
+    set before [clock_figures $clock $branch_of]
+    replace_cell [$driver getName] $new
+    set after [clock_figures $clock $branch_of]
+    set now {}
+    foreach row [register_offsets $clock $branch_of] {
+      if {[lindex $row 0] eq $name} {
+        set now [lindex $row [expr {$corner eq "slow" ? 2 : 3}]]
+        break
+      }
+    }
+    set reason [swap_holds $before $after "" $branch_limit]
+    if {$reason eq "" && abs($now) >= abs($offset)} {
+      set reason "register not closer at $corner"
+    }
+    set line [format "%s: %s %s to %s, %+.1f to %+.1f ps at %s, %s" $name [$driver getName] $old $new \
+      $offset $now [expr {$corner eq "slow" ? "SS" : "FF"}] [expr {$reason eq "" ? "kept" : "undone: $reason"}]]
+    puts "eco: clock leaf $line"
+    lappend leaf_lines $line
+    if {$reason ne ""} {
+      replace_cell [$driver getName] $old
+    }
+  }
+  set left [lsearch -all -inline -not -exact [lmap row [register_offsets $clock $branch_of] {
+    lassign $row name driver slow fast
+    expr {max(abs($slow), abs($fast)) > $register_limit ? [format "%s %+.1f ps at SS, %+.1f ps at FF" $name $slow $fast] : ""}
+  }] ""]
+  foreach entry $left {
+    lappend leaf_lines "left past the limit: $entry"
+  }
+}
+set handle [open $summary a]
+puts $handle "clock leaves: registers further than $register_limit ps from their clock's mean at SS or FF"
+if {[llength $leaf_lines] == 0} {
+  puts $handle "  none"
+}
+foreach line $leaf_lines {
+  puts $handle "  $line"
+}
+close $handle
+report_figures $summary "after the clock leaf swaps"
 
 # setup repair on the balanced clock
 # The sequence alone does not hold the repair to swaps: on r13 its last

@@ -101,6 +101,13 @@ export ECO_CLOCK_BRANCH_LIMIT_PS ?= 12
 # moves this much further out with the clock's mean (r15: one swap moved
 # the mean about 0.2 ps, while a feed swap moves its own branch 5 to 8 ps).
 export ECO_CLOCK_MEAN_SHIFT_PS ?= 0.5
+# A register whose clock arrives further than this from its clock's mean at
+# SS or FF gets the repeater on its clock pin swapped toward the mean, after
+# the branch step; 3 ps under the check's 30 ps for TT, as for the branches
+# (r16: one register of lane 1 read +32.6 ps at SS on the final layout).
+# The step makes at most ECO_CLOCK_LEAF_SWAPS tries.
+export ECO_CLOCK_REGISTER_LIMIT_PS ?= 27
+export ECO_CLOCK_LEAF_SWAPS ?= 40
 # Hold buffers added on the routed block aim as far above zero as the
 # swaps do, for the same reason: sign-off times one corner a session on its
 # own extraction.
