@@ -289,6 +289,9 @@ report_figures $summary "after the clock branch swaps"
 # threshold voltage toward the mean. A swap is kept only if that register
 # comes closer at the corner where it is furthest out, and no branch or
 # other register moves further past its limit than the mean's shift allows.
+# The step runs at the top level beside the cells-as-routed dict "before",
+# so its own names carry "leaf_" (a first version overwrote that dict, and
+# the swap check then failed the stage on every cell as new).
 
 # Each register's offset from its clock's mean at SS and FF, with the
 # repeater that drives its clock pin (NULL if none): a list of
@@ -366,9 +369,9 @@ foreach clock $::env(CLOCK_PORTS) {
     }
     lassign $chosen name driver corner offset old new
     dict set tried [$driver getName]/$new 1
-    set before [clock_figures $clock $branch_of]
+    set leaf_before [clock_figures $clock $branch_of]
     replace_cell [$driver getName] $new
-    set after [clock_figures $clock $branch_of]
+    set leaf_after [clock_figures $clock $branch_of]
     set now {}
     foreach row [register_offsets $clock $branch_of] {
       if {[lindex $row 0] eq $name} {
@@ -376,7 +379,7 @@ foreach clock $::env(CLOCK_PORTS) {
         break
       }
     }
-    set reason [swap_holds $before $after "" $branch_limit]
+    set reason [swap_holds $leaf_before $leaf_after "" $branch_limit]
     if {$reason eq "" && abs($now) >= abs($offset)} {
       set reason "register not closer at $corner"
     }
