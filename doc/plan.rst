@@ -401,9 +401,16 @@ judged at two standard errors: a layer passes when its fitted figure
 with its 95% interval lies within 5% of the estimate, fails when the
 interval lies wholly outside, and is reported as too little wire to judge,
 with its wire length, when the interval straddles the limit. Such a layer
-is not a pass, and the check fails. M7 is the layer this can happen on:
-r14 and r15 route 1.8 and 2.0 mm on it, and its C has a standard error
-over 2%. M1 is held as well once signals run 1% of their wire on it.
+is not a pass, and the check fails. The interval uses the robust
+(heteroscedasticity-consistent) standard error, which takes each net's own
+residual, since a long net's residual is larger than a short one's; the
+plain standard error, which the generator writes beside the figures,
+assumes one variance for all and on r14 to r16 was about a third of the
+robust one on M2 (1.2% against 3.8 to 4.7% on C). M2 shares most of its
+nets with M3 as short hops, so the fit separates the two less well than
+the wire length suggests, and its C moved from 0.1664 (r14) to 0.1644
+(r15) and 0.1602 fF/um (r16). M7 routes 1.8 to 2.0 mm, with a robust error
+of its C over 4%. M1 is held as well once signals run 1% of their wire on it.
 Placement's figure is shown beside the layers but not held.
 
 Setup margins

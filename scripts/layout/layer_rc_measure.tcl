@@ -109,8 +109,9 @@ proc routed_nets {kind} {
 # takes it; its extracted R likewise, after its vias at the extraction's
 # resistance. Every layer that carries fitted wire is a term of the fit,
 # judged or not, so that no layer's wire is counted on another. Returns by
-# layer: um and nets of fitted wire, r and c, and r_error and c_error, the
-# standard errors as a share of the figure.
+# layer: um and nets of fitted wire, r and c, r_error and c_error, the
+# plain standard errors, and r_robust_error and c_robust_error, the robust
+# ones, each as a share of the figure.
 proc fit_layers {nets via_rcx} {
   set rows {}
   set layers {}
@@ -177,12 +178,45 @@ proc fit_layers {nets via_rcx} {
       set explained [expr {$explained + $x * $b}]
     }
     set variance [expr {max(0.0, $square($quantity) - $explained) / $freedom}]
+    # The plain standard error takes every net's residual to have one
+    # variance, but a long net's residual is larger than a short one's. The
+    # robust (heteroscedasticity-consistent, HC0) error takes each net's own:
+    # inverse * (sum of e^2 a a^T) * inverse. On r14 to r16 it was about
+    # three times the plain one on M2, whose wire mostly shares short nets
+    # with M3.
+    set meat [lrepeat $count [lrepeat $count 0.0]]
+    foreach row $rows {
+      lassign $row lengths resistance capacitance
+      set vector [lmap layer $layers {expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}}]
+      set residual [expr {$quantity eq "r" ? $resistance : $capacitance}]
+      foreach a $vector x $solution {
+        set residual [expr {$residual - $a * $x}]
+      }
+      set weight [expr {$residual * $residual}]
+      for {set i 0} {$i < $count} {incr i} {
+        set a [lindex $vector $i]
+        if {$a == 0} {
+          continue
+        }
+        for {set j 0} {$j < $count} {incr j} {
+          lset meat $i $j [expr {[lindex $meat $i $j] + $weight * $a * [lindex $vector $j]}]
+        }
+      }
+    }
     foreach layer $layers x $solution i [lsearch -all $layers *] {
       if {$x <= 0} {
         error "layer rc: the fit gives $layer a $quantity of $x"
       }
+      # diagonal of inverse * meat * inverse
+      set robust 0.0
+      for {set k 0} {$k < $count} {incr k} {
+        for {set l 0} {$l < $count} {incr l} {
+          set robust [expr {$robust + [lindex $inverse $i $k] * [lindex $meat $k $l] * [lindex $inverse $l $i]}]
+        }
+      }
       dict set fitted $layer $quantity $x
       dict set fitted $layer ${quantity}_error [expr {sqrt($variance * [lindex $inverse $i $i]) / $x}]
+      dict set fitted $layer ${quantity}_robust_error [expr {sqrt($robust) / $x}]
     }
   }
   return $fitted
