@@ -60,4 +60,12 @@ r15    64bff55     global route  +1.0       0.0        +15.5      0         n/a 
 r15    64bff55     detailed      -42.8      -2.4       +5.3       n/a       0       22,482      r15_tree_branch_eco.rst
 r15    736f540     ECO           +5.6       0.0        +5.3       n/a       0       22,482      r15_tree_branch_eco.rst
 r15    736f540     final         +5.6       0.0        +5.3       n/a       n/a     22,482      r15_tree_branch_eco.rst
+r16    44c24ce     placement     +1.3       0.0        +23.9      0         n/a     20,514      r16_layer_fit.rst
+r16    44c24ce     clock tree    -2.1       -0.006     +19.0      n/a       n/a     21,802      r16_layer_fit.rst
+r16    44c24ce     global route  +0.3       0.0        +15.9      0         n/a     22,502      r16_layer_fit.rst
+r16    44c24ce     detailed      -3.9       -0.015     +8.8       n/a       0       22,502      r16_layer_fit.rst
+r16    44c24ce     ECO           +7.3       0.0        +8.8       n/a       0       22,502      r16_layer_fit.rst
+r16    595faf1     ECO           failed     n/a        n/a        n/a       n/a     n/a         r16_layer_fit.rst
+r16    105ec77     ECO           +7.3       0.0        +8.8       n/a       0       22,502      r16_layer_fit.rst
+r16    105ec77     final         +7.3       0.0        +8.8       n/a       n/a     22,502      r16_layer_fit.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
