@@ -425,7 +425,8 @@ failing case and the fix at its cause. The two RTL changes of this review
        of shift-mode hold on extraction, and sign-off's slack check passed
        all 36 views, shift-mode hold included, before that run was cut off.
        r14 routed with +1.6 ps of hold in both modes and its full sign-off
-       passed every view (SIGNOFF PASS)
+       passed every view (SIGNOFF PASS); r16 (release 1.1) with +8.8 ps,
+       sign-off +8.75 ps
    * - S4
      - Placement and global route timed on the platform's per-layer R and C,
        which lay up to 56% above OpenRCX of the routed block (M2
@@ -440,8 +441,13 @@ failing case and the fix at its cause. The two RTL changes of this review
      - layer RC check (M2 to M6 at 0.0% on r08), setup margin table. On
        r14 the setup margin table holds at every stage (worst drops 120.0,
        103.4 and 72.5 ps), and R holds within 1.5% on every layer, but M5's
-       C reads 6.0% below extraction and M7 has too little wire to judge,
-       so layer RC stays pending
+       C reads 6.0% below extraction and M7 has too little wire to judge.
+       The figures are now fitted by least squares over every routed net of
+       r14 (44c24ce). On r16 the routed slack before the ECO was -3.9 ps
+       (r14: -34.7 ps), the setup margin table's worst drops 86.2, 57.3 and
+       20.0 ps, and M3 to M6 lie within 1.3%, but M2's C (+3.8%, robust
+       standard error 4.0%) and M7 (2.0 mm) cannot be judged to 5%, so
+       layer RC stays pending
    * - S5
      - Sign-off's register comparison found 183 registers of the edge-share
        table whose next states differed and 126 unpaired, because
@@ -492,7 +498,13 @@ failing case and the fix at its cause. The two RTL changes of this review
        the stage now moves it (64bff55), which brings the tree's estimate
        to +27.3 ps at SS on r14's placement. The routed ECO now swaps a
        drifted branch's feed buffers toward the mean (736f540), which on a
-       copy of r14's routed database took the point branch to -8.1 ps
+       copy of r14's routed database took the point branch to -8.1 ps.
+       r16 (release 1.1) passes the check at SS, FF and TT on the tree's
+       database and routed (+26.5 / -22.7 ps at SS, branches within
+       10.5 ps), after the routed ECO's branch step and a leaf step
+       (105ec77) that swapped eleven leaf buffers of lane 1, whose late
+       registers had read up to +32.6 ps at SS; the check is no longer
+       pending
    * - S8
      - The utilization check judged the placed design, but the starting
        utilization is the floorplan's, on the scan-swapped netlist.
@@ -505,8 +517,8 @@ failing case and the fix at its cause. The two RTL changes of this review
        check had nothing to compare.
      - medium
      - The full run records ``runs/signoff.csv`` with ``--record``.
-     - sign-off record; recorded from the full runs of r08, r11, r13 and
-       r14 (release 1.0)
+     - sign-off record; recorded from the full runs of r08, r11, r13,
+       r14 (release 1.0) and r16 (release 1.1)
    * - S10
      - The functional SDC sources the sign-off tool's own helper by its
        installed path, so the SDC that chip integration receives does not
@@ -516,7 +528,7 @@ failing case and the fix at its cause. The two RTL changes of this review
        reference arrivals measured on the final layout and written as
        numbers, and refuses to write one that still calls the helper.
      - hand-off SDC check: in OpenSTA alone on the final netlist and SPEF
-       of r11 and then of r14 (release 1.0) the worst setup and hold
+       of r11, r14 (release 1.0) and r16 (release 1.1) the worst setup and hold
        slacks equal the flow's within 0.001 ps at SS and FF in both modes,
        and its bad case (budgets from the ideal edge) fails
 

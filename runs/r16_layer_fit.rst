@@ -10,7 +10,7 @@ worktree of 44c24ce, with r14's synthesis and technology set-up copied in,
 since their inputs are the same. The ECO and final stages then ran twice
 on that routed database: first at 44c24ce (r16, first ECO), then at
 105ec77 with a new clock leaf step (r16, second ECO). The flow of 105ec77
-differs from 44c24ce's only in ``flow/eco.tcl`` and in three ECO settings
+differs from 44c24ce's only in ``flow/eco.tcl`` and in two ECO settings
 in ``flow/layout.mk`` that no earlier stage reads; a7a588e, where the
 own checks and sign-off of the second ECO ran, changes only the layer RC
 check and the plan after it.

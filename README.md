@@ -8,21 +8,23 @@ edge are kept in an edge-share table, so the patch across that edge reuses
 their slots. The block is one flat level, `pemba_vsu`, on ASAP7 at 800 MHz,
 with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
-![routed layout, run r14: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
+![routed layout, run r16: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
 
-**Release 1.0** is the layout of run r14, built from commit **87f2bd3**
-(RTL frozen at bd77237). Its full sign-off run gave **SIGNOFF PASS**, with
-all 28 applicable checks passing, and a second run against the release
-bars (`signoff run --release`) passed too, with every figure matching the
-record. Both are recorded in `runs/release_1.0.rst`, and the figures in
-`runs/signoff.csv`. Two of the project's own checks are still
-open on the same layout, so the closure is not complete: the clock tree
-misses the plan's limits on one branch and on the tree stage's estimate,
-and the M5 capacitance that the flow estimates with is 6.0% below the
-routed extraction, against the 5% the specification allows (see What is
-open). Commits after 87f2bd3 change the clock tree stage, the flow's
-per-layer R and C (now from r14's extraction) and the routed ECO, besides
-records and documents; no full run has used all three yet.
+**Release 1.1** is the layout of run r16 at commit **a7a588e** (RTL frozen
+at bd77237). Its full sign-off run gave **SIGNOFF PASS**, with all 28
+applicable checks passing, and a second run against the release bars
+(`signoff run --release`) passed too (`runs/release_1.1.rst`); the figures
+are in `runs/signoff.csv`. Every project check passes on the same layout
+but one: the per-layer R and C that the flow estimates with lie within
+1.3% of the routed extraction on M3 to M6, but M2 and M7 cannot be judged
+to 5% (see What is open), so the closure is not complete. Release 1.1
+follows release 1.0 (run r14, 87f2bd3, `runs/release_1.0.rst`), on which
+the clock skew check failed and M5 missed the 5%.
+
+r16's placement to detailed route ran at 44c24ce and its ECO and final at
+105ec77; the flow of both is a7a588e's but for the routed ECO's clock leaf
+step and its two settings in `flow/layout.mk`, which no stage before the
+ECO reads. a7a588e changes only the layer RC check after 105ec77.
 
 Since the first frozen RTL (b35595f) the freeze was lifted once, at
 bd77237, for two review findings (doc/design_review.rst, S1 and S2):
@@ -51,76 +53,63 @@ review or a failing test.
 
 ## Targets and measured results
 
-Run r14 built the flow from synthesis on 87f2bd3 (`make place`, `cts`,
-`grt`, `route`, `eco`, `final`; records in [runs/](runs/index.rst)).
+Run r16 built the flow from placement on 44c24ce, with the ECO and final
+stage of 105ec77 (`make place`, `cts`, `grt`, `route`, `eco`, `final`;
+records in [runs/](runs/index.rst), this run in `runs/r16_layer_fit.rst`).
 Figures marked sign-off come from its full run on that final layout
 (`runs/signoff.csv`); the rest come from the flow's own reports and the
 project's own checks on the same layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement -0.7 ps (ideal clocks, clock gates 160 ps early); clock tree +1.7 ps; global route +0.5 ps; routed and extracted -34.7 ps, then +5.2 ps (TNS 0) after the ECO's 72 threshold-voltage swaps; sign-off setup passes in both modes at every corner (+5.24 ps) | r14, sign-off slack |
-| hold, every mode and corner | not negative | +1.6 ps at FF in both modes (ring bank 3's data into its SRAM); sign-off +1.62 ps | r14, sign-off slack |
-| placement stage | WNS no worse than -62 ps | -0.7 ps, TNS -0.7 ps | r14 |
+| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement +1.3 ps (ideal clocks, clock gates 160 ps early); clock tree -2.1 ps; global route +0.3 ps; routed and extracted -3.9 ps, then +7.3 ps (TNS 0) after the ECO's 19 threshold-voltage swaps; sign-off setup passes in both modes at every corner (+7.26 ps) | r16, sign-off slack |
+| hold, every mode and corner | not negative | +8.8 ps at FF in both modes (ring bank 3's data into its SRAM); sign-off +8.75 ps | r16, sign-off slack |
+| placement stage | WNS no worse than -62 ps | +1.3 ps, TNS 0 | r16 |
 | throughput, workload run | at least 0.75 triangles per lane per cycle | 0.954 (39,584 triangles in 13,838 cycles, 3 lanes); factor8 0.763, edge32 0.755 | sign-off bench and goals |
-| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs, by a fixed bank rotation | read check, r14 |
+| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs, by a fixed bank rotation | read check, r16 |
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
-| standard cells | about 50,000 (estimate) | 103,797 after synthesis; 118,723 after routing | sign-off, r14 |
-| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place; 52.32% placed, 57.39% routed | own check, r14 |
+| standard cells | about 50,000 (estimate) | 103,797 after synthesis; 119,020 after routing | sign-off, r16 |
+| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place; 52.42% placed, 57.50% routed | own check, r16 |
 | outline | 278.424 um by 192.24 um, the L | 53,524 um2 bounding box | sign-off goals |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, no violation after eight passes, 702.4 mm of wire (M7 1.9 mm), no marker, open or short | r14, sign-off routing |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, no violation after seven passes, 704.9 mm of wire (M7 2.1 mm), no open, short or rule violation | r16, sign-off routing |
 | DRC, LVS | clean | both pass | sign-off drc, lvs |
-| data slew and capacitance | at most 320 ps at every corner | worst 293.4 ps at SS | sign-off electrical |
-| register clock-pin slew | at most 60 ps at TT | 34.5 ps | sign-off clocks |
-| port-register skew | sign-off's bar | 25.5 ps at SS (bar 62.5 ps) | sign-off clocks |
-| clock tree, registers against core_clk's mean | within 30 ps, branch means within 15 ps (the plan) | routed: registers +25.1 / -26.6 ps at SS, within 30 ps at FF and TT; **point queue branch -15.7 ps at SS**; tree stage's estimate **+43.9 ps** | own check, r14 (open) |
-| per-layer R and C against OpenRCX | within 5% on every signal layer | R within 1.5%; C within 2.9% on M2, M3, M4, M6; **M5 C -6.0%**; M7 too little wire to judge (1,818 um) | own check, r14 (open) |
-| setup margin table | routed slack below each stage's estimate by no more than its margin | placement 120.0 ps worst drop (margin 190), tree 103.4 (170), global route 72.5 (120) | own check, r14 |
+| data slew and capacitance | at most 320 ps at every corner | worst 286.2 ps at SS | sign-off electrical |
+| register clock-pin slew | at most 60 ps at TT | 36.0 ps | sign-off clocks |
+| port-register skew | sign-off's bar | 25.0 ps at SS (bar 62.5 ps) | sign-off clocks |
+| clock tree, registers against core_clk's mean | within 30 ps, branch means within 15 ps (the plan) | routed: registers +26.5 / -22.7 ps at SS, +17.2 / -16.9 at FF, +20.5 / -19.4 at TT, branch means within 10.5 ps; tree stage +26.0 / -20.4 ps at SS | own check, r16 |
+| per-layer R and C against OpenRCX | within 5% on every signal layer | R within 0.1% on every layer; C within 1.3% on M3 to M6, which pass at two robust standard errors; **M2 C +3.8% with a robust standard error of 4.0%, and M7 (2.0 mm) C +8.8% with 6.6%: too little wire to judge** | own check, r16 (open) |
+| setup margin table | routed slack below each stage's estimate by no more than its margin | placement 86.2 ps worst drop (margin 190), tree 57.3 (170), global route 20.0 (120) | own check, r16 |
 | IR drop | at most 2% | 1.93% of VDD (13.5 mV), 1.42% of VSS | sign-off ir |
-| power | | 92.7 mW on the workload run at TT, 1.4 mW leakage | sign-off power |
-| SLVT share | at most 35% of cells | 3.3% | own check, r14 |
+| power | | 92.8 mW on the workload run at TT, 1.4 mW leakage | sign-off power |
+| SLVT share | at most 35% of cells | 3.2% | own check, r16 |
 | size | at most 1.5 times the planned 100,000 cells | passes | sign-off size |
 | scan | eight chains, shift at 100 MHz | all eight chains shift on the final netlist (2,617 shifts); no chain ends on a synchronizer's first stage | own check, sign-off crossings |
 | register comparison with the RTL | sign-off rtl | passes | sign-off rtl |
 | coverage | 90% of lines and branches | passes | sign-off coverage |
 | mutants | sign-off's bars | passes, four survivors (doc/verification.rst) | sign-off mutants |
-| four-state run after reset | no unknown control output | passes | own check, r14 |
+| four-state run after reset | no unknown control output | passes | own check, r16 |
 
 ## What is open
 
-The first two items are the project's own checks that fail on the released
-layout, and stand in `signoff/pending` with their figures. The others pass
+The first item is the project's own check that fails on the released
+layout, and stands in `signoff/pending` with its figures. The others pass
 their bars and are listed for what they leave to the next revision.
 
-- Clock tree. Routed, every register lies within 30 ps of core_clk's
-  mean, but the point queue's branch mean is 15.7 ps early at SS against
-  the plan's 15 ps. It read -8.1 ps on the tree's estimate, and its 88 um
-  feed came out faster once routed. Branches are set with whole delay
-  buffers of about 27 ps, which leaves little room for that drift. The
-  routed ECO now swaps a drifted branch's feed buffers toward the mean
-  (736f540); on a copy of r14's routed database that took the branch to
-  -8.1 ps with every branch and register within the limits at SS, FF and
-  TT. On the tree stage's own database a register reads +43.9 ps from the
-  mean, under one branch buffer that the tree builder had put 51 um from
-  its leaves to clear an SRAM. The tree stage moves such buffers since
-  64bff55. Run r15 (r14's placement, the tree of 64bff55, the ECO of
-  736f540) passes the clock skew check at SS, FF and TT on both the tree
-  stage's database (+27.3 ps at SS) and the routed layout (+20.6 / -22.2
-  ps, branches within 14.9 ps); see `runs/r15_tree_branch_eco.rst`. r15 is
-  not the released layout.
-- Layer RC. r14's stages estimated with figures from OpenRCX of r08. M5
-  now carries more wire and its capacitance reads 6.0% above the figure.
-  The figures have been taken again from r14's extraction, but no run has
-  used them yet. M2's figure rests on only 23 to 25 nets that keep 90% of
-  their wire on M2, and it moved from -2.9% (r14) to +6.9% (r15) on the
-  same figure, so the measurement needs a larger sample before M2 can be
-  held to 5%. M7 carries too little wire to judge.
+- Layer RC. The flow's per-layer R and C are fitted by least squares over
+  every routed signal net of r14 and checked the same way on r16. R lies
+  within 0.1% on every layer and C within 1.3% on M3 to M6 (M5 missed by
+  6.0% on release 1.0). M2's C reads +3.8%, but the fit's robust standard
+  error on M2 is 4.0%, so the check cannot tell whether it lies within 5%
+  and reports it as too little wire to judge: M2 carries 110 mm, mostly as
+  short hops on nets that also run on M3, and a fit by net separates the
+  two poorly. M7 carries only 2.0 mm (C +8.8%, error 6.6%). A measurement
+  from the extraction's own wire segments, layer by layer, was not tried.
 - Size. The synthesized netlist is about twice the specification's
   estimate, mostly storage in flops with enable multiplexers. Entry clock
   gates on the rest of the arrays would save about 25,600 cells (an
   estimate), and need a tier of small gated branches in the clock
   structure.
-- Margins. Setup closes at +5.2 ps and hold at +1.6 ps. The bank rotation
+- Margins. Setup closes at +7.3 ps and hold at +8.8 ps. The bank rotation
   costs read bandwidth, and factor8 (0.763) and edge32 (0.755) sit just
   above the 0.75 goal.
 - Scan enable. Repair builds scan_en's fan-out as buffer trees, and no
@@ -165,6 +154,9 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 | `make layout-checks-bad`, `make sim-checks-bad`, `make handoff-checks-bad` | each own check refusing its bad case |
 
 `build/` is not committed. `make` rebuilds every result from the committed
-files. Release 1.0 is rebuilt from a checkout of 87f2bd3 with the stage
-thread counts given in `runs/release_1.0.rst`, since the router and the
-repairs repeat exactly only at the same thread count.
+files. Release 1.1 is meant to be rebuilt from a checkout of a7a588e with
+the stage thread counts given in `runs/release_1.1.rst` (release 1.0 from
+87f2bd3, `runs/release_1.0.rst`), since the router and the repairs repeat
+exactly only at the same thread count. r16 itself was built in two parts,
+as said above, and no single clean build of a7a588e has yet been run to
+show that it gives the same layout.
