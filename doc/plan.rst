@@ -374,7 +374,7 @@ resistances stay the kit's. Its extraction rules hold none, so OpenRCX
 reads the same figures back from the database.
 
 The figures in ``flow/layer_rc.tcl`` are fitted on r14's routed database
-(the generator's log, run with this commit's scripts):
+(the generator's log at 44c24ce):
 
 ============  ===========  ============  ============  ====  ===========  ===========  ====
 layer         wire on r14  R kit         R r14         se    C kit        C r14        se
