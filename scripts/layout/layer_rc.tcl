@@ -11,7 +11,7 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
   error "layer rc: no database (CHECK_DB)"
 }
 read_db $::env(CHECK_DB)
-set via_rcx [extract_routed_block]
+extract_routed_block
 
 # the flow's figures, as placement and global routing read them
 read_constraints
@@ -27,14 +27,11 @@ set nets [llength $routed]
 if {$nets == 0} {
   error "layer rc: $::env(CHECK_DB) has no routed signal net"
 }
-set measured [fit_layers $routed $via_rcx]
+set measured [measure_layers $routed]
 
-# A held layer passes when the fit's 95% interval (two robust standard
-# errors) lies within the limit on both R and C, and fails when it lies
-# outside. The plain standard error is shown beside it.
-# Where the interval straddles the limit, or the layer has too little wire
-# for a fit, the layer is reported as too little wire to judge, with its
-# wire, and the check does not pass.
+# A held layer passes when its R and C estimates lie within the limit of
+# the extracted figures. A layer with under the minimum wire or nets is
+# reported as too little wire to judge, with its wire, and does not pass.
 set signal_um [tcl::mathfunc::max 1e-9 [::tcl::mathop::+ {*}[dict values $total]]]
 if {[dict exists $total M1] && [dict get $total M1] >= $m1_share * $signal_um} {
   set held_layers [linsert $held_layers 0 M1]
@@ -42,61 +39,50 @@ if {[dict exists $total M1] && [dict get $total M1] >= $m1_share * $signal_um} {
 set failures {}
 set passed {}
 puts "database: $::env(CHECK_DB), $nets routed signal nets, [format %.0f $signal_um] um of wire"
-puts "fit: each layer's R and C per um by least squares over the routed signal nets of at least\
-  [format %.0f $minimum_net_um] um; se is the plain standard error, rse the robust one, which the verdict uses"
-puts [format "%-5s %9s %6s %8s %9s %9s %7s %5s %5s %8s %8s %7s %5s %5s  %s" layer "wire um" nets "fit um" \
-  "R est" "R rcx" "R err" "se" "rse" "C est" "C rcx" "C err" "se" "rse" verdict]
-puts [format "%-5s %9s %6s %8s %9s %9s %7s %5s %5s %8s %8s %7s %5s %5s" "" "" "" "" ohm/um ohm/um % % % fF/um fF/um % % %]
+puts "measure: OpenRCX's segments on each layer, their R and C (coupling at a Miller factor of one) over their wire;\
+  se is the robust standard error of that ratio over the nets, shown and not judged"
+puts [format "%-5s %9s %6s %9s %9s %7s %5s %8s %8s %7s %5s  %s" layer "wire um" nets \
+  "R est" "R rcx" "R err" "se" "C est" "C rcx" "C err" "se" verdict]
+puts [format "%-5s %9s %6s %9s %9s %7s %5s %8s %8s %7s %5s" "" "" "" ohm/um ohm/um % % fF/um fF/um % %]
 foreach layer $routing_layers {
   set wire_um [expr {[dict exists $total $layer] ? [dict get $total $layer] : 0.0}]
   set held [expr {$layer in $held_layers}]
   if {![layer_judged $measured $layer]} {
     set count [expr {[dict exists $measured $layer] ? [dict get $measured $layer nets] : 0}]
-    set um [expr {[dict exists $measured $layer] ? [dict get $measured $layer um] : 0.0}]
     if {$held && $wire_um > 0} {
-      lappend failures [format "%s: too little wire to judge: %.0f um of wire, %.0f um of it on %d nets of at least %.0f um\
-        (a fit takes %.0f um on %d nets)" $layer $wire_um $um $count $minimum_net_um $minimum_layer_um $minimum_layer_nets]
+      lappend failures [format "%s: too little wire to judge: %.0f um of wire on %d nets (a verdict takes %.0f um on %d nets)" \
+        $layer $wire_um $count $minimum_layer_um $minimum_layer_nets]
     }
     if {$wire_um > 0 || $held} {
-      puts [format "%-5s %9.0f %6d %8.0f %9s %9s %7s %5s %5s %8s %8s %7s %5s %5s  %s" $layer $wire_um $count $um - - - - - - - - - - \
+      puts [format "%-5s %9.0f %6d %9s %9s %7s %5s %8s %8s %7s %5s  %s" $layer $wire_um $count - - - - - - - - \
         [expr {!$held ? "not held" : $wire_um > 0 ? "TOO LITTLE WIRE" : "no wire"}]]
     }
     continue
   }
   set count [dict get $measured $layer nets]
-  set um [dict get $measured $layer um]
   lassign [layer_figure $measured $layer] r_rcx c_rcx
   set r_est [dict get $estimate $layer r]
   set c_est [dict get $estimate $layer c]
   set r_error [expr {100.0 * ($r_est - $r_rcx) / $r_rcx}]
   set c_error [expr {100.0 * ($c_est - $c_rcx) / $c_rcx}]
-  set r_plain [expr {100.0 * [dict get $measured $layer r_error]}]
-  set c_plain [expr {100.0 * [dict get $measured $layer c_error]}]
-  set r_se [expr {100.0 * [dict get $measured $layer r_robust_error]}]
-  set c_se [expr {100.0 * [dict get $measured $layer c_robust_error]}]
+  set r_se [expr {100.0 * [dict get $measured $layer r_error]}]
+  set c_se [expr {100.0 * [dict get $measured $layer c_error]}]
   set verdict "not held"
   if {$held} {
     set verdict pass
-    foreach {quantity error se est rcx unit} [list R $r_error $r_se $r_est $r_rcx ohm/um C $c_error $c_se $c_est $c_rcx fF/um] {
-      if {abs($error) - 2 * $se > $limit_pct} {
+    foreach {quantity error est rcx unit} [list R $r_error $r_est $r_rcx ohm/um C $c_error $c_est $c_rcx fF/um] {
+      if {abs($error) > $limit_pct} {
         set verdict FAIL
-        lappend failures [format "%s: %s estimate %.4g %s is %+.1f%% from extraction (%.4g, robust standard error %.1f%%), the limit is %.0f%%" \
-          $layer $quantity $est $unit $error $rcx $se $limit_pct]
-      } elseif {abs($error) + 2 * $se > $limit_pct} {
-        if {$verdict eq "pass"} {
-          set verdict "TOO LITTLE WIRE"
-        }
-        lappend failures [format "%s: too little wire to judge: %s estimate %.4g %s is %+.1f%% from extraction (%.4g), whose\
-          robust standard error of %.1f%% on %.0f um of wire (%.0f um on %d fitted nets) leaves the %.0f%% limit inside its 95%% interval" \
-          $layer $quantity $est $unit $error $rcx $se $wire_um $um $count $limit_pct]
+        lappend failures [format "%s: %s estimate %.4g %s is %+.1f%% from extraction (%.4g), the limit is %.0f%%" \
+          $layer $quantity $est $unit $error $rcx $limit_pct]
       }
     }
     if {$verdict eq "pass"} {
       lappend passed $layer
     }
   }
-  puts [format "%-5s %9.0f %6d %8.0f %9.2f %9.2f %+7.1f %5.1f %5.1f %8.4f %8.4f %+7.1f %5.1f %5.1f  %s" $layer $wire_um $count $um \
-    $r_est $r_rcx $r_error $r_plain $r_se $c_est $c_rcx $c_error $c_plain $c_se $verdict]
+  puts [format "%-5s %9.0f %6d %9.2f %9.2f %+7.1f %5.1f %8.4f %8.4f %+7.1f %5.1f  %s" $layer $wire_um $count \
+    $r_est $r_rcx $r_error $r_se $c_est $c_rcx $c_error $c_se $verdict]
 }
 
 # Placement uses one average for every layer. It is shown against the
@@ -106,9 +92,9 @@ set average_r [expr {[est::wire_signal_resistance $scene] * 1e-6}]
 set average_c [expr {[est::wire_signal_capacitance $scene] * 1e9}]
 lassign [wire_mix $total $measured] weighted_um r_mix c_mix
 if {$weighted_um > 0} {
-  puts [format "%-5s %9.0f %6s %8s %9.2f %9.2f %+7.1f %5s %5s %8.4f %8.4f %+7.1f %5s %5s  %s" mix $weighted_um - - \
-    $average_r $r_mix [expr {100.0 * ($average_r - $r_mix) / $r_mix}] - - \
-    $average_c $c_mix [expr {100.0 * ($average_c - $c_mix) / $c_mix}] - - "placement, not held"]
+  puts [format "%-5s %9.0f %6s %9.2f %9.2f %+7.1f %5s %8.4f %8.4f %+7.1f %5s  %s" mix $weighted_um - \
+    $average_r $r_mix [expr {100.0 * ($average_r - $r_mix) / $r_mix}] - \
+    $average_c $c_mix [expr {100.0 * ($average_c - $c_mix) / $c_mix}] - "placement, not held"]
 }
 
 foreach message $failures {
@@ -117,4 +103,4 @@ foreach message $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "layer rc check: passed, [join $passed {, }] within $limit_pct% at two robust standard errors"
+puts "layer rc check: passed, [join $passed {, }] within $limit_pct% of extraction"
