@@ -17,7 +17,8 @@ export SDC_SHIFT := $(ROOT)/constraints/pemba_vsu_shift.sdc
 # one OpenROAD stage: name of its log, script
 define run_openroad
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	cd $(ROOT) && openroad -exit -no_init -no_splash -threads $(THREADS) -log $(LOG_DIR)/$(1).log $(2)
+	cd $(ROOT) && THREADS=$(call stage_threads,$(1)) openroad -exit -no_init -no_splash -threads $(call stage_threads,$(1)) \
+	  -log $(LOG_DIR)/$(1).log $(2)
 endef
 
 .PHONY: tech synth

@@ -3,6 +3,22 @@
 # machine
 export THREADS ?= 4
 
+# threads by layout stage
+# A stage repeats exactly only at the same thread count, so each is pinned
+# at the count that built the released layout. THREADS given on make's
+# command line overrides them all.
+THREADS_2_floorplan ?= 6
+THREADS_3_pdn ?= 6
+THREADS_4_place ?= 6
+THREADS_5_cts ?= 6
+THREADS_6_grt ?= 4
+THREADS_7_route ?= 12
+THREADS_7_eco ?= 8
+THREADS_7_eco_apply ?= 8
+THREADS_7_eco_route ?= 8
+THREADS_8_final ?= 8
+stage_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(or $(THREADS_$(1)),$(THREADS)))
+
 # kit and technology set-up
 # The first flavour gives the flops, ties, taps and clock tree. The
 # specification allows at most 35% SLVT cells.
