@@ -342,76 +342,74 @@ Layer RC
 
 Placement, the clock tree and global routing estimate wires with R and C
 per um taken from OpenRCX on a routed run of this block. The generator
-(``make layer-rc-generate LAYER_RC_RUN=r08 LAYER_RC_SOURCE_DB=...``)
+(``make layer-rc-generate LAYER_RC_RUN=rNN LAYER_RC_SOURCE_DB=...``)
 extracts the routed database with the kit's rules and writes
 ``flow/layer_rc.tcl``, which the flow's common set-up reads. It measures
-with the same procedures as the check. Every routed signal net with at
-least 10 um of wire enters a least-squares fit: its extracted C, coupling
-included, is taken as the sum over its layers of wire length times the
-layer's C per um, and its extracted R, less its vias at the extraction's
-resistance, likewise with R per um. This is how placement and global
-routing compose a net's estimate, so the fitted figures are those that
-bring the estimate of every net closest to the extraction. The fit also
-gives each figure's standard error. Every layer with wire on a fitted net
-is a term of the fit, so that no layer's wire is counted on another.
+with the same procedures as the check.
 
-The first generator measured only nets that keep 90% of their wire on one
-layer and took the rest off at the flow's own figures. That left M2, which
-mostly carries short hops between other layers, with 23 to 25 nets, and
-its figure moved 10% between r14 and r15 on nearly the same routing. With
-the fit, M2 rests on 13,440 nets of r14, and r14 and r15 agree within 1.2%
-on M2 to M6 (standard errors 0.03% to 1.3%).
+The extraction makes one RC segment for each wire shape and one for each
+via (``extract_parasitics -max_res 0 -no_merge_via_res``). By default
+OpenRCX merges segments up to 50 ohm and folds each via into the wire after
+it, so that a segment can span two layers. Each segment carries the id of
+its wire shape, and the measure puts it on that shape's layer, with the
+shape's length along the centre line. A layer's R per um is the sum of its
+segments' R over the sum of their wire, and its C per um likewise, each
+segment's coupling counted at a Miller factor of one, as the estimate
+counts it. These are the routed block's own figures, as the specification
+states the target, with no fit in them. The measure stops when a segment
+has no shape, or when the segments' sums miss the nets' total R or C by
+more than 0.1%. Beside each figure it gives the robust standard error of
+the ratio over the nets, which shows how far the figure rests on a few
+nets; it is not judged.
 
-A layer needs at least 20 fitted nets and 200 um of wire on them. With less
-it keeps the kit's figures, and the check reports it as too little wire to
+Three earlier measurements were replaced:
+
+- r08 and r14: only nets that keep 90% of their wire on one layer, with the
+  rest taken off at the flow's own figures. M2, which mostly carries short
+  hops between other layers, rested on 23 to 25 nets, and its figure moved
+  10% between r14 and r15 on nearly the same routing.
+- r16: a least-squares fit over every routed net of 10 um or more, each
+  net's R and C taken as its layers' wire times their figures. M2 shares
+  most of its nets with M3, so the fit separated the two poorly: M2's C
+  had a robust standard error of 4.0%, and the check, which then judged at
+  two such errors, could not give a 5% verdict on it. Measured by segment,
+  r16's M2 C is 0.1687 fF/um, where the fit gave 0.1602.
+
+A layer needs at least 20 nets and 200 um of routed wire. With less it
+keeps the kit's figures, and the check reports it as too little wire to
 judge if it is held. M1 carries no routed signal wire, because signals
 start on M2 (its kit capacitance is a placeholder of 1e-10 fF/um).
-Placement's single figure is the fitted layers weighted by their routed
+Placement's single figure is the measured layers weighted by their routed
 wire. The tree's figure weights the layers by the tree's own routed wire,
 because global routing gives the clock M4 and up, but the routed tree of
-r14 ran 25% of its wire on M2, 34% on M3, 23% on M4 and 15% on M5. The via
+r16 ran 25% of its wire on M2, 34% on M3, 23% on M4 and 15% on M5. The via
 resistances stay the kit's. Its extraction rules hold none, so OpenRCX
 reads the same figures back from the database.
 
-The figures in ``flow/layer_rc.tcl`` are fitted on r14's routed database
-(the generator's log at 44c24ce):
+The figures in ``flow/layer_rc.tcl`` are measured on r16's routed database
+(the generator's log at 0acc97a):
 
 ============  ===========  ============  ============  ====  ===========  ===========  ====
-layer         wire on r14  R kit         R r14         se    C kit        C r14        se
+layer         wire on r16  R kit         R r16         se    C kit        C r16        se
               (mm)         (ohm/um)      (ohm/um)      (%)   (fF/um)      (fF/um)      (%)
 ============  ===========  ============  ============  ====  ===========  ===========  ====
-M2            110.3        46.23         31.60         0.06  0.1845       0.1664       1.2
-M3            216.3        36.33         32.08         0.03  0.1540       0.1591       0.55
-M4            202.9        20.31         18.30         0.03  0.1894       0.1933       0.28
-M5            73.9         19.30         19.03         0.03  0.1716       0.1714       0.37
-M6            65.3         11.86         11.94         0.05  0.1761       0.1770       0.30
-M7            1.8          12.53         12.56         0.29  0.1470       0.1565       2.27
-placement     670.5        32.32         24.38         -     0.1733       0.1737       -
-clock tree    32.0         19.30 (M5)    26.23         -     0.1716 (M5)  0.1711       -
+M2            110.4        46.23         31.58         0.02  0.1845       0.1687       0.11
+M3            216.5        36.33         32.43         0.01  0.1540       0.1594       0.08
+M4            203.2        20.31         18.28         0.01  0.1894       0.1919       0.13
+M5            74.7         19.30         19.11         0.01  0.1716       0.1659       0.43
+M6            65.6         11.86         11.90         0.00  0.1761       0.1808       0.56
+M7            2.0          12.53         12.56         0.04  0.1470       0.1459       2.31
+placement     672.5        32.32         24.47         -     0.1733       0.1735       -
+clock tree    32.4         19.30 (M5)    26.30         -     0.1716 (M5)  0.1707       -
 ============  ===========  ============  ============  ====  ===========  ===========  ====
 
-Over every routed signal net of r14, these figures and the vias give 0.2%
-less R and 0.3% more C than the extraction. The 90% measurement's figures
-had given 7.9% less C on r08, since the short nets and those spread over
-several layers, which it left out, carry more capacitance per um.
-
-The check extracts ``7_route.odb`` before any of our figures are set and
-fits in the same way. Each of M2 to M7 must lie within 5% in R and in C,
-judged at two standard errors: a layer passes when its fitted figure
-with its 95% interval lies within 5% of the estimate, fails when the
-interval lies wholly outside, and is reported as too little wire to judge,
-with its wire length, when the interval straddles the limit. Such a layer
-is not a pass, and the check fails. The interval uses the robust
-(heteroscedasticity-consistent) standard error, which takes each net's own
-residual, since a long net's residual is larger than a short one's; the
-plain standard error, which the generator writes beside the figures,
-assumes one variance for all and on r14 to r16 was about a third of the
-robust one on M2 (1.2% against 3.8 to 4.7% on C). M2 shares most of its
-nets with M3 as short hops, so the fit separates the two less well than
-the wire length suggests, and its C moved from 0.1664 (r14) to 0.1644
-(r15) and 0.1602 fF/um (r16). M7 routes 1.8 to 2.0 mm, with a robust error
-of its C over 4%. M1 is held as well once signals run 1% of their wire on it.
-Placement's figure is shown beside the layers but not held.
+The check extracts ``7_route.odb`` in the same way before any of our
+figures are set. Each of M2 to M7 must lie within 5% of the extraction in
+R and in C; a layer under the minimum wire is reported as too little wire
+to judge, with its wire length, and does not pass. M1 is held as well once
+signals run 1% of their wire on it. Placement's figure is shown beside the
+layers but not held. On r16, built with the fitted figures, the check
+reads M7's C at +7.2% and fails; M2 to M6 lie within 2.1%.
 
 Setup margins
 ~~~~~~~~~~~~~
