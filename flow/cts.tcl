@@ -587,6 +587,39 @@ foreach clock {core_clk apb_clk} {
 }
 puts "cts: $delay_buffers delay buffers, $leaf_delays of them on $leaf_nets early leaves"
 
+# late leaves by threshold voltage swaps
+# A leaf far from the buffer above it still comes late. In r17's tree two
+# leaves of the point queue hung 97 um from their level-3 buffer, and their
+# registers read +35 ps from core_clk's mean at SS, against the skew
+# check's 30 ps. The buffer of a leaf whose mean lies more than
+# CTS_LEAF_SKEW_PS after its clock's mean is swapped to the next faster
+# threshold voltage. The swap keeps the footprint and nearly the input
+# load, so the level above does not slow down, as it did when late leaves
+# were given stronger buffers.
+estimate_parasitics -placement
+set late_swaps 0
+foreach clock {core_clk apb_clk} {
+  foreach {leaf_name offset} [leaf_offsets $clock] {
+    if {$offset <= $::env(CTS_LEAF_SKEW_PS)} {
+      continue
+    }
+    set driver [[[$block findNet $leaf_name] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[is_clock_gate $driver] || ![regexp {^(.*)_(L|R)$} $master -> base flavour]} {
+      continue
+    }
+    set faster ${base}_[expr {$flavour eq "R" ? "L" : "SL"}]
+    if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+      continue
+    }
+    replace_cell [$driver getName] $faster
+    incr late_swaps
+    puts [format "cts: late leaf %s at %+.1f ps: %s %s to %s" $leaf_name $offset [$driver getName] $master $faster]
+  }
+}
+estimate_parasitics -placement
+puts "cts: $late_swaps late leaf buffers swapped to a faster threshold voltage"
+
 # chains stitched again on the tree's branches
 source [file join [file dirname [info script]] scan_reorder.tcl]
 scan_reorder $report_dir/scan_chains.txt $report_dir/scan_chains_cts.txt
