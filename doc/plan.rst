@@ -229,8 +229,15 @@ measures again. Next it looks at each leaf net. Where a leaf's registers
 come more than 20 ps before their clock's mean, they move behind a copy of
 the leaf's buffer and as many delay buffers as the difference needs. Late
 leaves get no stronger buffer, because that loads the level above it and
-delays every leaf there. They are only brought in by moving a far branch
-buffer as above.
+delays every leaf there. Where a leaf's registers come more than 20 ps
+after the mean, its buffer is instead swapped to the next faster threshold
+voltage (LVT to SLVT), which keeps its size and nearly its input load.
+This catches a leaf that hangs far from a buffer that is not itself out of
+place: in r17's tree two leaves of the point queue at (102, 113) um hung
+from a level-3 buffer at (118, 31) um, whose other seven leaves lie near
+it, and their registers came +35 ps after core_clk's mean at the slow
+corner. Replayed on that tree, the step swapped 24 leaf buffers and left
+the latest register at +25.1 ps.
 
 We split the port registers' 30 ps (see Port registers below) between the
 branches and the leaves. Each branch's mean lies within 15 ps of its
