@@ -68,4 +68,7 @@ r16    44c24ce     ECO           +7.3       0.0        +8.8       n/a       0   
 r16    595faf1     ECO           failed     n/a        n/a        n/a       n/a     n/a         r16_layer_fit.rst
 r16    105ec77     ECO           +7.3       0.0        +8.8       n/a       0       22,502      r16_layer_fit.rst
 r16    105ec77     final         +7.3       0.0        +8.8       n/a       n/a     22,502      r16_layer_fit.rst
+r17    56087cb     placement     -1.6       -0.003     +23.9      0         n/a     20,511      r17_segment_measure.rst
+r17    56087cb     clock tree    -14.6      -0.046     +18.6      n/a       n/a     21,791      r17_segment_measure.rst
+r17    56087cb     global route  0.0        0.0        +15.2      0         n/a     22,489      r17_segment_measure.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
