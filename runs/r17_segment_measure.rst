@@ -1,9 +1,9 @@
 r17: layer figures measured by segment, clean build stopped at global route
 ==========================================================================
 
-r17 is the first build of Pemba-VSU from an empty checkout since release
-1.0: a clone of 56087cb with an empty ``build/``, built by ``make final``
-at the pinned stage threads. It carries the layer RC measure by segment
+r17 is a build of Pemba-VSU from an empty checkout: a clone of 56087cb
+with an empty ``build/``, built by ``make final`` at the pinned stage
+threads. It carries the layer RC measure by segment
 (0acc97a), the layer figures that it measured on r16 (90777b2) and the
 pinned stage threads (56087cb). The tree stage left registers past the
 clock skew check's limit, so the run was stopped once global route had
