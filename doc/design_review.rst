@@ -426,7 +426,8 @@ failing case and the fix at its cause. The two RTL changes of this review
        all 36 views, shift-mode hold included, before that run was cut off.
        r14 routed with +1.6 ps of hold in both modes and its full sign-off
        passed every view (SIGNOFF PASS); r16 (release 1.1) with +8.8 ps,
-       sign-off +8.75 ps
+       sign-off +8.75 ps; r18 (release 1.2) with +2.9 ps, sign-off
+       +2.90 ps
    * - S4
      - Placement and global route timed on the platform's per-layer R and C,
        which lay up to 56% above OpenRCX of the routed block (M2
@@ -446,8 +447,13 @@ failing case and the fix at its cause. The two RTL changes of this review
        r14 (44c24ce). On r16 the routed slack before the ECO was -3.9 ps
        (r14: -34.7 ps), the setup margin table's worst drops 86.2, 57.3 and
        20.0 ps, and M3 to M6 lie within 1.3%, but M2's C (+3.8%, robust
-       standard error 4.0%) and M7 (2.0 mm) cannot be judged to 5%, so
-       layer RC stays pending
+       standard error 4.0%) and M7 (2.0 mm) could not be judged to 5%.
+       The figures are now measured from OpenRCX's own segments, layer by
+       layer, with no fit (0acc97a), taken from r16 (90777b2). On r18, a
+       clean build of 86e10ae, M2 to M6 lie within 0.9% in R and C, but
+       M7's C reads -6.4%: it carries 1.8 mm on 249 nets, and its figure
+       moved 6.8% between r16 and r18. Layer RC stays pending after four
+       measurements
    * - S5
      - Sign-off's register comparison found 183 registers of the edge-share
        table whose next states differed and 126 unpaired, because
@@ -504,7 +510,11 @@ failing case and the fix at its cause. The two RTL changes of this review
        10.5 ps), after the routed ECO's branch step and a leaf step
        (105ec77) that swapped eleven leaf buffers of lane 1, whose late
        registers had read up to +32.6 ps at SS; the check is no longer
-       pending
+       pending. r17's tree put two point queue leaves at +35.2 ps at SS;
+       the tree stage now swaps late leaf buffers to a faster threshold
+       voltage (86e10ae), and r18 passes on the tree's database (+25.2 /
+       -21.0 ps at SS, +29.2 / -17.7 at FF) and routed (+26.9 / -22.7 ps
+       at SS, branches within 10.9 ps)
    * - S8
      - The utilization check judged the placed design, but the starting
        utilization is the floorplan's, on the scan-swapped netlist.
@@ -518,7 +528,7 @@ failing case and the fix at its cause. The two RTL changes of this review
      - medium
      - The full run records ``runs/signoff.csv`` with ``--record``.
      - sign-off record; recorded from the full runs of r08, r11, r13,
-       r14 (release 1.0) and r16 (release 1.1)
+       r14 (release 1.0), r16 (release 1.1) and r18 (release 1.2)
    * - S10
      - The functional SDC sources the sign-off tool's own helper by its
        installed path, so the SDC that chip integration receives does not
@@ -528,7 +538,7 @@ failing case and the fix at its cause. The two RTL changes of this review
        reference arrivals measured on the final layout and written as
        numbers, and refuses to write one that still calls the helper.
      - hand-off SDC check: in OpenSTA alone on the final netlist and SPEF
-       of r11, r14 (release 1.0) and r16 (release 1.1) the worst setup and hold
+       of r11, r14 (release 1.0), r16 (release 1.1) and r18 (release 1.2) the worst setup and hold
        slacks equal the flow's within 0.001 ps at SS and FF in both modes,
        and its bad case (budgets from the ideal edge) fails
 

@@ -80,13 +80,13 @@ M9 pins. The static IR drop inside the block is held to the 2% limit with
 the macros at their stated full-load power; the chip's own drop above M9
 comes on top and must be budgeted by the chip.
 
-On the signed-off layout (run r16, release 1.1, sign-off's static analysis
+On the signed-off layout (run r18, release 1.2, sign-off's static analysis
 with ideal supplies on the 13 M9 pin shapes of each rail) the block takes
 1.93% of VDD (13.5 mV, at ring bank 3's SRAM at (271.156, 73.008) um in
 the southeast leg) and 1.42% of VSS (9.93 mV). That leaves the chip
 almost nothing of a 2% budget counted from the block's pins, so the chip's
 grid above M9 needs its own budget. Total power on the workload run is
-92.8 mW at the typical corner, of which 59.2 mW is the ten SRAMs as the
+92.8 mW at the typical corner, of which 59.1 mW is the ten SRAMs as the
 kit's SRAM Liberty gives them (more than the 36 mW that the specification's
 3 mW for each 256x32 and 6 mW for each 256x128 add up to, so the drop above
 errs high), 9.4 mW the clock tree and 1.4 mW leakage.
@@ -110,8 +110,8 @@ Views
 
 ``make handoff`` builds the hand-off views from the final layout into
 ``build/handoff/`` and checks each of them against that layout. The figures
-below come from the final layout of run r16, which is signed off as release
-1.1 (commit a7a588e).
+below come from the final layout of run r18, which is signed off as release
+1.2 (commit 86e10ae).
 
 ====================================  ==================================================
 file                                  contents
@@ -162,7 +162,7 @@ The check reads the technology LEF and the abstract in OpenROAD, reports
 the macro's size, pins and obstructions, and fails if any shape lies in
 the notch or outside the box, if a signal pin is off the outline's edge, if
 the pin count differs from the final DEF, if a supply lacks its M8 or M9
-shape, or if a signal wire of the final DEF runs on M8 or M9. On r16 it
+shape, or if a signal wire of the final DEF runs on M8 or M9. On r18 it
 found none of the 765 signal pin shapes, 44 supply shapes and 992
 obstruction rectangles in the notch, and the obstructions covered the L on
 every layer from M1 to M7 but for the pin cut-outs.
@@ -205,25 +205,27 @@ The check reads each hand-off SDC with OpenSTA alone on the final netlist
 and SPEF, and compares its worst and total negative slack of setup and hold
 with the flow's own constraints read in OpenROAD on the final database
 after its SPEF, one corner a session, and in shift mode with scan_en held
-at the scan flops' enables as above. The tolerance is 0.1 ps, and on r16
+at the scan flops' enables as above. The tolerance is 0.1 ps, and on r18
 every figure agreed within 0.001 ps:
 
 =====  ======  ==============  ==============  ==============
 mode   corner  setup WNS (ps)  hold WNS (ps)   hold TNS (ps)
 =====  ======  ==============  ==============  ==============
-func   slow    +7.262          +36.872         0
-func   fast    +320.374        +8.750          0
-shift  slow    +5,411.446      +36.872         0
-shift  fast    +5,679.697      +8.750          0
+func   slow    +5.736          +37.790         0
+func   fast    +329.489        +2.895          0
+shift  slow    +5,410.398      +23.340         0
+shift  fast    +5,679.326      +2.895          0
 =====  ======  ==============  ==============  ==============
 
 Setup TNS is 0 everywhere. The final stage's own report, which reads the
-SPEF for each corner and the constraints after it, gives +5.2 ps of setup
-and +8.8 ps of hold in function mode, the worst of the two corners here.
-Sign-off's record of r16 reads +7.262 ps of setup and +8.750 ps of hold
+SPEF for each corner and the constraints after it, gives +5.7 ps of setup
+and +2.9 ps of hold in function mode, the worst of the two corners here.
+Sign-off's record of r18 reads +5.736 ps of setup and +2.895 ps of hold
 (function mode at FF, from ring bank 3's data into its SRAM), the same as
-the function-mode figures here. Its report gives +36.9 ps of hold in shift
-mode at SS, the same as the shift SDC's figure here.
+the function-mode figures here. Its report gives +21.6 ps of hold in shift
+mode at SS, from ``scan_in[6]`` into the triangle queue, 1.7 ps below the
+shift SDC's +23.3 ps here; on r16 the two agreed (+36.9 ps). The cause of
+that difference was not looked into.
 
 Timing views
 ~~~~~~~~~~~~
@@ -242,19 +244,19 @@ The view that ``write_timing_model`` writes leaves out the SDC's 5% derates,
 has one clock-to-output table per arc, taken from the late paths and used
 for hold too, and folds the clock latency into the reset inputs' arcs,
 where ``set_max_delay -ignore_clock_latency`` can't take it out again.
-Timed against the flat layout of r16 under the same constraints, it is
+Timed against the flat layout of r18 under the same constraints, it is
 optimistic on every slack but 64 output setup slacks of the APB outputs at
 the slow corner, which it reads up to 2.8 ps low:
 
 ==============  ====================  ====================
 port slacks     slow corner           fast corner
 ==============  ====================  ====================
-input setup     up to 43.0 ps         up to 23.7 ps
-input hold      up to 30.8 ps         up to 17.2 ps
-output setup    up to 28.9 ps         up to 17.6 ps
-output hold     327.7 ps              173.4 ps
+input setup     up to 41.7 ps         up to 22.9 ps
+input hold      up to 29.7 ps         up to 16.7 ps
+output setup    up to 27.2 ps         up to 16.8 ps
+output hold     319.7 ps              170.8 ps
                 (``patch_ready``)     (``patch_ready``)
-reset setup     363.3 ps              226.9 ps
+reset setup     342.4 ps              215.2 ps
 ==============  ====================  ====================
 
 We therefore set every margin of the view to the flat timing. Each input
@@ -276,14 +278,14 @@ again. In OpenSTA, for example::
 
 The reset inputs' constraints hold where the chip bounds the resets as the
 block does, with ``set_max_delay 1250 -ignore_clock_latency``. The clock
-pins' insertion delays in the views (core_clk 322 ps to 413 ps at the slow
-corner, 198 ps to 253 ps at the fast one) are ``write_timing_model``'s own,
+pins' insertion delays in the views (core_clk 308 ps to 389 ps at the slow
+corner, 191 ps to 250 ps at the fast one) are ``write_timing_model``'s own,
 without derates.
 
 The check times the views alone in a wrapper with the constraints that
 they were written from, and compares the setup and hold slack of every
 data port, for a rising and a falling transition, with the flat timing.
-The tolerance is 0.1 ps. On r16, 2,748 slacks were compared at each
+The tolerance is 0.1 ps. On r18, 2,748 slacks were compared at each
 corner, and the largest difference was 0.002 ps. The inputs and the clock
 ports are undriven here, so these slacks differ from sign-off's and serve
 only the comparison.
@@ -291,10 +293,10 @@ only the comparison.
 ==============  ==============================  ==============================
 worst path      slow corner (ps)                fast corner (ps)
 ==============  ==============================  ==============================
-input setup     +38.537, ``point_ready``        +317.673, ``point_ready``
-input hold      +59.890, ``apb_paddr[2]``       +16.442, ``patch_valid``
-output setup    +107.353, ``patch_ready``       +340.048, ``patch_ready``
-output hold     +68.523, ``point_data[143]``    +28.096, ``point_data[159]``
+input setup     +34.839, ``point_ready``        +326.722, ``point_ready``
+input hold      +60.040, ``apb_paddr[3]``       +19.301, ``patch_valid``
+output setup    +123.162, ``patch_ready``       +347.220, ``patch_ready``
+output hold     +73.518, ``point_data[11]``     +28.045, ``point_data[11]``
 ==============  ==============================  ==============================
 
 Not checked: the views at other loads and input transitions than the
@@ -308,9 +310,9 @@ Checks of the hand-off
 ``tests/cases``: an abstract with an obstruction in the notch
 (``abstract_bad``), an SDC whose budgets count from the ideal clock edge
 (``handoff_sdc_bad``), and ``write_timing_model``'s own view before its
-margins are set (``view_bad``). On r16 the abstract check found the added
-M5 obstruction in the notch, the SDC check read -313.5 ps of setup and
--296.7 ps of hold in function mode at the slow corner against the flow's
-+7.3 ps and +36.9 ps, and the view check found 2,747 of the 2,748 slacks
-at the slow corner out of tolerance, the worst by 363.3 ps (``core_rst_n``,
+margins are set (``view_bad``). On r18 the abstract check found the added
+M5 obstruction in the notch, the SDC check read -278.7 ps of setup and
+-274.9 ps of hold in function mode at the slow corner against the flow's
++5.7 ps and +37.8 ps, and the view check found 2,747 of the 2,748 slacks
+at the slow corner out of tolerance, the worst by 342.4 ps (``core_rst_n``,
 setup, falling).

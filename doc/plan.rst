@@ -416,7 +416,10 @@ R and in C; a layer under the minimum wire is reported as too little wire
 to judge, with its wire length, and does not pass. M1 is held as well once
 signals run 1% of their wire on it. Placement's figure is shown beside the
 layers but not held. On r16, built with the fitted figures, the check
-reads M7's C at +7.2% and fails; M2 to M6 lie within 2.1%.
+reads M7's C at +7.2% and fails; M2 to M6 lie within 2.1%. On r18, built
+with the figures measured on r16, M2 to M6 lie within 0.9%, and M7's C
+reads -6.4%: with 1.8 to 2.0 mm on about 250 nets, M7's figure moved 6.8%
+from one routing to the next.
 
 Setup margins
 ~~~~~~~~~~~~~

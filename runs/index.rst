@@ -71,4 +71,10 @@ r16    105ec77     final         +7.3       0.0        +8.8       n/a       n/a 
 r17    56087cb     placement     -1.6       -0.003     +23.9      0         n/a     20,511      r17_segment_measure.rst
 r17    56087cb     clock tree    -14.6      -0.046     +18.6      n/a       n/a     21,791      r17_segment_measure.rst
 r17    56087cb     global route  0.0        0.0        +15.2      0         n/a     22,489      r17_segment_measure.rst
+r18    86e10ae     placement     -1.6       -0.003     +23.9      0         n/a     20,511      r18_clean_build.rst
+r18    86e10ae     clock tree    -7.1       -0.010     +18.6      n/a       n/a     21,787      r18_clean_build.rst
+r18    86e10ae     global route  +0.7       0.0        +16.5      0         n/a     22,493      r18_clean_build.rst
+r18    86e10ae     detailed      -1.8       -0.006     +2.9       n/a       0       22,493      r18_clean_build.rst
+r18    86e10ae     ECO           +5.7       0.0        +2.9       n/a       0       22,493      r18_clean_build.rst
+r18    86e10ae     final         +5.7       0.0        +2.9       n/a       n/a     22,493      r18_clean_build.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

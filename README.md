@@ -8,23 +8,29 @@ edge are kept in an edge-share table, so the patch across that edge reuses
 their slots. The block is one flat level, `pemba_vsu`, on ASAP7 at 800 MHz,
 with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
-![routed layout, run r16: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
+![routed layout, run r18: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
 
-**Release 1.1** is the layout of run r16 at commit **a7a588e** (RTL frozen
-at bd77237). Its full sign-off run gave **SIGNOFF PASS**, with all 28
-applicable checks passing, and a second run against the release bars
-(`signoff run --release`) passed too (`runs/release_1.1.rst`); the figures
-are in `runs/signoff.csv`. Every project check passes on the same layout
-but one: the per-layer R and C that the flow estimates with lie within
-1.3% of the routed extraction on M3 to M6, but M2 and M7 cannot be judged
-to 5% (see What is open), so the closure is not complete. Release 1.1
-follows release 1.0 (run r14, 87f2bd3, `runs/release_1.0.rst`), on which
-the clock skew check failed and M5 missed the 5%.
+**Release 1.2** is the layout of run r18, built by `make final` and
+`make signoff` from a clean checkout of commit **86e10ae** (RTL frozen at
+bd77237), with an empty `build/` and the stage thread counts that
+`flow/settings.mk` pins. Its full sign-off run gave **SIGNOFF PASS**, with
+all 28 applicable checks passing, and a second run against the release
+bars (`signoff run --release`) passed too (`runs/release_1.2.rst`); the
+figures are in `runs/signoff.csv`. Every project check passes on the same
+layout but one: the per-layer R and C that the flow estimates with lie
+within 0.9% of the routed extraction on M2 to M6, but M7, which carries
+1.8 mm of wire, reads 6.4% low (see What is open), so the closure is not
+complete. `make signoff` therefore ends with an error, after sign-off has
+passed, on that check alone.
 
-r16's placement to detailed route ran at 44c24ce and its ECO and final at
-105ec77; the flow of both is a7a588e's but for the routed ECO's clock leaf
-step and its two settings in `flow/layout.mk`, which no stage before the
-ECO reads. a7a588e changes only the layer RC check after 105ec77.
+Release 1.2 follows release 1.1 (run r16, a7a588e, `runs/release_1.1.rst`),
+which was built in two parts and whose layer figures came from a
+least-squares fit. Since then the layer figures are measured from
+OpenRCX's own segments, the tree stage swaps late leaf buffers to a faster
+threshold voltage, and each layout stage runs at a pinned thread count, so
+that a plain `make` repeats the layout. Against release 1.1 the margins
+are thinner: setup +5.74 ps (was +7.26) and hold +2.90 ps (was +8.75), both
+in sign-off's record.
 
 Since the first frozen RTL (b35595f) the freeze was lifted once, at
 bd77237, for two review findings (doc/design_review.rst, S1 and S2):
@@ -53,41 +59,41 @@ review or a failing test.
 
 ## Targets and measured results
 
-Run r16 built the flow from placement on 44c24ce, with the ECO and final
-stage of 105ec77 (`make place`, `cts`, `grt`, `route`, `eco`, `final`;
-records in [runs/](runs/index.rst), this run in `runs/r16_layer_fit.rst`).
+Run r18 built the flow from synthesis to GDS on 86e10ae in a clean checkout
+(`make final`, then `make signoff`; records in [runs/](runs/index.rst),
+this run in `runs/r18_clean_build.rst`).
 Figures marked sign-off come from its full run on that final layout
 (`runs/signoff.csv`); the rest come from the flow's own reports and the
 project's own checks on the same layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement +1.3 ps (ideal clocks, clock gates 160 ps early); clock tree -2.1 ps; global route +0.3 ps; routed and extracted -3.9 ps, then +7.3 ps (TNS 0) after the ECO's 19 threshold-voltage swaps; sign-off setup passes in both modes at every corner (+7.26 ps) | r16, sign-off slack |
-| hold, every mode and corner | not negative | +8.8 ps at FF in both modes (ring bank 3's data into its SRAM); sign-off +8.75 ps | r16, sign-off slack |
-| placement stage | WNS no worse than -62 ps | +1.3 ps, TNS 0 | r16 |
+| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement -1.6 ps (ideal clocks, clock gates 160 ps early); clock tree -7.1 ps; global route +0.7 ps; routed and extracted -1.8 ps, then +5.7 ps (TNS 0) after the ECO's 4 threshold-voltage swaps; sign-off setup passes in both modes at every corner (+5.74 ps) | r18, sign-off slack |
+| hold, every mode and corner | not negative | +2.9 ps at FF in both modes (ring bank 3's data into its SRAM); sign-off +2.90 ps | r18, sign-off slack |
+| placement stage | WNS no worse than -62 ps | -1.6 ps, TNS -3 ps | r18 |
 | throughput, workload run | at least 0.75 triangles per lane per cycle | 0.954 (39,584 triangles in 13,838 cycles, 3 lanes); factor8 0.763, edge32 0.755 | sign-off bench and goals |
-| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs, by a fixed bank rotation | read check, r16 |
+| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs, by a fixed bank rotation | read check, r18 |
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
-| standard cells | about 50,000 (estimate) | 103,797 after synthesis; 119,020 after routing | sign-off, r16 |
-| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place; 52.42% placed, 57.50% routed | own check, r16 |
+| standard cells | about 50,000 (estimate) | 103,797 after synthesis; 118,920 after routing | sign-off, r18 |
+| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place; 52.42% placed, 57.48% routed | own check, r18 |
 | outline | 278.424 um by 192.24 um, the L | 53,524 um2 bounding box | sign-off goals |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, no violation after seven passes, 704.9 mm of wire (M7 2.1 mm), no open, short or rule violation | r16, sign-off routing |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, no violation after eight passes, 703.2 mm of wire (M7 1.8 mm), no open, short or rule violation | r18, sign-off routing |
 | DRC, LVS | clean | both pass | sign-off drc, lvs |
-| data slew and capacitance | at most 320 ps at every corner | worst 286.2 ps at SS | sign-off electrical |
-| register clock-pin slew | at most 60 ps at TT | 36.0 ps | sign-off clocks |
-| port-register skew | sign-off's bar | 25.0 ps at SS (bar 62.5 ps) | sign-off clocks |
-| clock tree, registers against core_clk's mean | within 30 ps, branch means within 15 ps (the plan) | routed: registers +26.5 / -22.7 ps at SS, +17.2 / -16.9 at FF, +20.5 / -19.4 at TT, branch means within 10.5 ps; tree stage +26.0 / -20.4 ps at SS | own check, r16 |
-| per-layer R and C against OpenRCX | within 5% on every signal layer | R within 0.1% on every layer; C within 1.3% on M3 to M6, which pass at two robust standard errors; **M2 C +3.8% with a robust standard error of 4.0%, and M7 (2.0 mm) C +8.8% with 6.6%: too little wire to judge** | own check, r16 (open) |
-| setup margin table | routed slack below each stage's estimate by no more than its margin | placement 86.2 ps worst drop (margin 190), tree 57.3 (170), global route 20.0 (120) | own check, r16 |
+| data slew and capacitance | at most 320 ps at every corner | worst 274.9 ps at SS | sign-off electrical |
+| register clock-pin slew | at most 60 ps at TT | 34.9 ps | sign-off clocks |
+| port-register skew | sign-off's bar | 23.6 ps at SS (bar 62.5 ps) | sign-off clocks |
+| clock tree, registers against core_clk's mean | within 30 ps, branch means within 15 ps (the plan) | routed: registers +26.9 / -22.7 ps at SS, +20.6 / -17.1 at FF, +20.3 / -19.1 at TT, branch means within 10.9 ps; tree stage +25.2 / -21.0 ps at SS, +29.2 / -17.7 at FF | own check, r18 |
+| per-layer R and C against OpenRCX | within 5% on every signal layer | measured from OpenRCX's segments: R within 0.1% on every layer, C within 0.9% on M2 to M6; **M7 (1.8 mm) C -6.4%** | own check, r18 (open) |
+| setup margin table | routed slack below each stage's estimate by no more than its margin | placement 60.9 ps worst drop (margin 190), tree 55.0 (170), global route 20.5 (120) | own check, r18 |
 | IR drop | at most 2% | 1.93% of VDD (13.5 mV), 1.42% of VSS | sign-off ir |
 | power | | 92.8 mW on the workload run at TT, 1.4 mW leakage | sign-off power |
-| SLVT share | at most 35% of cells | 3.2% | own check, r16 |
+| SLVT share | at most 35% of cells | 3.3% | own check, r18 |
 | size | at most 1.5 times the planned 100,000 cells | passes | sign-off size |
 | scan | eight chains, shift at 100 MHz | all eight chains shift on the final netlist (2,617 shifts); no chain ends on a synchronizer's first stage | own check, sign-off crossings |
 | register comparison with the RTL | sign-off rtl | passes | sign-off rtl |
 | coverage | 90% of lines and branches | passes | sign-off coverage |
 | mutants | sign-off's bars | passes, four survivors (doc/verification.rst) | sign-off mutants |
-| four-state run after reset | no unknown control output | passes | own check, r16 |
+| four-state run after reset | no unknown control output | passes | own check, r18 |
 
 ## What is open
 
@@ -95,21 +101,24 @@ The first item is the project's own check that fails on the released
 layout, and stands in `signoff/pending` with its figures. The others pass
 their bars and are listed for what they leave to the next revision.
 
-- Layer RC. The flow's per-layer R and C are fitted by least squares over
-  every routed signal net of r14 and checked the same way on r16. R lies
-  within 0.1% on every layer and C within 1.3% on M3 to M6 (M5 missed by
-  6.0% on release 1.0). M2's C reads +3.8%, but the fit's robust standard
-  error on M2 is 4.0%, so the check cannot tell whether it lies within 5%
-  and reports it as too little wire to judge: M2 carries 110 mm, mostly as
-  short hops on nets that also run on M3, and a fit by net separates the
-  two poorly. M7 carries only 2.0 mm (C +8.8%, error 6.6%). A measurement
-  from the extraction's own wire segments, layer by layer, was not tried.
+- Layer RC. The flow's per-layer R and C are measured from OpenRCX's own
+  segments, layer by layer, on r16's routed block, and checked the same
+  way on r18's. R lies within 0.1% on every layer and C within 0.9% on M2
+  to M6. M7 carries only 1.8 mm on 249 nets, and its C per um moved from
+  0.1459 fF/um on r16 to 0.1559 on r18 with nearly the same routing, so
+  the figure taken from r16 reads 6.4% low on r18, against 5%. This was the
+  fourth way of measuring the figures (before it: nets with 90% of their
+  wire on one layer, on r08 and r14, and a least-squares fit over whole
+  nets on r16), and the item stays open. Figures pooled over several
+  routed runs were not tried.
 - Size. The synthesized netlist is about twice the specification's
   estimate, mostly storage in flops with enable multiplexers. Entry clock
   gates on the rest of the arrays would save about 25,600 cells (an
   estimate), and need a tier of small gated branches in the clock
   structure.
-- Margins. Setup closes at +7.3 ps and hold at +8.8 ps. The bank rotation
+- Margins. Setup closes at +5.7 ps and hold at +2.9 ps (ring bank 3's
+  data into its SRAM at FF, whose timing model is typical only), both
+  thinner than in release 1.1 (+7.3 and +8.8 ps). The bank rotation
   costs read bandwidth, and factor8 (0.763) and edge32 (0.755) sit just
   above the 0.75 goal.
 - Scan enable. Repair builds scan_en's fan-out as buffer trees, and no
@@ -154,9 +163,11 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 | `make layout-checks-bad`, `make sim-checks-bad`, `make handoff-checks-bad` | each own check refusing its bad case |
 
 `build/` is not committed. `make` rebuilds every result from the committed
-files. Release 1.1 is meant to be rebuilt from a checkout of a7a588e with
-the stage thread counts given in `runs/release_1.1.rst` (release 1.0 from
-87f2bd3, `runs/release_1.0.rst`), since the router and the repairs repeat
-exactly only at the same thread count. r16 itself was built in two parts,
-as said above, and no single clean build of a7a588e has yet been run to
-show that it gives the same layout.
+files. Each layout stage runs at the thread count that `flow/settings.mk`
+pins for it (`THREADS_<stage>`), since the router and the repairs repeat
+exactly only at the same thread count; `THREADS=N` on the command line
+sets every stage instead. Release 1.2 is rebuilt by `make signoff` from a
+checkout of 86e10ae, as r18 was; r17 and r18, two clean builds, gave
+byte-identical synthesis and placement databases. Releases 1.1 (a7a588e)
+and 1.0 (87f2bd3) were built in stages at the thread counts given in their
+records.
