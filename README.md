@@ -167,7 +167,8 @@ files. Each layout stage runs at the thread count that `flow/settings.mk`
 pins for it (`THREADS_<stage>`), since the router and the repairs repeat
 exactly only at the same thread count; `THREADS=N` on the command line
 sets every stage instead. Release 1.2 is rebuilt by `make signoff` from a
-checkout of 86e10ae, as r18 was; r17 and r18, two clean builds, gave
+checkout of 86e10ae, as r18 was, or of the tag `pemba-vsu-1.2`, which adds
+only documents and records to it; r17 and r18, two clean builds, gave
 byte-identical synthesis and placement databases. Releases 1.1 (a7a588e)
 and 1.0 (87f2bd3) were built in stages at the thread counts given in their
 records.
