@@ -17,6 +17,7 @@ CLOCK_SKEW_ROUTED_SPEF ?= $(FLOW_DIR)/8_final.spef
 CLOCK_SKEW_CORNERS ?= slow fast typical
 LAYER_RC_DB ?= $(FLOW_DIR)/7_route.odb
 LAYER_RC_SOURCE_DB ?= $(FLOW_DIR)/7_route.odb
+LAYER_RC_DUMP_DIR ?= $(REPORT_DIR)/layer_rc_dumps
 SETUP_MARGIN_COUNT ?= 1000
 STAGE_SLACK_FLOW_DIR ?= $(FLOW_DIR)
 STAGE_SLACK_DIR ?= $(REPORT_DIR)/stage_slack
@@ -37,7 +38,7 @@ define expect_lines
 endef
 
 .PHONY: layout-checks layout-checks-bad slvt-check utilization-check port-clock-check \
-  clock-skew-check clock-skew-check-cts layer-rc-generate layer-rc-check setup-margin-check stage-slack \
+  clock-skew-check clock-skew-check-cts layer-rc-dump layer-rc-generate layer-rc-check setup-margin-check stage-slack \
   slvt-check-bad utilization-check-early utilization-check-bad port-clock-check-bad clock-skew-check-bad \
   layer-rc-check-bad setup-margin-check-bad
 
@@ -120,10 +121,18 @@ clock-skew-check-bad:
 	$(call expect_lines,$(LOG_DIR)/clock_skew_check_bad.log,$(LAYOUT_CASES)/clock_skew_bad/expected.txt)
 
 # layer R and C of the estimates against OpenRCX
-# The generator writes the flow's figures from a routed run, which must be named.
-layer-rc-generate:
-	@test -n "$(LAYER_RC_RUN)" || { echo "layer-rc-generate: name the run of $(LAYER_RC_SOURCE_DB) in LAYER_RC_RUN"; exit 1; }
+# The generator writes the flow's figures pooled over routed runs, each
+# dumped first under its name: make layer-rc-dump LAYER_RC_RUN=rNN
+# LAYER_RC_SOURCE_DB=.../7_route.odb for each, then make layer-rc-generate
+# LAYER_RC_RUNS="rNN rMM ...".
+layer-rc-dump:
+	@test -n "$(LAYER_RC_RUN)" || { echo "layer-rc-dump: name the run of $(LAYER_RC_SOURCE_DB) in LAYER_RC_RUN"; exit 1; }
 	$(call layout_check,CORNERS=slow LAYER_RC_SOURCE_DB=$(LAYER_RC_SOURCE_DB) LAYER_RC_RUN=$(LAYER_RC_RUN) \
+	  LAYER_RC_DUMP=$(LAYER_RC_DUMP_DIR)/$(LAYER_RC_RUN).txt,layer_rc_dump_$(LAYER_RC_RUN),layer_rc_dump.tcl)
+
+layer-rc-generate:
+	@test -n "$(LAYER_RC_RUNS)" || { echo "layer-rc-generate: name the dumped runs in LAYER_RC_RUNS"; exit 1; }
+	$(call layout_check,CORNERS=slow LAYER_RC_RUNS="$(LAYER_RC_RUNS)" LAYER_RC_DUMP_DIR=$(LAYER_RC_DUMP_DIR) \
 	  LAYER_RC_OUT=$(ROOT)/flow/layer_rc.tcl,layer_rc_generate,layer_rc_generate.tcl)
 
 layer-rc-check:
