@@ -48,7 +48,11 @@ export CTS_CLUSTER_DIAMETER ?= 20
 export CTS_BUFFER_DISTANCE ?= 60
 # Clock gates are found by master. A delay buffer adds 25 to 28 ps at the
 # slow corner ahead of a tree buffer, which sets how closely the branches
-# and leaves can be balanced.
+# and leaves can be balanced. A leaf whose mean lies more than
+# CTS_LEAF_SKEW_PS from its clock's mean is mended in the tree stage: a far
+# branch buffer is moved to its leaves, an early leaf's registers go behind
+# delay buffers, and a late leaf's buffer is swapped to a faster threshold
+# voltage.
 export CLOCK_GATE_MASTERS ?= ICGx*
 export CTS_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP_PS ?= 27
