@@ -348,11 +348,13 @@ Layer RC
 ~~~~~~~~
 
 Placement, the clock tree and global routing estimate wires with R and C
-per um taken from OpenRCX on a routed run of this block. The generator
-(``make layer-rc-generate LAYER_RC_RUN=rNN LAYER_RC_SOURCE_DB=...``)
-extracts the routed database with the kit's rules and writes
-``flow/layer_rc.tcl``, which the flow's common set-up reads. It measures
-with the same procedures as the check.
+per um taken from OpenRCX on routed runs of this block. The generator
+extracts each routed database with the kit's rules and dumps its segments
+net by net and layer by layer (``make layer-rc-dump LAYER_RC_RUN=rNN
+LAYER_RC_SOURCE_DB=...``), then pools the named runs and writes
+``flow/layer_rc.tcl`` (``make layer-rc-generate LAYER_RC_RUNS="rNN ..."``),
+which the flow's common set-up reads. It measures with the same procedures
+as the check.
 
 The extraction makes one RC segment for each wire shape and one for each
 via (``extract_parasitics -max_res 0 -no_merge_via_res``). By default
@@ -369,7 +371,7 @@ more than 0.1%. Beside each figure it gives the robust standard error of
 the ratio over the nets, which shows how far the figure rests on a few
 nets; it is not judged.
 
-Three earlier measurements were replaced:
+Four earlier measurements were replaced:
 
 - r08 and r14: only nets that keep 90% of their wire on one layer, with the
   rest taken off at the flow's own figures. M2, which mostly carries short
@@ -381,6 +383,7 @@ Three earlier measurements were replaced:
   had a robust standard error of 4.0%, and the check, which then judged at
   two such errors, could not give a 5% verdict on it. Measured by segment,
   r16's M2 C is 0.1687 fF/um, where the fit gave 0.1602.
+- r16 alone, by segment as above: r18, built with it, read M7's C at -6.4%.
 
 A layer needs at least 20 nets and 200 um of routed wire. With less it
 keeps the kit's figures, and the check reports it as too little wire to
@@ -393,22 +396,34 @@ r16 ran 25% of its wire on M2, 34% on M3, 23% on M4 and 15% on M5. The via
 resistances stay the kit's. Its extraction rules hold none, so OpenRCX
 reads the same figures back from the database.
 
-The figures in ``flow/layer_rc.tcl`` are measured on r16's routed database
-(the generator's log at 0acc97a):
+A layer's figure is pooled over the runs: the sums of its segments' R and
+C over all the runs, over the sum of their wire. M2 to M6 carry 65 to
+216 mm a run and read the same from run to run within 1.3%, but M7 carries
+about 2 mm on about 250 nets, and its C per um ranges over 7% from one
+routing to the next, so a figure from a single run can miss the next by
+the check's limit. The figures in ``flow/layer_rc.tcl`` are pooled over
+the routed databases of r14, r15, r16 and r18 (the generator's log at
+905688b; C in fF/um, wire in mm):
 
-============  ===========  ============  ============  ====  ===========  ===========  ====
-layer         wire on r16  R kit         R r16         se    C kit        C r16        se
-              (mm)         (ohm/um)      (ohm/um)      (%)   (fF/um)      (fF/um)      (%)
-============  ===========  ============  ============  ====  ===========  ===========  ====
-M2            110.4        46.23         31.58         0.02  0.1845       0.1687       0.11
-M3            216.5        36.33         32.43         0.01  0.1540       0.1594       0.08
-M4            203.2        20.31         18.28         0.01  0.1894       0.1919       0.13
-M5            74.7         19.30         19.11         0.01  0.1716       0.1659       0.43
-M6            65.6         11.86         11.90         0.00  0.1761       0.1808       0.56
-M7            2.0          12.53         12.56         0.04  0.1470       0.1459       2.31
-placement     672.5        32.32         24.47         -     0.1733       0.1735       -
-clock tree    32.4         19.30 (M5)    26.30         -     0.1716 (M5)  0.1707       -
-============  ===========  ============  ============  ====  ===========  ===========  ====
+============  ===========  ============  =======  =======  =======  =======  =======  ====
+layer         wire a run   R pooled      C r14    C r15    C r16    C r18    C pooled se
+              (mm)         (ohm/um)                                                  (%)
+============  ===========  ============  =======  =======  =======  =======  =======  ====
+M2            110          31.58         0.1688   0.1688   0.1687   0.1685   0.1687   0.05
+M3            216          32.43         0.1594   0.1592   0.1594   0.1592   0.1593   0.04
+M4            202          18.28         0.1917   0.1914   0.1919   0.1917   0.1917   0.06
+M5            74           19.11         0.1657   0.1657   0.1659   0.1660   0.1658   0.22
+M6            65           11.90         0.1787   0.1809   0.1808   0.1791   0.1799   0.28
+M7            1.8 to 2.0   12.56         0.1550   0.1564   0.1459   0.1559   0.1531   1.33
+placement     671          24.48         -        -        -        -        0.1733   -
+clock tree    32           26.36         -        -        -        -        0.1707   -
+============  ===========  ============  =======  =======  =======  =======  =======  ====
+
+The kit's figures, for comparison: R 46.23, 36.33, 20.31, 19.30, 11.86 and
+12.53 ohm/um and C 0.1845, 0.1540, 0.1894, 0.1716, 0.1761 and
+0.1470 fF/um on M2 to M7. The se is taken over every net of the four runs,
+so it does not show the spread from one routing to the next; the columns
+by run do.
 
 The check extracts ``7_route.odb`` in the same way before any of our
 figures are set. Each of M2 to M7 must lie within 5% of the extraction in

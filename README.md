@@ -157,7 +157,7 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 | `make read-check` | the bench built again with the ring-buffer read checker bound into the crossbar, over every bench run |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, stage by stage, into `build/flow/` |
 | `make model` | the Murphi models (outside CI) |
-| `make layer-rc-generate LAYER_RC_RUN=rNN`, `make stage-slack` | per-layer R and C from OpenRCX of a routed database into `flow/layer_rc.tcl`, and each stage's estimate timed again against the extraction (doc/flow.rst) |
+| `make layer-rc-dump LAYER_RC_RUN=rNN`, `make layer-rc-generate LAYER_RC_RUNS="rNN ..."`, `make stage-slack` | per-layer R and C from OpenRCX of routed databases, pooled over the named runs, into `flow/layer_rc.tcl`, and each stage's estimate timed again against the extraction (doc/flow.rst) |
 | `make signoff` | the flow to GDS, the full sign-off run, then the project's own checks (`make own-checks`) |
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, netlist, SPEF, LEF abstract, Liberty views at both corners, stand-alone SDC of each mode and corner), each checked against that layout (doc/integration.rst) |
 | `make layout-checks-bad`, `make sim-checks-bad`, `make handoff-checks-bad` | each own check refusing its bad case |
