@@ -77,4 +77,9 @@ r18    86e10ae     global route  +0.7       0.0        +16.5      0         n/a 
 r18    86e10ae     detailed      -1.8       -0.006     +2.9       n/a       0       22,493      r18_clean_build.rst
 r18    86e10ae     ECO           +5.7       0.0        +2.9       n/a       0       22,493      r18_clean_build.rst
 r18    86e10ae     final         +5.7       0.0        +2.9       n/a       n/a     22,493      r18_clean_build.rst
+r19    c5575e5     placement     -1.4       -0.002     +23.9      0         n/a     20,510      r19_pooled_four.rst
+r19    c5575e5     clock tree    -7.3       -0.009     +18.5      n/a       n/a     21,789      r19_pooled_four.rst
+r19    c5575e5     global route  +0.8       0.0        +15.2      0         n/a     22,479      r19_pooled_four.rst
+r19    c5575e5     detailed      -18.8      -0.196     +1.5       n/a       0       22,479      r19_pooled_four.rst
+r19    c5575e5     ECO           +7.9       0.0        +1.5       n/a       0       22,479      r19_pooled_four.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
