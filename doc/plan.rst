@@ -399,29 +399,31 @@ reads the same figures back from the database.
 A layer's figure is pooled over the runs: the sums of its segments' R and
 C over all the runs, over the sum of their wire. M2 to M6 carry 65 to
 216 mm a run and read the same from run to run within 1.3%, but M7 carries
-about 2 mm on about 250 nets, and its C per um ranges over 7% from one
-routing to the next, so a figure from a single run can miss the next by
-the check's limit. The figures in ``flow/layer_rc.tcl`` are pooled over
-the routed databases of r14, r15, r16 and r18 (the generator's log at
-905688b; C in fF/um, wire in mm):
+about 2 mm on about 250 nets, most of it in about 30 ring crossbar nets of
+20 to 85 um whose C per um ranges from 0.10 to 0.23 fF/um with their
+neighbours, so M7's figure ranges over 7% from one routing to the next and
+a figure from a single run can miss the next by the check's limit. The
+figures in ``flow/layer_rc.tcl`` are pooled over the routed databases of
+r14, r15, r16, r18 and r19 (the generator's log at 779282c; C in fF/um,
+wire in mm):
 
-============  ===========  ============  =======  =======  =======  =======  =======  ====
-layer         wire a run   R pooled      C r14    C r15    C r16    C r18    C pooled se
-              (mm)         (ohm/um)                                                  (%)
-============  ===========  ============  =======  =======  =======  =======  =======  ====
-M2            110          31.58         0.1688   0.1688   0.1687   0.1685   0.1687   0.05
-M3            216          32.43         0.1594   0.1592   0.1594   0.1592   0.1593   0.04
-M4            202          18.28         0.1917   0.1914   0.1919   0.1917   0.1917   0.06
-M5            74           19.11         0.1657   0.1657   0.1659   0.1660   0.1658   0.22
-M6            65           11.90         0.1787   0.1809   0.1808   0.1791   0.1799   0.28
-M7            1.8 to 2.0   12.56         0.1550   0.1564   0.1459   0.1559   0.1531   1.33
-placement     671          24.48         -        -        -        -        0.1733   -
-clock tree    32           26.36         -        -        -        -        0.1707   -
-============  ===========  ============  =======  =======  =======  =======  =======  ====
+============  ==========  ========  ========  ========  ========  ========  ========  ========  ====
+layer         wire a run  R pooled  C r14     C r15     C r16     C r18     C r19     C pooled  se
+              (mm)        (ohm/um)                                                              (%)
+============  ==========  ========  ========  ========  ========  ========  ========  ========  ====
+M2            110         31.58     0.1688    0.1688    0.1687    0.1685    0.1686    0.1687    0.04
+M3            216         32.43     0.1594    0.1592    0.1594    0.1592    0.1592    0.1593    0.04
+M4            202         18.28     0.1917    0.1914    0.1919    0.1917    0.1915    0.1916    0.06
+M5            74          19.11     0.1657    0.1657    0.1659    0.1660    0.1650    0.1657    0.2
+M6            65          11.90     0.1787    0.1809    0.1808    0.1791    0.1801    0.1799    0.25
+M7            1.8 to 2.0  12.56     0.1550    0.1564    0.1459    0.1559    0.1457    0.1517    1.16
+placement     671         24.48     -         -         -         -         -         0.1733    -
+clock tree    32          26.37     -         -         -         -         -         0.1706    -
+============  ==========  ========  ========  ========  ========  ========  ========  ========  ====
 
 The kit's figures, for comparison: R 46.23, 36.33, 20.31, 19.30, 11.86 and
 12.53 ohm/um and C 0.1845, 0.1540, 0.1894, 0.1716, 0.1761 and
-0.1470 fF/um on M2 to M7. The se is taken over every net of the four runs,
+0.1470 fF/um on M2 to M7. The se is taken over every net of the five runs,
 so it does not show the spread from one routing to the next; the columns
 by run do.
 
