@@ -82,4 +82,5 @@ r19    c5575e5     clock tree    -7.3       -0.009     +18.5      n/a       n/a 
 r19    c5575e5     global route  +0.8       0.0        +15.2      0         n/a     22,479      r19_pooled_four.rst
 r19    c5575e5     detailed      -18.8      -0.196     +1.5       n/a       0       22,479      r19_pooled_four.rst
 r19    c5575e5     ECO           +7.9       0.0        +1.5       n/a       0       22,479      r19_pooled_four.rst
+r19    c5575e5     final         +7.9       0.0        +1.5       n/a       n/a     22,479      r19_pooled_four.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

@@ -41,7 +41,7 @@ placement       -1.4       -0.002     +23.9      100,023  20,509.6
 tree            -7.3       -0.009     +18.5      115,462  21,788.9
 global          +0.8       0.0        +15.2      118,889  22,478.8
 routed          -18.8      -0.196     +1.5       118,889  22,478.8
-ECO             +7.9       0.0        +1.5       118,889  22,478.8
+ECO, final      +7.9       0.0        +1.5       118,889  22,478.8
 ==============  =========  =========  =========  =======  ==========
 
 The tree stage swapped 34 late leaf buffers to SLVT, as in r18. The clock
