@@ -432,6 +432,92 @@ if {$moved_buffers > 0} {
   estimate_parasitics -placement
 }
 
+# late leaves far from the buffer above them
+# The tree builder can hang a leaf under a buffer that serves leaves far
+# from it. In r20's tree two leaves of the point queue stood 82 um north
+# of their level-3 buffer, whose other seven leaves sit around it, and
+# their registers came +50 ps after core_clk's mean at SS before the late
+# leaf swap below and +41 ps after it. Moving that buffer to the centre of
+# its loads, as above, would not help, since the centre lies among the
+# seven. A late leaf whose buffer stands more than the buffer distance
+# from the buffer above it is fed, with the other such leaves of that
+# buffer, from a new copy of that buffer, placed on the way from its own
+# driver toward the far leaves' centre and as far from it as the buffer
+# it copies, so the far leaves see about the delay of the near ones.
+set far_copies 0
+foreach clock {core_clk apb_clk} {
+  set far {}
+  foreach {leaf_name offset} [leaf_offsets $clock] {
+    set output [[$block findNet $leaf_name] getFirstOutput]
+    if {$offset <= $::env(CTS_LEAF_SKEW_PS) || $output eq "NULL" || ![is_tree_buffer [$output getInst]]} {
+      continue
+    }
+    set leaf_buffer [$output getInst]
+    set upper_net [[buffer_input $leaf_buffer] getNet]
+    if {$upper_net eq "NULL" || [lsearch -exact $tree_nets [$upper_net getName]] >= 0 ||
+        [$upper_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set upper [[$upper_net getFirstOutput] getInst]
+    if {![is_tree_buffer $upper]} {
+      continue
+    }
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    lassign [$upper getLocation] upper_x upper_y
+    if {abs($leaf_x - $upper_x) + abs($leaf_y - $upper_y) > $buffer_distance} {
+      dict lappend far [$upper_net getName] $leaf_buffer
+    }
+  }
+  dict for {upper_name leaf_buffers} $far {
+    set upper_net [$block findNet $upper_name]
+    set upper [[$upper_net getFirstOutput] getInst]
+    # a buffer all of whose loads are far is left as it is
+    set loads 0
+    foreach iterm [$upper_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads <= [llength $leaf_buffers]} {
+      continue
+    }
+    set tap_net [[buffer_input $upper] getNet]
+    if {$tap_net eq "NULL" || [$tap_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach leaf_buffer $leaf_buffers {
+      lassign [$leaf_buffer getLocation] leaf_x leaf_y
+      set sum_x [expr {$sum_x + $leaf_x}]
+      set sum_y [expr {$sum_y + $leaf_y}]
+    }
+    set x [expr {$sum_x / [llength $leaf_buffers]}]
+    set y [expr {$sum_y / [llength $leaf_buffers]}]
+    lassign [[[$tap_net getFirstOutput] getInst] getLocation] tap_x tap_y
+    lassign [$upper getLocation] upper_x upper_y
+    set reach [expr {abs($upper_x - $tap_x) + abs($upper_y - $tap_y)}]
+    set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    set fraction [expr {min(1.0, double($reach) / max(1, $length))}]
+    set copy_net [new_clock_net ${upper_name}_far]
+    place_clock_buffer clock_far_copy[incr far_copies] [[$upper getMaster] getName] $tap_net $copy_net \
+      [expr {$tap_x + $fraction * ($x - $tap_x)}] [expr {$tap_y + $fraction * ($y - $tap_y)}]
+    foreach leaf_buffer $leaf_buffers {
+      set input [buffer_input $leaf_buffer]
+      $input disconnect
+      $input connect $copy_net
+    }
+    puts [format "cts: %d far leaves of %s (%s) fed from a copy of it, %.1f um from its driver" \
+      [llength $leaf_buffers] [$upper getName] [join [lmap leaf_buffer $leaf_buffers {$leaf_buffer getName}] {, }] \
+      [ord::dbu_to_microns [expr {int($fraction * $length)}]]]
+  }
+}
+if {$far_copies > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $far_copies copies for far leaves"
+
 # gated branches against the ungated one
 # The tree builder balances each listed net on its own, so a gate's branch
 # and the ungated registers differ by the gate, its feed and the depth of
