@@ -219,6 +219,20 @@ from below ring bank 5 into the channel between banks 6 and 7, among its
 nine leaves. Their registers had come up to 44 ps after core_clk's mean at
 the slow corner, and came at most 17 ps after it once the buffer was moved.
 
+A leaf can also hang far from a buffer that is itself in place. In r20's
+tree two leaves of the point queue at (102, 113) um hung from a level-3
+buffer at (118, 31) um, whose other seven leaves lie near it, so the
+centre of its loads was 17 um from it and the move above did not act;
+their registers came +50 ps after core_clk's mean at the slow corner
+(r17's and r19's trees had the same two leaves at +35 ps). A leaf more
+than 20 ps late whose buffer stands more than the buffer distance (60 um)
+from the buffer above it therefore moves, with that buffer's other such
+leaves, to a new copy of that buffer, placed on the way from its driver
+toward the far leaves and as far from the driver as the original. Replayed
+on r20's placement this made one copy, for those two leaves, and the
+clock skew check then passed on the tree at every corner (+20.7 ps worst
+at SS).
+
 The tree builder balances each net on its own, so a gated branch and the
 ungated registers differ by the gate, its feed and the depth of the two
 trees. After the trees are built the clock-tree stage measures the mean
@@ -232,12 +246,11 @@ leaves get no stronger buffer, because that loads the level above it and
 delays every leaf there. Where a leaf's registers come more than 20 ps
 after the mean, its buffer is instead swapped to the next faster threshold
 voltage (LVT to SLVT), which keeps its size and nearly its input load.
-This catches a leaf that hangs far from a buffer that is not itself out of
-place: in r17's tree two leaves of the point queue at (102, 113) um hung
-from a level-3 buffer at (118, 31) um, whose other seven leaves lie near
-it, and their registers came +35 ps after core_clk's mean at the slow
-corner. Replayed on that tree, the step swapped 24 leaf buffers and left
-the latest register at +25.1 ps.
+A swap takes about 10 ps off a leaf. In r17's tree the two far point
+queue leaves above came +35 ps after core_clk's mean at the slow corner,
+before the far-leaf copy existed; replayed on that tree, the step swapped
+24 leaf buffers and left the latest register at +25.1 ps. In r20's tree
+they came +50 ps, and the swap left them at +41 ps, which led to the copy.
 
 We split the port registers' 30 ps (see Port registers below) between the
 branches and the leaves. Each branch's mean lies within 15 ps of its
