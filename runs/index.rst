@@ -83,4 +83,7 @@ r19    c5575e5     global route  +0.8       0.0        +15.2      0         n/a 
 r19    c5575e5     detailed      -18.8      -0.196     +1.5       n/a       0       22,479      r19_pooled_four.rst
 r19    c5575e5     ECO           +7.9       0.0        +1.5       n/a       0       22,479      r19_pooled_four.rst
 r19    c5575e5     final         +7.9       0.0        +1.5       n/a       n/a     22,479      r19_pooled_four.rst
+r20    779282c     placement     -1.3       -0.002     +23.9      0         n/a     20,511      r20_far_leaves.rst
+r20    779282c     clock tree    -6.9       -0.021     +18.5      n/a       n/a     21,788      r20_far_leaves.rst
+r20    62d86e9     clock tree    -9.8       -0.036     +18.7      n/a       n/a     21,799      r20_far_leaves.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
