@@ -427,7 +427,7 @@ failing case and the fix at its cause. The two RTL changes of this review
        r14 routed with +1.6 ps of hold in both modes and its full sign-off
        passed every view (SIGNOFF PASS); r16 (release 1.1) with +8.8 ps,
        sign-off +8.75 ps; r18 (release 1.2) with +2.9 ps, sign-off
-       +2.90 ps
+       +2.90 ps; r21 (release 1.3) with +2.8 ps, sign-off +2.83 ps
    * - S4
      - Placement and global route timed on the platform's per-layer R and C,
        which lay up to 56% above OpenRCX of the routed block (M2
@@ -452,8 +452,12 @@ failing case and the fix at its cause. The two RTL changes of this review
        layer, with no fit (0acc97a), taken from r16 (90777b2). On r18, a
        clean build of 86e10ae, M2 to M6 lie within 0.9% in R and C, but
        M7's C reads -6.4%: it carries 1.8 mm on 249 nets, and its figure
-       moved 6.8% between r16 and r18. Layer RC stays pending after four
-       measurements
+       moved 6.8% between r16 and r18. The figures are now pooled over
+       several routed runs (dfb5abe): over r14, r15, r16 and r18, r19 read
+       M7 at +5.1%; over those and r19 (779282c), r21 (release 1.3, a
+       clean build of 62d86e9) lies within 0.7% of the extraction in R
+       and C on every signal layer, M7 (2.2 mm) at -0.1%, and the layer
+       RC check passes
    * - S5
      - Sign-off's register comparison found 183 registers of the edge-share
        table whose next states differed and 126 unpaired, because
@@ -514,7 +518,11 @@ failing case and the fix at its cause. The two RTL changes of this review
        the tree stage now swaps late leaf buffers to a faster threshold
        voltage (86e10ae), and r18 passes on the tree's database (+25.2 /
        -21.0 ps at SS, +29.2 / -17.7 at FF) and routed (+26.9 / -22.7 ps
-       at SS, branches within 10.9 ps)
+       at SS, branches within 10.9 ps). r20's tree put the same two leaves
+       82 um from their buffer at +40.6 ps after the swap; the tree stage
+       now feeds such far leaves from a copy of their buffer (62d86e9),
+       and r21 passes on the tree's database (+20.7 / -20.5 ps at SS,
+       +23.8 / -16.8 at FF) and routed (+26.3 / -22.4 ps at SS, branches within 11.8 ps)
    * - S8
      - The utilization check judged the placed design, but the starting
        utilization is the floorplan's, on the scan-swapped netlist.
@@ -528,7 +536,8 @@ failing case and the fix at its cause. The two RTL changes of this review
      - medium
      - The full run records ``runs/signoff.csv`` with ``--record``.
      - sign-off record; recorded from the full runs of r08, r11, r13,
-       r14 (release 1.0), r16 (release 1.1) and r18 (release 1.2)
+       r14 (release 1.0), r16 (release 1.1), r18 (release 1.2) and r21
+       (release 1.3)
    * - S10
      - The functional SDC sources the sign-off tool's own helper by its
        installed path, so the SDC that chip integration receives does not
@@ -538,7 +547,8 @@ failing case and the fix at its cause. The two RTL changes of this review
        reference arrivals measured on the final layout and written as
        numbers, and refuses to write one that still calls the helper.
      - hand-off SDC check: in OpenSTA alone on the final netlist and SPEF
-       of r11, r14 (release 1.0), r16 (release 1.1) and r18 (release 1.2) the worst setup and hold
+       of r11, r14 (release 1.0), r16 (release 1.1), r18 (release 1.2)
+       and r21 (release 1.3) the worst setup and hold
        slacks equal the flow's within 0.001 ps at SS and FF in both modes,
        and its bad case (budgets from the ideal edge) fails
 

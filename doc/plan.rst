@@ -449,7 +449,12 @@ layers but not held. On r16, built with the fitted figures, the check
 reads M7's C at +7.2% and fails; M2 to M6 lie within 2.1%. On r18, built
 with the figures measured on r16, M2 to M6 lie within 0.9%, and M7's C
 reads -6.4%: with 1.8 to 2.0 mm on about 250 nets, M7's figure moved 6.8%
-from one routing to the next.
+from one routing to the next. Pooled over r14, r15, r16 and r18, M7's C
+was 0.1531 fF/um, and r19, built with it, read +5.1% (0.1457 extracted):
+M7 came out as on r16, and r19 then joined the pool above. On r21
+(release 1.3), built with the five-run pool, every signal layer lies
+within 0.7% of the extraction in R and C, and M7 (2.2 mm on 262 nets) at
+-0.1%.
 
 Setup margins
 ~~~~~~~~~~~~~

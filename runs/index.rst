@@ -86,4 +86,10 @@ r19    c5575e5     final         +7.9       0.0        +1.5       n/a       n/a 
 r20    779282c     placement     -1.3       -0.002     +23.9      0         n/a     20,511      r20_far_leaves.rst
 r20    779282c     clock tree    -6.9       -0.021     +18.5      n/a       n/a     21,788      r20_far_leaves.rst
 r20    62d86e9     clock tree    -9.8       -0.036     +18.7      n/a       n/a     21,799      r20_far_leaves.rst
+r21    62d86e9     placement     -1.3       -0.002     +23.9      0         n/a     20,511      r21_far_leaf_copy.rst
+r21    62d86e9     clock tree    -9.8       -0.036     +18.7      n/a       n/a     21,799      r21_far_leaf_copy.rst
+r21    62d86e9     global route  +0.7       0.0        +15.5      0         n/a     22,493      r21_far_leaf_copy.rst
+r21    62d86e9     detailed      +1.5       0.0        +2.8       n/a       0       22,493      r21_far_leaf_copy.rst
+r21    62d86e9     ECO           +6.6       0.0        +2.8       n/a       0       22,493      r21_far_leaf_copy.rst
+r21    62d86e9     final         +6.6       0.0        +2.8       n/a       n/a     22,493      r21_far_leaf_copy.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
