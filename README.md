@@ -110,6 +110,11 @@ to the next revision.
   thinner than in release 1.1 (+7.3 and +8.8 ps). The bank rotation
   costs read bandwidth, and factor8 (0.763) and edge32 (0.755) sit just
   above the 0.75 goal.
+- Layer RC on M7. M7 carries about 2 mm a run, and its C per um spread
+  by 3.5% (one standard deviation) over the five routings pooled into the
+  flow's figure, so a later routing can land outside 5% again, as r19 did
+  (+5.1%). r21's own dump was not added to the pool, since that would
+  change the flow's inputs after the release.
 - Scan enable. Repair builds scan_en's fan-out as buffer trees, and no
   mode times scan_en, since every mode holds it constant.
 - Mutants. Four of the fifty survive within sign-off's bars; none is
