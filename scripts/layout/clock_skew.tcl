@@ -1,5 +1,6 @@
 # Clock insertion delay and skew per clock and per branch, one corner a run
 source [file join [file dirname [info script]] .. .. flow common.tcl]
+source [file join [file dirname [info script]] timed_layout.tcl]
 source [file join [file dirname [info script]] clock_branches.tcl]
 
 # A branch is the ungated registers of a clock or the registers behind one
@@ -9,44 +10,8 @@ set branch_limit_ps $::env(CLOCK_BRANCH_LIMIT_PS)
 set register_limit_ps $::env(CLOCK_REGISTER_LIMIT_PS)
 set clocks {core_clk apb_clk}
 
-if {[llength $::env(CORNERS)] != 1} {
-  error "clock skew: give exactly one corner in CORNERS, not '$::env(CORNERS)'"
-}
 set corner $::env(CORNERS)
-if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
-  error "clock skew: no database (CHECK_DB)"
-}
-read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
-read_constraints
-
-# parasitics
-# A routed database is timed on its extracted SPEF, which the final stage
-# writes. Estimates would hide the routed clock wires.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  if {![file exists $::env(CHECK_SPEF)]} {
-    error "clock skew: no SPEF at $::env(CHECK_SPEF)"
-  }
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
-} elseif {$routed} {
-  error "clock skew: $::env(CHECK_DB) is routed, so its extracted SPEF must be given (CHECK_SPEF)"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
-
-# A bad case edits the tree here.
-if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
-  source $::env(CHECK_EDIT)
-}
+set parasitics [read_timed_layout "clock skew"]
 
 set failures {}
 proc fail {message} {

@@ -1,5 +1,6 @@
 # Clock latency and skew at the port registers, one corner a run
 source [file join [file dirname [info script]] .. .. flow common.tcl]
+source [file join [file dirname [info script]] timed_layout.tcl]
 
 # Port budgets count from the clock's mean arrival over all its registers, so
 # a port register may sit no further than this from that mean.
@@ -7,44 +8,8 @@ set limit_ps 30.0
 set groups {patch patch_* credit credit_* point point_* tri tri_* apb apb_p*}
 set group_clock {patch core_clk credit core_clk point core_clk tri core_clk apb apb_clk}
 
-if {[llength $::env(CORNERS)] != 1} {
-  error "port clock: give exactly one corner in CORNERS, not '$::env(CORNERS)'"
-}
 set corner $::env(CORNERS)
-if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
-  error "port clock: no database (CHECK_DB)"
-}
-read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
-read_constraints
-
-# parasitics
-# A routed database is timed on its extracted SPEF, which the final stage
-# writes. Estimates would hide the routed clock wires.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  if {![file exists $::env(CHECK_SPEF)]} {
-    error "port clock: no SPEF at $::env(CHECK_SPEF)"
-  }
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
-} elseif {$routed} {
-  error "port clock: $::env(CHECK_DB) is routed, so its extracted SPEF must be given (CHECK_SPEF)"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
-
-# A bad case edits the timing here.
-if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
-  source $::env(CHECK_EDIT)
-}
+set parasitics [read_timed_layout "port clock"]
 report_worst_slack -max -digits 1
 
 # latency of a register's clock pin, late and midway between early and late
