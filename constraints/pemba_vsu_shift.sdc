@@ -16,9 +16,6 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# shift runs with scan_en high, function has its own constraints
-set_case_analysis 1 [get_ports scan_en]
-
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -27,6 +24,13 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
+
+# shift runs with scan_en high, function has its own constraints
+# The arrivals above are taken before scan_en is held. With every clock
+# gate's test enable at 1 OpenSTA passes no clock through the kit's gate,
+# so taken after it the mean would cover the ungated registers only, while
+# sign-off times every register.
+set_case_analysis 1 [get_ports scan_en]
 
 # chains 0 to 6 on core_clk
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -45,7 +45,7 @@ HANDOFF_RECORDS := $(foreach stem,$(basename $(notdir $(HANDOFF_SDCS))),$(HANDOF
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(DESIGN_TOP)_$(corner)_raw.lib $(HANDOFF_WORK)/flat_slacks_$(corner).txt \
   $(HANDOFF_WORK)/view_$(corner).sdc)
 
-.PHONY: handoff handoff-checks-bad abstract-check-bad sdc-check-bad view-check-bad
+.PHONY: handoff handoff-checks-bad abstract-check-bad arrivals-check-bad sdc-check-bad view-check-bad
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_RECORDS) $(HANDOFF_CHECKS)
 	@cat $(HANDOFF_CHECKS) | grep -E '^check (abstract|sdc|view):'
@@ -97,6 +97,18 @@ $(HANDOFF_WORK)/sdc_check_%.txt: $(HANDOFF_DIR)/sdc/$(DESIGN_TOP)_%.sdc $(HANDOF
 	  HANDOFF_NETLIST=$(FINAL_NETLIST) HANDOFF_SPEF=$(FINAL_SPEF),$(HANDOFF_SCRIPTS)/check_sdc.tcl,$@.log)
 	mv $@.log $@
 
+# The bad shift SDC holds scan_en before it takes its arrivals, so its
+# reference registers come from the ungated registers alone.
+ARRIVALS_BAD := $(HANDOFF_CASES)/arrivals_bad
+arrivals-check-bad: $(FINAL_DB) $(FINAL_SPEF)
+	mkdir -p $(HANDOFF_WORK) $(LOG_DIR)
+	grep -v '^set_case_analysis 1 \[get_ports scan_en\]$$' $(SDC_SHIFT) \
+	  | sed '/^source .*sdc\.tcl$$/i set_case_analysis 1 [get_ports scan_en]' > $(HANDOFF_WORK)/arrivals_bad.sdc
+	cd $(ROOT) && ! CORNERS=slow HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_WORK)/arrivals_bad.sdc HANDOFF_DB=$(FINAL_DB) \
+	  HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_OUT=$(HANDOFF_WORK)/arrivals_bad.txt \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) $(HANDOFF_SCRIPTS)/clock_arrivals.tcl > $(LOG_DIR)/arrivals_check_bad.log 2>&1
+	$(call expect_lines,$(LOG_DIR)/arrivals_check_bad.log,$(ARRIVALS_BAD)/expected.txt)
+
 # The bad SDC counts the budgets from the ideal clock edge, as one would if
 # the helper were only left out.
 SDC_BAD := $(HANDOFF_CASES)/handoff_sdc_bad
@@ -142,4 +154,4 @@ view-check-bad: $(HANDOFF_WORK)/$(DESIGN_TOP)_slow_raw.lib $(HANDOFF_WORK)/flat_
 	  sta -no_init -no_splash -exit $(HANDOFF_SCRIPTS)/time_view.tcl > $(LOG_DIR)/view_check_bad.log 2>&1
 	$(call expect_lines,$(LOG_DIR)/view_check_bad.log,$(VIEW_BAD)/expected.txt)
 
-handoff-checks-bad: abstract-check-bad sdc-check-bad view-check-bad
+handoff-checks-bad: abstract-check-bad arrivals-check-bad sdc-check-bad view-check-bad

@@ -23,20 +23,6 @@ proc ps {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
 
-# reference register of each clock
-# at_mean_arrival picks the same register that the SDC got, so it is asked
-# before anything of the SDC changes. OpenSTA counts an input or output
-# delay from that register's late arrival in setup and from its early
-# arrival in hold.
-set references {}
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-  set words [at_mean_arrival $clock]
-  if {[lsearch $words -reference_pin] < 0} {
-    error "clock arrivals: $clock has no reference register: $words"
-  }
-  dict set references $clock [list [lindex $words end] [format %.3f [mean_clock_arrival $clock]]]
-}
-
 # Shift mode is timed as the flow times it, with scan_en's constant moved
 # from its port to the scan flops' own enables. Held at the port, it holds
 # every clock gate's test enable at 1, and this STA then passes no clock
@@ -49,6 +35,30 @@ if {$mode eq "shift"} {
   }
   set_case_analysis 1 $enables
   puts "clock arrivals: scan_en held at [llength $enables] scan flop enables"
+}
+
+# reference register of each clock
+# The SDC took its arrivals with every register clocked, so they are asked
+# again only once shift mode's constant is off the clock gates, and each
+# answer must be the register the SDC got. OpenSTA counts an input or output
+# delay from that register's late arrival in setup and from its early
+# arrival in hold.
+set references {}
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set got [array names ::clock_arrival::chosen "$clock,*"]
+  if {[llength $got] != 1} {
+    error "clock arrivals: the SDC took [llength $got] reference registers for $clock"
+  }
+  set words [at_mean_arrival $clock]
+  if {[lsearch $words -reference_pin] < 0} {
+    error "clock arrivals: $clock has no reference register: $words"
+  }
+  set pin [lindex $words end]
+  set taken [string range [lindex $got 0] [string length "$clock,"] end]
+  if {[get_full_name $pin] ne $taken} {
+    error "clock arrivals: $clock now reaches [get_full_name $pin] nearest its mean, the SDC took $taken"
+  }
+  dict set references $clock [list $pin [format %.3f [mean_clock_arrival $clock]]]
 }
 
 # the flow's own slacks
