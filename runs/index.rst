@@ -92,4 +92,5 @@ r21    62d86e9     global route  +0.7       0.0        +15.5      0         n/a 
 r21    62d86e9     detailed      +1.5       0.0        +2.8       n/a       0       22,493      r21_far_leaf_copy.rst
 r21    62d86e9     ECO           +6.6       0.0        +2.8       n/a       0       22,493      r21_far_leaf_copy.rst
 r21    62d86e9     final         +6.6       0.0        +2.8       n/a       n/a     22,493      r21_far_leaf_copy.rst
+r22    4193d96     final         +6.6       0.0        +2.8       n/a       n/a     22,493      r22_plain_signoff.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

@@ -88,3 +88,12 @@ SRAM at FF, whose timing model is typical only). The routed block read
 (r18: four). The tree's worst register came 20.7 ps after core_clk's mean
 at SS and 23.8 ps at FF (r18: 25.2 and 29.2 ps). M7's capacitance, which
 r18 read 6.4% below the extraction, now reads 0.1% from it.
+
+Rebuilt by a plain make signoff
+-------------------------------
+
+Run r22 (``runs/r22_plain_signoff.rst``) ran ``make signoff`` alone in an
+empty clone of 4193d96, the tagged commit, in 2 h 28 min. Its databases
+from placement to the ECO, its final DEF and its netlist are byte for byte
+r21's, the recorded sign-off run gave SIGNOFF PASS with the same figures,
+and every own check passed, so ``make signoff`` ended with exit status 0.
