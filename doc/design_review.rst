@@ -427,7 +427,8 @@ failing case and the fix at its cause. The two RTL changes of this review
        r14 routed with +1.6 ps of hold in both modes and its full sign-off
        passed every view (SIGNOFF PASS); r16 (release 1.1) with +8.8 ps,
        sign-off +8.75 ps; r18 (release 1.2) with +2.9 ps, sign-off
-       +2.90 ps; r21 (release 1.3) with +2.8 ps, sign-off +2.83 ps
+       +2.90 ps; r21 (release 1.3) with +2.8 ps, sign-off +2.83 ps;
+       r23 (release 1.4) with +2.9 ps, sign-off +2.89 ps
    * - S4
      - Placement and global route timed on the platform's per-layer R and C,
        which lay up to 56% above OpenRCX of the routed block (M2
@@ -457,7 +458,7 @@ failing case and the fix at its cause. The two RTL changes of this review
        M7 at +5.1%; over those and r19 (779282c), r21 (release 1.3, a
        clean build of 62d86e9) lies within 0.7% of the extraction in R
        and C on every signal layer, M7 (2.2 mm) at -0.1%, and the layer
-       RC check passes
+       RC check passes; r23 (release 1.4) lies within 0.7%, M7 at +0.2%
    * - S5
      - Sign-off's register comparison found 183 registers of the edge-share
        table whose next states differed and 126 unpaired, because
@@ -522,7 +523,9 @@ failing case and the fix at its cause. The two RTL changes of this review
        82 um from their buffer at +40.6 ps after the swap; the tree stage
        now feeds such far leaves from a copy of their buffer (62d86e9),
        and r21 passes on the tree's database (+20.7 / -20.5 ps at SS,
-       +23.8 / -16.8 at FF) and routed (+26.3 / -22.4 ps at SS, branches within 11.8 ps)
+       +23.8 / -16.8 at FF) and routed (+26.3 / -22.4 ps at SS, branches within 11.8 ps);
+       r23 (release 1.4) passes on the tree's database as r21 and routed
+       (+25.3 / -22.2 ps at SS, branches within 11.1 ps)
    * - S8
      - The utilization check judged the placed design, but the starting
        utilization is the floorplan's, on the scan-swapped netlist.
@@ -536,8 +539,8 @@ failing case and the fix at its cause. The two RTL changes of this review
      - medium
      - The full run records ``runs/signoff.csv`` with ``--record``.
      - sign-off record; recorded from the full runs of r08, r11, r13,
-       r14 (release 1.0), r16 (release 1.1), r18 (release 1.2) and r21
-       (release 1.3)
+       r14 (release 1.0), r16 (release 1.1), r18 (release 1.2), r21
+       (release 1.3) and r23 (release 1.4)
    * - S10
      - The functional SDC sources the sign-off tool's own helper by its
        installed path, so the SDC that chip integration receives does not
@@ -547,10 +550,13 @@ failing case and the fix at its cause. The two RTL changes of this review
        reference arrivals measured on the final layout and written as
        numbers, and refuses to write one that still calls the helper.
      - hand-off SDC check: in OpenSTA alone on the final netlist and SPEF
-       of r11, r14 (release 1.0), r16 (release 1.1), r18 (release 1.2)
-       and r21 (release 1.3) the worst setup and hold
+       of r11, r14 (release 1.0), r16 (release 1.1), r18 (release 1.2),
+       r21 (release 1.3) and r23 (release 1.4) the worst setup and hold
        slacks equal the flow's within 0.001 ps at SS and FF in both modes,
-       and its bad case (budgets from the ideal edge) fails
+       and its bad case (budgets from the ideal edge) fails. From r23 the
+       shift SDC takes its arrivals before it holds ``scan_en``, so its
+       reference registers are sign-off's, and the arrivals script refuses
+       an SDC that holds it first (``arrivals_bad``)
 
 Review of the S1 and S2 designs
 -------------------------------

@@ -80,7 +80,7 @@ M9 pins. The static IR drop inside the block is held to the 2% limit with
 the macros at their stated full-load power; the chip's own drop above M9
 comes on top and must be budgeted by the chip.
 
-On the signed-off layout (run r21, release 1.3, sign-off's static analysis
+On the signed-off layout (run r23, release 1.4, sign-off's static analysis
 with ideal supplies on the 13 M9 pin shapes of each rail) the block takes
 1.93% of VDD (13.5 mV, at ring bank 3's SRAM at (271.156, 73.008) um in
 the southeast leg) and 1.42% of VSS (9.93 mV). That leaves the chip
@@ -110,8 +110,8 @@ Views
 
 ``make handoff`` builds the hand-off views from the final layout into
 ``build/handoff/`` and checks each of them against that layout. The figures
-below come from the final layout of run r21, which is signed off as release
-1.3 (commit 62d86e9).
+below come from the final layout of run r23, which is signed off as release
+1.4 (commit a13445b).
 
 ====================================  ==================================================
 file                                  contents
@@ -162,7 +162,7 @@ The check reads the technology LEF and the abstract in OpenROAD, reports
 the macro's size, pins and obstructions, and fails if any shape lies in
 the notch or outside the box, if a signal pin is off the outline's edge, if
 the pin count differs from the final DEF, if a supply lacks its M8 or M9
-shape, or if a signal wire of the final DEF runs on M8 or M9. On r21 it
+shape, or if a signal wire of the final DEF runs on M8 or M9. On r23 it
 found none of the 765 signal pin shapes, 44 supply shapes and 992
 obstruction rectangles in the notch, and the obstructions covered the L on
 every layer from M1 to M7 but for the pin cut-outs.
@@ -180,18 +180,21 @@ input delay and the early one to every ``-min``, and both are taken from
 the output delays. The arrivals differ by corner, so each mode has a file
 for each corner.
 
-=====  ======  ========  ==================================================================  ========  ========
-mode   corner  clock     reference register                                                  early     late
-=====  ======  ========  ==================================================================  ========  ========
-func   slow    core_clk  ``u_triangle_queue.storage[0][1240]_reg``                           343.0 ps  405.6 ps
-func   slow    apb_clk   ``apb_prdata[0]_reg``                                               112.1 ps  134.2 ps
-func   fast    core_clk  ``u_triangle_queue.g_slots[0].g_vertex[1].vertex[2]_reg``           211.1 ps  244.7 ps
-func   fast    apb_clk   ``core_ready_apb_reg``                                              67.4 ps   78.8 ps
-shift  slow    core_clk  ``u_ring_crossbar.g_bank[2].data[29]_reg``                          342.4 ps  402.5 ps
-shift  slow    apb_clk   ``u_config_sync.u_ready_sync.stage1_reg``                           112.3 ps  134.4 ps
-shift  fast    core_clk  ``u_ring_crossbar.g_bank[6].address[7]_reg``                        211.9 ps  244.6 ps
-shift  fast    apb_clk   ``counter_value[18]_reg``                                           67.8 ps   79.2 ps
-=====  ======  ========  ==================================================================  ========  ========
+=====  ======  ========  =======================================================  ========  ========
+mode   corner  clock     reference register                                       early     late
+=====  ======  ========  =======================================================  ========  ========
+func   slow    core_clk  ``g_lane[0].u_lane.u_point_generator.row_data[20]_reg``  342.2 ps  404.5 ps
+func   slow    apb_clk   ``apb_prdata[0]_reg``                                    112.1 ps  134.1 ps
+func   fast    core_clk  ``u_edge_unit.u_table.tag[56][9]_reg``                   210.5 ps  243.5 ps
+func   fast    apb_clk   ``core_ready_apb_reg``                                   67.3 ps   78.8 ps
+shift  slow    core_clk  ``g_lane[0].u_lane.u_point_generator.row_data[20]_reg``  342.2 ps  404.5 ps
+shift  slow    apb_clk   ``apb_prdata[0]_reg``                                    112.1 ps  134.1 ps
+shift  fast    core_clk  ``u_edge_unit.u_table.tag[56][9]_reg``                   210.5 ps  243.5 ps
+shift  fast    apb_clk   ``core_ready_apb_reg``                                   67.3 ps   78.8 ps
+=====  ======  ========  =======================================================  ========  ========
+
+Both modes take the same registers at a corner, as sign-off's sessions
+do, since the shift SDC takes its arrivals before it holds ``scan_en``.
 
 In shift mode the hand-off SDC holds scan_en's constant at the scan flops'
 own enables (the SE pin of every SDFH cell) instead of at its port, as the
@@ -205,32 +208,38 @@ The check reads each hand-off SDC with OpenSTA alone on the final netlist
 and SPEF, and compares its worst and total negative slack of setup and hold
 with the flow's own constraints read in OpenROAD on the final database
 after its SPEF, one corner a session, and in shift mode with scan_en held
-at the scan flops' enables as above. The tolerance is 0.1 ps, and on r21
+at the scan flops' enables as above. The tolerance is 0.1 ps, and on r23
 every figure agreed within 0.001 ps:
 
 =====  ======  ==============  ==============  ==============
 mode   corner  setup WNS (ps)  hold WNS (ps)   hold TNS (ps)
 =====  ======  ==============  ==============  ==============
-func   slow    +6.645          +30.919         0
-func   fast    +310.287        +2.829          0
-shift  slow    +5,410.206      +30.919         0
-shift  fast    +5,679.228      +2.829          0
+func   slow    +5.756          +30.468         0
+func   fast    +308.183        +2.892          0
+shift  slow    +5,410.681      +30.468         0
+shift  fast    +5,679.950      +2.892          0
 =====  ======  ==============  ==============  ==============
 
 Setup TNS is 0 everywhere. The final stage's own report, which reads the
-SPEF for each corner and the constraints after it, gives +6.6 ps of setup
-and +2.8 ps of hold in function mode, the worst of the two corners here.
-Sign-off's record of r21 reads +6.645 ps of setup and +2.829 ps of hold
+SPEF for each corner and the constraints after it, gives +5.8 ps of setup
+and +2.9 ps of hold in function mode, the worst of the two corners here.
+Sign-off's record of r23 reads +5.756 ps of setup and +2.892 ps of hold
 (function mode at FF, from ring bank 3's data into its SRAM), the same as
-the function-mode figures here, and +30.9 ps of hold in shift mode at SS,
-the same as the shift SDC's. On r18 the two shift-mode figures differed by
-1.7 ps (+21.6 ps at sign-off, +23.3 ps here, both from ``scan_in[6]``):
-the block's SDC picks its reference register in each timing session from
-that session's own arrivals, and sign-off's session of r18 picked
-``u_triangle_queue.storage[0][660]_reg``, reached 326.2 ps early, where
-the hand-off's session had picked a ring bank 6 register reached 327.9 ps early.
-Why the two sessions ranked the registers differently was not looked
-into.
+the function-mode figures here, and +30.5 ps of hold in shift mode at SS,
+the same as the shift SDC's.
+
+On r18 the two shift-mode figures differed by 1.7 ps (+21.6 ps at
+sign-off, +23.3 ps here, both from ``scan_in[6]``), because the shift SDC
+held ``scan_en`` at its port before it took its clock arrivals. OpenSTA
+passes no clock through the kit's gate while its test enable is held, so
+the flow's and the hand-off's sessions took the mean over the ungated
+registers and picked a ring bank 6 register, where sign-off, which times
+every register, picked ``u_triangle_queue.storage[0][660]_reg``. The
+shift SDC now takes its arrivals before it holds ``scan_en``. Each shift
+session then picks the same register as the function session of its
+corner, as sign-off's shift sessions did all along, and the arrivals
+script fails if the register it finds with the constant on the scan flops'
+enables is not the one the SDC took.
 
 Timing views
 ~~~~~~~~~~~~
@@ -249,7 +258,7 @@ The view that ``write_timing_model`` writes leaves out the SDC's 5% derates,
 has one clock-to-output table per arc, taken from the late paths and used
 for hold too, and folds the clock latency into the reset inputs' arcs,
 where ``set_max_delay -ignore_clock_latency`` can't take it out again.
-Timed against the flat layout of r21 under the same constraints, it is
+Timed against the flat layout of r21 (release 1.3) under the same constraints, it is
 optimistic on every slack but 64 output setup slacks of the APB outputs at
 the slow corner, which it reads up to 2.8 ps low:
 
@@ -284,24 +293,24 @@ again. In OpenSTA, for example::
 The reset inputs' constraints hold where the chip bounds the resets as the
 block does, with ``set_max_delay 1250 -ignore_clock_latency``. The clock
 pins' insertion delays in the views (core_clk 326 ps to 412 ps at the slow
-corner, 200 ps to 252 ps at the fast one) are ``write_timing_model``'s own,
-without derates.
+corner, 200 ps to 252 ps at the fast one, read on r21) are
+``write_timing_model``'s own, without derates.
 
 The check times the views alone in a wrapper with the constraints that
 they were written from, and compares the setup and hold slack of every
 data port, for a rising and a falling transition, with the flat timing.
-The tolerance is 0.1 ps. On r21, 2,748 slacks were compared at each
-corner, and the largest difference was 0.002 ps. The inputs and the clock
+The tolerance is 0.1 ps. On r23, 2,748 slacks were compared at each
+corner, and the largest difference was 0.001 ps. The inputs and the clock
 ports are undriven here, so these slacks differ from sign-off's and serve
 only the comparison.
 
 ==============  ==============================  ==============================
 worst path      slow corner (ps)                fast corner (ps)
 ==============  ==============================  ==============================
-input setup     +27.952, ``point_ready``        +307.550, ``point_ready``
-input hold      +59.648, ``apb_paddr[3]``       +17.281, ``patch_data[211]``
-output setup    +126.460, ``patch_ready``       +335.024, ``patch_ready``
-output hold     +75.882, ``point_data[142]``    +31.864, ``point_data[159]``
+input setup     +26.149, ``point_ready``        +305.448, ``point_ready``
+input hold      +60.337, ``patch_valid``        +17.382, ``patch_data[211]``
+output setup    +126.703, ``patch_ready``       +335.315, ``patch_ready``
+output hold     +75.552, ``point_data[142]``    +31.469, ``point_data[159]``
 ==============  ==============================  ==============================
 
 Not checked: the views at other loads and input transitions than the
@@ -313,11 +322,15 @@ Checks of the hand-off
 
 ``make handoff-checks-bad`` shows each check refusing a bad input from
 ``tests/cases``: an abstract with an obstruction in the notch
-(``abstract_bad``), an SDC whose budgets count from the ideal clock edge
-(``handoff_sdc_bad``), and ``write_timing_model``'s own view before its
-margins are set (``view_bad``). On r21 the abstract check found the added
-M5 obstruction in the notch, the SDC check read -294.9 ps of setup and
--292.9 ps of hold in function mode at the slow corner against the flow's
-+6.6 ps and +30.9 ps, and the view check found 2,747 of the 2,748 slacks
-at the slow corner out of tolerance, the worst by 357.4 ps (``core_rst_n``,
-setup, falling).
+(``abstract_bad``), a shift SDC that holds ``scan_en`` before it takes its
+arrivals (``arrivals_bad``), an SDC whose budgets count from the ideal
+clock edge (``handoff_sdc_bad``), and ``write_timing_model``'s own view
+before its margins are set (``view_bad``). On r23 the abstract check found
+the added M5 obstruction in the notch, the arrivals script stopped on
+apb_clk's register (the SDC had taken
+``u_config_sync.u_ready_sync.stage1_reg``, the ungated register nearest
+the mean, where every register gives ``apb_prdata[0]_reg``), the SDC
+check read -293.5 ps of setup and -292.8 ps of hold in function mode at
+the slow corner against the flow's +5.8 ps and +30.5 ps, and the view
+check's worst slack at the slow corner was out by 357.8 ps
+(``core_rst_n``, setup, falling).

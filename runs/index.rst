@@ -93,4 +93,10 @@ r21    62d86e9     detailed      +1.5       0.0        +2.8       n/a       0   
 r21    62d86e9     ECO           +6.6       0.0        +2.8       n/a       0       22,493      r21_far_leaf_copy.rst
 r21    62d86e9     final         +6.6       0.0        +2.8       n/a       n/a     22,493      r21_far_leaf_copy.rst
 r22    4193d96     final         +6.6       0.0        +2.8       n/a       n/a     22,493      r22_plain_signoff.rst
+r23    a13445b     placement     -1.3       -0.002     +23.9      0         n/a     20,511      r23_shift_reference.rst
+r23    a13445b     clock tree    -9.8       -0.036     +18.7      n/a       n/a     21,799      r23_shift_reference.rst
+r23    a13445b     global route  +0.5       0.0        +15.5      0         n/a     22,493      r23_shift_reference.rst
+r23    a13445b     detailed      +0.8       0.0        +2.9       n/a       0       22,493      r23_shift_reference.rst
+r23    a13445b     ECO           +5.8       0.0        +2.9       n/a       0       22,493      r23_shift_reference.rst
+r23    a13445b     final         +5.8       0.0        +2.9       n/a       n/a     22,493      r23_shift_reference.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
