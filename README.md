@@ -8,28 +8,32 @@ edge are kept in an edge-share table, so the patch across that edge reuses
 their slots. The block is one flat level, `pemba_vsu`, on ASAP7 at 800 MHz,
 with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
-![routed layout, run r21: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
+![routed layout, run r23: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
 
-**Release 1.3** is the layout of run r21, built by `make final` and
-`make -j4 signoff` from a clean checkout of commit **62d86e9** (RTL frozen
-at bd77237), with an empty `build/` and the stage thread counts that
+**Release 1.4** is the layout of run r23, built by `make grt` and then
+`make signoff` from a clean checkout of commit **a13445b** (RTL frozen at
+bd77237), with an empty `build/` and the stage thread counts that
 `flow/settings.mk` pins. Its full sign-off run gave **SIGNOFF PASS**, with
 all 28 applicable checks passing, and a second run against the release
-bars (`signoff run --release`) passed too, with all 19 recorded figures matching (`runs/release_1.3.rst`); the
-figures are in `runs/signoff.csv`. Every project check passes on the same
-layout, among them the per-layer R and C, which lie within 0.7% of the
-routed extraction on every signal layer, M7 included, and the clock skew
-on the tree's database and on the routed layout. `make -j4 signoff` ended
-without an error, so the closure is complete.
+bars (`signoff run --release`) passed too, with all 19 recorded figures
+matching (`runs/release_1.4.rst`); the figures are in `runs/signoff.csv`.
+Every project check passes on the same layout, among them the per-layer R
+and C, which lie within 0.7% of the routed extraction on every signal
+layer, and the clock skew on the tree's database and on the routed
+layout. `make signoff` ended without an error, so the closure is
+complete.
 
-Release 1.3 follows release 1.2 (run r18, 86e10ae, `runs/release_1.2.rst`),
-on which every project check passed but layer RC: M7's capacitance read
-6.4% below the extraction. Since then the per-layer R and C are pooled
-over five routed runs instead of taken from one, since M7 carries only
-about 2 mm and its figure ranged over 7% from one routing to the next, and
-the tree stage feeds late leaves that hang far from their buffer from a
-copy of it. Against release 1.2 setup is +6.65 ps (was +5.74) and hold
-+2.83 ps (was +2.90), both in sign-off's record.
+Release 1.4 follows release 1.3 (run r21, 62d86e9, `runs/release_1.3.rst`)
+and changes the shift constraints only. The shift SDC used to hold
+scan_en before it measured the clock arrivals that its port budgets count
+from. OpenSTA passes no clock through the kit's clock gate while its test
+enable is held, so the flow and the hand-off took their reference
+registers from the ungated registers alone, where sign-off takes them
+from every register. The arrivals are now taken first, and every session
+picks sign-off's registers. Against release 1.3 setup is +5.76 ps (was
++6.65) and hold +2.89 ps (was +2.83), both in sign-off's record. A plain
+`make signoff` in an empty clone of release 1.3's commit (run r22)
+rebuilt r21's layout byte for byte and passed again.
 
 Since the first frozen RTL (b35595f) the freeze was lifted once, at
 bd77237, for two review findings (doc/design_review.rst, S1 and S2):
@@ -58,41 +62,41 @@ review or a failing test.
 
 ## Targets and measured results
 
-Run r21 built the flow from synthesis to GDS on 62d86e9 in a clean checkout
-(`make final`, then `make -j4 signoff`; records in [runs/](runs/index.rst),
-this run in `runs/r21_far_leaf_copy.rst`).
+Run r23 built the flow from synthesis to GDS on a13445b in a clean checkout
+(`make grt`, then `make signoff`; records in [runs/](runs/index.rst), this
+run in `runs/r23_shift_reference.rst`).
 Figures marked sign-off come from its full run on that final layout
 (`runs/signoff.csv`); the rest come from the flow's own reports and the
 project's own checks on the same layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement -1.3 ps (ideal clocks, clock gates 160 ps early); clock tree -9.8 ps; global route +0.7 ps; routed and extracted +1.5 ps, then +6.6 ps (TNS 0) after the ECO's 3 threshold-voltage swaps; sign-off setup passes in both modes at every corner (+6.65 ps) | r21, sign-off slack |
-| hold, every mode and corner | not negative | +2.8 ps at FF in both modes (ring bank 3's data into its SRAM); sign-off +2.83 ps | r21, sign-off slack |
-| placement stage | WNS no worse than -62 ps | -1.3 ps, TNS -2 ps | r21 |
+| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement -1.3 ps (ideal clocks, clock gates 160 ps early); clock tree -9.8 ps; global route +0.5 ps; routed and extracted +0.8 ps, then +5.8 ps (TNS 0) after the ECO's 3 threshold-voltage swaps; sign-off setup passes in both modes at every corner (+5.76 ps) | r23, sign-off slack |
+| hold, every mode and corner | not negative | +2.9 ps at FF in both modes (ring bank 3's data into its SRAM); sign-off +2.89 ps | r23, sign-off slack |
+| placement stage | WNS no worse than -62 ps | -1.3 ps, TNS -2 ps | r23 |
 | throughput, workload run | at least 0.75 triangles per lane per cycle | 0.954 (39,584 triangles in 13,838 cycles, 3 lanes); factor8 0.763, edge32 0.755 | sign-off bench and goals |
-| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs, by a fixed bank rotation | read check, r21 |
+| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs, by a fixed bank rotation | read check, r23 |
 | lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
-| standard cells | about 50,000 (estimate) | 103,797 after synthesis; 118,998 after routing | sign-off, r21 |
-| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place; 52.41% placed, 57.48% routed | own check, r21 |
+| standard cells | about 50,000 (estimate) | 103,797 after synthesis; 118,994 after routing | sign-off, r23 |
+| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place; 52.41% placed, 57.48% routed | own check, r23 |
 | outline | 278.424 um by 192.24 um, the L | 53,524 um2 bounding box | sign-off goals |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, no violation after five passes, 703.8 mm of wire (M7 2.3 mm), no open, short or rule violation | r21, sign-off routing |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, no violation after five passes, 703.9 mm of wire (M7 2.3 mm), no open, short or rule violation | r23, sign-off routing |
 | DRC, LVS | clean | both pass | sign-off drc, lvs |
 | data slew and capacitance | at most 320 ps at every corner | worst 287.5 ps at SS | sign-off electrical |
 | register clock-pin slew | at most 60 ps at TT | 36.5 ps | sign-off clocks |
-| port-register skew | sign-off's bar | 19.7 ps at SS (bar 62.5 ps) | sign-off clocks |
-| clock tree, registers against core_clk's mean | within 30 ps, branch means within 15 ps (the plan) | routed: registers +26.3 / -22.4 ps at SS, +18.6 / -16.4 at FF, +21.5 / -17.5 at TT, branch means within 11.8 ps at SS; tree stage +20.7 / -20.5 ps at SS, +23.8 / -16.8 at FF, +21.7 / -17.0 at TT | own check, r21 |
-| per-layer R and C against OpenRCX | within 5% on every signal layer | figures pooled over five earlier routed runs, measured from OpenRCX's segments: R within 0.1% and C within 0.7% on M2 to M7 (M7, 2.2 mm: -0.1%) | own check, r21 |
-| setup margin table | routed slack below each stage's estimate by no more than its margin | placement 82.6 ps worst drop (margin 190), tree 50.6 (170), global route 53.1 (120) | own check, r21 |
+| port-register skew | sign-off's bar | 19.6 ps at SS (bar 62.5 ps) | sign-off clocks |
+| clock tree, registers against core_clk's mean | within 30 ps, branch means within 15 ps (the plan) | routed: registers +25.3 / -22.2 ps at SS, +18.1 / -15.7 at FF, +20.8 / -17.4 at TT, branch means within 11.1 ps at SS; tree stage +20.7 / -20.5 ps at SS, +23.8 / -16.8 at FF, +21.7 / -17.0 at TT | own check, r23 |
+| per-layer R and C against OpenRCX | within 5% on every signal layer | figures pooled over five earlier routed runs, measured from OpenRCX's segments: R within 0.1% and C within 0.7% on M2 to M7 (M7, 2.2 mm: +0.2%) | own check, r23 |
+| setup margin table | routed slack below each stage's estimate by no more than its margin | placement 80.2 ps worst drop (margin 190), tree 47.0 (170), global route 46.8 (120) | own check, r23 |
 | IR drop | at most 2% | 1.93% of VDD (13.5 mV), 1.42% of VSS | sign-off ir |
 | power | | 92.9 mW on the workload run at TT, 1.4 mW leakage | sign-off power |
-| SLVT share | at most 35% of cells | 3.3% (3,905 of 118,998 cells) | own check, r21 |
+| SLVT share | at most 35% of cells | 3.3% (3,907 of 118,994 cells) | own check, r23 |
 | size | at most 1.5 times the planned 100,000 cells | passes | sign-off size |
 | scan | eight chains, shift at 100 MHz | all eight chains shift on the final netlist (2,617 shifts); no chain ends on a synchronizer's first stage | own check, sign-off crossings |
 | register comparison with the RTL | sign-off rtl | passes | sign-off rtl |
 | coverage | 90% of lines and branches | passes | sign-off coverage |
 | mutants | sign-off's bars | passes, four survivors (doc/verification.rst) | sign-off mutants |
-| four-state run after reset | no unknown control output | passes | own check, r21 |
+| four-state run after reset | no unknown control output | passes | own check, r23 |
 
 ## What is open
 
@@ -105,7 +109,7 @@ to the next revision.
   gates on the rest of the arrays would save about 25,600 cells (an
   estimate), and need a tier of small gated branches in the clock
   structure.
-- Margins. Setup closes at +6.65 ps and hold at +2.83 ps (ring bank 3's
+- Margins. Setup closes at +5.76 ps and hold at +2.89 ps (ring bank 3's
   data into its SRAM at FF, whose timing model is typical only), both
   thinner than in release 1.1 (+7.3 and +8.8 ps). The bank rotation
   costs read bandwidth, and factor8 (0.763) and edge32 (0.755) sit just
@@ -113,8 +117,8 @@ to the next revision.
 - Layer RC on M7. M7 carries about 2 mm a run, and its C per um spread
   by 3.5% (one standard deviation) over the five routings pooled into the
   flow's figure, so a later routing can land outside 5% again, as r19 did
-  (+5.1%). r21's own dump was not added to the pool, since that would
-  change the flow's inputs after the release.
+  (+5.1%). The dumps of r21 and r23 were not added to the pool, since
+  that would change the flow's inputs after the release.
 - Scan enable. Repair builds scan_en's fan-out as buffer trees, and no
   mode times scan_en, since every mode holds it constant.
 - Mutants. Four of the fifty survive within sign-off's bars; none is
@@ -160,9 +164,10 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 files. Each layout stage runs at the thread count that `flow/settings.mk`
 pins for it (`THREADS_<stage>`), since the router and the repairs repeat
 exactly only at the same thread count; `THREADS=N` on the command line
-sets every stage instead. Release 1.3 is rebuilt by `make signoff` from a
-checkout of 62d86e9, as r21 was, or of the tag `pemba-vsu-1.3`, which adds
-only documents and records to it; r17 and r18, two clean builds of
+sets every stage instead. Release 1.4 is rebuilt by `make signoff` from a
+checkout of a13445b, as r23 was, or of the tag `pemba-vsu-1.4`, which adds
+only documents and records to it. Release 1.3 is rebuilt the same way from
+62d86e9 or the tag `pemba-vsu-1.3`, as r22 showed byte for byte; r17 and r18, two clean builds of
 commits that differ only in the tree stage, gave byte-identical synthesis
 and placement databases. Release 1.2 is rebuilt the same way from 86e10ae.
 Releases 1.1 (a7a588e) and 1.0 (87f2bd3) were built in stages at the
