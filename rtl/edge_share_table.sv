@@ -9,6 +9,7 @@ module edge_share_table
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  slot_code_t      slot_code,
   input  seq_t            next_seq,
   input  logic            clear,

@@ -9,6 +9,7 @@ module edge_unit
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  slot_code_t      slot_code,
   input  logic            task_valid,
   output logic            task_ready,
@@ -155,6 +156,7 @@ module edge_unit
   edge_share_table u_table (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .slot_code    (slot_code),
     .next_seq     (next_seq),
     .clear        (task_fire & task_patch.new_draw),

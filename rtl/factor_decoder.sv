@@ -10,6 +10,7 @@ module factor_decoder
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [255:0] in_data,

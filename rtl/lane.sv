@@ -4,6 +4,9 @@ module lane
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       core_clk,
+  input  logic                       clock_enable,
+  input  logic                       scan_en,
   output logic                       busy,
   input  logic                       gen_valid,
   output logic                       gen_ready,
@@ -43,6 +46,9 @@ module lane
   point_generator u_point_generator (
     .clk           (clk),
     .reset         (reset),
+    .core_clk      (core_clk),
+    .clock_enable  (clock_enable),
+    .scan_en       (scan_en),
     .busy          (generator_busy),
     .gen_valid     (gen_valid),
     .gen_ready     (gen_ready),
@@ -62,6 +68,9 @@ module lane
   stitcher u_stitcher (
     .clk            (clk),
     .reset          (reset),
+    .core_clk       (core_clk),
+    .clock_enable   (clock_enable),
+    .scan_en        (scan_en),
     .busy           (stitcher_busy),
     .stitch_valid   (stitch_valid),
     .stitch_ready   (stitch_ready),

@@ -150,6 +150,7 @@ module pemba_vsu
   factor_decoder u_factor_decoder (
     .clk       (core_clk),
     .reset     (core_reset),
+    .scan_en   (scan_en),
     .in_valid  (raw_valid),
     .in_ready  (raw_ready),
     .in_data   (raw_data),
@@ -198,6 +199,7 @@ module pemba_vsu
   ring_scheduler u_ring_scheduler (
     .clk              (core_clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .patch_valid      (decoded_valid),
     .patch_ready      (decoded_ready),
     .patch            (decoded),
@@ -260,6 +262,7 @@ module pemba_vsu
   edge_unit u_edge_unit (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .slot_code     (slot_code),
     .task_valid    (edge_task_valid),
     .task_ready    (edge_task_ready),
@@ -293,11 +296,14 @@ module pemba_vsu
   logic [LANES-1:0] lane_triangle_ready;
   logic [LANES-1:0] lane_busy;
   logic [LANES-1:0] lane_clk;
+  logic [LANES-1:0] lane_enable;
 
   for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane
+    assign lane_enable[lane_index] = lane_busy[lane_index] | gen_valid[lane_index] | stitch_valid[lane_index];
+
     vsu_clock_gate u_lane_clock_gate (
       .clk      (core_clk),
-      .enable   (lane_busy[lane_index] | gen_valid[lane_index] | stitch_valid[lane_index]),
+      .enable   (lane_enable[lane_index]),
       .reset    (core_reset),
       .scan_en  (scan_en),
       .gated_clk(lane_clk[lane_index])
@@ -306,6 +312,9 @@ module pemba_vsu
     lane u_lane (
       .clk            (lane_clk[lane_index]),
       .reset          (core_reset),
+      .core_clk       (core_clk),
+      .clock_enable   (lane_enable[lane_index]),
+      .scan_en        (scan_en),
       .busy           (lane_busy[lane_index]),
       .gen_valid      (gen_valid[lane_index]),
       .gen_ready      (gen_ready[lane_index]),
@@ -396,9 +405,14 @@ module pemba_vsu
     .out_ready     (point_entry_ready)
   );
 
+  logic point_enable;
+  logic triangle_enable;
+
+  assign point_enable = point_queue_busy | (|point_entry_valid);
+
   vsu_clock_gate u_point_clock_gate (
     .clk      (core_clk),
-    .enable   (point_queue_busy | (|point_entry_valid)),
+    .enable   (point_enable),
     .reset    (core_reset),
     .scan_en  (scan_en),
     .gated_clk(point_clk)
@@ -407,6 +421,9 @@ module pemba_vsu
   point_queue u_point_queue (
     .clk            (point_clk),
     .reset          (core_reset),
+    .core_clk       (core_clk),
+    .clock_enable   (point_enable),
+    .scan_en        (scan_en),
     .busy           (point_queue_busy),
     .in_valid       (point_entry_valid),
     .in_entry       (point_entry),
@@ -418,9 +435,11 @@ module pemba_vsu
     .transferred    (event_points)
   );
 
+  assign triangle_enable = triangle_queue_busy | (|lane_triangle_valid) | patch_done;
+
   vsu_clock_gate u_triangle_clock_gate (
     .clk      (core_clk),
-    .enable   (triangle_queue_busy | (|lane_triangle_valid) | patch_done),
+    .enable   (triangle_enable),
     .reset    (core_reset),
     .scan_en  (scan_en),
     .gated_clk(triangle_clk)
@@ -429,6 +448,9 @@ module pemba_vsu
   triangle_queue u_triangle_queue (
     .clk            (triangle_clk),
     .reset          (core_reset),
+    .core_clk       (core_clk),
+    .clock_enable   (triangle_enable),
+    .scan_en        (scan_en),
     .busy           (triangle_queue_busy),
     .slot_code      (slot_code),
     .in_valid       (lane_triangle_valid),

@@ -8,6 +8,9 @@ module point_generator
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          core_clk,
+  input  logic          clock_enable,
+  input  logic          scan_en,
   output logic          busy,
   input  logic          gen_valid,
   output logic          gen_ready,

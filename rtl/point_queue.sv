@@ -8,6 +8,9 @@ module point_queue
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            core_clk,
+  input  logic            clock_enable,
+  input  logic            scan_en,
   output logic            busy,
   input  logic [3:0]      in_valid,
   input  logic [3:0][47:0] in_entry,

@@ -11,6 +11,7 @@ module ring_scheduler
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        scan_en,
   input  logic                        patch_valid,
   output logic                        patch_ready,
   input  patch_t                      patch,

@@ -13,6 +13,9 @@ module stitcher
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       core_clk,
+  input  logic                       clock_enable,
+  input  logic                       scan_en,
   output logic                       busy,
   input  logic                       stitch_valid,
   output logic                       stitch_ready,

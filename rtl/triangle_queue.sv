@@ -10,6 +10,9 @@ module triangle_queue
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  core_clk,
+  input  logic                  clock_enable,
+  input  logic                  scan_en,
   output logic                  busy,
   input  slot_code_t            slot_code,
   input  logic [LANES-1:0]      in_valid,

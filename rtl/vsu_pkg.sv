@@ -114,4 +114,15 @@ package vsu_pkg;
     return (mirrored == index) ? distance : 16'h8000 - distance;
   endfunction
 
+  // Clock gate drive for a word of the given flops: the kit's ICGx1 to ICGx5
+  // and ICGx8DC (8), each loaded to about 50 ps of rise slew at TT
+  function automatic int gate_drive(int flops);
+    if (flops <= 10) return 1;
+    if (flops <= 20) return 2;
+    if (flops <= 28) return 3;
+    if (flops <= 36) return 4;
+    if (flops <= 44) return 5;
+    return 8;
+  endfunction
+
 endpackage

@@ -1,0 +1,46 @@
+// The kit's stronger clock gates behave as ICGx1, for the project's own simulations
+
+module ICGx2_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  ICGx1_ASAP7_75t_R u_model (.CLK, .ENA, .SE, .GCLK);
+endmodule
+
+module ICGx3_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  ICGx1_ASAP7_75t_R u_model (.CLK, .ENA, .SE, .GCLK);
+endmodule
+
+module ICGx4_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  ICGx1_ASAP7_75t_R u_model (.CLK, .ENA, .SE, .GCLK);
+endmodule
+
+module ICGx5_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  ICGx1_ASAP7_75t_R u_model (.CLK, .ENA, .SE, .GCLK);
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  ICGx1_ASAP7_75t_R u_model (.CLK, .ENA, .SE, .GCLK);
+endmodule
