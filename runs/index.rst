@@ -99,4 +99,5 @@ r23    a13445b     global route  +0.5       0.0        +15.5      0         n/a 
 r23    a13445b     detailed      +0.8       0.0        +2.9       n/a       0       22,493      r23_shift_reference.rst
 r23    a13445b     ECO           +5.8       0.0        +2.9       n/a       0       22,493      r23_shift_reference.rst
 r23    a13445b     final         +5.8       0.0        +2.9       n/a       n/a     22,493      r23_shift_reference.rst
+r24    a13445b     power         n/a        n/a        n/a        n/a       n/a     22,493      r24_power_baseline.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
