@@ -15,6 +15,10 @@ module vsu_clock_gate #(
 
   assign open_enable = enable | reset;
 
+  if (DRIVE < 1 || (DRIVE > 5 && DRIVE != 8)) begin : g_bad_drive
+    $error("vsu_clock_gate: no clock gate of drive %0d", DRIVE);
+  end
+
   if (DRIVE <= 1) begin : g_x1
     ICGx1_ASAP7_75t_R u_icg (.CLK(clk), .ENA(open_enable), .SE(scan_en), .GCLK(gated_clk));
   end else if (DRIVE == 2) begin : g_x2

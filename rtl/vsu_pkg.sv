@@ -115,14 +115,16 @@ package vsu_pkg;
   endfunction
 
   // Clock gate drive for a word of the given flops: the kit's ICGx1 to ICGx5
-  // and ICGx8DC (8), each loaded to about 50 ps of rise slew at TT
+  // and ICGx8DC (8), each loaded to about 50 ps of rise slew at TT. A word of
+  // more than 64 flops must be split, so it gets no drive (0).
   function automatic int gate_drive(int flops);
     if (flops <= 10) return 1;
     if (flops <= 20) return 2;
     if (flops <= 28) return 3;
     if (flops <= 36) return 4;
     if (flops <= 44) return 5;
-    return 8;
+    if (flops <= 64) return 8;
+    return 0;
   endfunction
 
 endpackage
