@@ -127,12 +127,15 @@ proc build_clock_structure {port centre} {
   set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 
   set gates {}
+  set entry_gates {}
   set registers {}
   foreach iterm [$port_net getITerms] {
-    if {[is_clock_gate [$iterm getInst]]} {
-      lappend gates [$iterm getInst]
-    } else {
+    if {![is_clock_gate [$iterm getInst]]} {
       lappend registers $iterm
+    } elseif {[is_entry_gate [$iterm getInst]]} {
+      lappend entry_gates [$iterm getInst]
+    } else {
+      lappend gates [$iterm getInst]
     }
   }
 
@@ -160,6 +163,27 @@ proc build_clock_structure {port centre} {
     $iterm connect $register_net
   }
   set tree_nets [list [$register_net getName]]
+
+  # entry gates at their words, on a tree of their own
+  # An entry gate drives one word's flops straight, with no tree below it.
+  # Its clock pins get their own net from the centre, so the balance below
+  # can move all entry gates ahead of the registers by the gates' delay.
+  if {[llength $entry_gates] > 0} {
+    set gate_net [new_clock_net ${port}_gates]
+    place_clock_buffer clock_gates_$port $master $net $gate_net {*}$centre
+    foreach gate $entry_gates {
+      lassign [sink_centre [[$gate getFirstOutput] getNet]] x y
+      $gate setLocation $x $y
+      foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] eq $port_net} {
+          $iterm disconnect
+          $iterm connect $gate_net
+        }
+      }
+    }
+    lappend tree_nets [$gate_net getName]
+    puts "cts: $port feeds [llength $entry_gates] entry gates from its centre"
+  }
 
   # clock gates at their sinks, each on its own feed from the centre
   foreach gate $gates {
@@ -529,6 +553,8 @@ proc branch_feed_pin {clock branch} {
   set block [ord::get_db_block]
   if {$branch eq $clock} {
     set inst [$block findInst clock_regs_$clock]
+  } elseif {$branch eq "entry gates"} {
+    set inst [$block findInst clock_gates_$clock]
   } else {
     set inst [$block findInst $branch]
   }
@@ -582,12 +608,39 @@ proc branch_delay_counts {figures step limit} {
   }
   return [list $best $best_cost]
 }
+# The entry gates share one feed, so their registers count as one branch
+# here, weighted by their number; each gate is trimmed on its own later.
+proc entry_gates_as_one {latencies} {
+  set block [ord::get_db_block]
+  set result {}
+  set count 0
+  set sum 0.0
+  set low inf
+  set high -inf
+  foreach {branch figure} $latencies {
+    set inst [$block findInst $branch]
+    if {$inst eq "NULL" || ![is_entry_gate $inst]} {
+      dict set result $branch $figure
+      continue
+    }
+    lassign $figure branch_count branch_mean branch_low branch_high
+    incr count $branch_count
+    set sum [expr {$sum + $branch_count * $branch_mean}]
+    set low [expr {min($low, $branch_low)}]
+    set high [expr {max($high, $branch_high)}]
+  }
+  if {$count > 0} {
+    dict set result "entry gates" [list $count [expr {$sum / $count}] $low $high]
+  }
+  return $result
+}
+
 set delay_buffers 0
 set step $::env(CTS_DELAY_STEP_PS)
 foreach clock {core_clk apb_clk} {
   set branch_of [clock_branches $clock]
   for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
-    set latencies [branch_latencies $clock $branch_of]
+    set latencies [entry_gates_as_one [branch_latencies $clock $branch_of]]
     set figures [lmap {branch figure} $latencies {lrange $figure 0 1}]
     set means [lmap figure $figures {lindex $figure 1}]
     set limit [expr {min(4, int(ceil(([tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]) / $step)) + 1)}]
@@ -705,6 +758,110 @@ foreach clock {core_clk apb_clk} {
 }
 estimate_parasitics -placement
 puts "cts: $late_swaps late leaf buffers swapped to a faster threshold voltage"
+
+# entry gates against their clock's mean
+# The balance above sets the entry gates' registers on the clock's mean as a
+# group, but each gate's delay follows its own load, so each is trimmed
+# alone. A gate whose registers lie more than ENTRY_GATE_TRIM_PS from the
+# mean at the slow corner tries every drive of the kit's gate that can still
+# carry its flops (see gate_drive in the RTL package) in every threshold
+# voltage, and keeps the one that lands its registers nearest the mean.
+# A gate still early by more than half a delay step gets a delay buffer at
+# its clock pin.
+proc gate_masters {flops} {
+  set drives {x1 x2 x3 x4 x5 x8DC}
+  set least [expr {$flops <= 10 ? 0 : $flops <= 20 ? 1 : $flops <= 28 ? 2 : $flops <= 36 ? 3 : $flops <= 44 ? 4 : 5}]
+  set masters {}
+  foreach drive [lrange $drives $least end] {
+    foreach flavour {R L SL} {
+      set name ICG${drive}_ASAP7_75t_$flavour
+      # the kit bars its clock gates from repair, not from this choice
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        lappend masters $name
+      }
+    }
+  }
+  return $masters
+}
+
+proc gate_offset {gate pins mean} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins] - $mean}]
+}
+
+set trimmed 0
+set trim_delays 0
+set clock_pin_of {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  dict set clock_pin_of [[sta::sta_to_db_inst [$pin instance]] getName] $pin
+}
+sta::find_timing
+set arrivals {}
+dict for {name pin} $clock_pin_of {
+  lappend arrivals [clock_arrival $pin]
+}
+set clock_mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+set entry_gates [lsort [lmap inst [$block getInsts] {expr {[is_entry_gate $inst] ? $inst : [continue]}}]]
+set worst_before 0.0
+set worst_after 0.0
+foreach gate $entry_gates {
+  set pins {}
+  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $clock_pin_of [[$iterm getInst] getName]]} {
+      lappend pins [dict get $clock_pin_of [[$iterm getInst] getName]]
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set offset [gate_offset $gate $pins $clock_mean]
+  set worst_before [expr {max($worst_before, abs($offset))}]
+  if {abs($offset) > $::env(ENTRY_GATE_TRIM_PS)} {
+    set best [[$gate getMaster] getName]
+    set best_offset $offset
+    foreach master [gate_masters [llength $pins]] {
+      if {$master eq [[$gate getMaster] getName]} {
+        continue
+      }
+      replace_cell [$gate getName] $master
+      set trial [gate_offset $gate $pins $clock_mean]
+      if {abs($trial) < abs($best_offset) - 0.5} {
+        set best $master
+        set best_offset $trial
+      }
+    }
+    if {$best ne [[$gate getMaster] getName]} {
+      replace_cell [$gate getName] $best
+    }
+    if {$best_offset < -$step / 2.0} {
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set input [$iterm getNet]
+          set output [new_clock_net [$gate getName]_delay]
+          $iterm disconnect
+          $iterm connect $output
+          lassign [$gate getLocation] x y
+          place_clock_buffer clock_delay[incr delay_buffers]_core_clk $::env(CTS_DELAY_BUFFER) $input $output $x $y
+          incr trim_delays
+        }
+      }
+      set best_offset [gate_offset $gate $pins $clock_mean]
+    }
+    incr trimmed
+    puts [format "cts: entry gate %s at %+.1f ps, now %s at %+.1f ps" [$gate getName] $offset $best $best_offset]
+    set offset $best_offset
+  }
+  set worst_after [expr {max($worst_after, abs($offset))}]
+}
+puts [format "cts: %d entry gates, %d trimmed (%d delay buffers), worst %.1f ps from the mean before and %.1f ps after" \
+  [llength $entry_gates] $trimmed $trim_delays $worst_before $worst_after]
+if {$trim_delays > 0} {
+  detailed_placement
+}
+estimate_parasitics -placement
 
 # chains stitched again on the tree's branches
 source [file join [file dirname [info script]] scan_reorder.tcl]

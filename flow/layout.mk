@@ -32,6 +32,7 @@ export ROUTING_LAYER_ADJUSTMENT ?= 0.15
 export PLACE_SETUP_MARGIN_PS ?= 0
 export PLACE_MAX_FANOUT ?= 32
 export PLACE_GATE_ADVANCE_PS ?= 160
+export PLACE_ENTRY_GATE_ADVANCE_PS ?= 40
 export ENDPOINT_COUNT ?= 100000
 export CLOCK_PORTS ?= core_clk apb_clk
 
@@ -58,6 +59,11 @@ export CTS_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP_PS ?= 27
 export CTS_LEAF_SKEW_PS ?= 20
 export CTS_BALANCE_ROUNDS ?= 3
+# An entry gate drives one array word (at most 64 flops, by the RTL's rule)
+# and gets no tree below it. Each is trimmed to within this much of its
+# clock's mean at SS, half the branch limit of the clock skew check.
+export ENTRY_GATE_MAX_SINKS ?= 64
+export ENTRY_GATE_TRIM_PS ?= 7
 
 # timing repair after the tree and at global route
 # Hold is repaired in function and shift mode at both stages. Each margin

@@ -96,13 +96,28 @@ set_case_analysis 0 [get_ports scan_en]
 # had, and two patch queue enables fell 260 ps from this stage's estimate to
 # global route's. The gates are therefore seen early from here on, by the
 # least of that advance, and every register stays at the clock's edge.
+# An entry gate drives its word's flops straight and stands ahead of them
+# only by its own delay (see the tree stage), so it keeps a smaller advance.
+source [file join [file dirname [info script]] .. scripts layout clock_branches.tcl]
 set gate_clock_pins {}
+set entry_clock_pins {}
 foreach cell [get_cells -filter "ref_name =~ $::env(CLOCK_GATE_MASTERS)"] {
-  lappend gate_clock_pins [get_pins -of_objects $cell -filter "direction == input && lib_pin_name == CLK"]
+  set pin [get_pins -of_objects $cell -filter "direction == input && lib_pin_name == CLK"]
+  if {[is_entry_gate [sta::sta_to_db_inst $cell]]} {
+    lappend entry_clock_pins $pin
+  } else {
+    lappend gate_clock_pins $pin
+  }
 }
 set_clock_latency 0 [all_registers -clock_pins]
-set_clock_latency -$::env(PLACE_GATE_ADVANCE_PS) $gate_clock_pins
-puts "placement: [llength $gate_clock_pins] clock gates seen $::env(PLACE_GATE_ADVANCE_PS) ps early"
+if {[llength $gate_clock_pins] > 0} {
+  set_clock_latency -$::env(PLACE_GATE_ADVANCE_PS) $gate_clock_pins
+}
+if {[llength $entry_clock_pins] > 0} {
+  set_clock_latency -$::env(PLACE_ENTRY_GATE_ADVANCE_PS) $entry_clock_pins
+}
+puts "placement: [llength $gate_clock_pins] clock gates seen $::env(PLACE_GATE_ADVANCE_PS) ps early,\
+  [llength $entry_clock_pins] entry gates $::env(PLACE_ENTRY_GATE_ADVANCE_PS) ps early"
 
 # legalization, then setup repair at the slow corner with ideal clocks
 # The repair sizes, swaps to faster flavours and buffers on the legal

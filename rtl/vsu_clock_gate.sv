@@ -16,7 +16,7 @@ module vsu_clock_gate #(
   assign open_enable = enable | reset;
 
   if (DRIVE < 1 || (DRIVE > 5 && DRIVE != 8)) begin : g_bad_drive
-    $error("vsu_clock_gate: no clock gate of drive %0d", DRIVE);
+    $fatal(1, "vsu_clock_gate: no clock gate of drive %0d", DRIVE);
   end
 
   if (DRIVE <= 1) begin : g_x1

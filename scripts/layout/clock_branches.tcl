@@ -18,6 +18,29 @@ proc is_clock_gate {inst} {
   return [string match $::env(CLOCK_GATE_MASTERS) [[$inst getMaster] getName]]
 }
 
+# An entry gate drives the flops of one array word and nothing else.
+proc is_entry_gate {inst} {
+  if {![is_clock_gate $inst]} {
+    return 0
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set sinks 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [is_clock_gate $load] || [is_clock_repeater $load]} {
+      return 0
+    }
+    incr sinks
+  }
+  return [expr {$sinks <= $::env(ENTRY_GATE_MAX_SINKS)}]
+}
+
 # Walks the clock from its port down through repeaters and gates. The
 # registers straight below the port form the branch named after the clock,
 # and those below a gate form a branch named after the gate. Returns a dict
