@@ -638,3 +638,118 @@ ahead of the request register.
        ``tri_ready``) stay behind multiplexers until a routed run shows
        whether their enable trees are among the worst paths.
      - placed and routed timing of the gate enables
+
+Revision 2.0: entry clock gates
+-------------------------------
+
+Release 1.4 held some 13,000 array bits through enable multiplexers (an
+AO21 and a NOR2 each) and clocked their flops in every cycle of their unit.
+Revision 2.0 puts a clock gate on each array word that is written whole in
+one cycle on a decode of registers. The plan's own review of the revision
+found four faults before any design was made, and the plan was changed for
+them (G1 to G4). The unit designs were then reviewed against the
+specification, the plan and the microarchitecture page by a reviewer who
+had no part in them, before the RTL changed (E1 to E5). The tests and runs
+that close each row are named in the last column, and the run records say
+which of them have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Staging a late write for one cycle breaks the stitch loop: the
+       window's next word is written a cycle after the key compare chose
+       it, the next step sees it invalid, and a lane makes one triangle
+       every two cycles.
+     - high
+     - No write is delayed to suit a gate. The stitcher's window and words
+       written on a late decision keep their multiplexers.
+     - ``+test=workload``, ``factor8`` and ``edge32`` at 0.75 triangles per
+       lane per cycle or more on the revised RTL
+   * - G2
+     - Staging the generator's rows on the allocator's grant lets two
+       grants pass a room check that counts only landed rows, so a third
+       row overwrites row 0 of a five-point side while it waits for its
+       bank. Each staged row also costs edge32 a cycle per patch.
+     - high
+     - The generator's and the edge unit's row words, ``low_seq`` and the
+       edge unit's allocation stages keep their multiplexers.
+     - long bank waits in ``+test=backpressure`` and ``small_rings``, and
+       ``edge32`` at 0.75 or more
+   * - G3
+     - Two candidates are not written whole. The table's valid bit is
+       cleared by the scrub while a claim writes another entry, and a
+       point-queue beat fills over two cycles, so a gate per beat loads
+       slots written the cycle before.
+     - high
+     - One gate per 48-bit point entry. In the table, tag and age each have
+       their own gate per entry, and the 64 valid bits stay on
+       multiplexers.
+     - ``+test=wide_grid`` and ``grid`` (sharing, with hits checked against
+       the reference model), the four-state run
+   * - G4
+     - An ICGx1 driving a 42-flop word gives about 166 ps of slew at TT and
+       lands its flops about 140 ps late at SS; hold into them then fails
+       in both modes.
+     - high
+     - The gate's drive follows its load (``gate_drive``), and the tree
+       stage feeds the entry gates from a tree of their own, balanced as a
+       group ahead of the registers, and trims each gate's drive and
+       threshold voltage until its flops land on the clock's mean.
+     - clock skew and clock slew checks on the tree and the routed layout,
+       sign-off hold in both modes
+   * - E1
+     - The unit designs sized gates by their own steps, so 236 of the 396
+       gates were weaker than ``gate_drive`` gives, and six port and spare
+       halves of 95 to 98 flops would have given about 87 ps of slew at
+       TT on an ICGx5.
+     - high
+     - Every gate takes ``gate_drive`` of its flops, which refuses a word
+       over 64 flops, and the wrapper stops elaboration on a drive the kit
+       lacks. The 195-bit port and spare registers are split into groups of
+       at most 64 flops.
+     - synthesis of a 65-flop word stops (seen); clock slew and skew checks
+   * - E2
+     - The unit enables now reach 35 to 71 entry gates each through an AND.
+       Their arrival at the gates was not measured.
+     - medium
+     - The unit enable goes on the last AND ahead of each gate. The first
+       placed run reports every gate's enable slack by group.
+     - placed run of the revised RTL
+   * - E3
+     - The lanes keep 360 flops of job fields on multiplexers because the
+       scheduler's pick is late, while every lane gate ANDs in the same
+       pick through the lane enable.
+     - medium
+     - The job fields stay on multiplexers by the plan's rule until the
+       placed run shows whether the pick meets a gate's enable.
+     - placed run of the revised RTL, cells after synthesis
+   * - E4
+     - The point queue's ``transferred_seq_after`` was kept as a loop
+       register, though its write decision does not depend on its value.
+     - low
+     - It is gated with the port register's enable.
+     - bench
+   * - E5
+     - About half of the gate groups had no measured enable arrival.
+     - low
+     - The array table gives the arrival measured at each gate's enable on
+       the first placement.
+     - placed run of the revised RTL
+
+The reviewer also worked these cases and found no fault: a write and a read
+of one word in the same cycle in every FIFO and in the stitcher's entries,
+two writes to one word in consecutive cycles, a scrub expiry, a stale drop
+and a multiple-match drop each meeting a claim on the same or another
+entry, the age read in the cycle after a claim, each reset alone in
+mid-traffic with the gates open (nothing is read before a real write, and
+no new gate sits on apb_clk or on a crossing), long bank waits and a
+withheld grant, a unit enable low while a write decode is true, shift and
+capture with every gate open through scan_en, and hold between gated
+branches as ordinary flop timing.
