@@ -785,6 +785,7 @@ proc gate_masters {flops} {
 }
 
 proc gate_offset {gate pins mean} {
+  sta::find_timing
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [clock_arrival $pin]}]
@@ -836,18 +837,23 @@ foreach gate $entry_gates {
     if {$best ne [[$gate getMaster] getName]} {
       replace_cell [$gate getName] $best
     }
-    if {$best_offset < -$step / 2.0} {
+    set buffers [expr {int(round(-$best_offset / $step))}]
+    if {$buffers > 0} {
       foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set input [$iterm getNet]
-          set output [new_clock_net [$gate getName]_delay]
-          $iterm disconnect
-          $iterm connect $output
-          lassign [$gate getLocation] x y
-          place_clock_buffer clock_delay[incr delay_buffers]_core_clk $::env(CTS_DELAY_BUFFER) $input $output $x $y
-          incr trim_delays
+          set clock_pin $iterm
         }
       }
+      lassign [$gate getLocation] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        set input [$clock_pin getNet]
+        set output [new_clock_net [$gate getName]_delay$index]
+        $clock_pin disconnect
+        $clock_pin connect $output
+        place_clock_buffer clock_delay[incr delay_buffers]_core_clk $::env(CTS_DELAY_BUFFER) $input $output $x $y
+        incr trim_delays
+      }
+      estimate_parasitics -placement
       set best_offset [gate_offset $gate $pins $clock_mean]
     }
     incr trimmed
