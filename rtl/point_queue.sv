@@ -28,6 +28,11 @@ module point_queue
   logic [5:0] span;
   logic [2:0] beat_points;
 
+  // Flops behind each entry gate, for its drive. Bits 47 and 46 of an entry
+  // are equal, so synthesis keeps one flop for the two.
+  localparam int ENTRY_FLOPS = 47;
+  localparam int COUNT_FLOPS = 3 + SEQ_W;
+
   // Leave room for two groups of four, because the allocator registers its
   // entries and a grant made now arrives behind the group already on its way.
   assign in_ready = span <= 6'd24;
@@ -64,10 +69,30 @@ module point_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++)
-      if (write_enable[b])
-        storage[write_beat[b]][b] <= write_entry[b];
+  // One gate per entry, not per beat, because a beat can fill over two
+  // cycles and its entries written earlier must keep their values.
+  for (genvar b = 0; b < 4; b++) begin : g_slot
+    for (genvar w = 0; w < 8; w++) begin : g_beat
+      logic entry_clk;
+      logic entry_write;
+      logic [47:0] entry_word;
+
+      assign entry_write = write_enable[b] & (write_beat[b] == 3'(w));
+
+      vsu_clock_gate #(.DRIVE(gate_drive(ENTRY_FLOPS))) u_entry_clock_gate (
+        .clk      (core_clk),
+        .enable   (clock_enable & entry_write),
+        .reset    (reset),
+        .scan_en  (scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_word <= write_entry[b];
+      end
+
+      assign storage[w][b] = entry_word;
+    end
   end
 
   // head beat
@@ -128,12 +153,23 @@ module point_queue
       point_valid <= can_load;
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      beat_points <= head_points;
-      for (int k = 0; k < 4; k++)
-        point_data[48*k +: 48] <= (k < take) ? storage[head][k] : {SLOT_EMPTY, 32'd0};
+  for (genvar k = 0; k < 4; k++) begin : g_output
+    logic port_clk;
+    logic [47:0] port_word;
+
+    vsu_clock_gate #(.DRIVE(gate_drive(ENTRY_FLOPS))) u_port_clock_gate (
+      .clk      (core_clk),
+      .enable   (clock_enable & load),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_word <= (k < take) ? storage[head][k] : {SLOT_EMPTY, 32'd0};
     end
+
+    assign point_data[48*k +: 48] = port_word;
   end
 
   // transferred points, markers not counted
@@ -144,19 +180,36 @@ module point_queue
   // it equals transferred_seq plus beat_points.
   seq_t transferred_seq_after;
   seq_t count_base;
+  logic count_clk;
+  logic sequence_clk;
 
   assign count_base = point_valid ? transferred_seq_after : transferred_seq;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      transferred_seq <= '0;
-      transferred_seq_after <= '0;
-    end else begin
-      if (point_valid && point_ready)
-        transferred_seq <= transferred_seq_after;
-      if (load)
-        transferred_seq_after <= count_base + {13'd0, head_points};
-    end
+  // beat count and the count after it, loaded with the beat
+  vsu_clock_gate #(.DRIVE(gate_drive(COUNT_FLOPS))) u_count_clock_gate (
+    .clk      (core_clk),
+    .enable   (clock_enable & load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    beat_points <= head_points;
+    transferred_seq_after <= reset ? '0 : count_base + {13'd0, head_points};
+  end
+
+  // count at the port, loaded on a transfer
+  vsu_clock_gate #(.DRIVE(gate_drive(SEQ_W))) u_sequence_clock_gate (
+    .clk      (core_clk),
+    .enable   (clock_enable & point_valid & point_ready),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    transferred_seq <= reset ? '0 : transferred_seq_after;
   end
 
 endmodule

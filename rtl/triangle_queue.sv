@@ -29,6 +29,12 @@ module triangle_queue
 
   localparam int DEPTH = 32;
 
+  // Flops behind each entry gate, for its drive. The six pad bits of an
+  // output entry are all set or all clear, so synthesis keeps one of them.
+  localparam int TRIANGLE_FLOPS = 42;
+  localparam int HOLD_FLOPS = 49;
+  localparam int ENTRY_FLOPS = 43;
+
   logic [13:0] slot_mask;
   logic current;
 
@@ -76,6 +82,10 @@ module triangle_queue
   logic [LANES-1:0] take_in;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic hold_clk;
+    logic tag_word;
+    triangle_t triangle_word;
+
     assign in_ready[i] = in_valid[i] & (~hold_valid[i] | hold_go[i]) & fifo_open[in_tag[i]];
     assign take_in[i] = in_ready[i];
 
@@ -89,14 +99,24 @@ module triangle_queue
     end
 
     always_ff @(posedge clk) begin
-      if (take_in[i]) begin
-        hold_tag[i] <= in_tag[i];
-        hold_triangle[i] <= in_triangle[i];
-        hold_out[i] <= points_out(in_triangle[i], transferred_seq);
-      end else begin
-        hold_out[i] <= points_out(hold_triangle[i], transferred_seq);
-      end
+      hold_out[i] <= points_out(take_in[i] ? in_triangle[i] : hold_triangle[i], transferred_seq);
     end
+
+    vsu_clock_gate #(.DRIVE(gate_drive(HOLD_FLOPS))) u_hold_clock_gate (
+      .clk      (core_clk),
+      .enable   (clock_enable & take_in[i]),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      tag_word <= in_tag[i];
+      triangle_word <= in_triangle[i];
+    end
+
+    assign hold_tag[i] = tag_word;
+    assign hold_triangle[i] = triangle_word;
   end
 
   // held slots, reduced by SLOT_COUNT
@@ -161,6 +181,7 @@ module triangle_queue
       logic [1:0] offset;
       logic [4:0] place;
       logic [41:0] slots;
+      logic slot_write;
 
       assign offset = 2'(b) - fifo_tail[1:0];
       assign place = fifo_tail + {3'b000, offset};
@@ -172,9 +193,29 @@ module triangle_queue
             slots = slots | ({42{member[i]}} & hold_slots[i]);
       end
 
-      always_ff @(posedge clk) begin
-        if ({1'b0, offset} < arriving[f])
-          storage[f][place[4:2]][b] <= slots;
+      assign slot_write = {1'b0, offset} < arriving[f];
+
+      // one gate per stored triangle
+      for (genvar w = 0; w < 8; w++) begin : g_beat
+        logic word_clk;
+        logic word_write;
+        logic [41:0] triangle_word;
+
+        assign word_write = slot_write & (place[4:2] == 3'(w));
+
+        vsu_clock_gate #(.DRIVE(gate_drive(TRIANGLE_FLOPS))) u_word_clock_gate (
+          .clk      (core_clk),
+          .enable   (clock_enable & word_write),
+          .reset    (reset),
+          .scan_en  (scan_en),
+          .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+          triangle_word <= slots;
+        end
+
+        assign storage[f][w][b] = triangle_word;
       end
     end
   end
@@ -258,17 +299,51 @@ module triangle_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare_data <= head_data;
-      spare_triangles <= take;
-    end
-  end
+  // One gate per 48-bit beat entry in each register, with the triangle
+  // count on the last entry's gate, so that no gate drives more than 64 flops.
+  for (genvar k = 0; k < 4; k++) begin : g_output
+    localparam int FLOPS = ENTRY_FLOPS + ((k == 3) ? 3 : 0);
 
-  always_ff @(posedge clk) begin
-    if (port_free) begin
-      tri_data <= spare_valid ? spare_data : head_data;
-      beat_triangles <= spare_valid ? spare_triangles : take;
+    logic spare_clk;
+    logic port_clk;
+    logic [47:0] spare_word;
+    logic [47:0] port_word;
+
+    vsu_clock_gate #(.DRIVE(gate_drive(FLOPS))) u_spare_clock_gate (
+      .clk      (core_clk),
+      .enable   (clock_enable & ~spare_valid),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(spare_clk)
+    );
+
+    vsu_clock_gate #(.DRIVE(gate_drive(FLOPS))) u_port_clock_gate (
+      .clk      (core_clk),
+      .enable   (clock_enable & port_free),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_word <= head_data[48*k +: 48];
+    end
+
+    always_ff @(posedge port_clk) begin
+      port_word <= spare_valid ? spare_data[48*k +: 48] : head_data[48*k +: 48];
+    end
+
+    assign spare_data[48*k +: 48] = spare_word;
+    assign tri_data[48*k +: 48] = port_word;
+
+    if (k == 3) begin : g_count
+      always_ff @(posedge spare_clk) begin
+        spare_triangles <= take;
+      end
+
+      always_ff @(posedge port_clk) begin
+        beat_triangles <= spare_valid ? spare_triangles : take;
+      end
     end
   end
 
