@@ -36,8 +36,8 @@ module edge_share_table
 );
 
   logic [TABLE_ENTRIES-1:0] valid;
-  logic [41:0] tag [TABLE_ENTRIES];
-  seq_t oldest [TABLE_ENTRIES];
+  logic [TABLE_ENTRIES-1:0] tag_match;
+  seq_t [TABLE_ENTRIES-1:0] oldest_selected;
   seq_t age_limit;
 
   // SLOT_COUNT - 4096
@@ -98,8 +98,7 @@ module edge_share_table
 
   always_ff @(posedge clk) begin
     compare_side <= key_side;
-    for (int e = 0; e < TABLE_ENTRIES; e++)
-      match[e] <= valid[e] & (tag[e] == key);
+    match <= valid & tag_match;
   end
 
   // Two entries carry one tag only when a patch repeats an edge ID. Such a
@@ -136,8 +135,7 @@ module edge_share_table
   always_comb begin
     read_oldest = '0;
     for (int e = 0; e < TABLE_ENTRIES; e++)
-      if (read_select[e])
-        read_oldest = read_oldest | oldest[e];
+      read_oldest = read_oldest | oldest_selected[e];
   end
 
   // lookup, select
@@ -238,20 +236,59 @@ module edge_share_table
 
   // The age of a claimed entry is written a cycle after its tag, from a
   // register, to keep the age compare out of the write path.
+  localparam int TAG_FLOPS = 42;
+  localparam int OLDEST_FLOPS = SEQ_W;
+
+  logic claim_clk;
   seq_t claim_oldest_q;
 
-  always_ff @(posedge clk) begin
-    if (claim)
-      claim_oldest_q <= claim_oldest;
+  vsu_clock_gate #(.DRIVE(gate_drive(OLDEST_FLOPS))) u_claim_clock_gate (
+    .clk      (clk),
+    .enable   (claim),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(claim_clk)
+  );
+
+  always_ff @(posedge claim_clk) begin
+    claim_oldest_q <= claim_oldest;
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (claim && victim == 6'(e))
-        tag[e] <= claim_key;
-      if (claim_last && claim_entry == 6'(e))
-        oldest[e] <= claim_oldest_q;
+  // Tag and age of each entry, each behind a clock gate of its own, since they
+  // are written in different cycles. The valid bits stay on multiplexers,
+  // because a claim sets one while the scrub or a lookup clears another.
+  for (genvar e = 0; e < TABLE_ENTRIES; e++) begin : g_entry
+    logic tag_clk;
+    logic oldest_clk;
+    logic [41:0] tag;
+    seq_t oldest;
+
+    vsu_clock_gate #(.DRIVE(gate_drive(TAG_FLOPS))) u_tag_clock_gate (
+      .clk      (clk),
+      .enable   (claim && victim == 6'(e)),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    vsu_clock_gate #(.DRIVE(gate_drive(OLDEST_FLOPS))) u_oldest_clock_gate (
+      .clk      (clk),
+      .enable   (claim_last && claim_entry == 6'(e)),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(oldest_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= claim_key;
     end
+
+    always_ff @(posedge oldest_clk) begin
+      oldest <= claim_oldest_q;
+    end
+
+    assign tag_match[e] = tag == key;
+    assign oldest_selected[e] = read_select[e] ? oldest : '0;
   end
 
   // scrub: read one entry, judge it the cycle after

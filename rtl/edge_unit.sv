@@ -93,25 +93,67 @@ module edge_unit
                             & ~(s == 3 && task_patch.is_triangle);
   end
 
-  always_ff @(posedge clk) begin
-    if (task_fire) begin
-      is_triangle <= task_patch.is_triangle;
-      partition <= task_patch.partition;
-      factor <= task_patch.edge_factor;
-      factor_raw <= task_patch.edge_raw;
-      edge_id <= task_patch.edge_id;
-      lookup_enable <= task_lookup;
-      ring <= task_ring;
+  // The task word loads behind six clock gates, all opened by task_fire. The
+  // edge ID and factor of a side share one, and the raw factors and the
+  // small fields one each.
+  localparam int SIDE_FLOPS = 24 + $bits(factor_t);
+  localparam int RAW_FLOPS = 64;
+  localparam int FIELD_FLOPS = 35;
+
+  logic raw_clk;
+  logic field_clk;
+
+  vsu_clock_gate #(.DRIVE(gate_drive(RAW_FLOPS))) u_raw_clock_gate (
+    .clk      (clk),
+    .enable   (task_fire),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(raw_clk)
+  );
+
+  vsu_clock_gate #(.DRIVE(gate_drive(FIELD_FLOPS))) u_field_clock_gate (
+    .clk      (clk),
+    .enable   (task_fire),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(field_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    factor_raw <= task_patch.edge_raw;
+  end
+
+  always_ff @(posedge field_clk) begin
+    is_triangle <= task_patch.is_triangle;
+    partition <= task_patch.partition;
+    lookup_enable <= task_lookup;
+    ring <= task_ring;
+    for (int s = 0; s < 4; s++) begin
+      side_single[s] <= task_patch.edge_factor[s].count == 7'd1;
+      side_last_row[s] <= 5'((task_patch.edge_factor[s].count - 7'd1) >> 1);
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_side_figures
-    always_ff @(posedge clk) begin
-      if (task_fire) begin
-        side_single[s] <= task_patch.edge_factor[s].count == 7'd1;
-        side_last_row[s] <= 5'((task_patch.edge_factor[s].count - 7'd1) >> 1);
-      end
+  for (genvar s = 0; s < 4; s++) begin : g_task_side
+    logic side_clk;
+    logic [23:0] side_edge_id;
+    factor_t side_factor;
+
+    vsu_clock_gate #(.DRIVE(gate_drive(SIDE_FLOPS))) u_side_clock_gate (
+      .clk      (clk),
+      .enable   (task_fire),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
+      side_edge_id <= task_patch.edge_id[s];
+      side_factor <= task_patch.edge_factor[s];
     end
+
+    assign edge_id[s] = side_edge_id;
+    assign factor[s] = side_factor;
   end
 
   // sides
@@ -722,8 +764,20 @@ module edge_unit
     read_from_carry <= row_high_exists & (row_index != 5'd0) & (position_low[2:0] == 3'd0);
     read_low_slot <= position_low[2:0];
     read_high_slot <= position_high[2:0];
-    if (read_inflight)
-      carry <= slot_field(table_read_data, 3'd0);
+  end
+
+  logic carry_clk;
+
+  vsu_clock_gate #(.DRIVE(gate_drive(SEQ_W))) u_carry_clock_gate (
+    .clk      (clk),
+    .enable   (read_inflight),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry <= slot_field(table_read_data, 3'd0);
   end
 
   // table port
