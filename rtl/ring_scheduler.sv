@@ -66,7 +66,7 @@ module ring_scheduler
   logic [1:0] stitch_waiting;
   record_t record [2];
   record_t patch_record;
-  ring_slot_t [1:0] base_slot;
+  ring_slot_t [1:0] patch_base_slot;
   logic [1:0][5:0] opened_ring;
   logic pending_new_draw;
   logic stitch_start;
@@ -77,7 +77,7 @@ module ring_scheduler
   slot_pointer_t tail;
   logic slots_full;
   logic [RING_SLOTS-1:0] slot_open;
-  seq_t slot_seq [RING_SLOTS];
+  seq_t [RING_SLOTS-1:0] slot_oldest;
   logic [RING_SLOTS-1:0][3:0] slot_readers;
 
   assign slots_full = head[3:0] == tail[3:0] && head[4] != tail[4];
@@ -146,12 +146,77 @@ module ring_scheduler
     patch_record.close = patch.close;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      patch_culled[accept_tag] <= patch.culled;
-      record[accept_tag] <= patch_record;
-      base_slot[accept_tag] <= head[3:0];
+  // Each tag's record loads behind three clock gates, opened when a patch is
+  // accepted on that tag.
+  localparam int RECORD_LOW_FLOPS = 2 * $bits(factor_t) + 9;
+  localparam int RECORD_HIGH_FLOPS = 2 * $bits(factor_t) + 5;
+  localparam int RECORD_INSIDE_FLOPS = 2 * $bits(factor_t);
+
+  for (genvar t = 0; t < 2; t++) begin : g_record
+    logic record_enable;
+    logic low_clk;
+    logic high_clk;
+    logic inside_clk;
+    logic is_triangle;
+    logic clockwise;
+    factor_t [1:0] edge_factor_low;
+    factor_t [1:0] edge_factor_high;
+    factor_t [1:0] inside_factor;
+    logic [5:0] rings;
+    logic close;
+    logic culled;
+    ring_slot_t base_slot;
+
+    assign record_enable = accept && accept_tag == 1'(t);
+
+    vsu_clock_gate #(.DRIVE(gate_drive(RECORD_LOW_FLOPS))) u_low_clock_gate (
+      .clk      (clk),
+      .enable   (record_enable),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(low_clk)
+    );
+
+    vsu_clock_gate #(.DRIVE(gate_drive(RECORD_HIGH_FLOPS))) u_high_clock_gate (
+      .clk      (clk),
+      .enable   (record_enable),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(high_clk)
+    );
+
+    vsu_clock_gate #(.DRIVE(gate_drive(RECORD_INSIDE_FLOPS))) u_inside_clock_gate (
+      .clk      (clk),
+      .enable   (record_enable),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(inside_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      is_triangle <= patch_record.is_triangle;
+      clockwise <= patch_record.clockwise;
+      edge_factor_low <= patch_record.edge_factor[1:0];
+      rings <= patch_record.rings;
+      close <= patch_record.close;
     end
+
+    always_ff @(posedge high_clk) begin
+      edge_factor_high <= patch_record.edge_factor[3:2];
+      culled <= patch.culled;
+      base_slot <= head[3:0];
+    end
+
+    always_ff @(posedge inside_clk) begin
+      inside_factor <= patch_record.inside_factor;
+    end
+
+    assign record[t] = {is_triangle, clockwise, edge_factor_high, edge_factor_low, inside_factor, rings, close};
+    assign patch_culled[t] = culled;
+    assign patch_base_slot[t] = base_slot;
+  end
+
+  always_ff @(posedge clk) begin
     if (edge_open)
       edge_slot <= head[3:0];
   end
@@ -269,26 +334,61 @@ module ring_scheduler
       gen_pending <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (gen_load) begin
-      gen_task.tag <= gen_tag;
-      gen_task.is_triangle <= gen_record.is_triangle;
-      gen_task.ring <= gen_slot;
-      gen_task.side <= gen_side;
-      gen_task.count <= gen_count;
-      gen_task.ring_index <= gen_ring;
-      if (gen_record.is_triangle) begin
-        gen_task.along <= gen_record.inside_factor[0];
-        gen_task.across <= gen_record.inside_factor[0];
-      end else if (gen_side[0]) begin
-        gen_task.along <= gen_record.inside_factor[1];
-        gen_task.across <= gen_record.inside_factor[0];
-      end else begin
-        gen_task.along <= gen_record.inside_factor[0];
-        gen_task.across <= gen_record.inside_factor[1];
-      end
+  gen_task_t gen_task_next;
+
+  always_comb begin
+    gen_task_next.tag = gen_tag;
+    gen_task_next.is_triangle = gen_record.is_triangle;
+    gen_task_next.ring = gen_slot;
+    gen_task_next.side = gen_side;
+    gen_task_next.count = gen_count;
+    gen_task_next.ring_index = gen_ring;
+    if (gen_record.is_triangle) begin
+      gen_task_next.along = gen_record.inside_factor[0];
+      gen_task_next.across = gen_record.inside_factor[0];
+    end else if (gen_side[0]) begin
+      gen_task_next.along = gen_record.inside_factor[1];
+      gen_task_next.across = gen_record.inside_factor[0];
+    end else begin
+      gen_task_next.along = gen_record.inside_factor[0];
+      gen_task_next.across = gen_record.inside_factor[1];
     end
   end
+
+  // two gates, the across factor on the second
+  localparam int GEN_ACROSS_FLOPS = $bits(factor_t);
+  localparam int GEN_HEAD_FLOPS = $bits(gen_task_t) - GEN_ACROSS_FLOPS;
+
+  logic gen_head_clk;
+  logic gen_across_clk;
+  logic [GEN_HEAD_FLOPS-1:0] gen_task_head;
+  factor_t gen_task_across;
+
+  vsu_clock_gate #(.DRIVE(gate_drive(GEN_HEAD_FLOPS))) u_gen_head_clock_gate (
+    .clk      (clk),
+    .enable   (gen_load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(gen_head_clk)
+  );
+
+  vsu_clock_gate #(.DRIVE(gate_drive(GEN_ACROSS_FLOPS))) u_gen_across_clock_gate (
+    .clk      (clk),
+    .enable   (gen_load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(gen_across_clk)
+  );
+
+  always_ff @(posedge gen_head_clk) begin
+    gen_task_head <= gen_task_next[$bits(gen_task_t)-1:GEN_ACROSS_FLOPS];
+  end
+
+  always_ff @(posedge gen_across_clk) begin
+    gen_task_across <= gen_task_next.across;
+  end
+
+  assign gen_task = {gen_task_head, gen_task_across};
 
   // generation lanes: the tasks each lane holds, in issue order, as many as
   // a point generator takes
@@ -467,17 +567,19 @@ module ring_scheduler
     end
   end
 
+  // Ring counter and side stay on multiplexers, since they decide their own
+  // advance.
+  logic ring_advance;
+
+  assign ring_advance = stitch_load && !stitch_closing && stitch_side == stitch_last_side
+                        && stitch_ring != stitch_record.rings;
+
   always_ff @(posedge clk) begin
     if (stitch_start) begin
       stitch_tag <= stitch_start_tag;
       stitch_ring <= stitch_record.rings == 6'd0 ? 6'd0 : 6'd1;
       stitch_side <= 2'd0;
       stitch_closing <= stitch_record.rings == 6'd0;
-      stitch_first <= 1'b1;
-      outer_slot <= base_slot[stitch_start_tag];
-      inner_slot <= base_slot[stitch_start_tag] + ring_slot_t'(stitch_record.rings != 6'd0);
-      inner_width_x <= start_width_x;
-      inner_width_y <= start_width_y;
     end else if (stitch_load && !stitch_closing) begin
       if (stitch_side != stitch_last_side) begin
         stitch_side <= stitch_side + 2'd1;
@@ -486,15 +588,45 @@ module ring_scheduler
       end else begin
         stitch_ring <= stitch_ring + 6'd1;
         stitch_side <= 2'd0;
-        stitch_first <= 1'b0;
-        outer_slot <= inner_slot;
-        inner_slot <= inner_slot + 4'd1;
-        outer_width_x <= inner_width_x;
-        outer_width_y <= inner_width_y;
-        inner_width_x <= inner_width_x - 7'd2;
-        inner_width_y <= inner_width_y - 7'd2;
       end
     end
+  end
+
+  // ring word, loaded at the start of a patch and on each ring advance
+  localparam int RING_WORD_FLOPS = 1 + 2 * $bits(ring_slot_t) + 14;
+  localparam int OUTER_WIDTH_FLOPS = 14;
+
+  logic ring_word_clk;
+  logic outer_width_clk;
+
+  vsu_clock_gate #(.DRIVE(gate_drive(RING_WORD_FLOPS))) u_ring_word_clock_gate (
+    .clk      (clk),
+    .enable   (stitch_start || ring_advance),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(ring_word_clk)
+  );
+
+  vsu_clock_gate #(.DRIVE(gate_drive(OUTER_WIDTH_FLOPS))) u_outer_width_clock_gate (
+    .clk      (clk),
+    .enable   (ring_advance),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(outer_width_clk)
+  );
+
+  always_ff @(posedge ring_word_clk) begin
+    stitch_first <= stitch_start;
+    outer_slot <= stitch_start ? patch_base_slot[stitch_start_tag] : inner_slot;
+    inner_slot <= stitch_start ? patch_base_slot[stitch_start_tag] + ring_slot_t'(stitch_record.rings != 6'd0)
+                               : inner_slot + 4'd1;
+    inner_width_x <= stitch_start ? start_width_x : inner_width_x - 7'd2;
+    inner_width_y <= stitch_start ? start_width_y : inner_width_y - 7'd2;
+  end
+
+  always_ff @(posedge outer_width_clk) begin
+    outer_width_x <= inner_width_x;
+    outer_width_y <= inner_width_y;
   end
 
   // stitch job descriptor
@@ -645,10 +777,42 @@ module ring_scheduler
       stitch_pending <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (stitch_load)
-      stitch_job <= job;
+  // Two gates. The start, down and count fields that are always constant are
+  // trimmed by synthesis, so the gates drive 46 and 58 flops.
+  localparam int JOB_INNER_BITS = $bits(stream_t);
+  localparam int JOB_OUTER_FLOPS = 46;
+  localparam int JOB_INNER_FLOPS = 58;
+
+  logic job_outer_clk;
+  logic job_inner_clk;
+  logic [$bits(stitch_job_t)-JOB_INNER_BITS-1:0] stitch_job_outer;
+  stream_t stitch_job_inner;
+
+  vsu_clock_gate #(.DRIVE(gate_drive(JOB_OUTER_FLOPS))) u_job_outer_clock_gate (
+    .clk      (clk),
+    .enable   (stitch_load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(job_outer_clk)
+  );
+
+  vsu_clock_gate #(.DRIVE(gate_drive(JOB_INNER_FLOPS))) u_job_inner_clock_gate (
+    .clk      (clk),
+    .enable   (stitch_load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(job_inner_clk)
+  );
+
+  always_ff @(posedge job_outer_clk) begin
+    stitch_job_outer <= job[$bits(stitch_job_t)-1:JOB_INNER_BITS];
   end
+
+  always_ff @(posedge job_inner_clk) begin
+    stitch_job_inner <= job.inner;
+  end
+
+  assign stitch_job = {stitch_job_outer, stitch_job_inner};
 
   // stitch lanes: the jobs each lane holds, in issue order, as many as a
   // stitcher takes
@@ -804,13 +968,29 @@ module ring_scheduler
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (open_slot)
-      slot_seq[head[3:0]] <= next_seq;
-    if (edge_oldest_valid)
-      slot_seq[edge_slot] <= edge_oldest;
+    // Sequence number of the slot: the allocator's next number when the slot
+    // opens, lowered to the oldest shared slot when the edge task reports
+    // one. The lowering wins when both come in one cycle.
+    logic lowering;
+    logic seq_clk;
+    seq_t slot_seq;
+
+    assign lowering = edge_oldest_valid && edge_slot == ring_slot_t'(r);
+
+    vsu_clock_gate #(.DRIVE(gate_drive(SEQ_W))) u_seq_clock_gate (
+      .clk      (clk),
+      .enable   (opening[r] || lowering),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(seq_clk)
+    );
+
+    always_ff @(posedge seq_clk) begin
+      slot_seq <= lowering ? edge_oldest : next_seq;
+    end
+
+    assign slot_oldest[r] = slot_seq;
   end
 
   always_ff @(posedge clk) begin
@@ -842,14 +1022,22 @@ module ring_scheduler
       lowered_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (edge_oldest_valid) begin
-      lowered_slot <= edge_slot;
-      lowered_seq <= edge_oldest;
-    end
+  logic lowered_clk;
+
+  vsu_clock_gate #(.DRIVE(gate_drive($bits(ring_slot_t) + SEQ_W))) u_lowered_clock_gate (
+    .clk      (clk),
+    .enable   (edge_oldest_valid),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(lowered_clk)
+  );
+
+  always_ff @(posedge lowered_clk) begin
+    lowered_slot <= edge_slot;
+    lowered_seq <= edge_oldest;
   end
 
-  assign tail_seq = slot_seq[tail[3:0]];
+  assign tail_seq = slot_oldest[tail[3:0]];
   assign lowered_age = tail_seq - lowered_seq;
   assign lowered_older = lowered_valid && lowered_age != '0 && !lowered_age[SEQ_W-1];
 
