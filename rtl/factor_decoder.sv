@@ -35,12 +35,38 @@ module factor_decoder
 
   assign capture = in_valid && !busy;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      mode <= in_data[3:0];
-      factor <= in_data[111:16];
-    end
+  // two gates, the mode bits with factors 0 to 2
+  logic capture_low_clk;
+  logic capture_high_clk;
+  logic [2:0][15:0] factor_low;
+  logic [2:0][15:0] factor_high;
+
+  vsu_clock_gate #(.DRIVE(gate_drive(4 + 48))) u_capture_low_clock_gate (
+    .clk      (clk),
+    .enable   (capture),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(capture_low_clk)
+  );
+
+  vsu_clock_gate #(.DRIVE(gate_drive(48))) u_capture_high_clock_gate (
+    .clk      (clk),
+    .enable   (capture),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(capture_high_clk)
+  );
+
+  always_ff @(posedge capture_low_clk) begin
+    mode <= in_data[3:0];
+    factor_low <= in_data[63:16];
   end
+
+  always_ff @(posedge capture_high_clk) begin
+    factor_high <= in_data[111:64];
+  end
+
+  assign factor = {factor_high, factor_low};
 
   // patch word fields
   logic [1:0] partition;
@@ -164,23 +190,68 @@ module factor_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      patch_culled <= reserved || zero != '0;
-      patch_error <= reserved;
-      count_held <= count;
-      divisor <= effective;
-    end
+  // Load word, behind three gates: the counts and flags on one, the divisors
+  // split in halves.
+  logic count_clk;
+  logic divisor_low_clk;
+  logic divisor_high_clk;
+  logic [2:0][15:0] divisor_low;
+  logic [2:0][15:0] divisor_high;
+
+  vsu_clock_gate #(.DRIVE(gate_drive(2 + FACTORS * 7))) u_count_clock_gate (
+    .clk      (clk),
+    .enable   (load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(count_clk)
+  );
+
+  vsu_clock_gate #(.DRIVE(gate_drive(48))) u_divisor_low_clock_gate (
+    .clk      (clk),
+    .enable   (load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(divisor_low_clk)
+  );
+
+  vsu_clock_gate #(.DRIVE(gate_drive(48))) u_divisor_high_clock_gate (
+    .clk      (clk),
+    .enable   (load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(divisor_high_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    patch_culled <= reserved || zero != '0;
+    patch_error <= reserved;
+    count_held <= count;
   end
+
+  always_ff @(posedge divisor_low_clk) begin
+    divisor_low <= effective[2:0];
+  end
+
+  always_ff @(posedge divisor_high_clk) begin
+    divisor_high <= effective[5:3];
+  end
+
+  assign divisor = {divisor_high, divisor_low};
 
   // Bit 15 of the step is 1 only for E = 0x0100, which leaves no remainder.
   // Otherwise the remainder starts at 0x0100, and the second bit is set when
   // E is at most 0x0200.
+  // Each divider has a gate of its own, open on load and on every step. It
+  // stays closed at the last iteration while the output register is full.
   for (genvar f = 0; f < FACTORS; f++) begin : g_divide
     logic [14:0] doubled;
     logic [15:0] difference;
     logic [15:0] start_difference;
     logic second_bit;
+    logic [13:0] start_remainder;
+    logic divide_clk;
+    logic [13:0] divider_remainder;
+    logic [14:0] divider_quotient;
 
     assign doubled = {remainder[f], 1'b0};
     assign difference = {1'b0, doubled} - {1'b0, divisor[f][14:0]};
@@ -188,19 +259,23 @@ module factor_decoder
 
     assign start_difference = 16'h0200 - {1'b0, effective[f][14:0]};
     assign second_bit = !first_bit[f] && !start_difference[15];
+    assign start_remainder = first_bit[f] ? 14'd0 : second_bit ? start_difference[13:0] : 14'h0200;
 
-    always_ff @(posedge clk) begin
-      if (load) begin
-        if (first_bit[f])
-          remainder[f] <= 14'd0;
-        else
-          remainder[f] <= second_bit ? start_difference[13:0] : 14'h0200;
-        quotient[f] <= {13'd0, first_bit[f], second_bit};
-      end else if (step) begin
-        remainder[f] <= quotient_bit[f] ? difference[13:0] : doubled[13:0];
-        quotient[f] <= {quotient[f][13:0], quotient_bit[f]};
-      end
+    vsu_clock_gate #(.DRIVE(gate_drive(14 + 15))) u_divide_clock_gate (
+      .clk      (clk),
+      .enable   (load || step),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(divide_clk)
+    );
+
+    always_ff @(posedge divide_clk) begin
+      divider_remainder <= load ? start_remainder : (quotient_bit[f] ? difference[13:0] : doubled[13:0]);
+      divider_quotient <= load ? {13'd0, first_bit[f], second_bit} : {quotient[f][13:0], quotient_bit[f]};
     end
+
+    assign remainder[f] = divider_remainder;
+    assign quotient[f] = divider_quotient;
   end
 
   // rings and centre
@@ -240,9 +315,31 @@ module factor_decoder
       out_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (finish)
-      out_patch <= decoded;
+  // Six gates, each over a run of whole fields of the packed patch: flags and
+  // edge factors 3 and 2, edge factors 1 and 0, the raw factors, the inside
+  // factors, edge IDs 3 and 2, and edge IDs 1 and 0 with the share bits,
+  // rings and close.
+  localparam int OUT_GROUPS = 6;
+  localparam int OUT_TOP [OUT_GROUPS] = '{315, 262, 216, 152, 106, 58};
+  localparam int OUT_BOTTOM [OUT_GROUPS] = '{263, 217, 153, 107, 59, 0};
+
+  for (genvar g = 0; g < OUT_GROUPS; g++) begin : g_out
+    logic out_clk;
+    logic [OUT_TOP[g]:OUT_BOTTOM[g]] stored;
+
+    vsu_clock_gate #(.DRIVE(gate_drive(OUT_TOP[g] - OUT_BOTTOM[g] + 1))) u_out_clock_gate (
+      .clk      (clk),
+      .enable   (finish),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      stored <= decoded[OUT_TOP[g]:OUT_BOTTOM[g]];
+    end
+
+    assign out_patch[OUT_TOP[g]:OUT_BOTTOM[g]] = stored;
   end
 
   assign culled = out_valid && out_ready && out_patch.culled;
