@@ -250,8 +250,8 @@ module factor_decoder
     logic second_bit;
     logic [13:0] start_remainder;
     logic divide_clk;
-    logic [13:0] divider_remainder;
-    logic [14:0] divider_quotient;
+    logic [13:0] remainder_word;
+    logic [14:0] quotient_word;
 
     assign doubled = {remainder[f], 1'b0};
     assign difference = {1'b0, doubled} - {1'b0, divisor[f][14:0]};
@@ -270,12 +270,12 @@ module factor_decoder
     );
 
     always_ff @(posedge divide_clk) begin
-      divider_remainder <= load ? start_remainder : (quotient_bit[f] ? difference[13:0] : doubled[13:0]);
-      divider_quotient <= load ? {13'd0, first_bit[f], second_bit} : {quotient[f][13:0], quotient_bit[f]};
+      remainder_word <= load ? start_remainder : (quotient_bit[f] ? difference[13:0] : doubled[13:0]);
+      quotient_word <= load ? {13'd0, first_bit[f], second_bit} : {quotient[f][13:0], quotient_bit[f]};
     end
 
-    assign remainder[f] = divider_remainder;
-    assign quotient[f] = divider_quotient;
+    assign remainder[f] = remainder_word;
+    assign quotient[f] = quotient_word;
   end
 
   // rings and centre
