@@ -27,6 +27,17 @@ module point_generator
   output logic [31:0]   write_data
 );
 
+  // Every stage, the corner, the inset rows and each queue word load behind
+  // a clock gate of their own, sized by the flops left once synthesis trims
+  // constant bits. The gates open in reset, so the valid bits clear through
+  // their data and the other fields load whatever is on their inputs.
+  localparam int MIRROR_FLOPS = 42;
+  localparam int PRODUCT_FLOPS = 34;
+  localparam int POSITION_FLOPS = 20;
+  localparam int CORNER_FLOPS = 31;
+  localparam int INSET_FLOPS = 53;
+  localparam int QUEUE_FLOPS = 32;
+
   // carry-save adder, three rows to a sum row and a carry row
   function automatic logic [1:0][31:0] compress(logic [31:0] a, logic [31:0] b, logic [31:0] c);
     compress[0] = a ^ b ^ c;
@@ -123,19 +134,24 @@ module point_generator
   logic mirror_invert;
   logic [15:0] mirror_step;
   logic [15:0] mirror_extra;
+  logic mirror_clk;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      mirror_valid <= 1'b0;
-    end else if (advance) begin
-      mirror_valid <= accept || issue;
-      mirror_corner <= accept;
-      mirror_side <= accept ? gen_task.side : side;
-      mirror_multiplier <= middle ? 5'd0 : mirrored;
-      mirror_invert <= !rising;
-      mirror_step <= source_factor.step;
-      mirror_extra <= extra;
-    end
+  vsu_clock_gate #(.DRIVE(gate_drive(MIRROR_FLOPS))) u_mirror_clock_gate (
+    .clk      (core_clk),
+    .enable   (clock_enable & advance),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(mirror_clk)
+  );
+
+  always_ff @(posedge mirror_clk) begin
+    mirror_valid <= reset ? 1'b0 : accept || issue;
+    mirror_corner <= accept;
+    mirror_side <= accept ? gen_task.side : side;
+    mirror_multiplier <= middle ? 5'd0 : mirrored;
+    mirror_invert <= !rising;
+    mirror_step <= source_factor.step;
+    mirror_extra <= extra;
   end
 
   // product stage: six rows to two
@@ -161,17 +177,22 @@ module point_generator
   logic [1:0] product_side;
   logic [15:0] product_sum;
   logic [15:0] product_carry;
+  logic product_clk;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      product_valid <= 1'b0;
-    end else if (advance) begin
-      product_valid <= mirror_valid;
-      product_corner <= mirror_corner;
-      product_side <= mirror_side;
-      product_sum <= level_d[0][15:0];
-      product_carry <= level_d[1][15:0];
-    end
+  vsu_clock_gate #(.DRIVE(gate_drive(PRODUCT_FLOPS))) u_product_clock_gate (
+    .clk      (core_clk),
+    .enable   (clock_enable & advance),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_valid <= reset ? 1'b0 : mirror_valid;
+    product_corner <= mirror_corner;
+    product_side <= mirror_side;
+    product_sum <= level_d[0][15:0];
+    product_carry <= level_d[1][15:0];
   end
 
   // position stage
@@ -179,30 +200,42 @@ module point_generator
   logic position_corner;
   logic [1:0] position_side;
   logic [15:0] position;
+  logic position_clk;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      position_valid <= 1'b0;
-    end else if (advance) begin
-      position_valid <= product_valid;
-      position_corner <= product_corner;
-      position_side <= product_side;
-      position <= product_sum + product_carry;
-    end
+  vsu_clock_gate #(.DRIVE(gate_drive(POSITION_FLOPS))) u_position_clock_gate (
+    .clk      (core_clk),
+    .enable   (clock_enable & advance),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    position_valid <= reset ? 1'b0 : product_valid;
+    position_corner <= product_corner;
+    position_side <= product_side;
+    position <= product_sum + product_carry;
   end
 
   // corner of the ring
   logic [15:0] corner;
   logic [15:0] corner_opposite;
   logic capture;
+  logic corner_clk;
 
   assign capture = position_valid && position_corner;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      corner <= position;
-      corner_opposite <= 16'h8000 - position;
-    end
+  vsu_clock_gate #(.DRIVE(gate_drive(CORNER_FLOPS))) u_corner_clock_gate (
+    .clk      (core_clk),
+    .enable   (clock_enable & capture),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(corner_clk)
+  );
+
+  always_ff @(posedge corner_clk) begin
+    corner <= position;
+    corner_opposite <= 16'h8000 - position;
   end
 
   // triangle inset h = floor(p * 0xAAAB / 2^16), over three cycles
@@ -219,6 +252,7 @@ module point_generator
   logic [15:0] inset;
   logic [15:0] slide;
   logic [15:0] slide_base;
+  logic inset_clk;
 
   always_comb begin
     wide = {16'h0000, position};
@@ -234,9 +268,19 @@ module point_generator
   assign inset_product = inset_rows[0] + inset_rows[1];
   assign slide = {1'b0, inset[15:1]};
 
+  vsu_clock_gate #(.DRIVE(gate_drive(INSET_FLOPS))) u_inset_clock_gate (
+    .clk      (core_clk),
+    .enable   (clock_enable & (capture && is_triangle)),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(inset_clk)
+  );
+
+  always_ff @(posedge inset_clk) begin
+    inset_rows <= inset_g;
+  end
+
   always_ff @(posedge clk) begin
-    if (capture && is_triangle)
-      inset_rows <= inset_g;
     inset <= inset_product[31:16];
     slide_base <= 16'h8000 - slide;
   end
@@ -302,16 +346,33 @@ module point_generator
   assign pop = alloc_valid && alloc_ready;
   assign alloc_position = queue[queue_read];
 
+  for (genvar word = 0; word < 2; word++) begin : g_queue
+    logic queue_clk;
+    position_t queue_word;
+
+    vsu_clock_gate #(.DRIVE(gate_drive(QUEUE_FLOPS))) u_queue_clock_gate (
+      .clk      (core_clk),
+      .enable   (clock_enable & (push && queue_write == 1'(word))),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_word <= mapped;
+    end
+
+    assign queue[word] = queue_word;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_write <= 1'b0;
       queue_read <= 1'b0;
       queue_count <= '0;
     end else begin
-      if (push) begin
-        queue[queue_write] <= mapped;
+      if (push)
         queue_write <= !queue_write;
-      end
       if (pop)
         queue_read <= !queue_read;
       queue_count <= queue_count + {1'b0, push} - {1'b0, pop};

@@ -42,6 +42,16 @@ module stitcher
   localparam int KEY_BITS = $clog2(KEY_DEPTH);
   localparam int JOB_LIMIT = 3;
 
+  // Each key stage, entry word, key word and triangle word loads behind a
+  // clock gate of its own, sized by the flops left once synthesis trims
+  // constant bits. The gates open in reset, so the valid bits clear through
+  // their data and the other fields load whatever is on their inputs.
+  localparam int KEY_MIRROR_FLOPS = 39;
+  localparam int KEY_PRODUCT_FLOPS = 31;
+  localparam int ENTRY_FLOPS = 16;
+  localparam int KEY_FLOPS = 16;
+  localparam int TRIANGLE_FLOPS = 50;
+
   typedef logic [ENTRY_BITS:0] entry_count_t;
   typedef logic [KEY_BITS:0] key_count_t;
 
@@ -352,17 +362,23 @@ module stitcher
     logic product_valid;
     logic [15:0] product_sum;
     logic [15:0] product_carry;
+    logic mirror_clk;
+    logic product_clk;
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        mirror_valid <= 1'b0;
-      end else if (key_advance) begin
-        mirror_valid <= key_issue;
-        mirror_multiplier <= middle ? 5'd0 : mirrored;
-        mirror_invert <= !rising;
-        mirror_step <= key_factor.step;
-        mirror_extra <= extra;
-      end
+    vsu_clock_gate #(.DRIVE(gate_drive(KEY_MIRROR_FLOPS))) u_mirror_clock_gate (
+      .clk      (core_clk),
+      .enable   (clock_enable & key_advance),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(mirror_clk)
+    );
+
+    always_ff @(posedge mirror_clk) begin
+      mirror_valid <= reset ? 1'b0 : key_issue;
+      mirror_multiplier <= middle ? 5'd0 : mirrored;
+      mirror_invert <= !rising;
+      mirror_step <= key_factor.step;
+      mirror_extra <= extra;
     end
 
     always_comb begin
@@ -375,29 +391,35 @@ module stitcher
       level_d = compress(level_c[0], level_c[1], level_b[1]);
     end
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        product_valid <= 1'b0;
-      end else if (key_advance) begin
-        product_valid <= mirror_valid;
-        product_sum <= level_d[0];
-        product_carry <= level_d[1];
-      end
+    vsu_clock_gate #(.DRIVE(gate_drive(KEY_PRODUCT_FLOPS))) u_product_clock_gate (
+      .clk      (core_clk),
+      .enable   (clock_enable & key_advance),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      product_valid <= reset ? 1'b0 : mirror_valid;
+      product_sum <= level_d[0];
+      product_carry <= level_d[1];
     end
 
     // entry and key queues
-    seq_t entry_memory [ENTRY_DEPTH];
+    seq_t [ENTRY_DEPTH-1:0] queued_seq;
     logic [ENTRY_BITS-1:0] entry_write;
+    logic [ENTRY_BITS-1:0] second_write;
     logic [ENTRY_BITS-1:0] entry_read;
     logic store;
     entry_count_t stored;
-    logic [15:0] key_memory [KEY_DEPTH];
+    logic [KEY_DEPTH-1:0][15:0] queued_key;
     logic [KEY_BITS-1:0] key_write;
     logic [KEY_BITS-1:0] key_read;
     key_count_t key_count;
     logic key_push;
 
     assign store = return_valid && return_stream == 1'(stream);
+    assign second_write = entry_write + 1'b1;
     assign stored = store ? (return_pair ? entry_count_t'(2) : entry_count_t'(1)) : entry_count_t'(0);
     assign key_advance = key_count != key_count_t'(KEY_DEPTH);
     assign key_push = key_advance && product_valid;
@@ -443,10 +465,10 @@ module stitcher
         chosen = refill_if_outer;
       else
         chosen = refill_if_inner;
-      first_seq = entry_memory[entry_read];
-      second_seq = entry_memory[entry_read + 1'b1];
-      first_key = key_memory[key_read];
-      second_key = key_memory[key_read + 1'b1];
+      first_seq = queued_seq[entry_read];
+      second_seq = queued_seq[entry_read + 1'b1];
+      first_key = queued_key[key_read];
+      second_key = queued_key[key_read + 1'b1];
     end
 
     always_ff @(posedge clk) begin
@@ -481,14 +503,45 @@ module stitcher
       endcase
     end
 
-    always_ff @(posedge clk) begin
-      if (store) begin
-        entry_memory[entry_write] <= return_first;
-        if (return_pair)
-          entry_memory[entry_write + 1'b1] <= return_second;
+    // A paired return writes its second point one word above the first,
+    // wrapping from word 7 to word 0, in the same cycle.
+    for (genvar word = 0; word < ENTRY_DEPTH; word++) begin : g_entry
+      logic entry_clk;
+      seq_t entry_word;
+
+      vsu_clock_gate #(.DRIVE(gate_drive(ENTRY_FLOPS))) u_entry_clock_gate (
+        .clk      (core_clk),
+        .enable   (clock_enable & (store && (entry_write == ENTRY_BITS'(word)
+                                             || return_pair && second_write == ENTRY_BITS'(word)))),
+        .reset    (reset),
+        .scan_en  (scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_word <= entry_write == ENTRY_BITS'(word) ? return_first : return_second;
       end
-      if (key_push)
-        key_memory[key_write] <= product_sum + product_carry;
+
+      assign queued_seq[word] = entry_word;
+    end
+
+    for (genvar word = 0; word < KEY_DEPTH; word++) begin : g_key
+      logic key_clk;
+      logic [15:0] key_word;
+
+      vsu_clock_gate #(.DRIVE(gate_drive(KEY_FLOPS))) u_key_clock_gate (
+        .clk      (core_clk),
+        .enable   (clock_enable & (key_push && key_write == KEY_BITS'(word))),
+        .reset    (reset),
+        .scan_en  (scan_en),
+        .gated_clk(key_clk)
+      );
+
+      always_ff @(posedge key_clk) begin
+        key_word <= product_sum + product_carry;
+      end
+
+      assign queued_key[word] = key_word;
     end
 
     always_ff @(posedge clk) begin
@@ -584,17 +637,31 @@ module stitcher
   assign triangle_tag = out_tag[out_read];
   assign out_pop = triangle_valid && triangle_ready;
 
-  always_ff @(posedge clk) begin
-    if (step && out_write) begin
-      out_triangle[1] <= made;
-      out_tag[1] <= tag;
-      out_last[1] <= last_step;
+  // The key compare reaches only the data of a triangle word, never its
+  // write, so the words can be gated while the window cannot.
+  for (genvar word = 0; word < 2; word++) begin : g_out
+    logic out_clk;
+    triangle_t triangle_word;
+    logic tag_word;
+    logic last_word;
+
+    vsu_clock_gate #(.DRIVE(gate_drive(TRIANGLE_FLOPS))) u_out_clock_gate (
+      .clk      (core_clk),
+      .enable   (clock_enable & (step && out_write == 1'(word))),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      triangle_word <= made;
+      tag_word <= tag;
+      last_word <= last_step;
     end
-    if (step && !out_write) begin
-      out_triangle[0] <= made;
-      out_tag[0] <= tag;
-      out_last[0] <= last_step;
-    end
+
+    assign out_triangle[word] = triangle_word;
+    assign out_tag[word] = tag_word;
+    assign out_last[word] = last_word;
   end
 
   always_ff @(posedge clk) begin
