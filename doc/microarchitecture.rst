@@ -148,19 +148,19 @@ in bank 5 as their next read, the edge unit and lane 0's point generator
 both want to write to it, and the phase is 3. Lane 0 owns bank 5 in phase 0,
 lane 2 in phase 2 and lane 1 in phase 3.
 
-=====  =====  ============================================  ====================
-cycle  phase  bank 5                                        lane holds the row
-=====  =====  ============================================  ====================
+=====  =====  ==============================================  ====================
+cycle  phase  bank 5                                          lane holds the row
+=====  =====  ==============================================  ====================
 0      3      lane 1's turn, but no request could be loaded
               for it yet, so the edge unit writes
 1      0      lane 0's read, the generator waits
 2      1      no owner, the generator writes
 3      2      lane 2's read
-4      3      lane 1's read                                 lane 0
+4      3      lane 1's read                                   lane 0
 5      0
-6      1                                                    lane 2
-7      2                                                    lane 1
-=====  =====  ============================================  ====================
+6      1                                                      lane 2
+7      2                                                      lane 1
+=====  =====  ==============================================  ====================
 
 Every read is at the lane four cycles after its request. Lane 0 was
 presented in cycle 1, lane 2 in cycle 3 and lane 1 in cycle 4, the latest
@@ -393,58 +393,216 @@ event_counters
 Clock gating
 ------------
 
-Every clock gate is a ``vsu_clock_gate``, the wrapper around ICGx1 that
-takes ``scan_en`` as its test enable and ORs the domain's synchronized reset
-into its enable. The gates hold the state of the lanes, the queues and the
-register file:
+Every clock gate is a ``vsu_clock_gate``, the wrapper around one of the
+kit's integrated clock gates. It takes ``scan_en`` as its test enable and
+ORs the domain's synchronized reset into its enable, so every gated flop
+sees the reset. There are two kinds.
+
+Unit gates hold the state of a unit while it is idle. They are the gate of
+each lane, of the point queue, of the triangle queue and of the register
+file, and they clock the unit's control registers.
 
 ==========================  ==============================  =====================================
-gate                        enable                          state behind it
+unit gate                   enable                          state behind it
 ==========================  ==============================  =====================================
-one for each lane           ``busy`` or an offered task     point generator and stitcher
-                            or job
-point queue                 the queue is busy or the        entries, port register, counts
+one for each lane           ``busy`` or an offered task     the lane's control and kept words
+                            or job (``lane_enable``)
+point queue                 the queue is busy or the        pointers, counts, ``point_valid``
                             allocator offers entries
-triangle queue              the queue is busy, a lane       FIFOs, holding, port and spare
-                            offers a triangle or            registers
+triangle queue              the queue is busy, a lane       pointers, counts, valid bits
+                            offers a triangle or
                             ``patch_done``
 register file               a register write                CTRL.ENABLE and the slot code
-patch queue, one for each   ``push && write_pointer == e``  the 256 bits of entry ``e``
-entry ``e``
 ==========================  ==============================  =====================================
 
-The patch queue's four gates take the ungated ``core_clk``, so no flop sits
-behind two gates. An entry's flops take ``patch_data`` at every edge of
-their gated clock and need no hold multiplexer. ASAP7 has no enable flop, so
-a held bit otherwise costs two cells. ``patch_valid`` now reaches four gate
-enables through the AND with ``patch_ready`` and the pointer decode, where
-it used to drive the hold multiplexers of all 1,024 bits. That enable's
-buffer tree was the worst setup path (-1.8 ps at SS) and the worst slew
-(424 ps) of run r08. Note that the gate's enable must now arrive before the
-clock at the gate, and ``patch_valid`` comes 625 ps into the cycle, so the
-four gates must sit beside the patch queue near the west pins. While the
-core reset lasts all four gates are open and the entries load whatever
-``patch_data`` holds, which is harmless because the fill count is zero.
+Entry gates hold array words. ASAP7 has no enable flop, so a word held by
+multiplexers costs an AO21 and a NOR2 for each bit, and its flops are
+clocked in every cycle of their unit. A word that is written whole in one
+cycle, on a decode of registers, gets a gate of its own instead. Its flops
+take the write data at every edge of their gated clock and need no hold
+multiplexer. Each entry gate takes the ungated ``core_clk`` and ANDs its
+unit's enable (the unit gate's enable, or 1 for the units on the ungated
+clock) into the write decode, so no flop sits behind two gates. The
+patch queue's four entries were the first, and the rest came with
+revision 2.0, which synthesizes to 78,267 standard cells against release 1.4's
+103,797.
 
-The edge-share table's flops, the ring scheduler, the factor decoder, the
-edge unit and the slot allocator's output are not lane, queue or
-register-file state and run on the ungated clock. Inside the gated units
-most arrays still hold their words by enable multiplexers. A gate per entry
-would suit many of them, and also the edge table's tags and the scheduler's
-records. Gating all of those together with the patch queue would take out
-about 25,600 cells, or 5.6 points of the fixed outline's core area. This is
-an estimate from run r08's synthesis netlist at two cells for each held bit
-(an AO21 and a NOR2), not from a synthesis of gated RTL, and the patch
-queue's own share is 1,612 cells (0.4 points). We do not gate the rest in
-this pass because every gate starts a small gated branch that the clock
-tree has to place next to its flops and balance against the rest of the
-tree, and the unbalanced gated branches are already the cause of run r08's
-hold misses. Several of those arrays also have an enable that arrives too
-late for a gate (the allocator's grant, the stitch key compare) or load in
-every cycle anyway. The point and triangle queues' port and spare registers
-load on ``point_ready`` and ``tri_ready`` through 195 selects each, and
-``tri_data`` held 100 of run r08's 1,000 worst routed endpoints, so the next
-routed run has to show whether those enable trees are among the worst paths.
+We keep the multiplexers where gating would change the design's timing or
+function. No write is delayed to suit a gate. A word whose write decision
+comes late in the cycle (the allocator's grant, the scheduler's lane pick,
+the stitch key compare) keeps its multiplexers, and so does a register
+that closes a one-cycle loop, such as the stitcher's window of current and
+next slot IDs and keys. Delaying its write by a cycle would halve a lane's
+rate. A bit that is set and cleared by different events, such as the edge
+table's valid bits, stays on multiplexers too, since the scrub can clear
+one entry while a claim writes another. A gate holds at least eight bits.
+
+A gate's drive follows its load. ``vsu_pkg::gate_drive`` gives the kit's
+ICGx1 up to 10 flops, ICGx2 up to 20, ICGx3 up to 28, ICGx4 up to 36, ICGx5
+up to 44 and ICGx8DC up to 64. Each step loads its gate to about 50 ps of
+rise slew at TT, with 0.55 fF for a flop's clock pin and its share of wire,
+against the 60 ps limit at the register clock pins. A larger word is split
+into groups of at most 64 flops on one enable, and the wrapper stops
+synthesis on a drive the kit lacks. The patch queue's 256-bit entries are
+the exception: each gate there drives a small tree of its own, as the unit
+gates do.
+
+The gate's enable must settle before the gate's clock rises, less the
+ICG's setup of about 65 ps at SS. An entry gate stands ahead of its flops
+only by its own delay of 20 to 45 ps, so an enable has about 1,100 ps of
+the 1,250 ps cycle after the registers' clock. The table gives each array
+with the arrival of its enable decision at SS on release 1.4's routed
+layout (run r23), after the registers' mean clock of 373 ps, taken at the
+first cell ahead of the enable's buffer tree by
+``scripts/layout/enable_arrival.tcl``. On that layout the decision still
+drove the multiplexers' fan-out, which a gate's single enable pin no
+longer has, so these figures are upper bounds.
+
+.. list-table:: Arrays and their gates
+   :header-rows: 1
+   :widths: 22 12 30 8 28
+
+   * - array
+     - words x bits
+     - write decision
+     - ps at SS
+     - decision
+   * - triangle queue storage
+     - 64 x 42
+     - ``offset < arriving[f]`` at the word's place, from the holding
+       registers, span and tail
+     - 831
+     - 64 gates, ICGx5
+   * - triangle queue holding registers
+     - 3 x 49
+     - ``take_in[i]``, from the lane's valid and the holding state
+     - n/a
+     - 3 gates, ICGx8DC
+   * - triangle queue spare and port registers
+     - 2 x 195
+     - ``~spare_valid``; ``port_free`` from ``tri_ready``
+     - 861
+     - 8 gates, one per output entry, ICGx5 and ICGx8DC
+   * - point queue storage
+     - 32 x 47
+     - ``write_enable[b]`` at the entry's beat, from the allocator's
+       registered valid bits and the tail
+     - 835
+     - 32 gates (one per 48-bit entry, not per beat), ICGx8DC
+   * - point queue port register and counts
+     - 4 x 47, 19, 16
+     - ``load`` from ``point_ready``; ``point_valid & point_ready``
+     - 720
+     - 6 gates, ICGx8DC and ICGx2
+   * - edge table tags
+     - 64 x 42
+     - ``claim && victim == e``, victim registered a cycle ahead
+     - 650
+     - 64 gates, ICGx5
+   * - edge table ages
+     - 64 x 16
+     - ``claim_last && claim_entry == e``
+     - 906
+     - 64 gates, ICGx2
+   * - edge table valid bits
+     - 64 x 1
+     - set by a claim, cleared by the scrub, a stale or a multiple match
+     - n/a
+     - multiplexers: set and cleared by different events
+   * - edge unit task word and ``carry``
+     - 281, 16
+     - ``task_fire``; ``read_inflight``
+     - n/a
+     - 7 gates, ICGx2 to ICGx8DC
+   * - edge unit stages, row words, ``gather``, FIFO
+     - 222, 4 x 32, 4 x 40
+     - the allocator's grant
+     - 910
+     - multiplexers: late decision
+   * - ring scheduler records
+     - 2 x 152
+     - ``accept && accept_tag == t``
+     - 707
+     - 6 gates, ICGx8DC
+   * - ring scheduler slot sequence numbers
+     - 16 x 16
+     - a slot opening, or the edge unit lowering it
+     - 770
+     - 16 gates, ICGx2; the data select stays
+   * - generation task, stitch job
+     - 66, 104
+     - ``gen_load``, ``stitch_load``
+     - 814, 880
+     - 4 gates, ICGx3 to ICGx8DC
+   * - ring word, outer widths, lowered slot
+     - 23, 14, 20
+     - a stitch start or ring advance; ``edge_oldest_valid``
+     - n/a
+     - 3 gates, ICGx2 and ICGx3
+   * - factor decoder capture, load, dividers, output
+     - 100, 140, 6 x 29, 316
+     - ``capture``, ``load``, ``load || step``, ``finish``
+     - 333
+     - 17 gates, ICGx4 to ICGx8DC
+   * - generator stages, corner, inset rows
+     - 42, 34, 20, 31, 53 a lane
+     - ``queue_count != 2``; a corner at the position stage
+     - n/a
+     - 5 gates a lane, ICGx2 to ICGx8DC
+   * - generator queue
+     - 2 x 32 a lane
+     - a push at the write pointer
+     - 817
+     - 2 gates a lane, ICGx4
+   * - generator row words, ``low_seq``
+     - 2 x 32, 16 a lane
+     - the allocator's grant
+     - 926
+     - multiplexers: late decision
+   * - stitcher key stages
+     - 2 x (39 + 31) a lane
+     - ``key_count != 4``
+     - n/a
+     - 4 gates a lane, ICGx4 and ICGx5
+   * - stitcher entry and key words
+     - 16 x 16, 8 x 16 a lane
+     - a returned read or a key push at the word's pointer
+     - 528, 410
+     - 24 gates a lane, ICGx2
+   * - stitcher triangle words
+     - 2 x 50 a lane
+     - ``step`` at the write pointer, from registers only
+     - 550
+     - 2 gates a lane, ICGx8DC
+   * - stitcher window, walkers, job fields
+     - 96, 23, 136 a lane
+     - the key compare; a loop; the scheduler's pick
+     - n/a
+     - multiplexers: loop or late decision
+   * - allocator output, crossbar bank registers, counters
+     - 192, 8 x 40, 7 x 32
+     - none, loaded every cycle
+     - n/a
+     - nothing to gate
+   * - counter snapshot words
+     - 2 x 32
+     - the counter handshake
+     - n/a
+     - multiplexers: a gate held open by one domain's reset would let the
+       crossing's held data change
+
+In all there are 406 entry gates, clocking 13,062 of the 18,180 flops, and the ten gates
+of release 1.4. While the core reset lasts every gate is open and each
+word loads whatever its write data holds. Nothing reads a word before a
+real write, because every reader is qualified by a count or a valid bit
+that the reset clears. In shift mode ``scan_en`` opens every gate, and
+capture after shift sees each gate's functional enable.
+
+The tree stage puts the entry gates at the centre of their words and feeds
+them from a tree of their own, which it balances as one branch ahead of
+the registers by the gates' delay, and then trims each gate's drive and
+threshold voltage until its flops land within a few picoseconds of the
+clock's mean (see the flow page).
 
 Streams of a stitch job
 -----------------------

@@ -330,7 +330,7 @@ clock skew             ``5_cts.odb``, ``8_final.odb``    insertion delay and spr
                                                          slew, slow, fast and typical       clock's mean, every corner
 layer RC               ``7_route.odb``                   R and C per um by layer, estimate  5% on M2 to M7, and on M1
                                                          against OpenRCX                    when signals use it
-setup margin           ``place``, ``cts``, ``grt`` and   drop from each stage's estimate    190, 170 and 120 ps
+setup margin           ``place``, ``cts``, ``grt`` and   drop from each stage's estimate    100, 70 and 70 ps  
                        ``route_endpoints.txt``           to the extracted slack
 =====================  ================================  =================================  ==========================
 
@@ -505,3 +505,13 @@ so it holds no headroom beyond those two runs, and the signed-off run must
 confirm it. r11 raised placement's from 180 to 190 ps. Its worst drops are
 lane 0's ``half_step`` registers, which placement, with ideal clocks, saw
 282 ps above zero and which routed at 93 ps.
+
+Revision 2.0 derived the margins again from the signed-off runs r21 and
+r23, on their own stage reports and routed extraction. Their worst drops
+were 82.6, 50.6 and 53.1 ps at placement, the tree and global route, and
+the two runs differed by up to 6.3 ps. Each margin is the worst drop
+rounded up to 10 ps plus that spread, rounded up again: 100, 70 and 70 ps.
+The same runs set the hold margins. From the tree's estimate to the routed
+extraction at FF, 99.9% of the endpoints within 40 ps of a miss lost at
+most 12.6 ps, and from global route 13.2 ps, so both stages repair hold to
+15 ps. The routed ECO repairs to 5 ps the few SRAM inputs that lose more.

@@ -762,112 +762,130 @@ puts "cts: $late_swaps late leaf buffers swapped to a faster threshold voltage"
 # entry gates against their clock's mean
 # The balance above sets the entry gates' registers on the clock's mean as a
 # group, but each gate's delay follows its own load, so each is trimmed
-# alone. A gate whose registers lie more than ENTRY_GATE_TRIM_PS from the
-# mean at the slow corner tries every drive of the kit's gate that can still
-# carry its flops (see gate_drive in the RTL package) in every threshold
-# voltage, and keeps the one that lands its registers nearest the mean.
-# A gate still early by more than half a delay step gets a delay buffer at
-# its clock pin.
-proc gate_masters {flops} {
+# alone, in rounds timed on fresh estimates. A gate whose registers lie more
+# than ENTRY_GATE_TRIM_PS after the mean at the slow corner moves one step
+# up a ladder of the kit's gates that can still carry its flops (see
+# gate_drive in the RTL package), from weak and R to strong and SL. One
+# early by more than half a delay step gets a delay buffer at its clock pin,
+# and one early by less moves a step down the ladder, or gets the small
+# trim buffer when it stands on the lowest step.
+proc gate_ladder {flops} {
   set drives {x1 x2 x3 x4 x5 x8DC}
   set least [expr {$flops <= 10 ? 0 : $flops <= 20 ? 1 : $flops <= 28 ? 2 : $flops <= 36 ? 3 : $flops <= 44 ? 4 : 5}]
-  set masters {}
+  set ladder {}
   foreach drive [lrange $drives $least end] {
     foreach flavour {R L SL} {
-      set name ICG${drive}_ASAP7_75t_$flavour
       # the kit bars its clock gates from repair, not from this choice
-      if {[[ord::get_db] findMaster $name] ne "NULL"} {
-        lappend masters $name
+      if {[[ord::get_db] findMaster ICG${drive}_ASAP7_75t_$flavour] ne "NULL"} {
+        lappend ladder ICG${drive}_ASAP7_75t_$flavour
       }
     }
   }
-  return $masters
+  return $ladder
 }
 
-proc gate_offset {gate pins mean} {
+# Offsets count from the mean of the registers behind no entry gate, which
+# the trim does not move. Most registers sit behind entry gates, so against
+# the mean of all registers each round would chase its own moves.
+proc entry_gate_offsets {gates clock_pin_of} {
   sta::find_timing
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin]}]
+  set behind_gates {}
+  foreach gate $gates {
+    foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set behind_gates [[$iterm getInst] getName] 1
+      }
+    }
   }
-  return [expr {$sum / [llength $pins] - $mean}]
+  set sum 0.0
+  set count 0
+  dict for {name pin} $clock_pin_of {
+    if {![dict exists $behind_gates $name]} {
+      set sum [expr {$sum + [clock_arrival $pin]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set offsets {}
+  foreach gate $gates {
+    set arrivals {}
+    foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $clock_pin_of [[$iterm getInst] getName]]} {
+        lappend arrivals [clock_arrival [dict get $clock_pin_of [[$iterm getInst] getName]]]
+      }
+    }
+    if {[llength $arrivals] > 0} {
+      dict set offsets [$gate getName] [list [llength $arrivals] \
+        [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals] - $mean}]]
+    }
+  }
+  return $offsets
 }
 
-set trimmed 0
-set trim_delays 0
 set clock_pin_of {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   dict set clock_pin_of [[sta::sta_to_db_inst [$pin instance]] getName] $pin
 }
-sta::find_timing
-set arrivals {}
-dict for {name pin} $clock_pin_of {
-  lappend arrivals [clock_arrival $pin]
-}
-set clock_mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
-set entry_gates [lsort [lmap inst [$block getInsts] {expr {[is_entry_gate $inst] ? $inst : [continue]}}]]
-set worst_before 0.0
-set worst_after 0.0
-foreach gate $entry_gates {
-  set pins {}
-  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $clock_pin_of [[$iterm getInst] getName]]} {
-      lappend pins [dict get $clock_pin_of [[$iterm getInst] getName]]
+set entry_gates [lmap inst [$block getInsts] {expr {[is_entry_gate $inst] ? $inst : [continue]}}]
+set trim_limit $::env(ENTRY_GATE_TRIM_PS)
+set trim_moves 0
+set trim_delays 0
+for {set round 1} {$round <= $::env(ENTRY_GATE_TRIM_ROUNDS)} {incr round} {
+  set offsets [entry_gate_offsets $entry_gates $clock_pin_of]
+  set worst 0.0
+  set moves 0
+  foreach gate $entry_gates {
+    if {![dict exists $offsets [$gate getName]]} {
+      continue
     }
-  }
-  if {[llength $pins] == 0} {
-    continue
-  }
-  set offset [gate_offset $gate $pins $clock_mean]
-  set worst_before [expr {max($worst_before, abs($offset))}]
-  if {abs($offset) > $::env(ENTRY_GATE_TRIM_PS)} {
-    set best [[$gate getMaster] getName]
-    set best_offset $offset
-    foreach master [gate_masters [llength $pins]] {
-      if {$master eq [[$gate getMaster] getName]} {
-        continue
-      }
-      replace_cell [$gate getName] $master
-      set trial [gate_offset $gate $pins $clock_mean]
-      if {abs($trial) < abs($best_offset) - 0.5} {
-        set best $master
-        set best_offset $trial
-      }
+    lassign [dict get $offsets [$gate getName]] flops offset
+    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) <= $trim_limit} {
+      continue
     }
-    if {$best ne [[$gate getMaster] getName]} {
-      replace_cell [$gate getName] $best
-    }
-    set buffers [expr {int(round(-$best_offset / $step))}]
-    if {$buffers > 0} {
+    set ladder [gate_ladder $flops]
+    set rung [lsearch -exact $ladder [[$gate getMaster] getName]]
+    if {$offset > 0 && $rung >= 0 && $rung < [llength $ladder] - 1} {
+      replace_cell [$gate getName] [lindex $ladder [expr {$rung + 1}]]
+      incr moves
+    } elseif {$offset < 0 && ($offset < -$step / 2.0 || $rung <= 0)} {
+      # a full delay buffer for a large lead, the small one for the rest
+      set master [expr {$offset < -$step / 2.0 ? $::env(CTS_DELAY_BUFFER) : $::env(ENTRY_GATE_TRIM_BUFFER)}]
       foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
           set clock_pin $iterm
         }
       }
+      set input [$clock_pin getNet]
+      set output [new_clock_net [$gate getName]_delay[incr trim_delays]]
+      $clock_pin disconnect
+      $clock_pin connect $output
       lassign [$gate getLocation] x y
-      for {set index 0} {$index < $buffers} {incr index} {
-        set input [$clock_pin getNet]
-        set output [new_clock_net [$gate getName]_delay$index]
-        $clock_pin disconnect
-        $clock_pin connect $output
-        place_clock_buffer clock_delay[incr delay_buffers]_core_clk $::env(CTS_DELAY_BUFFER) $input $output $x $y
-        incr trim_delays
-      }
-      estimate_parasitics -placement
-      set best_offset [gate_offset $gate $pins $clock_mean]
+      place_clock_buffer clock_delay[incr delay_buffers]_core_clk $master $input $output $x $y
+      incr moves
+    } elseif {$offset < 0} {
+      replace_cell [$gate getName] [lindex $ladder [expr {$rung - 1}]]
+      incr moves
     }
-    incr trimmed
-    puts [format "cts: entry gate %s at %+.1f ps, now %s at %+.1f ps" [$gate getName] $offset $best $best_offset]
-    set offset $best_offset
   }
-  set worst_after [expr {max($worst_after, abs($offset))}]
-}
-puts [format "cts: %d entry gates, %d trimmed (%d delay buffers), worst %.1f ps from the mean before and %.1f ps after" \
-  [llength $entry_gates] $trimmed $trim_delays $worst_before $worst_after]
-if {$trim_delays > 0} {
+  puts [format "cts: entry gate round %d, worst %.1f ps from the mean, %d gates moved" $round $worst $moves]
+  incr trim_moves $moves
+  if {$moves == 0} {
+    break
+  }
   detailed_placement
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+puts "cts: [llength $entry_gates] entry gates, $trim_moves trim moves, $trim_delays delay buffers"
+set worst_gate ""
+set worst 0.0
+dict for {name figure} [entry_gate_offsets $entry_gates $clock_pin_of] {
+  if {abs([lindex $figure 1]) >= abs($worst)} {
+    set worst [lindex $figure 1]
+    set worst_gate $name
+  }
+}
+puts [format "cts: entry gates after the trim, worst %+.1f ps from the mean (%s)" $worst $worst_gate]
 
 # chains stitched again on the tree's branches
 source [file join [file dirname [info script]] scan_reorder.tcl]

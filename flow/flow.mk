@@ -36,6 +36,12 @@ $(FLOW_DIR)/1_synth.v: $(TECH_DIR)/tech.tcl $(FLOW)/synth.tcl $(FLOW)/settings.m
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	cd $(ROOT) && TMPDIR=/tmp yosys -q -c $(FLOW)/synth.tcl -l $(LOG_DIR)/1_synth.log
 
+# cells by unit, with the hierarchy kept (a report, not a flow stage)
+SYNTH_UNITS_REPORT ?= $(REPORT_DIR)/synth_units.txt
+synth-units: $(TECH_DIR)/tech.tcl $(FLOW)/synth_units.tcl $(DESIGN_JSON) $(RTL_FILES)
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	cd $(ROOT) && SYNTH_UNITS_REPORT=$(SYNTH_UNITS_REPORT) TMPDIR=/tmp yosys -q -c $(FLOW)/synth_units.tcl -l $(LOG_DIR)/synth_units.log
+
 define synth_timing_script
 source $(FLOW)/common.tcl
 load_stage 1_synth

@@ -6,7 +6,7 @@
 # band set where the macros go.
 export LEG_HEIGHT_UM ?= 96
 # The outline fixed at RTL freeze, from the scan-swapped netlist at 53%
-export OUTLINE_WIDTH_UM ?= 278.424
+export OUTLINE_WIDTH_UM ?= 246.132
 export CORE_MARGIN_UM ?= 1.08
 export PATCH_COLUMN_UM ?= 28
 export TABLE_CHANNEL_UM ?= 30
@@ -64,17 +64,22 @@ export CTS_BALANCE_ROUNDS ?= 3
 # clock's mean at SS, half the branch limit of the clock skew check.
 export ENTRY_GATE_MAX_SINKS ?= 64
 export ENTRY_GATE_TRIM_PS ?= 7
+export ENTRY_GATE_TRIM_ROUNDS ?= 6
+export ENTRY_GATE_TRIM_BUFFER ?= BUFx2_ASAP7_75t_SL
 
 # timing repair after the tree and at global route
 # Hold is repaired in function and shift mode at both stages. Each margin
 # covers the loss of hold slack from that stage's estimate to the extracted
-# routes, endpoint by endpoint at the fast corner in run r08: 99.9% of the
-# endpoints lost at most 17.3 ps from the tree (worst 45.9 ps, most of it
-# before global route) and 10.6 ps from global route (worst 22.6 ps). At
-# the slow corner 99% lost at most 11.3 ps from global route. The setup
-# loss is how far the shift-mode repair may move the functional setup.
+# routes, endpoint by endpoint at the fast corner over the endpoints within
+# 40 ps of a miss, in the signed-off runs r21 and r23: 99.9% lost at most
+# 12.6 ps from the tree and 13.2 ps from global route (worst 26.8 and
+# 23.8 ps, both at SRAM inputs, which the routed ECO repairs to 5 ps). The
+# tree's 20 ps of r08 sat 1.6 ps above the slack of a scan hop within one
+# leaf (18.4 ps), and two thirds of r23's hold buffers went on such hops.
+# The setup loss is how far the shift-mode repair may move the functional
+# setup.
 export SETUP_SLACK_MARGIN_PS ?= 0
-export HOLD_SLACK_MARGIN_PS ?= 20
+export HOLD_SLACK_MARGIN_PS ?= 15
 export GRT_HOLD_SLACK_MARGIN_PS ?= 15
 export SHIFT_SETUP_LOSS_PS ?= 1
 export MAX_UTILIZATION_PCT ?= 75

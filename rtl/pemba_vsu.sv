@@ -410,7 +410,12 @@ module pemba_vsu
 
   assign point_enable = point_queue_busy | (|point_entry_valid);
 
-  vsu_clock_gate u_point_clock_gate (
+  // The queues' own gates now clock only their control registers, so each
+  // is sized for its flops as an entry gate is.
+  localparam int POINT_CONTROL_FLOPS = 15;
+  localparam int TRIANGLE_CONTROL_FLOPS = 45;
+
+  vsu_clock_gate #(.DRIVE(gate_drive(POINT_CONTROL_FLOPS))) u_point_clock_gate (
     .clk      (core_clk),
     .enable   (point_enable),
     .reset    (core_reset),
@@ -437,7 +442,7 @@ module pemba_vsu
 
   assign triangle_enable = triangle_queue_busy | (|lane_triangle_valid) | patch_done;
 
-  vsu_clock_gate u_triangle_clock_gate (
+  vsu_clock_gate #(.DRIVE(gate_drive(TRIANGLE_CONTROL_FLOPS))) u_triangle_clock_gate (
     .clk      (core_clk),
     .enable   (triangle_enable),
     .reset    (core_reset),

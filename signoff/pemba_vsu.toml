@@ -2,6 +2,12 @@ include = "signoff/pemba_vsu.limits.toml"
 design = "design.json"
 patience = 4
 
+# revision 2.0's outline, fixed at RTL freeze: the bounding box of the L,
+# 246.132 um by 192.24 um (release 1.4's ceiling in the limits file still holds)
+[[goal]]
+figure = "die_area_um2"
+max = 47317
+
 # the flow's output folder; another run's folder is given with -D flow=...
 [vars]
 flow = "build/flow"

@@ -6,7 +6,7 @@ import pathlib
 import sys
 
 # written margins of the plan, Layout checks, in ps
-MARGINS_PS = {"place": 190.0, "cts": 170.0, "grt": 120.0}
+MARGINS_PS = {"place": 100.0, "cts": 70.0, "grt": 70.0}
 REFERENCE = "route"
 
 
