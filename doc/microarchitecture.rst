@@ -591,6 +591,25 @@ longer has, so these figures are upper bounds.
      - multiplexers: a gate held open by one domain's reset would let the
        crossing's held data change
 
+On the first tree of the frozen RTL (run r25, placement estimates at SS,
+``scripts/layout/gate_enables.tcl``) every gate's enable met its setup
+check, so no write had to move. The unit gates of the lanes, which AND the
+scheduler's pick into every lane entry gate, kept 48.8 ps, and the lanes'
+entry gates a median of 159 ps.
+
+==================  =====  ==========  ===========  ==========================================
+unit                gates  worst (ps)  median (ps)  worst gate
+==================  =====  ==========  ===========  ==========================================
+lanes               114    48.8        159.3        lane 0's unit gate
+edge unit           136    115.9       373.3        task word, side 0
+factor decoder      17     385.2       438.6        output word 3
+patch queue         4      31.4        66.5         entry 3
+point queue         39     23.8        155.5        storage, beat 2 entry 0
+ring scheduler      29     20.0        95.5         slot 4's sequence number
+triangle queue      76     200.4       345.1        storage, FIFO 0 beat 3 slot 3
+register file       1      5,492.6     5,492.6      apb_clk's register gate
+==================  =====  ==========  ===========  ==========================================
+
 In all there are 406 entry gates, clocking 13,062 of the 18,180 flops, and the ten gates
 of release 1.4. While the core reset lasts every gate is open and each
 word loads whatever its write data holds. Nothing reads a word before a
