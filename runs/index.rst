@@ -100,4 +100,10 @@ r23    a13445b     detailed      +0.8       0.0        +2.9       n/a       0   
 r23    a13445b     ECO           +5.8       0.0        +2.9       n/a       0       22,493      r23_shift_reference.rst
 r23    a13445b     final         +5.8       0.0        +2.9       n/a       n/a     22,493      r23_shift_reference.rst
 r24    a13445b     power         n/a        n/a        n/a        n/a       n/a     22,493      r24_power_baseline.rst
+r25    00fb572     placement     +1.3       0.0        +23.7      0         n/a     18,321      r25_entry_gates.rst
+r25    00fb572     clock tree    +0.1       0.0        +11.6      n/a       n/a     n/a         r25_entry_gates.rst
+r25    00fb572     global route  +0.5       0.0        +15.0      0         n/a     n/a         r25_entry_gates.rst
+r25    00fb572     detailed      -3.6       -0.004     -0.6       n/a       0       n/a         r25_entry_gates.rst
+r25    00fb572     ECO           +5.5       0.0        +4.5       n/a       0       19,429      r25_entry_gates.rst
+r25    00fb572     final         +5.5       0.0        +4.5       n/a       n/a     19,429      r25_entry_gates.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

@@ -8,121 +8,106 @@ edge are kept in an edge-share table, so the patch across that edge reuses
 their slots. The block is one flat level, `pemba_vsu`, on ASAP7 at 800 MHz,
 with ten SRAM macros in an L-shaped outline. The chip carries twelve of them.
 
-![routed layout, run r23: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](doc/images/pemba_vsu_routed.png)
+![release 1.4's signed-off layout, run r23: cells blue, SRAM macros orange, pins red](doc/images/pemba_vsu_r23_final.png)
 
-**Release 1.4** is the layout of run r23, built by `make grt` and then
-`make signoff` from a clean checkout of commit **a13445b** (RTL frozen at
-bd77237), with an empty `build/` and the stage thread counts that
-`flow/settings.mk` pins. Its full sign-off run gave **SIGNOFF PASS**, with
-all 28 applicable checks passing, and a second run against the release
-bars (`signoff run --release`) passed too, with all 19 recorded figures
-matching (`runs/release_1.4.rst`); the figures are in `runs/signoff.csv`.
-Every project check passes on the same layout, among them the per-layer R
-and C, which lie within 0.7% of the routed extraction on every signal
-layer, and the clock skew on the tree's database and on the routed
-layout. `make signoff` ended without an error, so the closure is
-complete.
+**Release 1.4** is the signed-off layout of this block: run r23, built by
+`make grt` and then `make signoff` from a clean checkout of commit
+**a13445b** (RTL frozen at bd77237). Its full sign-off run gave
+**SIGNOFF PASS** (28 checks), a second run against the release bars passed
+too, and every project check passed on the same layout
+(`runs/release_1.4.rst`, figures in `runs/signoff.csv`). The picture above
+is drawn from its final DEF by `scripts/layout/layout_picture.py`, and the
+routed view of that layout is `doc/images/pemba_vsu_routed.png`.
 
-Release 1.4 follows release 1.3 (run r21, 62d86e9, `runs/release_1.3.rst`)
-and changes the shift constraints only. The shift SDC used to hold
-scan_en before it measured the clock arrivals that its port budgets count
-from. OpenSTA passes no clock through the kit's clock gate while its test
-enable is held, so the flow and the hand-off took their reference
-registers from the ungated registers alone, where sign-off takes them
-from every register. The arrivals are now taken first, and every session
-picks sign-off's registers. Against release 1.3 setup is +5.76 ps (was
-+6.65) and hold +2.89 ps (was +2.83), both in sign-off's record. A plain
-`make signoff` in an empty clone of release 1.3's commit (run r22)
-rebuilt r21's layout byte for byte and passed again.
-
-Since the first frozen RTL (b35595f) the freeze was lifted once, at
-bd77237, for two review findings (doc/design_review.rst, S1 and S2):
-ring-buffer reads run on a fixed bank rotation, so every read takes four
-cycles from request, and the patch queue's four entries load behind clock
-gates of their own. The flow was reworked for the rest of that review:
-per-layer R and C from OpenRCX, a clock structure built from the
-floorplan, scan chains stitched again by clock branch, hold repaired in
-function and shift mode before routing, slew and fan-out repaired at
-placement and global route, synthesis that keeps the RTL's register names,
-a routed ECO that keeps every wire, and the hand-off views
-(`make handoff`). The placed picture of run r04 is in
-`doc/images/pemba_vsu_placed.png`.
+**Revision 2.0** is the work in progress on this branch. It puts a clock
+gate on every array word that is written whole in one cycle on a decode of
+registers, instead of holding the word through enable multiplexers, and
+shrinks the L to fit the smaller netlist. The function, the ports and their
+cycle behaviour, the macros, the clocks and the modes are those of release
+1.4: every bench run passes, and the three throughput runs give the same
+figures. Its first layout, run r25, passes 27 sign-off checks
+and fails one, the clock-pin slew at TT (179.9 ps against 60), so the
+revision is not signed off yet.
 
 ## RTL freeze
 
-The RTL is frozen at **bd77237**. The outline was fixed from the frozen
-netlist after the scan swap at 53% starting utilization: a box of
-278.424 um by 192.24 um with the northeast quarter cut out, 40,143.2 um2
-of die and 39,131.2 um2 of core (`OUTLINE_WIDTH_UM` in `flow/layout.mk`,
-and the plan's sizes). On bd77237 the floorplan's starting utilization is
-52.58%, against 53.06% for the first frozen RTL under the same flow (runs
-r10 and r09), because the patch queue's 1,024 hold multiplexers gave way
-to four clock gates. A later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL of revision 2.0 is frozen at **00fb572**. The freeze was lifted
+from bd77237 for the revision's entry clock gates (the plan's section on
+revision 2.0, and doc/design_review.rst, G1 to G4 and E1 to E5): 406 gates,
+sized by their flop count, on words of the edge-share table, the queues,
+the ring scheduler, the factor decoder and the lanes. The outline was then
+fixed from the frozen netlist after the scan swap at 53% starting
+utilization: a box of 246.132 um by 192.24 um with the northeast quarter
+cut out, 35,487.3 um2 of die and 34,545.1 um2 of core
+(`OUTLINE_WIDTH_UM` in `flow/layout.mk`), held as a die-area goal of
+47,317 um2 in `signoff/pemba_vsu.toml`. The height, the macros' arrangement
+and the pin edges are those of release 1.4. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Run r23 built the flow from synthesis to GDS on a13445b in a clean checkout
-(`make grt`, then `make signoff`; records in [runs/](runs/index.rst), this
-run in `runs/r23_shift_reference.rst`).
-Figures marked sign-off come from its full run on that final layout
-(`runs/signoff.csv`); the rest come from the flow's own reports and the
-project's own checks on the same layout.
+Revision 2.0's figures come from run r25 on 00fb572
+(`runs/r25_entry_gates.rst`): sign-off's full run on its final layout, the
+flow's reports and the project's own checks. Release 1.4's are from r23.
 
-| target | specification | measured | source |
+| target | specification or plan | release 1.4 (r23) | revision 2.0 (r25) |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 38 ps uncertainty, setup | 800 MHz | placement -1.3 ps (ideal clocks, clock gates 160 ps early); clock tree -9.8 ps; global route +0.5 ps; routed and extracted +0.8 ps, then +5.8 ps (TNS 0) after the ECO's 3 threshold-voltage swaps; sign-off setup passes in both modes at every corner (+5.76 ps) | r23, sign-off slack |
-| hold, every mode and corner | not negative | +2.9 ps at FF in both modes (ring bank 3's data into its SRAM); sign-off +2.89 ps | r23, sign-off slack |
-| placement stage | WNS no worse than -62 ps | -1.3 ps, TNS -2 ps | r23 |
-| throughput, workload run | at least 0.75 triangles per lane per cycle | 0.954 (39,584 triangles in 13,838 cycles, 3 lanes); factor8 0.763, edge32 0.755 | sign-off bench and goals |
-| ring-buffer read | at most four cycles from request to slot ID at the lane | four in every read of all twelve bench runs, by a fixed bank rotation | read check, r23 |
-| lanes | 3 to 5, nearest 50,000 cells | 3 | r01 |
-| standard cells | about 50,000 (estimate) | 103,797 after synthesis; 118,994 after routing | sign-off, r23 |
-| starting utilization of the L | 53% | 52.58% at the floorplan with the scan swap in place; 52.41% placed, 57.48% routed | own check, r23 |
-| outline | 278.424 um by 192.24 um, the L | 53,524 um2 bounding box | sign-off goals |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, no violation after five passes, 703.9 mm of wire (M7 2.3 mm), no open, short or rule violation | r23, sign-off routing |
-| DRC, LVS | clean | both pass | sign-off drc, lvs |
-| data slew and capacitance | at most 320 ps at every corner | worst 287.5 ps at SS | sign-off electrical |
-| register clock-pin slew | at most 60 ps at TT | 36.5 ps | sign-off clocks |
-| port-register skew | sign-off's bar | 19.6 ps at SS (bar 62.5 ps) | sign-off clocks |
-| clock tree, registers against core_clk's mean | within 30 ps, branch means within 15 ps (the plan) | routed: registers +25.3 / -22.2 ps at SS, +18.1 / -15.7 at FF, +20.8 / -17.4 at TT, branch means within 11.1 ps at SS; tree stage +20.7 / -20.5 ps at SS, +23.8 / -16.8 at FF, +21.7 / -17.0 at TT | own check, r23 |
-| per-layer R and C against OpenRCX | within 5% on every signal layer | figures pooled over five earlier routed runs, measured from OpenRCX's segments: R within 0.1% and C within 0.7% on M2 to M7 (M7, 2.2 mm: +0.2%) | own check, r23 |
-| setup margin table | routed slack below each stage's estimate by no more than its margin | placement 80.2 ps worst drop (margin 190), tree 47.0 (170), global route 46.8 (120) | own check, r23 |
-| IR drop | at most 2% | 1.93% of VDD (13.5 mV), 1.42% of VSS | sign-off ir |
-| power | | 92.9 mW on the workload run at TT, 1.4 mW leakage | sign-off power |
-| SLVT share | at most 35% of cells | 3.3% (3,907 of 118,994 cells) | own check, r23 |
-| size | at most 1.5 times the planned 100,000 cells | passes | sign-off size |
-| scan | eight chains, shift at 100 MHz | all eight chains shift on the final netlist (2,617 shifts); no chain ends on a synchronizer's first stage | own check, sign-off crossings |
-| register comparison with the RTL | sign-off rtl | passes | sign-off rtl |
-| coverage | 90% of lines and branches | passes | sign-off coverage |
-| mutants | sign-off's bars | passes, four survivors (doc/verification.rst) | sign-off mutants |
-| four-state run after reset | no unknown control output | passes | own check, r23 |
+| core_clk at SS, setup | 800 MHz | +5.76 ps | +5.49 ps, both modes, every corner |
+| hold, every mode and corner | not negative | +2.89 ps | +4.47 ps (FF) |
+| throughput (workload, factor8, edge32) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755 | 0.954, 0.763, 0.755 |
+| ring-buffer read | at most four cycles | four in every read | four in every read (read check in CI on the frozen RTL) |
+| cells after synthesis | about 50,000 (estimate); revision: at most 88,000 | 103,797 | 78,267 |
+| cells after routing | revision: at most 100,000 | 118,994 | 85,711 |
+| logic power on the workload run at TT (power less macros) | revision: at least 25% below release 1.4 | 33.7 mW of 92.9 | 19.3 mW of 78.4 (-42.9%) |
+| starting utilization of the L | 53% | 52.58% | 53.0% |
+| outline | L, northeast quarter cut out | 278.424 x 192.24 um | 246.132 x 192.24 um |
+| IR drop | at most 2% | 1.93% | 1.76% |
+| register clock-pin slew | at most 60 ps at TT | 36.5 ps | **179.9 ps, fails** (7,622 of 18,140 pins) |
+| clock tree against core_clk's mean | registers within 30 ps, branch means within 15 ps (the plan) | passes | **fails at SS** (routed: 19 branches up to 21.8 ps, one register -31.7 ps); passes at FF and TT |
+| DRC, LVS, register comparison, equivalence | clean | pass | pass |
+| hold buffers before routing (function, shift) | | 13,545 and 651 at the tree | 4,673 and 38 at the tree, 912 and 5 at global route |
+| coverage, mutants | sign-off's bars | pass, four survivors | pass, the same four survivors |
+| wire length | | 703.9 mm | 602.1 mm |
+
+Cells by unit, from a synthesis with the hierarchy kept (`make
+synth-units`, compared by `scripts/layout/unit_cells.py`; these counts do
+not optimize across units, so they sum to 97,655 and 75,205 rather than
+the flat figures):
+
+| unit | release 1.4 | revision 2.0 |
+|---|---|---|
+| lanes (three) | 28,880 | 25,387 |
+| edge unit and edge-share table | 25,483 | 17,490 |
+| triangle queue | 16,025 | 10,224 |
+| point queue | 7,844 | 4,821 |
+| ring scheduler | 7,423 | 6,343 |
+| factor decoder | 3,810 | 2,780 |
+| the rest | 8,190 | 8,160 |
 
 ## What is open
 
-No project check fails on the released layout, and `signoff/pending` is
-empty. The items below pass their bars and are listed for what they leave
-to the next revision.
+`signoff/pending` holds three rows, each with r25's figure: sign-off's
+clock-pin slew, and the project's clock skew and setup margin checks. Every
+other project check passes on r25's layout.
 
-- Size. The synthesized netlist is about twice the specification's
-  estimate, mostly storage in flops with enable multiplexers. Entry clock
-  gates on the rest of the arrays would save about 25,600 cells (an
-  estimate), and need a tier of small gated branches in the clock
-  structure.
-- Margins. Setup closes at +5.76 ps and hold at +2.89 ps (ring bank 3's
-  data into its SRAM at FF, whose timing model is typical only), both
-  thinner than in release 1.1 (+7.3 and +8.8 ps). The bank rotation
-  costs read bandwidth, and factor8 (0.763) and edge32 (0.755) sit just
-  above the 0.75 goal.
-- Layer RC on M7. M7 carries about 2 mm a run, and its C per um spread
-  by 3.5% (one standard deviation) over the five routings pooled into the
-  flow's figure, so a later routing can land outside 5% again, as r19 did
-  (+5.1%). The dumps of r21 and r23 were not added to the pool, since
-  that would change the flow's inputs after the release.
-- Scan enable. Repair builds scan_en's fan-out as buffer trees, and no
-  mode times scan_en, since every mode holds it constant.
-- Mutants. Four of the fifty survive within sign-off's bars; none is
-  caught by a further test or proved equivalent (doc/verification.rst).
+- Clock slew. An entry gate drives its word's flops straight, and 202 of
+  the 408 words are spread over more than 30 um, so the wire alone breaks
+  the limit. A trial tree below those gates cut the worst slew to 75.5 ps
+  but moved registers up to 42 ps from the clock's mean; it was not
+  landed (`runs/r25_entry_gates.rst`).
+- Clock skew at SS. The tree stage's trim left one branch 16.3 ps from
+  core_clk's mean, and on the routed layout 19 entry-gate branches lie up
+  to 21.8 ps from it (limit 15 ps) and one register -31.7 ps (limit 30).
+  FF and TT pass.
+- Setup margin at placement. Placement sees the entry gates 40 ps early,
+  and four gate enables lost up to 213 ps from its estimate (margin
+  100 ps). Timing closed all the same, at +5.49 ps.
+- No bench case makes a scrub expiry meet a claim in the same cycle, which
+  review finding G3 asks for.
+- Handoff, the correlation tables and a release 2.0 record wait for a
+  signed-off layout of the revision.
+- Mutants. Four of the fifty survive within sign-off's bars, the same four
+  as in release 1.4 (doc/verification.rst).
 
 ## Layout of the repository
 
@@ -165,10 +150,15 @@ files. Each layout stage runs at the thread count that `flow/settings.mk`
 pins for it (`THREADS_<stage>`), since the router and the repairs repeat
 exactly only at the same thread count; `THREADS=N` on the command line
 sets every stage instead. Release 1.4 is rebuilt by `make signoff` from a
-checkout of a13445b, as r23 was, or of the tag `pemba-vsu-1.4`, which adds
-only documents and records to it. Release 1.3 is rebuilt the same way from
-62d86e9 or the tag `pemba-vsu-1.3`, as r22 showed byte for byte; r17 and r18, two clean builds of
-commits that differ only in the tree stage, gave byte-identical synthesis
-and placement databases. Release 1.2 is rebuilt the same way from 86e10ae.
-Releases 1.1 (a7a588e) and 1.0 (87f2bd3) were built in stages at the
-thread counts given in their records.
+checkout of a13445b, as r23 was; the release record is 57b35f6, which
+adds only documents and records to it. Release 1.3 is rebuilt the same way
+from 62d86e9, release 1.2 from 86e10ae, and releases 1.1 (a7a588e) and 1.0
+(87f2bd3) were built in stages at the thread counts given in their
+records. On this machine r22 rebuilt release 1.3's layout byte for byte
+from placement to the final DEF, and r17 and r18 gave byte-identical
+synthesis and placement. On another machine of the same kind, a clean
+build of release 1.4's commit repeated placement (100,026 cells) but not
+the tree (115,570 cells against 115,562), and signed off at +6.27 ps of
+setup, +2.91 ps of hold and 92.875 mW, against r23's +5.76 ps, +2.89 ps and
+92.857 mW; so the layout repeats exactly only on one machine, and the
+figures spread by that much between machines.
