@@ -692,7 +692,9 @@ which of them have passed.
        their own gate per entry, and the 64 valid bits stay on
        multiplexers.
      - ``+test=wide_grid`` and ``grid`` (sharing, with hits checked against
-       the reference model), the four-state run
+       the reference model), ``make scrub-claim-check`` (the table alone,
+       with a scrub expiry meeting a claim of the same or another entry in
+       one cycle, and every entry looked up after it), the four-state run
    * - G4
      - An ICGx1 driving a 42-flop word gives about 166 ps of slew at TT and
        lands its flops about 140 ps late at SS; hold into them then fails

@@ -106,6 +106,61 @@ leaves it only by age or a new draw, so the patch that follows sees it. The
 256 allocations below the age limit cover the ring-1 points that the patch's
 own lanes may allocate before its lookups.
 
+Edge-share table scrub check
+----------------------------
+
+The table's scrub clears one entry's valid bit while a claim may set another
+entry's, or the same entry's, in the same cycle. This is why the valid bits
+kept their multiplexers when the tags and ages got entry clock gates. The
+sharing runs of the bench never showed a scrub expiry and a claim in one
+cycle, so ``make scrub-claim-check`` builds ``tests/bench/edge_table_scrub_tb.sv``,
+a testbench of ``edge_share_table`` alone. It drives the table's own ports,
+and the tag and age gates run through ``vsu_clock_gate`` and the gate models
+in ``tb/models``. SLOT_COUNT is 8192, so the age limit is 4096. Each case
+starts from reset, fills 8 or all 64 entries, moves ``next_seq`` on half a
+scrub turn ahead of the read of the scrubbed entry so that only that entry
+is past the limit, and claims in a chosen cycle against that read.
+
+====================  ======  ===================================================
+case                  filled  scrub and claim
+====================  ======  ===================================================
+expiry-other-invalid  8       entry 3 expires while the claim takes entry 8, the
+                              lowest invalid entry
+expiry-other-pointer  64      entry 20 expires while the claim takes entry 0 at
+                              the replacement pointer
+expiry-same           64      entry 2 expires while the claim takes it, with
+                              entries 0 and 1 protected
+live-same             64      entry 0 is judged at exactly the age limit, and so
+                              kept, while the claim takes it
+read-same             64      the scrub reads entry 0's expired age in the
+                              claim's cycle
+read-after            64      the scrub reads entry 0's expired age in the cycle
+                              after the claim
+====================  ======  ===================================================
+
+After the claim every entry is looked up. The claimed entry must hit with its
+new key, its new oldest slot and the slot rows written at the entry the table
+returned, and an expired entry that no claim took must miss, as must every
+replaced key. These lookups run with ``next_seq`` stepped back to where the
+expired entry's age is within the limit again, so only its valid bit can make
+it miss. One more claim then shows which entries are invalid, because it
+takes the lowest invalid entry. The bench reads the scrub pointer, the scrub's
+verdict and the victim through hierarchical references. It counts each kind
+of event, and it fails when a case's claim did not meet the scrub as intended
+or when an event never happened.
+
+``make scrub-claim-check-bad`` patches a copy of the RTL so that each valid
+bit sits behind its entry's tag gate and is written from the claim
+(``tests/cases/scrub_claim_bad``), as in row G3 of the design review. The
+scrub's clear of an expired entry then opens that entry's gate while the
+claim writes another, and the expired entry comes back valid with the
+claimed key. Both entries match that key, so its lookup misses, and the two
+cases of an expiry against another entry fail with the lines listed there.
+
+On the revision 2.0 RTL (00fb572) all six cases pass in 4,749 cycles, with
+674 lookups, and each event happens exactly once. Building and running the
+check takes about 14 s.
+
 Runs
 ----
 

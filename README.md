@@ -135,7 +135,7 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the ring-buffer read check and the four-state run with their bad cases, the flow through placement, sign-off's early checks on the placed database and the floorplan check with its bad case |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the ring-buffer read check, the four-state run and the edge-share table's scrub check with their bad cases, the flow through placement, sign-off's early checks on the placed database and the floorplan check with its bad case |
 | `make sim TEST=workload` | one bench run in Verilator |
 | `make read-check` | the bench built again with the ring-buffer read checker bound into the crossbar, over every bench run |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, stage by stage, into `build/flow/` |
