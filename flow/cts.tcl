@@ -114,6 +114,234 @@ if {$inside_corner eq ""} {
   error "cts: the die has no inside corner"
 }
 
+# spread words split among copies of their gate
+# A word's flops sit where their data takes them, and in r25 202 of 408
+# words spread over more than 30 um. Their gates drove them straight, and
+# gave up to 179.9 ps of clock slew at TT against the 60 ps limit. The flops
+# of such a word are split by halves across the longer side of their box
+# until each part spans at most ENTRY_GATE_SPAN_UM (width plus height), and
+# each part after the first gets a copy of the gate with the same inputs.
+# A copy keeps one gate between core_clk and the flops, so the balance and
+# the trim below treat it as one more entry gate.
+proc sink_parts {iterms span {depth 8}} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$depth == 0 || $width + $height <= $span || [llength $iterms] < 2 * $::env(ENTRY_GATE_SPLIT_MIN_FLOPS)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] [[$iterm getInst] getName] $iterm}]
+  set sorted [lmap entry [lsort -index 0 -integer [lsort -index 1 $keyed]] {lindex $entry 2}]
+  set half [expr {[llength $sorted] / 2}]
+  incr depth -1
+  return [concat [sink_parts [lrange $sorted 0 $half-1] $span $depth] [sink_parts [lrange $sorted $half end] $span $depth]]
+}
+
+# a copy of an entry gate, with the same inputs, that takes over some of its flops
+proc copy_entry_gate {gate sinks index} {
+  set block [ord::get_db_block]
+  set net [[$gate getFirstOutput] getNet]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split$index]
+  set copy_net [new_clock_net [$net getName]_split$index]
+  foreach iterm [$gate getITerms] {
+    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $pin connect $copy_net
+    } elseif {[$iterm getNet] ne "NULL"} {
+      $pin connect [$iterm getNet]
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+proc split_entry_gates {gates} {
+  set span [ord::microns_to_dbu $::env(ENTRY_GATE_SPAN_UM)]
+  set result {}
+  set split 0
+  set copies 0
+  foreach gate $gates {
+    lappend result $gate
+    set net [[$gate getFirstOutput] getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set parts [sink_parts $sinks $span]
+    if {[llength $parts] == 1} {
+      continue
+    }
+    incr split
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      lappend result [copy_entry_gate $gate $part [incr index]]
+      incr copies
+    }
+  }
+  puts "cts: $split spread entry gates split, $copies copies, each part within $::env(ENTRY_GATE_SPAN_UM) um"
+  return $result
+}
+
+# entry gate drives by load and delay
+# The kit's gates differ in strength far more than in input load, and an
+# ICGx2 gave its 16 flops up to 66 ps of slew at TT even where they sat
+# within 15 um (r25's tree). A gate may only take a master whose output
+# slew at the slow corner, at the load its net presents on placement
+# estimates, stays within ENTRY_GATE_SLEW_PS. Among those, each gate takes
+# the one whose delay comes nearest a delay common to all entry gates, so
+# that their flops land together before any trim. The delays and slews come
+# from the kit's Liberty (flow/clock_gate_table.py). The DC gates below x5
+# are left out, since a plain gate of the same strength has a third of
+# their input load.
+source $::env(TECH_DIR)/clock_gates.tcl
+set entry_gate_drives {x1 x2 x3 x4 x5 x5p33DC x6p67DC x8DC}
+
+# delay and slew of a master at a load, from the table: {delay slew}
+proc gate_timing {master load} {
+  set points [lindex [dict get $::clock_gate_table $master] 1]
+  foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+    lassign $low x0 d0 s0
+    lassign $high x1 d1 s1
+    if {$load <= $x1 || $high eq [lindex $points end]} {
+      set share [expr {($load - $x0) / ($x1 - $x0)}]
+      return [list [expr {$d0 + ($d1 - $d0) * $share}] [expr {$s0 + ($s1 - $s0) * $share}]]
+    }
+  }
+}
+
+proc gate_load {gate} {
+  set net [get_nets -of_objects [get_pins [$gate getName]/GCLK]]
+  return [expr {[sta::Net_capacitance $net [sta::find_scene slow] max] * 1e15}]
+}
+
+# the masters that meet the slew at this load, as {master delay}, of
+# one input class (DC or plain) when one is given
+proc is_dc_gate {master} {
+  return [string match *DC_* $master]
+}
+
+proc gate_choices {load {class ""}} {
+  set choices {}
+  foreach drive $::entry_gate_drives {
+    if {$class ne "" && [is_dc_gate ICG${drive}_] != ($class eq "DC")} {
+      continue
+    }
+    foreach flavour {R L SL} {
+      set master ICG${drive}_ASAP7_75t_$flavour
+      if {![dict exists $::clock_gate_table $master] || [[ord::get_db] findMaster $master] eq "NULL"} {
+        continue
+      }
+      lassign [gate_timing $master $load] delay slew
+      if {$slew <= $::env(ENTRY_GATE_SLEW_PS)} {
+        lappend choices [list $master $delay]
+      }
+    }
+  }
+  return $choices
+}
+
+# The master nearest a delay, R before L before SL among near equals. A DC
+# gate has almost three times the input load of a plain one, so it is taken
+# only where it comes nearer by more than ENTRY_GATE_DC_PENALTY_PS.
+proc nearest_gate {choices delay} {
+  set best ""
+  set best_error inf
+  foreach choice $choices {
+    lassign $choice master choice_delay
+    set error [expr {abs($choice_delay - $delay)}]
+    if {[is_dc_gate $master]} {
+      set error [expr {$error + $::env(ENTRY_GATE_DC_PENALTY_PS)}]
+    }
+    if {$error < $best_error - 1.0} {
+      set best $master
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# One gate's flops split in two by the longer side of their box, the second
+# half on a copy of the gate at its own centre.
+proc bisect_entry_gate {gate} {
+  set net [[$gate getFirstOutput] getNet]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set parts [sink_parts $sinks -1 1]
+  if {[llength $parts] < 2} {
+    return ""
+  }
+  set index 1
+  while {[[ord::get_db_block] findInst [$gate getName]_split$index] ne "NULL"} {
+    incr index
+  }
+  set copy [copy_entry_gate $gate [lindex $parts 1] $index]
+  foreach inst [list $gate $copy] {
+    lassign [sink_centre [[$inst getFirstOutput] getNet]] x y
+    $inst setLocation $x $y
+  }
+  return $copy
+}
+
+proc size_entry_gates {gates} {
+  set_propagated_clock [all_clocks]
+  set splits 0
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set choices {}
+    set heavy {}
+    foreach gate $gates {
+      set gate_choices [gate_choices [gate_load $gate]]
+      if {[llength $gate_choices] == 0 && [llength [[[$gate getFirstOutput] getNet] getITerms]] > 2} {
+        lappend heavy $gate
+      }
+      dict set choices [$gate getName] $gate_choices
+    }
+    if {[llength $heavy] == 0} {
+      break
+    }
+    foreach gate $heavy {
+      set copy [bisect_entry_gate $gate]
+      if {$copy ne ""} {
+        lappend gates $copy
+        incr splits
+      }
+    }
+  }
+
+  # the common delay: the least that every gate can reach
+  set target 0.0
+  foreach gate $gates {
+    set gate_choices [dict get $choices [$gate getName]]
+    if {[llength $gate_choices] > 0} {
+      set target [expr {max($target, [tcl::mathfunc::min {*}[lmap choice $gate_choices {lindex $choice 1}]])}]
+    }
+  }
+  set short 0
+  foreach gate $gates {
+    set gate_choices [dict get $choices [$gate getName]]
+    if {[llength $gate_choices] == 0} {
+      set master ICGx8DC_ASAP7_75t_SL
+      incr short
+    } else {
+      set master [nearest_gate $gate_choices $target]
+    }
+    if {$master ne [[$gate getMaster] getName]} {
+      $gate swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  unset_propagated_clock [all_clocks]
+  puts [format "cts: %d entry gates sized for %.1f ps of delay at the slow corner after %d more splits, %d over %s ps of slew" \
+    [llength $gates] $target $splits $short $::env(ENTRY_GATE_SLEW_PS)]
+  return $gates
+}
+
 # One clock from its port: root buffer, trunk to the centre, the ungated
 # registers on a net of their own and a feed to each clock gate, whose
 # gate then stands at the centre of its sinks. Returns the nets for the
@@ -169,6 +397,7 @@ proc build_clock_structure {port centre} {
   # Its clock pins get their own net from the centre, so the balance below
   # can move all entry gates ahead of the registers by the gates' delay.
   if {[llength $entry_gates] > 0} {
+    set entry_gates [split_entry_gates $entry_gates]
     set gate_net [new_clock_net ${port}_gates]
     place_clock_buffer clock_gates_$port $master $net $gate_net {*}$centre
     foreach gate $entry_gates {
@@ -225,6 +454,8 @@ set tree_nets [build_clock_structure core_clk $centre]
 set apb_box [[lindex [[$block findBTerm apb_clk] getBPins] 0] getBBox]
 lappend tree_nets {*}[build_clock_structure apb_clk \
   [list [expr {([$apb_box xMin] + [$apb_box xMax]) / 2}] [expr {([$apb_box yMin] + [$apb_box yMax]) / 2}]]]
+
+size_entry_gates [lmap inst [$block getInsts] {expr {[is_entry_gate $inst] ? $inst : [continue]}}]
 
 # trees below the structure
 # Nets behind a clock gate get a tree only when they are listed.
@@ -610,6 +841,10 @@ proc branch_delay_counts {figures step limit} {
 }
 # The entry gates share one feed, so their registers count as one branch
 # here, weighted by their number; each gate is trimmed on its own later.
+# The group is set ENTRY_GATE_LEAD_PS ahead of the clock's mean, because the
+# trim can always slow a gate down but can't speed up one that is already
+# the strongest of its class. Balanced on the mean, 122 of 647 gates, 99
+# of them in the triangle queue, stayed up to 32.9 ps late at SS.
 proc entry_gates_as_one {latencies} {
   set block [ord::get_db_block]
   set result {}
@@ -630,7 +865,7 @@ proc entry_gates_as_one {latencies} {
     set high [expr {max($high, $branch_high)}]
   }
   if {$count > 0} {
-    dict set result "entry gates" [list $count [expr {$sum / $count}] $low $high]
+    dict set result "entry gates" [list $count [expr {$sum / $count + $::env(ENTRY_GATE_LEAD_PS)}] $low $high]
   }
   return $result
 }
@@ -769,20 +1004,6 @@ puts "cts: $late_swaps late leaf buffers swapped to a faster threshold voltage"
 # early by more than half a delay step gets a delay buffer at its clock pin,
 # and one early by less moves a step down the ladder, or gets the small
 # trim buffer when it stands on the lowest step.
-proc gate_ladder {flops} {
-  set drives {x1 x2 x3 x4 x5 x8DC}
-  set least [expr {$flops <= 10 ? 0 : $flops <= 20 ? 1 : $flops <= 28 ? 2 : $flops <= 36 ? 3 : $flops <= 44 ? 4 : 5}]
-  set ladder {}
-  foreach drive [lrange $drives $least end] {
-    foreach flavour {R L SL} {
-      # the kit bars its clock gates from repair, not from this choice
-      if {[[ord::get_db] findMaster ICG${drive}_ASAP7_75t_$flavour] ne "NULL"} {
-        lappend ladder ICG${drive}_ASAP7_75t_$flavour
-      }
-    }
-  }
-  return $ladder
-}
 
 # Offsets count from the mean of the registers behind no entry gate, which
 # the trim does not move. Most registers sit behind entry gates, so against
@@ -809,14 +1030,17 @@ proc entry_gate_offsets {gates clock_pin_of} {
   set offsets {}
   foreach gate $gates {
     set arrivals {}
+    set slew 0.0
     foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
       if {[$iterm isInputSignal] && [dict exists $clock_pin_of [[$iterm getInst] getName]]} {
-        lappend arrivals [clock_arrival [dict get $clock_pin_of [[$iterm getInst] getName]]]
+        set pin [dict get $clock_pin_of [[$iterm getInst] getName]]
+        lappend arrivals [clock_arrival $pin]
+        set slew [expr {max($slew, [sta::Vertex_slew [lindex [$pin vertices] 0] rise max] * 1e12)}]
       }
     }
     if {[llength $arrivals] > 0} {
       dict set offsets [$gate getName] [list [llength $arrivals] \
-        [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals] - $mean}]]
+        [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals] - $mean}] $slew]
     }
   }
   return $offsets
@@ -833,42 +1057,77 @@ set trim_delays 0
 for {set round 1} {$round <= $::env(ENTRY_GATE_TRIM_ROUNDS)} {incr round} {
   set offsets [entry_gate_offsets $entry_gates $clock_pin_of]
   set worst 0.0
+  set worst_slew 0.0
   set moves 0
   foreach gate $entry_gates {
     if {![dict exists $offsets [$gate getName]]} {
       continue
     }
-    lassign [dict get $offsets [$gate getName]] flops offset
+    lassign [dict get $offsets [$gate getName]] flops offset slew
     set worst [expr {max($worst, abs($offset))}]
-    if {abs($offset) <= $trim_limit} {
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {abs($offset) <= $trim_limit && $slew <= $::env(ENTRY_GATE_SLEW_PS)} {
       continue
     }
-    set ladder [gate_ladder $flops]
-    set rung [lsearch -exact $ladder [[$gate getMaster] getName]]
-    if {$offset > 0 && $rung >= 0 && $rung < [llength $ladder] - 1} {
-      replace_cell [$gate getName] [lindex $ladder [expr {$rung + 1}]]
+
+    # The table gives the change of delay between masters at this load.
+    # Where the estimate's slew exceeds the limit, only a master that the
+    # table finds stronger by that ratio will do. A gate keeps its input
+    # class: in a trial that let late gates move up to the DC gates, 229
+    # of 615 ended as ICGx8DC_SL, their extra input load slowed the tree
+    # leaves that feed them to 216 ps of slew, and those gates came later
+    # still (56.7 ps after the mean).
+    set load [gate_load $gate]
+    set current [[$gate getMaster] getName]
+    lassign [gate_timing $current $load] current_delay current_slew
+    set class [expr {[is_dc_gate $current] ? "DC" : "plain"}]
+    set choices [gate_choices $load $class]
+    if {$slew > $::env(ENTRY_GATE_SLEW_PS)} {
+      set ceiling [expr {$current_slew * $::env(ENTRY_GATE_SLEW_PS) / $slew}]
+      set choices [lmap choice $choices {
+        expr {[lindex [gate_timing [lindex $choice 0] $load] 1] <= $ceiling ? $choice : [continue]}
+      }]
+    }
+    if {[llength $choices] == 0} {
+      set strongest [expr {$class eq "DC" ? "ICGx8DC_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"}]
+      set choices [list [list $strongest [lindex [gate_timing $strongest $load] 0]]]
+    }
+    set wanted [expr {$current_delay - $offset}]
+    set master [nearest_gate $choices $wanted]
+    set missing [expr {$wanted - [lindex [gate_timing $master $load] 0]}]
+
+    # a lead that no master takes up goes behind delay buffers
+    set buffers {}
+    if {$missing > $step / 2.0} {
+      set count [expr {int(round($missing / $step))}]
+      set buffers [lrepeat $count $::env(CTS_DELAY_BUFFER)]
+      set master [nearest_gate $choices [expr {$wanted - $count * $step}]]
+    } elseif {$missing > $trim_limit} {
+      set buffers [list $::env(ENTRY_GATE_TRIM_BUFFER)]
+    }
+    if {$master ne $current} {
+      replace_cell [$gate getName] $master
       incr moves
-    } elseif {$offset < 0 && ($offset < -$step / 2.0 || $rung <= 0)} {
-      # a full delay buffer for a large lead, the small one for the rest
-      set master [expr {$offset < -$step / 2.0 ? $::env(CTS_DELAY_BUFFER) : $::env(ENTRY_GATE_TRIM_BUFFER)}]
+    }
+    if {[llength $buffers] > 0} {
       foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
           set clock_pin $iterm
         }
       }
-      set input [$clock_pin getNet]
-      set output [new_clock_net [$gate getName]_delay[incr trim_delays]]
-      $clock_pin disconnect
-      $clock_pin connect $output
       lassign [$gate getLocation] x y
-      place_clock_buffer clock_delay[incr delay_buffers]_core_clk $master $input $output $x $y
-      incr moves
-    } elseif {$offset < 0} {
-      replace_cell [$gate getName] [lindex $ladder [expr {$rung - 1}]]
+      foreach buffer $buffers {
+        set input [$clock_pin getNet]
+        set output [new_clock_net [$gate getName]_delay[incr trim_delays]]
+        $clock_pin disconnect
+        $clock_pin connect $output
+        place_clock_buffer clock_delay[incr delay_buffers]_core_clk $buffer $input $output $x $y
+      }
       incr moves
     }
   }
-  puts [format "cts: entry gate round %d, worst %.1f ps from the mean, %d gates moved" $round $worst $moves]
+  puts [format "cts: entry gate round %d, worst %.1f ps from the mean, worst slew %.1f ps, %d gates moved" \
+    $round $worst $worst_slew $moves]
   incr trim_moves $moves
   if {$moves == 0} {
     break
@@ -879,13 +1138,26 @@ for {set round 1} {$round <= $::env(ENTRY_GATE_TRIM_ROUNDS)} {incr round} {
 puts "cts: [llength $entry_gates] entry gates, $trim_moves trim moves, $trim_delays delay buffers"
 set worst_gate ""
 set worst 0.0
+set slew_gate ""
+set worst_slew 0.0
+set over 0
 dict for {name figure} [entry_gate_offsets $entry_gates $clock_pin_of] {
-  if {abs([lindex $figure 1]) >= abs($worst)} {
-    set worst [lindex $figure 1]
+  lassign $figure flops offset slew
+  if {abs($offset) >= abs($worst)} {
+    set worst $offset
     set worst_gate $name
+  }
+  if {$slew >= $worst_slew} {
+    set worst_slew $slew
+    set slew_gate $name
+  }
+  if {$slew > $::env(ENTRY_GATE_SLEW_PS)} {
+    incr over
   }
 }
 puts [format "cts: entry gates after the trim, worst %+.1f ps from the mean (%s)" $worst $worst_gate]
+puts [format "cts: entry gates after the trim, worst slew %.1f ps at the slow corner (%s), %d over %s ps" \
+  $worst_slew $slew_gate $over $::env(ENTRY_GATE_SLEW_PS)]
 
 # chains stitched again on the tree's branches
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -66,6 +66,16 @@ export ENTRY_GATE_MAX_SINKS ?= 64
 export ENTRY_GATE_TRIM_PS ?= 7
 export ENTRY_GATE_TRIM_ROUNDS ?= 6
 export ENTRY_GATE_TRIM_BUFFER ?= BUFx2_ASAP7_75t_SL
+# A word whose flops spread wider than this (width plus height) is split
+# among copies of its gate, down to parts of this many flops at least.
+export ENTRY_GATE_SPAN_UM ?= 40
+export ENTRY_GATE_SPLIT_MIN_FLOPS ?= 2
+# Entry gates are sized for this clock-pin slew at the slow corner on
+# placement estimates. TT reads at least 1/1.19 of it and routing added up
+# to 18% in r25, which leaves the 60 ps limit at TT.
+export ENTRY_GATE_SLEW_PS ?= 55
+export ENTRY_GATE_DC_PENALTY_PS ?= 5
+export ENTRY_GATE_LEAD_PS ?= 25
 
 # timing repair after the tree and at global route
 # Hold is repaired in function and shift mode at both stages. Each margin
@@ -160,6 +170,11 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
+
+# output slew of the kit's clock gates at the slow corner, for the tree stage
+$(TECH_DIR)/clock_gates.tcl: $(TECH_DIR)/tech.tcl $(FLOW)/clock_gate_table.py
+	python3 $(FLOW)/clock_gate_table.py $(TECH_DIR)/lib_slow.txt $@
+
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/7_route.odb
 eco: $(FLOW_DIR)/7_eco_route.odb
@@ -184,7 +199,8 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tc
 $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco_route.odb \
   $(FLOW_DIR)/8_final.gds: export CORNERS = slow fast
 
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(FLOW)/scan_reorder.tcl $(ROOT)/scripts/layout/clock_branches.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW)/cts.tcl $(FLOW)/scan_reorder.tcl $(ROOT)/scripts/layout/clock_branches.tcl \
+  $(TECH_DIR)/clock_gates.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,5_cts,$(FLOW)/cts.tcl) || (rm -f $@ && false)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW)/grt.tcl $(LAYOUT_INPUTS)
