@@ -844,8 +844,10 @@ proc branch_delay_counts {figures step limit} {
 # The group is set ENTRY_GATE_LEAD_PS ahead of the clock's mean, because the
 # trim can always slow a gate down but can't speed up one that is already
 # the strongest of its class. Balanced on the mean, 122 of 647 gates, 99
-# of them in the triangle queue, stayed up to 32.9 ps late at SS.
-proc entry_gates_as_one {latencies} {
+# of them in the triangle queue, stayed up to 32.9 ps late at SS. Only
+# core_clk's gates are trimmed, so apb_clk's one gate keeps no lead; with
+# it, the gate's three registers stayed 20.0 ps early.
+proc entry_gates_as_one {clock latencies} {
   set block [ord::get_db_block]
   set result {}
   set count 0
@@ -865,7 +867,8 @@ proc entry_gates_as_one {latencies} {
     set high [expr {max($high, $branch_high)}]
   }
   if {$count > 0} {
-    dict set result "entry gates" [list $count [expr {$sum / $count + $::env(ENTRY_GATE_LEAD_PS)}] $low $high]
+    set lead [expr {$clock eq "core_clk" ? $::env(ENTRY_GATE_LEAD_PS) : 0}]
+    dict set result "entry gates" [list $count [expr {$sum / $count + $lead}] $low $high]
   }
   return $result
 }
@@ -875,7 +878,7 @@ set step $::env(CTS_DELAY_STEP_PS)
 foreach clock {core_clk apb_clk} {
   set branch_of [clock_branches $clock]
   for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
-    set latencies [entry_gates_as_one [branch_latencies $clock $branch_of]]
+    set latencies [entry_gates_as_one $clock [branch_latencies $clock $branch_of]]
     set figures [lmap {branch figure} $latencies {lrange $figure 0 1}]
     set means [lmap figure $figures {lindex $figure 1}]
     set limit [expr {min(4, int(ceil(([tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]) / $step)) + 1)}]

@@ -64,7 +64,7 @@ export CTS_BALANCE_ROUNDS ?= 3
 # clock's mean at SS, half the branch limit of the clock skew check.
 export ENTRY_GATE_MAX_SINKS ?= 64
 export ENTRY_GATE_TRIM_PS ?= 7
-export ENTRY_GATE_TRIM_ROUNDS ?= 6
+export ENTRY_GATE_TRIM_ROUNDS ?= 10
 export ENTRY_GATE_TRIM_BUFFER ?= BUFx2_ASAP7_75t_SL
 # A word whose flops spread wider than this (width plus height) is split
 # among copies of its gate, down to parts of this many flops at least.
