@@ -617,11 +617,17 @@ real write, because every reader is qualified by a count or a valid bit
 that the reset clears. In shift mode ``scan_en`` opens every gate, and
 capture after shift sees each gate's functional enable.
 
-The tree stage puts the entry gates at the centre of their words and feeds
-them from a tree of their own, which it balances as one branch ahead of
-the registers by the gates' delay, and then trims each gate's drive and
-threshold voltage until its flops land within a few picoseconds of the
-clock's mean (see the flow page).
+The drive that ``gate_drive`` gives is where the layout starts. A word's
+flops sit by the logic that reads them, and in the first layout of this
+revision (run r25) half the words spread over more than 30 um, where the
+wire alone broke the slew limit. The tree stage therefore splits a word
+spread over more than 40 um among copies of its gate, each with the same
+clock, enable and test enable, and sizes every gate by the load it then
+drives. It feeds the gates from a tree of their own, balanced as one branch
+ahead of the registers, and trims each gate's drive and threshold voltage
+until its flops land within a few picoseconds of the clock's mean (see the
+flow page). A copy is a second instance of the same ICG on the same inputs,
+so equivalence and the scan chains see the same function.
 
 Streams of a stitch job
 -----------------------

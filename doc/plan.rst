@@ -260,14 +260,17 @@ stage can set it. Every register lies within 30 ps of the clock's mean
 can then fail for its place in the tree. Neighbouring registers share a branch and
 mostly a leaf, so their skew stays well inside the 40 ps of local skew
 that the placement margin allows (see Setup margins below). Hold is
-repaired after the tree with 20 ps of margin, and every picosecond by which
+repaired after the tree with 15 ps of margin, and every picosecond by which
 a capturing register is clocked late must come back as data delay, so the
 branch offsets also set how many hold buffers the tree costs.
 
 The clock-pin slew of registers must stay within 60 ps at the typical
 corner. Clusters of at most 20 flops within 20 um keep the leaves inside
 it on the placement estimate, and the SRAM leaves above take off the loads
-that broke it.
+that broke it. An entry gate drives its word's flops with no tree below
+it, so the tree stage splits a spread word among copies of its gate and
+sizes every gate for 55 ps at the slow corner on the estimate, which reads
+at most about 46 ps at TT, and routing has added up to 18% to that.
 
 Sizes
 -----
