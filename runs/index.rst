@@ -106,4 +106,7 @@ r25    00fb572     global route  +0.5       0.0        +15.0      0         n/a 
 r25    00fb572     detailed      -3.6       -0.004     -0.6       n/a       0       n/a         r25_entry_gates.rst
 r25    00fb572     ECO           +5.5       0.0        +4.5       n/a       0       19,429      r25_entry_gates.rst
 r25    00fb572     final         +5.5       0.0        +4.5       n/a       n/a     19,429      r25_entry_gates.rst
+r26    3782d1e     clock tree    -0.4       0.0        +11.8      n/a       n/a     n/a         r26_split_gates.rst
+r26    3782d1e     global route  +0.9       0.0        +15.0      0         n/a     n/a         r26_split_gates.rst
+r26    3782d1e     detailed      n/a        n/a        n/a        n/a       3,839   n/a         r26_split_gates.rst (stopped in pass 3)
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
