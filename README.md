@@ -102,8 +102,6 @@ other project check passes on r25's layout.
 - Setup margin at placement. Placement sees the entry gates 40 ps early,
   and four gate enables lost up to 213 ps from its estimate (margin
   100 ps). Timing closed all the same, at +5.49 ps.
-- No bench case makes a scrub expiry meet a claim in the same cycle, which
-  review finding G3 asks for.
 - Handoff, the correlation tables and a release 2.0 record wait for a
   signed-off layout of the revision.
 - Mutants. Four of the fifty survive within sign-off's bars, the same four
