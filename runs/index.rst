@@ -109,4 +109,9 @@ r25    00fb572     final         +5.5       0.0        +4.5       n/a       n/a 
 r26    3782d1e     clock tree    -0.4       0.0        +11.8      n/a       n/a     n/a         r26_split_gates.rst
 r26    3782d1e     global route  +0.9       0.0        +15.0      0         n/a     n/a         r26_split_gates.rst
 r26    3782d1e     detailed      n/a        n/a        n/a        n/a       3,839   n/a         r26_split_gates.rst (stopped in pass 3)
+r27    a4938ac     clock tree    -0.4       0.0        +11.8      n/a       n/a     n/a         r27_split_gates.rst
+r27    a4938ac     global route  +1.8       0.0        +15.0      0         n/a     n/a         r27_split_gates.rst
+r27    a4938ac     detailed      -4.6       -0.006     +3.7       n/a       0       n/a         r27_split_gates.rst
+r27    a4938ac     ECO           +6.8       0.0        +3.7       n/a       0       n/a         r27_split_gates.rst
+r27    a4938ac     final         +6.7       0.0        +5.0       n/a       n/a     19,501      r27_split_gates.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================
