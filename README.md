@@ -25,9 +25,10 @@ registers, instead of holding the word through enable multiplexers, and
 shrinks the L to fit the smaller netlist. The function, the ports and their
 cycle behaviour, the macros, the clocks and the modes are those of release
 1.4: every bench run passes, and the three throughput runs give the same
-figures. Its first layout, run r25, passes 27 sign-off checks
-and fails one, the clock-pin slew at TT (179.9 ps against 60), so the
-revision is not signed off yet.
+figures. Its latest layout, run r27 (commit a4938ac), passes 26 sign-off
+checks and fails two: the clock-pin slew at TT (63.6 ps against 60, on 10
+of 18,140 pins; r25 read 179.9 ps on 7,622) and one V1 spacing marker in
+DRC. The revision is not signed off yet.
 
 ## RTL freeze
 
@@ -49,6 +50,10 @@ reason from a report, a review or a failing test.
 Revision 2.0's figures come from run r25 on 00fb572
 (`runs/r25_entry_gates.rst`): sign-off's full run on its final layout, the
 flow's reports and the project's own checks. Release 1.4's are from r23.
+Run r27 (`runs/r27_split_gates.rst`), with the tree stage that splits
+spread words and sizes every entry gate by its load, read +6.75 ps of
+setup, +5.00 ps of hold, 85,351 cells after routing, 20.9 mW of logic power
+(-37.9%), 1.77% IR drop and 63.6 ps of clock-pin slew at TT.
 
 | target | specification or plan | release 1.4 (r23) | revision 2.0 (r25) |
 |---|---|---|---|
@@ -62,7 +67,7 @@ flow's reports and the project's own checks. Release 1.4's are from r23.
 | starting utilization of the L | 53% | 52.58% | 53.0% |
 | outline | L, northeast quarter cut out | 278.424 x 192.24 um | 246.132 x 192.24 um |
 | IR drop | at most 2% | 1.93% | 1.76% |
-| register clock-pin slew | at most 60 ps at TT | 36.5 ps | **179.9 ps, fails** (7,622 of 18,140 pins) |
+| register clock-pin slew | at most 60 ps at TT | 36.5 ps | **179.9 ps, fails** (7,622 of 18,140 pins); r27: **63.6 ps, fails** (10 pins) |
 | clock tree against core_clk's mean | registers within 30 ps, branch means within 15 ps (the plan) | passes | **fails at SS** (routed: 19 branches up to 21.8 ps, one register -31.7 ps); passes at FF and TT |
 | DRC, LVS, register comparison, equivalence | clean | pass | pass |
 | hold buffers before routing (function, shift) | | 13,545 and 651 at the tree | 4,673 and 38 at the tree, 912 and 5 at global route |
@@ -86,23 +91,23 @@ the flat figures):
 
 ## What is open
 
-`signoff/pending` holds three rows, each with r25's figure: sign-off's
-clock-pin slew, and the project's clock skew and setup margin checks. Every
-other project check passes on r25's layout.
+`signoff/pending` holds four rows. Two carry run r27's sign-off figures
+and two r25's own-check figures, since r27's own checks were not recorded.
 
-- Clock slew. An entry gate drives its word's flops straight, and 202 of
-  the 408 words are spread over more than 30 um, so the wire alone breaks
-  the limit. A trial tree below those gates cut the worst slew to 75.5 ps
-  but moved registers up to 42 ps from the clock's mean; it was not
-  landed (`runs/r25_entry_gates.rst`).
-- Clock skew at SS. The tree stage's trim left one branch 16.3 ps from
-  core_clk's mean, and on the routed layout 19 entry-gate branches lie up
-  to 21.8 ps from it (limit 15 ps) and one register -31.7 ps (limit 30).
-  FF and TT pass.
-- Setup margin at placement. Placement sees the entry gates 40 ps early,
-  and four gate enables lost up to 213 ps from its estimate (margin
-  100 ps). Timing closed all the same, at +5.49 ps.
-- Handoff, the correlation tables and a release 2.0 record wait for a
+- Clock slew. The tree stage now splits a word spread over more than
+  40 um among copies of its gate and sizes every gate for 55 ps at SS on
+  placement estimates (doc/flow.rst). On r27 ten register clock pins of
+  the triangle queue's lane words still read up to 63.6 ps at TT once
+  routed.
+- DRC. One V1 corner-to-corner spacing marker at (22.35, 78.67) um, which
+  the router did not report, in the 100 of 500 windows that the deck drew.
+- Clock skew and setup margin. On r25 the own clock skew check failed at
+  SS and the placement setup margin check failed on four gate enables. On
+  r27's tree the skew check failed only on one register that hangs on lane
+  2's gate net (-34.2 ps at SS), and the ECO found it at -28.1 ps once
+  routed; placement now sees the entry gates 40 ps early, the median of
+  r27's tree.
+- Hand-off, the correlation tables and a release 2.0 record wait for a
   signed-off layout of the revision.
 - Mutants. Four of the fifty survive within sign-off's bars, the same four
   as in release 1.4 (doc/verification.rst).
