@@ -105,8 +105,8 @@ and two r25's own-check figures, since r27's own checks were not recorded.
   SS and the placement setup margin check failed on four gate enables. On
   r27's tree the skew check failed only on one register that hangs on lane
   2's gate net (-34.2 ps at SS), and the ECO found it at -28.1 ps once
-  routed; placement now sees the entry gates 40 ps early, the median of
-  r27's tree.
+  routed; placement sees the entry gates 40 ps early, near the median of
+  r26's tree (43.0 ps).
 - Hand-off, the correlation tables and a release 2.0 record wait for a
   signed-off layout of the revision.
 - Mutants. Four of the fifty survive within sign-off's bars, the same four
