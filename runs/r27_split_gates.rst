@@ -78,9 +78,17 @@ Logic power is 37.9% below release 1.4's on the same workload run
 Not done
 --------
 
-- The project's own checks ran after sign-off on the same layout; their
-  results were not in when this record was written, so the clock skew and
-  setup margin rows of ``signoff/pending`` still carry r25's figures.
+- The project's own checks ran after sign-off on the same layout. The
+  four-state run, the read check (four cycles in every read), the
+  floorplan, SLVT, utilization and port clock checks passed, and layer RC
+  passed on every layer from M2 to M7 (M7 on 1,519 um, +4.4% in C). The
+  clock skew check passed on the routed layout at SS, TT and FF, and
+  failed on the tree database on one register of lane 2's point generator
+  (-34.2 ps at SS, -30.1 ps at TT). The setup margin check passed at
+  placement (worst drop 82.0 ps, margin 100), which r25 failed, and at
+  global route (29.3 ps), and failed at the tree on two lane 0
+  ``mirror_extra`` registers (74.2 ps, margin 70). The scan shift result
+  was not read before this record was written.
 - ``runs/signoff.csv`` still holds release 1.4's figures, since r27 is not
   signed off. ``make handoff`` ran on r27 beside sign-off; its results are
   not recorded here.

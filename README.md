@@ -91,8 +91,8 @@ the flat figures):
 
 ## What is open
 
-`signoff/pending` holds four rows. Two carry run r27's sign-off figures
-and two r25's own-check figures, since r27's own checks were not recorded.
+`signoff/pending` holds four rows, each with run r27's figure: two of
+sign-off's checks and two of the project's own.
 
 - Clock slew. The tree stage now splits a word spread over more than
   40 um among copies of its gate and sizes every gate for 55 ps at SS on
@@ -101,12 +101,11 @@ and two r25's own-check figures, since r27's own checks were not recorded.
   routed.
 - DRC. One V1 corner-to-corner spacing marker at (22.35, 78.67) um, which
   the router did not report, in the 100 of 500 windows that the deck drew.
-- Clock skew and setup margin. On r25 the own clock skew check failed at
-  SS and the placement setup margin check failed on four gate enables. On
-  r27's tree the skew check failed only on one register that hangs on lane
-  2's gate net (-34.2 ps at SS), and the ECO found it at -28.1 ps once
-  routed; placement sees the entry gates 40 ps early, near the median of
-  r26's tree (43.0 ps).
+- Clock skew and setup margin. On r27 the own clock skew check passes on
+  the routed layout at SS, TT and FF, and fails on the tree database on one
+  register that hangs on lane 2's gate net (-34.2 ps at SS). The setup
+  margin check now passes at placement and global route, and fails at the
+  tree on two lane 0 registers (74.2 ps against 70).
 - Hand-off, the correlation tables and a release 2.0 record wait for a
   signed-off layout of the revision.
 - Mutants. Four of the fifty survive within sign-off's bars, the same four
