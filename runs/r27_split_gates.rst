@@ -87,8 +87,11 @@ Not done
   (-34.2 ps at SS, -30.1 ps at TT). The setup margin check passed at
   placement (worst drop 82.0 ps, margin 100), which r25 failed, and at
   global route (29.3 ps), and failed at the tree on two lane 0
-  ``mirror_extra`` registers (74.2 ps, margin 70). The scan shift result
-  was not read before this record was written.
+  ``mirror_extra`` registers (74.2 ps, margin 70). Scan shift first
+  failed to build, since the tree had sized some gates to x5p33DC and
+  x6p67DC, which had no simulation model. With models of the DC gates
+  added (``tb/models/ICG_dc_drives_ASAP7_75t_R.sv``) it was run again on
+  r27's final netlist and passed: 8 chains, 2,612 shifts.
 - ``runs/signoff.csv`` still holds release 1.4's figures, since r27 is not
   signed off. ``make handoff`` ran on r27 beside sign-off; its results are
   not recorded here.
