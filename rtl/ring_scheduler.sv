@@ -816,7 +816,7 @@ module ring_scheduler
 
   // stitch lanes: the jobs each lane holds, in issue order, as many as a
   // stitcher takes
-  localparam int LANE_JOBS = 3;
+  localparam int LANE_JOBS = 4;
 
   typedef struct packed {
     logic tag;
@@ -826,7 +826,7 @@ module ring_scheduler
 
   held_job_t issued_job;
   held_job_t [LANES-1:0][LANE_JOBS-1:0] stitch_held;
-  logic [LANES-1:0][1:0] stitch_held_count;
+  logic [LANES-1:0][2:0] stitch_held_count;
   logic [LANES-1:0] retire;
   logic [LANES-1:0] lane_on_oldest;
 
@@ -838,17 +838,17 @@ module ring_scheduler
   // held job retires in the cycle after its pulse, when the stitcher can
   // already take a new job, and the others move down.
   for (genvar i = 0; i < LANES; i++) begin : g_stitch_lane
-    logic [1:0] place;
+    logic [2:0] place;
     logic [LANE_JOBS-1:0] oldest_held;
 
-    assign place = stitch_held_count[i] - 2'(retire[i]);
-    assign stitch_idle[i] = stitch_held_count[i] == 2'd0;
+    assign place = stitch_held_count[i] - 3'(retire[i]);
+    assign stitch_idle[i] = stitch_held_count[i] == 3'd0;
 
     always_ff @(posedge clk) begin
       if (reset)
         stitch_held_count[i] <= '0;
       else
-        stitch_held_count[i] <= stitch_held_count[i] + 2'(stitch_issued[i]) - 2'(retire[i]);
+        stitch_held_count[i] <= stitch_held_count[i] + 3'(stitch_issued[i]) - 3'(retire[i]);
     end
 
     for (genvar k = 0; k < LANE_JOBS; k++) begin : g_held
@@ -861,13 +861,13 @@ module ring_scheduler
       end
 
       always_ff @(posedge clk) begin
-        if (stitch_issued[i] && place == 2'(k))
+        if (stitch_issued[i] && place == 3'(k))
           stitch_held[i][k] <= issued_job;
         else if (retire[i])
           stitch_held[i][k] <= above;
       end
 
-      assign oldest_held[k] = stitch_held_count[i] > 2'(k) && stitch_held[i][k].tag == oldest_tag;
+      assign oldest_held[k] = stitch_held_count[i] > 3'(k) && stitch_held[i][k].tag == oldest_tag;
     end
 
     always_ff @(posedge clk) begin

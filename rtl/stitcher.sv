@@ -6,8 +6,9 @@
 // current and the next point of both chains, and the decision compares the
 // two next keys to emit one triangle a cycle.
 // The fetch side takes the next job as soon as it has issued every read and
-// key of the current one, and the final step of a job drops both chains'
-// last points, so jobs follow each other without an idle cycle.
+// key of the current one, while up to two fetched jobs wait for the
+// decision, and the final step of a job drops both chains' last points, so
+// jobs follow each other without an idle cycle.
 module stitcher
   import vsu_pkg::*;
 (
@@ -40,7 +41,7 @@ module stitcher
   localparam int ENTRY_BITS = $clog2(ENTRY_DEPTH);
   localparam int KEY_DEPTH = 4;
   localparam int KEY_BITS = $clog2(KEY_DEPTH);
-  localparam int JOB_LIMIT = 3;
+  localparam int JOB_LIMIT = 4;
 
   // Each key stage, entry word, key word and triangle word loads behind a
   // clock gate of its own, sized by the flops left once synthesis trims
@@ -104,8 +105,8 @@ module stitcher
   // job acceptance
   logic accept;
   logic [1:0] stream_idle;
-  logic pending_valid;
-  logic [1:0] jobs;
+  logic [1:0] pending_valid;
+  logic [2:0] jobs;
   stream_t [1:0] job_stream;
   logic [1:0][6:0] chain_length;
 
@@ -114,11 +115,14 @@ module stitcher
   assign chain_length[OUTER] = stitch_job.outer.first.count + stitch_job.outer.second.count;
   assign chain_length[INNER] = stitch_job.inner.first.count + stitch_job.inner.second.count;
 
-  // Up to three jobs are in the lane: one fetched, one in the decision and
-  // one whose last triangles still wait for the triangle queue.
-  assign stitch_ready = stream_idle == 2'b11 && !pending_valid && jobs != 2'(JOB_LIMIT);
+  // Up to four jobs are in the lane: two fetched, one in the decision and
+  // one whose last triangles still wait for the triangle queue. With a
+  // single fetched job, the first row of the next one was requested only
+  // once the decision took the job before it, and a short job ran out of
+  // points while that read waited for its turn at the bank.
+  assign stitch_ready = stream_idle == 2'b11 && !pending_valid[1] && jobs != 3'(JOB_LIMIT);
   assign accept = stitch_valid && stitch_ready;
-  assign busy = jobs != 2'd0;
+  assign busy = jobs != 3'd0;
 
   // ring-buffer flags, bit 4 * ring + side
   logic [4*RING_SLOTS-1:0] first_flags;
@@ -202,6 +206,12 @@ module stitcher
   logic [1:0] next_valid;
 
   // jobs waiting for and in the decision
+  typedef struct packed {
+    logic clockwise;
+    logic tag;
+    logic [1:0][6:0] remaining;
+  } pending_job_t;
+
   logic job_valid;
   logic job_load;
   logic [1:0][6:0] remaining;
@@ -209,9 +219,11 @@ module stitcher
   logic [1:0] one_left;
   logic clockwise;
   logic tag;
-  logic [1:0][6:0] pending_remaining;
-  logic pending_clockwise;
-  logic pending_tag;
+  pending_job_t arriving_job;
+  pending_job_t [1:0] pending_job;
+  logic pending_first;
+  logic pending_second;
+  logic pending_shift;
 
   // stitch decision
   logic key_order;
@@ -233,7 +245,7 @@ module stitcher
   assign final_outer = one_left[OUTER] && !more[INNER];
   assign final_inner = one_left[INNER] && !more[OUTER];
   assign last_step = advance_outer ? final_outer : final_inner;
-  assign job_load = pending_valid && (!job_valid || (step && last_step));
+  assign job_load = pending_valid[0] && (!job_valid || (step && last_step));
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
 
@@ -581,32 +593,45 @@ module stitcher
     end
   end
 
+  // pending jobs, oldest first
+  // A new job is taken only while the second place is free, so it goes to
+  // the first place when that one is empty or moves to the decision.
+  assign arriving_job.clockwise = stitch_job.clockwise;
+  assign arriving_job.tag = stitch_job.tag;
+  assign arriving_job.remaining[OUTER] = chain_length[OUTER] - 7'd1;
+  assign arriving_job.remaining[INNER] = chain_length[INNER] - 7'd1;
+  assign pending_first = accept && (job_load || !pending_valid[0]);
+  assign pending_second = accept && !job_load && pending_valid[0];
+  assign pending_shift = job_load && pending_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (pending_first)
+      pending_job[0] <= arriving_job;
+    else if (pending_shift)
+      pending_job[0] <= pending_job[1];
+    if (pending_second)
+      pending_job[1] <= arriving_job;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending_valid <= 1'b0;
+      pending_valid <= '0;
       job_valid <= 1'b0;
       more <= '0;
       one_left <= '0;
     end else begin
-      if (accept) begin
-        pending_valid <= 1'b1;
-        pending_clockwise <= stitch_job.clockwise;
-        pending_tag <= stitch_job.tag;
-        pending_remaining[OUTER] <= chain_length[OUTER] - 7'd1;
-        pending_remaining[INNER] <= chain_length[INNER] - 7'd1;
-      end else if (job_load) begin
-        pending_valid <= 1'b0;
-      end
+      pending_valid[0] <= pending_valid[0] ? !job_load || accept || pending_valid[1] : accept;
+      pending_valid[1] <= pending_valid[1] ? !job_load : pending_second;
 
       if (job_load) begin
         job_valid <= 1'b1;
-        clockwise <= pending_clockwise;
-        tag <= pending_tag;
-        remaining <= pending_remaining;
-        more[OUTER] <= pending_remaining[OUTER] != 7'd0;
-        more[INNER] <= pending_remaining[INNER] != 7'd0;
-        one_left[OUTER] <= pending_remaining[OUTER] == 7'd1;
-        one_left[INNER] <= pending_remaining[INNER] == 7'd1;
+        clockwise <= pending_job[0].clockwise;
+        tag <= pending_job[0].tag;
+        remaining <= pending_job[0].remaining;
+        more[OUTER] <= pending_job[0].remaining[OUTER] != 7'd0;
+        more[INNER] <= pending_job[0].remaining[INNER] != 7'd0;
+        one_left[OUTER] <= pending_job[0].remaining[OUTER] == 7'd1;
+        one_left[INNER] <= pending_job[0].remaining[INNER] == 7'd1;
       end else if (step && last_step) begin
         job_valid <= 1'b0;
         more <= '0;
@@ -678,7 +703,7 @@ module stitcher
         out_read <= !out_read;
       out_count <= out_count + {1'b0, step} - {1'b0, out_pop};
       stitch_done <= out_pop && out_last[out_read];
-      jobs <= jobs + {1'b0, accept} - {1'b0, stitch_done};
+      jobs <= jobs + 3'(accept) - 3'(stitch_done);
     end
   end
 

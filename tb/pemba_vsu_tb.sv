@@ -869,9 +869,11 @@ module pemba_vsu_tb;
     scoreboard_on = 1'b0;
     core_configured = 1'b0;
     credit_reset_offer = 1'b1;
-    repeat (4) @(posedge core_clk);
+    // The synchronized reset is high after the second edge, so no port may
+    // take or offer a transfer from the third.
+    repeat (2) @(posedge core_clk);
     core_reset_check = 1'b1;
-    repeat (length - 4) @(posedge core_clk);
+    repeat (length - 2) @(posedge core_clk);
     core_reset_check = 1'b0;
     credit_reset_offer = 1'b0;
     core_rst_n <= 1'b1;
@@ -1255,6 +1257,37 @@ module pemba_vsu_tb;
     start_window();
     wait_drained(4000);
     check_throughput(figures);
+  endtask
+
+  // Lone quads whose edges differ, fractional-odd 22.0 and 8.0 in turn with
+  // insides of 8.0, 190 triangles each. The rate is taken from the last
+  // triangle of the tenth patch to that of the fiftieth, so the start and the
+  // end of the stream are left out.
+  task automatic run_uneven_edges();
+    int edges[4];
+    int inner[2];
+    int base;
+    int from_cycle;
+    int from_triangles;
+    real rate;
+    edges = '{'h1600, 'h0800, 'h1600, 'h0800};
+    inner = '{'h0800, 'h0800};
+    base = seen_triangles;
+    progress_cycle = cycle;
+    for (int i = 0; i < 60; i++)
+      send_alone(0, 1, 1'(i % 2), edges, inner, 4'h0);
+    while (seen_triangles < base + 10 * 190 && cycle - progress_cycle <= 4000)
+      @(posedge core_clk);
+    from_cycle = cycle;
+    from_triangles = seen_triangles;
+    while (seen_triangles < base + 50 * 190 && cycle - progress_cycle <= 4000)
+      @(posedge core_clk);
+    rate = real'(seen_triangles - from_triangles) / (real'(cycle - from_cycle) * LANES);
+    $display("uneven edges: %0d triangles in %0d cycles, %0.3f per lane per cycle", seen_triangles - from_triangles,
+             cycle - from_cycle, rate);
+    if (rate < 0.75)
+      report($sformatf("uneven edges: throughput %0.3f triangles per lane per cycle, below 0.75", rate));
+    wait_drained(4000);
   endtask
 
   task automatic run_corners();
@@ -1818,6 +1851,7 @@ module pemba_vsu_tb;
         m.inside_low = 'h0800;
         m.inside_high = 'h0800;
         run_throughput(m, 1'b0);
+        run_uneven_edges();
       end
       "corners": run_corners();
       "ones": run_ones();
