@@ -146,12 +146,18 @@ module point_queue
   end
 
   // output beat
+  // The port is held low from the first cycle of a reset, one edge before
+  // the register clears.
+  logic beat_valid;
+
   always_ff @(posedge clk) begin
     if (reset)
-      point_valid <= 1'b0;
+      beat_valid <= 1'b0;
     else if (free)
-      point_valid <= can_load;
+      beat_valid <= can_load;
   end
+
+  assign point_valid = beat_valid & ~reset;
 
   for (genvar k = 0; k < 4; k++) begin : g_output
     logic port_clk;

@@ -50,7 +50,7 @@ module slot_allocator
   logic configured_q;
   logic [7:0] credit_return;
 
-  assign credit_ready = configured;
+  assign credit_ready = configured & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin

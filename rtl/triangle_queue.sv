@@ -286,18 +286,24 @@ module triangle_queue
   logic [2:0] beat_triangles;
   logic port_free;
 
+  logic beat_valid;
+
   assign port_free = ~tri_valid | tri_ready;
 
+  // The port is held low from the first cycle of a reset, one edge before
+  // the register clears.
   always_ff @(posedge clk) begin
     if (reset) begin
-      tri_valid <= 1'b0;
+      beat_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       if (port_free)
-        tri_valid <= spare_valid | load;
+        beat_valid <= spare_valid | load;
       spare_valid <= ~port_free & (spare_valid | load);
     end
   end
+
+  assign tri_valid = beat_valid & ~reset;
 
   // One gate per 48-bit beat entry in each register, with the triangle
   // count on the last entry's gate, so that no gate drives more than 64 flops.
