@@ -71,9 +71,10 @@ export ENTRY_GATE_TRIM_BUFFER ?= BUFx2_ASAP7_75t_SL
 export ENTRY_GATE_SPAN_UM ?= 40
 export ENTRY_GATE_SPLIT_MIN_FLOPS ?= 2
 # Entry gates are sized for this clock-pin slew at the slow corner on
-# placement estimates. TT reads at least 1/1.19 of it and routing added up
-# to 18% in r25, which leaves the 60 ps limit at TT.
-export ENTRY_GATE_SLEW_PS ?= 55
+# placement estimates. TT reads at least 1/1.19 of it, and routing added up
+# to 38% on the triangle queue's words in r27 (63.6 ps at TT from 55 ps),
+# which at 50 ps still leaves the 60 ps limit at TT.
+export ENTRY_GATE_SLEW_PS ?= 50
 export ENTRY_GATE_DC_PENALTY_PS ?= 5
 export ENTRY_GATE_LEAD_PS ?= 25
 
