@@ -124,11 +124,12 @@ Slot IDs are issued in allocation order, as the allocation sequence modulo
 ``SLOT_COUNT``. After a core reset the sequence starts at 0 and the unit holds
 ``SLOT_COUNT`` credits. It spends one credit for each point and gets them back
 through the credit port, which takes every offer while the core is out of
-reset and configured. The vertex cache frees slots in allocation order by one
-rule: slot ``s`` is freed once primitive assembly has consumed a triangle
-that references a slot allocated at least ``W`` after ``s``. It returns the
-credits for freed slots on ``credit_count``. The unit never holds more than
-``SLOT_COUNT`` credits when the vertex cache follows this rule.
+reset and configured. It may leave one credit unused while it waits for two.
+The vertex cache frees slots in allocation order by one rule: slot ``s`` is
+freed once primitive assembly has consumed a triangle that references a slot
+allocated at least ``W`` after ``s``. It returns the credits for freed slots
+on ``credit_count``. The unit never holds more than ``SLOT_COUNT`` credits
+when the vertex cache follows this rule.
 
 Edge sharing
 ------------
@@ -139,11 +140,13 @@ by edge ID, partitioning and effective factor (the clamped factor, or
 generated again: the triangles use the slots of the earlier patch, read in
 reverse order. A hit is taken only while the entry's oldest slot lies at most
 ``SLOT_COUNT - 4096`` allocations behind the allocator, so sharing needs a
-``SLOT_COUNT`` of 8192 or more, and at 4096 every lookup misses. A corner is
+``SLOT_COUNT`` of 8192 or more, and at 4096 no edge is looked up. A corner is
 reused from either edge that meets there and hits. An edge of 64 segments is
 never shared, and a corner shared only with a diagonal neighbour is
 generated again. A patch with its new-draw bit set invalidates every entry
-before its own lookups, so edge IDs only need to be unique within a draw.
+before its own lookups, so edge IDs only need to be unique within a draw. A
+culled patch's new-draw bit acts before the lookups of the next patch that is
+not culled.
 
 Which entry a miss replaces, and whether an entry is still present after
 other patches, is not part of this interface: any patch may miss.
@@ -152,8 +155,11 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Byte strobes apply to writes.
-An access to an unmapped address, a write to a read-only register and an
-illegal SLOT_COUNT value complete with PSLVERR and change nothing.
+A write takes effect at the apb_clk edge that ends its setup phase, or at the
+first edge after an APB reset in which that phase fell. An access to an
+unmapped address, a write to a read-only register and a SLOT_COUNT write whose
+value after the strobed bytes are merged is not 4096, 8192 or 16384 complete
+with PSLVERR and change nothing.
 
 =======  ===========  ======  ==========  ===============================================
 address  name         access  reset       fields
@@ -171,35 +177,39 @@ address  name         access  reset       fields
 0x028    MISSES       RO      0           edge-share lookups that missed
 =======  ===========  ======  ==========  ===============================================
 
-An edge is looked up only when its share enable is set, SLOT_COUNT is 8192
-or more and the edge has fewer than 64 segments, so HITS plus MISSES counts
-exactly those edges. The counters live in the core and are cleared by a core
-reset. A counter read
-holds PREADY low while a snapshot crosses from the core, about five wait
-states. A counter read that is waiting when STATUS.CORE_READY falls ends with
-PSLVERR and data 0. While STATUS.CORE_READY is 0 a counter read completes at once
-with PSLVERR and data 0. Counters wrap at 2^32.
+Bits that the table does not name read 0 and ignore writes.
+
+An edge of a patch that is not culled is looked up only when its share enable
+is set, SLOT_COUNT is 8192 or more and the edge has fewer than 64 segments, so
+HITS plus MISSES counts exactly those edges. The counters live in the core and
+are cleared by a core reset. A counter read holds PREADY low while a snapshot
+crosses from the core, about five wait states. A counter read that is waiting
+when STATUS.CORE_READY falls ends with PSLVERR and data 0. While
+STATUS.CORE_READY is 0 a counter read completes at once with PSLVERR and
+data 0. Counters wrap at 2^32.
 
 Resets and modes
 ----------------
 
-Each reset input goes through its own two-flop synchronizer, and all state is
-reset synchronously, so the clock of a domain must run while its reset is
-asserted (at least four cycles).
+Each reset input goes through its own two-flop synchronizer. A reset reaches
+the logic at the second edge of its clock after its pin falls and leaves it at
+the second edge after the pin rises. All state is reset synchronously, so the
+clock of a domain must run while its reset is asserted (at least four cycles).
 
 Core reset alone. All work in flight is dropped, the edge-share table is
-emptied and the allocation sequence restarts at 0. While it lasts,
-``patch_ready`` and ``credit_ready`` are low and ``point_valid`` and
-``tri_valid`` are low. The vertex cache must be reset together with the core.
-After the reset the core requests the configuration from the register file
-over a four-phase handshake, loads SLOT_COUNT and its credits from the
-answer, and only then raises ``patch_ready`` (with CTRL.ENABLE set). If the
-register file is itself in reset, the core waits.
+emptied and the allocation sequence restarts at 0. From the edge at which the
+reset reaches the logic until it leaves, ``patch_ready``, ``credit_ready``,
+``point_valid`` and ``tri_valid`` are low. The vertex cache must be reset
+together with the core. After the reset the core requests the configuration
+from the register file over a four-phase handshake, loads SLOT_COUNT and its
+credits from the answer, and only then raises ``patch_ready`` (with
+CTRL.ENABLE set). If the register file is itself in reset, the core waits.
 
 APB reset alone. The registers return to their reset values, so CTRL.ENABLE
 falls. The core stops taking patches (``patch_ready`` falls within three
 core_clk cycles of the synchronized level) and completes all that it has
-already accepted. While the APB reset lasts, ``apb_pready`` is low.
+already accepted. From the edge at which the APB reset reaches the logic
+until it leaves, ``apb_pready`` is low.
 
 Enable. ``patch_ready`` is high only while the core is out of reset,
 configured and CTRL.ENABLE is set, and the patch queue has room.
@@ -214,6 +224,8 @@ Where requests meet
   allocated in that cycle may use a credit returned in it.
 - A SLOT_COUNT write during core operation changes only the register; the core
   keeps its value until its next reset.
+- A SLOT_COUNT write that meets the core's configuration request after a core
+  reset: the core loads the old value or the new one.
 - A CTRL write that clears ENABLE while ``patch_valid`` is high: a patch
   transferred in the same core cycle as the synchronized level falls is kept.
 - Two patches with the same edge ID in flight: the later one looks up its
