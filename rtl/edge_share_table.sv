@@ -177,10 +177,18 @@ module edge_share_table
   // invalid entry, else the entry at the replacement pointer, and never an
   // entry this patch hit, since those are still to be read. The edge unit
   // spaces claims two cycles apart, so the choice is never stale.
+  // The pointer also skips the last three claimed entries. A claim that took
+  // an invalid entry leaves the pointer where it was, and when the scrub then
+  // expired an entry this patch hit, the next claim fell to the pointer and
+  // took the entry that the first claim was still filling.
+  localparam int RECENT_CLAIMS = 3;
+
   logic [5:0] first_invalid;
   logic invalid_protected;
   logic [5:0] replace_pointer;
   logic [5:0] pointer_pick;
+  logic [RECENT_CLAIMS-1:0] recent_valid;
+  logic [RECENT_CLAIMS-1:0][5:0] recent_entry;
 
   assign first_invalid = entry_index(lowest_one(~valid));
 
@@ -190,17 +198,20 @@ module edge_share_table
       invalid_protected = invalid_protected | (protect_valid[p] & (protect_entry[p] == first_invalid));
   end
 
-  // Four hits at most, so one of the five entries from the pointer on is free.
+  // A patch that claims hit three entries at most, so one of the seven
+  // entries from the pointer on is free.
   always_comb begin
-    pointer_pick = replace_pointer + 6'd4;
-    for (int k = 3; k >= 0; k--) begin
+    pointer_pick = replace_pointer + 6'd6;
+    for (int k = 5; k >= 0; k--) begin
       logic [5:0] candidate;
-      logic hit_entry;
+      logic taken;
       candidate = replace_pointer + 6'(k);
-      hit_entry = 1'b0;
+      taken = 1'b0;
       for (int p = 0; p < 4; p++)
-        hit_entry = hit_entry | (protect_valid[p] & (protect_entry[p] == candidate));
-      if (!hit_entry)
+        taken = taken | (protect_valid[p] & (protect_entry[p] == candidate));
+      for (int r = 0; r < RECENT_CLAIMS; r++)
+        taken = taken | (recent_valid[r] & (recent_entry[r] == candidate));
+      if (!taken)
         pointer_pick = candidate;
     end
   end
@@ -224,10 +235,13 @@ module edge_share_table
       replace_pointer <= '0;
       claim_entry <= '0;
       claim_last <= 1'b0;
+      recent_valid <= '0;
     end else begin
       claim_last <= claim;
       if (claim) begin
         claim_entry <= victim;
+        recent_valid <= {recent_valid[RECENT_CLAIMS-2:0], 1'b1};
+        recent_entry <= {recent_entry[RECENT_CLAIMS-2:0], victim};
         if (!use_invalid)
           replace_pointer <= pointer_choice + 6'd1;
       end
