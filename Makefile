@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/pemba_vsu.toml
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
 -include scripts/unit_checks.mk
+-include scripts/ring_wait.mk
 -include flow/handoff.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -18,7 +19,7 @@ TEST ?= workload
 .PHONY: help lint sim bench early floorplan-check chain-check model-test ci ci-checks ci-flow ci-function signoff own-checks
 
 help:
-	@echo "make lint | sim TEST=name | bench | read-check | scrub-claim-check | synth | place | cts | grt | route | final | handoff | early | floorplan-check | model | model-test | ci | signoff | own-checks"
+	@echo "make lint | sim TEST=name | bench | read-check | ring-wait-check | scrub-claim-check | synth | place | cts | grt | route | final | handoff | early | floorplan-check | model | model-test | ci | signoff | own-checks"
 
 # RTL lint and a quick bench run of our own
 lint:
@@ -67,7 +68,7 @@ ci:
 	exit $$status
 
 ci-flow: place early floorplan-check floorplan-check-bad utilization-check-early utilization-check-bad
-ci-function: bench model-test read-check read-check-bad xcheck xcheck-bad scrub-claim-check scrub-claim-check-bad
+ci-function: bench model-test read-check read-check-bad ring-wait-check-bad xcheck xcheck-bad scrub-claim-check scrub-claim-check-bad
 ci-checks: ci-flow ci-function
 
 # Sign-off from the final layout, then the project's own checks. Each part
@@ -79,4 +80,4 @@ signoff: $(FLOW_DIR)/8_final.gds
 	$(MAKE) -k own-checks SCAN_SHIFT_NETLIST=$(FLOW_DIR)/8_final.v || status=1; \
 	exit $$status
 
-own-checks: xcheck read-check scan-shift floorplan-check chain-check layout-checks
+own-checks: xcheck read-check ring-wait-check scan-shift floorplan-check chain-check layout-checks

@@ -337,12 +337,20 @@ Found after RTL freeze
        microarchitecture page counts from the registered request and says
        four.
      - medium
-     - None at freeze. Throughput meets its target with the waits included
-       (0.974 triangles per lane per cycle in the workload run). The
-       microarchitecture page and the plan need to state the bound from
-       acceptance, or the crossbar needs a conflict-free bank order.
-     - monitor in a scratch copy of the RTL (not in the bench, which does
-       not reach inside the design)
+     - The read rotation (row S1) makes every read four cycles from the
+       request register. Counted from the first cycle in which the
+       stitcher has the row ready, a read still takes up to eleven cycles,
+       since the row waits up to seven for the lane's turn at its bank, and
+       that misses the specification's four and stays open. Throughput
+       meets its target with the waits included, because the stitcher
+       fetches up to two jobs ahead of its decision: on 6f7981a workload
+       (a random mesh) 0.957, factor8 (every factor 8.0) 0.753, edge32's
+       mesh (edges 32.0, insides 8.0) 0.766 and its uneven quads (edges
+       22.0 and 8.0 in turn, insides 8.0) 0.772 triangles per lane per
+       cycle, against 0.75. No run streams other uneven factors.
+     - ``make read-check`` from the request register, ``make
+       ring-wait-check`` from the ready row (fails), and the bench's
+       throughput runs
 
 Review of the first full pass
 -----------------------------

@@ -233,10 +233,10 @@ ring_scheduler
     - Stitch jobs: likewise on ``stitch_job``, ``stitch_valid/ready``, and
       ``stitch_done[i]`` when the lane has handed over its last triangle.
       A lane raises its ready while it still works on earlier jobs (the
-      stitcher holds up to three, the point generator takes its next task
+      stitcher holds up to four, the point generator takes its next task
       once every point of the current one is in its pipeline), and its done
       pulses come back in the order it took the work. The scheduler keeps a
-      record of each lane's outstanding work in that order, up to three
+      record of each lane's outstanding work in that order, up to four
       stitch jobs and two generation tasks a lane, so short jobs follow each
       other without idle cycles. The side flags a lane sees always belong to
       the oldest job or task it holds. A
@@ -313,8 +313,18 @@ lane
     queue with the job's tag. A stream is two runs of entries: each run is
     ``count`` entries of one side from ``start``, rising or (``down``) falling.
     The chain is the first run then the second. The outer chain has ``A + 1``
-    points and the inner ``B + 1``. Each stream keeps at least four entries
-    prefetched.
+    points and the inner ``B + 1``.
+
+    The fetch side takes the next job as soon as it has requested every row
+    and key of the current one, while at most one other fetched job waits
+    for the decision. A lane therefore holds up to four jobs: two fetched,
+    one in the decision and one whose last triangles wait in the triangle
+    buffer. The second fetched job matters near a patch's centre, where a
+    job lasts 2 to 12 cycles. Had the fetch waited for the decision to take
+    the job ahead, the next job's first row would wait for the lane's turn
+    at its bank (up to eight cycles) and then the four-cycle read, and the
+    decision would stand idle in between. Each chain's entry queue holds
+    eight entries and its key queue four, shared by the jobs in order.
 
     ``busy`` is high while the lane has work or reads outstanding; the lane's
     clock gate opens on ``busy`` or an offered task or job.

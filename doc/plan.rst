@@ -90,7 +90,11 @@ registers, fed by small FIFOs whose key pipelines run ahead, so the loop is a
 
 A ring-buffer read takes four cycles from request to slot ID at the lane:
 the request register at the lane, the bank input register next to the bank,
-the SRAM access, and the return register at the lane. Nothing arbitrates a
+the SRAM access, and the return register at the lane. As the stitcher sees
+it, from the first cycle in which a row is ready to read to its slot IDs in
+the entry queue, a read takes four to eleven cycles, because the row first
+waits up to seven cycles for the lane's turn at its bank. This misses the
+specification's four cycles (Known risks), and the miss stands open. Nothing arbitrates a
 read. The bank map lets all three lanes and two writers ask for one bank in
 the same cycle, so reads follow a fixed rotation in which each lane owns one
 bank of each half in every cycle, and a lane requests a row only in its own
@@ -99,9 +103,12 @@ wait for the turn depends only on the lane's own phase. Writes take the bank
 cycles that no read uses. The microarchitecture page (Read rotation) gives
 the schedule and its bounds. The SRAM's clock-to-output of 218 ps (typical
 view, 10% derate: 240 ps) leaves about 950 ps for the return path across the
-die and the lane's register. Each stream keeps at least four entries
-prefetched, so the wait for a turn and the read latency do not stall the
-loop.
+die and the lane's register. The stitcher fetches its next job while up to
+two fetched jobs wait for the decision, so a short job's first rows are
+usually in its queues before the job ahead of it ends. The loop still
+waits for a read now and then, and every throughput run of the bench stays
+above 0.75 triangles per lane per cycle with those waits included (the
+verification page gives each run's figure).
 
 The reciprocal steps are iterative, since the decoder has 16 cycles per
 patch.

@@ -42,7 +42,8 @@ counters               PATCHES to TRIANGLES read back exactly what the bench saw
                        cannot judge. Where the bench knows every lookup, HITS plus
                        MISSES equals their number.
 throughput             The workload, factor8 and edge32 runs fail below 0.75 triangles
-                       per lane per cycle.
+                       per lane per cycle. The edge32 run measures two streams, and
+                       fails if either is below.
 =====================  ================================================================
 
 Ring-buffer read check
@@ -81,11 +82,11 @@ to a read on the same bank.
 bank ahead of a read in its turn (``tests/cases/read_check_bad``). The
 factor8 run must then fail with the lines listed there.
 
-With ``make read-check`` all twelve runs pass. They make 203,498 reads, and
-every read takes exactly four cycles. Four reads were dropped by the core
-reset of the resets run, none of them past the bound. All three lanes read
-one bank within four cycles 5,438 times, and a write lost a cycle to a read
-on its bank 25,823 times. The same check fails every run on b35595f, where
+With ``make read-check`` on 6f7981a all twelve runs pass. They make 213,893
+reads, and every read takes exactly four cycles. Five reads were dropped by
+the core resets of the resets run, none of them past the bound. All three
+lanes read one bank within four cycles 5,835 times, and a write lost a cycle
+to a read on its bank 28,322 times. The same check fails every run on b35595f, where
 14,801 of 207,078 reads take more than four cycles (13,998 five, 798 six
 and 5 seven) and a read waiting for its bank is refused. The bench itself
 passes all twelve runs there.
@@ -95,9 +96,9 @@ run            b35595f, over four cycles         read rotation, over four cycles
 =============  ================================  ================================
 workload       1,303 of 23,968                   0 of 23,968
 factor8        1,429 of 10,560                   0 of 10,560
-edge32         1,157 of 8,640                    0 of 8,640
-credits        3,015 of 45,347                   0 of 44,387
-all twelve     14,801 of 207,078                 0 of 203,498
+edge32         1,157 of 8,640                    0 of 17,400
+credits        3,015 of 45,347                   0 of 45,346
+all twelve     14,801 of 207,078                 0 of 213,893
 =============  ================================  ================================
 
 The next-patch rule follows from the interface page (sections Edge sharing
@@ -105,6 +106,45 @@ and Where requests meet). Until another patch writes the table, an entry
 leaves it only by age or a new draw, so the patch that follows sees it. The
 256 allocations below the age limit cover the ring-1 points that the patch's
 own lanes may allocate before its lookups.
+
+Ring-buffer wait check
+----------------------
+
+The read check counts from the request register, which the stitcher loads
+only in the lane's own turn at the row's bank. The specification's bound
+runs from the stitcher's request, so ``tests/bench/ring_wait_check.sv`` is
+bound into every stitcher, once for each chain, and counts a read from the
+first cycle in which its row is ready (rows left, the side flag set and room
+in the entry queue, every term of ``candidate`` but the turn) to the cycle
+in which its slot IDs are stored in the entry queue. A row loaded in its
+first ready cycle counts four, as in the read check. ``make
+ring-wait-check`` builds the bench a second time with the check and runs it
+with every ``+test=`` that sign-off runs, against a bound of four. A run
+also fails on a ready row never read or a read never stored by its end, on a
+read that a core reset drops after it passed the bound, and on a run with no
+reads.
+
+On 6f7981a every bench run passes and the check fails every run. A read
+takes four to eleven cycles, of which the last four are the read itself in
+every case, so up to seven are the wait for the lane's turn. This misses the
+specification's four cycles and is listed as open.
+
+=============  ==================  ===================  =====
+run            reads               over four cycles     worst
+=============  ==================  ===================  =====
+workload       23,968              19,331               11
+factor8        10,560              8,748                10
+edge32         17,400              14,732               10
+credits        45,346              36,135               10
+all twelve     213,891             172,328              11
+=============  ==================  ===================  =====
+
+``make ring-wait-check-bad`` shows that the check measures the wait. The RTL
+must fail factor8 at the bound of four and pass at its own worst wait ``W``.
+A copy whose stitcher holds each request a cycle longer
+(``tests/cases/ring_wait_bad``) must then fail at ``W`` with a larger worst
+wait, and the RTL stopped in mid-traffic by the bench's watchdog must fail on
+the rows left waiting.
 
 Edge-share table scrub check
 ----------------------------
@@ -170,7 +210,9 @@ run           stimulus and what it covers
 workload      Quad mesh of 5 x 8 with fractional-odd factors from 8 to 32 and sharing.
               Prints the triangle, cycle and lane figures.
 factor8       Quad mesh of 10 x 8, every factor 8.0, the worst case for patch order.
-edge32        Quad mesh of 8 x 6 with edge factors 32 and inside factors 8.
+edge32        Quad mesh of 8 x 6 with edge factors 32 and inside factors 8, then 60
+              lone fractional-odd quads with edge factors 22.0, 8.0, 22.0, 8.0 and
+              inside factors 8.0, measured from the 10th patch to the 50th.
 corners       Factor corner values on every edge and inside factor, for every
               partitioning and both domains, factors in steps of 1/256 across the
               odd and even boundaries at 3.0 and 4.0, full-size patches, culled and
@@ -206,32 +248,38 @@ resets        Core reset alone in mid-traffic with a new SLOT_COUNT and a patch 
 Sign-off figures
 ----------------
 
-These come from ``signoff run signoff/pemba_vsu.toml --only
-lock,design,bench,coverage,mutants`` on bd77237 (the read rotation, the
-patch queue's entry gates and the crossbar's read assertion), with this
-bench. Lock, design, bench, coverage and mutants passed. The twelve runs took 3.4 s of
-simulation together. The bench's own figures in that run were 39,584
-triangles in 13,838 cycles on three lanes, with factor8 at 12,960 triangles
-in 5,665 cycles and edge32 at 12,384 in 5,465.
+These come from ``make bench`` (``signoff run signoff/pemba_vsu.toml --only
+lock,design,bench,coverage,mutants``) on 6f7981a. Lock, design, bench,
+coverage and mutants passed, and the twelve runs took 6.2 s of simulation
+together. The bench's own figures in that run were 39,584 triangles in
+13,783 cycles on three lanes in the workload run, factor8 at 12,960
+triangles in 5,735 cycles, and edge32 at 12,384 in 5,391 on its mesh and
+7,600 in 3,280 on its uneven quads.
 
-========  ======================  ======================
-run       b35595f                 read rotation
-========  ======================  ======================
-workload  0.974                   0.954
-factor8   0.846                   0.763
-edge32    0.856                   0.755
-========  ======================  ======================
+==========================  ======================  ======================
+run                         bd77237 (release 1.4)   6f7981a
+==========================  ======================  ======================
+workload                    0.954                   0.957
+factor8                     0.763                   0.753
+edge32, mesh                0.755                   0.766
+edge32, uneven quads        0.720                   0.772
+==========================  ======================  ======================
 
-Throughput is in triangles per lane per cycle, and the bar is 0.75. The
-rotation costs factor8 and edge32 about a tenth, because their short jobs
-near a patch's centre cannot hide the wait for the lane's turn at a bank,
-and both now sit within 0.015 of the bar.
+Throughput is in triangles per lane per cycle, and the bar is 0.75. Near a
+patch's centre the stitch jobs are short, and a lane that waited for the
+decision to take one job before fetching the next stood idle while the next
+job's first row waited for its turn at the bank, so each lane fetches up to
+two jobs ahead. The workload run streams a random mesh, factor8 a mesh with
+every factor 8.0, and edge32 a mesh with edge factors of 32.0 and inside
+factors of 8.0, then lone quads with edge factors of 22.0 and 8.0 in turn and
+inside factors of 8.0. No run streams quads with other uneven factors, such
+as large inside factors against small edge factors.
 
 =====================  ====================  ==============================
 check                  result                bar
 =====================  ====================  ==============================
-lines                  1,765 of 1,765, 100%  90%
-branches               852 of 854, 99.8%     90%
+lines                  1,735 of 1,735, 100%  90%
+branches               808 of 810, 99.8%     90%
 mutants, all           27 of 30, 90%         85%
 mutants, control       19 of 20, 95%         70%
 =====================  ====================  ==============================
@@ -244,8 +292,17 @@ select in the point generator and in the stitcher's key path is never taken.
 Surviving mutants
 -----------------
 
-Four mutants survive, numbers 21, 22, 27 and 104 in the run's
-mutants.csv. We ran sign-off's check again on f81fdb6, whose RTL and bench
+On 6f7981a four mutants survive, numbers 21, 22, 24 and 105 in the run's
+mutants.csv. Numbers 21 and 22 are the mutants of those numbers below, and
+105 is the one numbered 104 below (``pair`` inverted in lane 0's outer
+read). Number 24 holds the edge-share table's recent-claim term at 1, so
+that the replacement pointer takes the seventh entry from its place
+whatever is protected. The bench never fills the table with the entries
+next to the pointer protected, so it cannot see the difference. The draw on
+6f7981a holds no mutant like number 27 below.
+
+The rest of this section was written for bd77237, where four mutants
+survived, numbers 21, 22, 27 and 104. We ran sign-off's check again on f81fdb6, whose RTL and bench
 are those of bd77237 (``signoff run signoff/pemba_vsu.toml --only
 lock,design,bench,coverage,mutants -j 4``). It gave the same verdict for
 every one of the 50 mutants, the same bench, coverage and mutant figures as

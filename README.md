@@ -22,17 +22,31 @@ routed view of that layout is `doc/images/pemba_vsu_routed.png`.
 **Revision 2.0** is the work in progress on this branch. It puts a clock
 gate on every array word that is written whole in one cycle on a decode of
 registers, instead of holding the word through enable multiplexers, and
-shrinks the L to fit the smaller netlist. The function, the ports and their
-cycle behaviour, the macros, the clocks and the modes are those of release
-1.4: every bench run passes, and the three throughput runs give the same
-figures. Its latest layout, run r27 (commit a4938ac), passes 26 sign-off
-checks and fails two: the clock-pin slew at TT (63.6 ps against 60, on 10
-of 18,140 pins; r25 read 179.9 ps on 7,622) and one V1 spacing marker in
-DRC. The revision is not signed off yet.
+shrinks the L to fit the smaller netlist. It also mends three faults that
+release 1.4 (RTL bd77237) carries:
+
+- Quads whose edge factors differ ran at 0.720 triangles per lane per cycle
+  (edges 22.0, 8.0, 22.0, 8.0 and insides 8.0), below the 0.75 target,
+  because a lane fetched a stitch job only once the decision had taken the
+  one before it. The stitcher now fetches up to two jobs ahead.
+- In the first cycle of a core reset, `credit_ready`, `point_valid` and
+  `tri_valid` could still be high. Each is now gated by the synchronized
+  core reset, as `patch_ready` is.
+- The edge-share table's replacement pointer could name an entry that the
+  same patch had just claimed. It now skips the last three claims.
+
+The function, the ports, the macros, the clocks and the modes are otherwise
+those of release 1.4, and every bench run passes. Its latest full layout,
+run r27 (commit a4938ac, RTL 00fb572, before these mends), passes 26
+sign-off checks and fails two: the clock-pin slew at TT (63.6 ps against
+60, on 10 of 18,140 pins) and one V1 spacing marker in DRC. The revision is
+not signed off yet.
 
 ## RTL freeze
 
-The RTL of revision 2.0 is frozen at **00fb572**. The freeze was lifted
+The RTL of revision 2.0 is frozen at **6f7981a**. The freeze was lifted
+from 00fb572 for the three faults above, each shown by a failing bench run
+or sign-off's bench (`git log 00fb572..6f7981a -- rtl`). It was lifted
 from bd77237 for the revision's entry clock gates (the plan's section on
 revision 2.0, and doc/design_review.rst, G1 to G4 and E1 to E5): 406 gates,
 sized by their flop count, on words of the edge-share table, the queues,
@@ -59,8 +73,8 @@ setup, +5.00 ps of hold, 85,351 cells after routing, 20.9 mW of logic power
 |---|---|---|---|
 | core_clk at SS, setup | 800 MHz | +5.76 ps | +5.49 ps, both modes, every corner |
 | hold, every mode and corner | not negative | +2.89 ps | +4.47 ps (FF) |
-| throughput (workload, factor8, edge32) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755 | 0.954, 0.763, 0.755 |
-| ring-buffer read | at most four cycles | four in every read | four in every read (read check in CI on the frozen RTL) |
+| throughput: workload (a random mesh), factor8 (every factor 8.0), edge32's mesh (edges 32.0, insides 8.0) and its uneven quads (edges 22.0 and 8.0 in turn, insides 8.0) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755, **0.720, fails** | 0.957, 0.753, 0.766, 0.772 (6f7981a); no run covers other uneven factors |
+| ring-buffer read, from the stitcher's ready row to slot ID at the lane | at most four cycles | not measured from the ready row; four from the request register | **up to eleven, fails** (6f7981a, `make ring-wait-check`); four from the request register in every read (`make read-check`) |
 | cells after synthesis | about 50,000 (estimate); revision: at most 88,000 | 103,797 | 78,267 |
 | cells after routing | revision: at most 100,000 | 118,994 | 85,711 |
 | logic power on the workload run at TT (power less macros) | revision: at least 25% below release 1.4 | 33.7 mW of 92.9 | 19.3 mW of 78.4 (-42.9%) |
@@ -71,7 +85,7 @@ setup, +5.00 ps of hold, 85,351 cells after routing, 20.9 mW of logic power
 | clock tree against core_clk's mean | registers within 30 ps, branch means within 15 ps (the plan) | passes | **fails at SS** (routed: 19 branches up to 21.8 ps, one register -31.7 ps); passes at FF and TT |
 | DRC, LVS, register comparison, equivalence | clean | pass | pass |
 | hold buffers before routing (function, shift) | | 13,545 and 651 at the tree | 4,673 and 38 at the tree, 912 and 5 at global route |
-| coverage, mutants | sign-off's bars | pass, four survivors | pass, the same four survivors |
+| coverage, mutants | sign-off's bars | pass, four survivors | pass, four survivors on 6f7981a, one of them new (doc/verification.rst) |
 | wire length | | 703.9 mm | 602.1 mm |
 
 Cells by unit, from a synthesis with the hierarchy kept (`make
@@ -91,8 +105,9 @@ the flat figures):
 
 ## What is open
 
-`signoff/pending` holds four rows, each with run r27's figure: two of
-sign-off's checks and two of the project's own.
+`signoff/pending` holds five rows: two of sign-off's checks and two of the
+project's own with run r27's figures, and the ring-buffer wait check with
+the figure of 6f7981a.
 
 - Clock slew. The tree stage now splits a word spread over more than
   40 um among copies of its gate and sizes every gate for 55 ps at SS on
@@ -106,10 +121,15 @@ sign-off's checks and two of the project's own.
   register that hangs on lane 2's gate net (-34.2 ps at SS). The setup
   margin check now passes at placement and global route, and fails at the
   tree on two lane 0 registers (74.2 ps against 70).
+- Ring-buffer read. Counted from the first cycle in which the stitcher has
+  a row ready, a read takes up to eleven cycles (`make ring-wait-check`),
+  against the specification's four. Up to seven of them are the wait for
+  the lane's turn at its bank in the read rotation.
 - Hand-off, the correlation tables and a release 2.0 record wait for a
   signed-off layout of the revision.
-- Mutants. Four of the fifty survive within sign-off's bars, the same four
-  as in release 1.4 (doc/verification.rst).
+- Mutants. Four of the fifty survive within sign-off's bars. Three are
+  those of release 1.4, and one is on the table's new recent-claim term
+  (doc/verification.rst).
 
 ## Layout of the repository
 
@@ -137,9 +157,10 @@ sign-off. `rumur` (Debian) runs the Murphi models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the ring-buffer read check, the four-state run and the edge-share table's scrub check with their bad cases, the flow through placement, sign-off's early checks on the placed database and the floorplan check with its bad case |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the ring-buffer read check, the wait check's bad cases, the four-state run and the edge-share table's scrub check with their bad cases, the flow through placement, sign-off's early checks on the placed database and the floorplan check with its bad case |
 | `make sim TEST=workload` | one bench run in Verilator |
 | `make read-check` | the bench built again with the ring-buffer read checker bound into the crossbar, over every bench run |
+| `make ring-wait-check` | the bench built again with a check bound into every stitcher that counts each read from the row's first ready cycle, over every bench run (fails, listed in `signoff/pending`) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, stage by stage, into `build/flow/` |
 | `make model` | the Murphi models (outside CI) |
 | `make layer-rc-dump LAYER_RC_RUN=rNN`, `make layer-rc-generate LAYER_RC_RUNS="rNN ..."`, `make stage-slack` | per-layer R and C from OpenRCX of routed databases, pooled over the named runs, into `flow/layer_rc.tcl`, and each stage's estimate timed again against the extraction (doc/flow.rst) |
