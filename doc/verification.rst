@@ -189,17 +189,46 @@ verdict and the victim through hierarchical references. It counts each kind
 of event, and it fails when a case's claim did not meet the scrub as intended
 or when an event never happened.
 
+The bench also checks the victim rule on every claim it makes. The entry
+returned on ``claim_entry`` must not be protected in the claim's cycle or the
+cycle before, and must not be one of the last three claimed entries. Four
+replacement cases set up the table for this from reset. In
+``replace-after-expiry`` the first claim of a patch takes the lowest invalid
+entry and the scrub then expires an entry the patch hit, so the second claim
+falls to the pointer, which still names the first claim's entry. In the other
+three the table is full and the six entries from the pointer are either
+recently claimed or protected, except one, and the entry six past the pointer
+is protected too.
+
+=======================  =======  ==============  =========  ==============
+case                     pointer  invalid claims  protected  pointer claims
+=======================  =======  ==============  =========  ==============
+replace-after-expiry     40       40              41, 50     42
+replace-far              0        0, 1, 2         3, 4, 6    5, 7
+replace-far-interleaved  0        0, 2, 4         1, 3, 6    5, 7
+replace-far-wrap         60       60, 61, 62      63, 0, 2   1, 3
+=======================  =======  ==============  =========  ==============
+
 ``make scrub-claim-check-bad`` patches a copy of the RTL so that each valid
 bit sits behind its entry's tag gate and is written from the claim
 (``tests/cases/scrub_claim_bad``), as in row G3 of the design review. The
 scrub's clear of an expired entry then opens that entry's gate while the
 claim writes another, and the expired entry comes back valid with the
 claimed key. Both entries match that key, so its lookup misses, and the two
-cases of an expiry against another entry fail with the lines listed there.
+cases of an expiry against another entry fail. Two more patches there undo
+the pointer's skip of recent claims, as in the RTL before 6f7981a, and tie the
+recent-claim term of the pointer's search to 1, which is survivor 24 of
+sign-off's mutant check. Without the skip, the second claim of
+``replace-after-expiry`` takes entry 40 again and the first claim's key
+misses. With the term tied, ``replace-far`` and ``replace-far-interleaved``
+take the protected entry 6. Each patch must fail with the lines in the text
+file of the same name.
 
-On the revision 2.0 RTL (00fb572) all six cases pass in 4,749 cycles, with
-674 lookups, and each event happens exactly once. Building and running the
-check takes about 14 s.
+With the replacement cases (6f7981a) all ten cases pass in 7,811 cycles, with
+1,047 lookups and 713 claims under the victim rule. The fill claims of the
+replacement cases meet the scrub too, so the entry judged within the age
+limit and claimed is counted five times. The check takes about 10 s, and the
+three bad cases take about 30 s when run one after another.
 
 Runs
 ----
@@ -298,7 +327,8 @@ mutants.csv. Numbers 21 and 22 are the mutants of those numbers below, and
 read). Number 24 holds the edge-share table's recent-claim term at 1, so
 that the replacement pointer takes the seventh entry from its place
 whatever is protected. The bench never fills the table with the entries
-next to the pointer protected, so it cannot see the difference. The draw on
+next to the pointer protected, so it cannot see the difference. The table's
+unit bench does (``make scrub-claim-check-bad``, above). The draw on
 6f7981a holds no mutant like number 27 below.
 
 The rest of this section was written for bd77237, where four mutants

@@ -1,4 +1,4 @@
-# Unit testbench of the edge-share table's scrub against same-cycle claims, with its bad case
+# Unit testbench of the edge-share table's scrub against same-cycle claims and its victim rule, with bad cases
 
 .PHONY: scrub-claim-check scrub-claim-check-bad
 
@@ -28,17 +28,27 @@ scrub-claim-check:
 	test "$$(cat $(SCRUB_CLAIM_DIR)/rtl/status)" = 0
 	grep -qx 'scrub-claim check: PASS' $(SCRUB_CLAIM_DIR)/rtl/scrub_claim.log
 
-# A copy of the RTL whose valid bits sit behind the tag gates, written from the
-# claim, must fail. The run has to finish: a crash or time-out is not the
-# failure we look for.
-scrub-claim-check-bad:
-	rm -rf $(SCRUB_CLAIM_DIR)/bad && mkdir -p $(SCRUB_CLAIM_DIR)/bad
-	cd $(ROOT) && cp --parents $(SCRUB_CLAIM_FILES) $(SCRUB_CLAIM_DIR)/bad/
-	patch -d $(SCRUB_CLAIM_DIR)/bad -p1 --fuzz=0 < $(SCRUB_CLAIM_BAD)/valid_behind_tag_gate.patch
-	$(call scrub_claim_run,$(SCRUB_CLAIM_DIR)/bad,$(SCRUB_CLAIM_DIR)/bad)
-	test "$$(cat $(SCRUB_CLAIM_DIR)/bad/status)" = 0
-	! grep -qx 'scrub-claim check: PASS' $(SCRUB_CLAIM_DIR)/bad/scrub_claim.log
+# Each bad case is a copy of the RTL with one patch applied, and it must fail
+# with the lines listed beside the patch. The run has to finish: a crash or
+# time-out is not the failure we look for.
+#   valid_behind_tag_gate     valid bits behind the tag gates, written from the claim
+#   pointer_without_recent    the pointer before it skipped the last three claims
+#   recent_claim_stuck_taken  every candidate of the pointer looks recently claimed
+SCRUB_CLAIM_BAD_PATCHES = valid_behind_tag_gate pointer_without_recent recent_claim_stuck_taken
+SCRUB_CLAIM_BAD_RUNS = $(addprefix scrub-claim-bad-,$(SCRUB_CLAIM_BAD_PATCHES))
+
+.PHONY: $(SCRUB_CLAIM_BAD_RUNS)
+
+scrub-claim-check-bad: $(SCRUB_CLAIM_BAD_RUNS)
+
+$(SCRUB_CLAIM_BAD_RUNS): scrub-claim-bad-%:
+	rm -rf $(SCRUB_CLAIM_DIR)/bad/$* && mkdir -p $(SCRUB_CLAIM_DIR)/bad/$*
+	cd $(ROOT) && cp --parents $(SCRUB_CLAIM_FILES) $(SCRUB_CLAIM_DIR)/bad/$*/
+	patch -d $(SCRUB_CLAIM_DIR)/bad/$* -p1 --fuzz=0 < $(SCRUB_CLAIM_BAD)/$*.patch
+	$(call scrub_claim_run,$(SCRUB_CLAIM_DIR)/bad/$*,$(SCRUB_CLAIM_DIR)/bad/$*)
+	test "$$(cat $(SCRUB_CLAIM_DIR)/bad/$*/status)" = 0
+	! grep -qx 'scrub-claim check: PASS' $(SCRUB_CLAIM_DIR)/bad/$*/scrub_claim.log
 	while read -r expected; do \
-	  grep -qF -- "$$expected" $(SCRUB_CLAIM_DIR)/bad/scrub_claim.log || { echo "not reported: $$expected"; exit 1; }; \
-	done < $(SCRUB_CLAIM_BAD)/expected.txt
-	@echo "scrub-claim check refused $(SCRUB_CLAIM_BAD) as expected"
+	  grep -qF -- "$$expected" $(SCRUB_CLAIM_DIR)/bad/$*/scrub_claim.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < $(SCRUB_CLAIM_BAD)/$*.txt
+	@echo "scrub-claim check refused $*.patch as expected"

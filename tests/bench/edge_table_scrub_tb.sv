@@ -1,4 +1,4 @@
-// Unit testbench of edge_share_table: scrub expiries that meet a claim in the same cycle
+// Unit testbench of edge_share_table: scrub expiries that meet a claim in the same cycle, and the victim rule
 `timescale 1ns / 1ps
 
 module edge_table_scrub_tb;
@@ -92,10 +92,11 @@ module edge_table_scrub_tb;
   //
   // A claim writes the key and sets the valid bit of its victim, and the
   // oldest slot lands a cycle later. The victim is the lowest invalid entry
-  // that is not protected, else the first unprotected entry from the
-  // replacement pointer on. The pointer starts at 0 and moves one past every
-  // entry it gives. The victim comes back on claim_entry in the next cycle,
-  // and claims are at least two cycles apart.
+  // that is not protected, else the first entry from the replacement pointer
+  // on that is neither protected nor one of the last three claimed. The
+  // pointer starts at 0 and moves one past every entry it gives. The victim
+  // comes back on claim_entry in the next cycle, and claims are at least two
+  // cycles apart.
   //
   // The scrub reads one entry in every cycle without a lookup compare, and
   // clears it in the next cycle if it is valid and past the age limit.
@@ -127,9 +128,19 @@ module edge_table_scrub_tb;
   int lookups = 0;
   int hits = 0;
 
+  // The first ten errors of each case are printed, so that a fault in the
+  // early cases cannot hide the later ones.
+  string reported_case = "";
+  int case_errors = 0;
+
   function automatic void report(string text);
     errors++;
-    if (errors <= 40)
+    if (case_name != reported_case) begin
+      reported_case = case_name;
+      case_errors = 0;
+    end
+    case_errors++;
+    if (case_errors <= 10)
       $display("ERROR cycle %0d, case %s: %s", cycle, case_name, text);
   endfunction
 
@@ -165,6 +176,50 @@ module edge_table_scrub_tb;
           && old_age_past)
         event_count[READ_AFTER]++;
     end
+  end
+
+  // victim rule, seen at the ports
+  // The table picks the victim in the cycle before the claim, so an entry
+  // protected in either cycle counts. The rule is kept for the lowest invalid
+  // entry too, which none of the cases should give back while it is filling.
+  localparam int RECENT_CLAIMS = 3;
+
+  logic [TABLE_ENTRIES-1:0] protected_before = '0;
+  logic [TABLE_ENTRIES-1:0] claim_protected = '0;
+  logic claim_before = 1'b0;
+  int recent_claimed [$];
+  int rule_claims = 0;
+
+  function automatic logic [TABLE_ENTRIES-1:0] protect_mask();
+    logic [TABLE_ENTRIES-1:0] mask;
+    mask = '0;
+    for (int p = 0; p < 4; p++)
+      if (protect_valid[p])
+        mask[protect_entry[p]] = 1'b1;
+    return mask;
+  endfunction
+
+  always @(posedge clk) begin
+    if (reset) begin
+      claim_before = 1'b0;
+      recent_claimed.delete();
+    end else begin
+      if (claim_before) begin
+        rule_claims++;
+        if (claim_protected[claim_entry])
+          report($sformatf("claim took entry %0d, which is protected", claim_entry));
+        foreach (recent_claimed[k])
+          if (recent_claimed[k] == int'(claim_entry))
+            report($sformatf("claim took entry %0d, one of the last %0d claimed", claim_entry, RECENT_CLAIMS));
+        recent_claimed.push_back(int'(claim_entry));
+        if (recent_claimed.size() > RECENT_CLAIMS)
+          void'(recent_claimed.pop_front());
+      end
+      claim_before = claim;
+      if (claim)
+        claim_protected = protect_mask() | protected_before;
+    end
+    protected_before = protect_mask();
   end
 
   // expected table
@@ -377,6 +432,80 @@ module edge_table_scrub_tb;
              scrubbed, taken, probe_taken);
   endtask
 
+  // replacement cases
+  // Each starts from reset, fills all 64 entries with the aged ones at the
+  // age limit, moves the pointer on with claims from it, and moves next_seq
+  // on half a scrub turn before the first aged entry is read.
+  int generation;
+  int case_victims [$];
+
+  task automatic start_replace(string name, int pointer, int aged [$]);
+    logic [5:0] taken;
+    seq_t oldest;
+    case_name = name;
+    reset_table();
+    protect_valid = '0;
+    case_victims.delete();
+
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      oldest = OLDEST_YOUNG;
+      foreach (aged[k])
+        if (aged[k] == e)
+          oldest = OLDEST_AT_LIMIT;
+      claim_at(key_of(e, 0), oldest, e, taken);
+    end
+    for (int e = 0; e < pointer; e++)
+      claim_at(key_of(e, 1), OLDEST_YOUNG, e, taken);
+    generation = 2;
+
+    wait_scrub((aged[0] + TABLE_ENTRIES / 2) % TABLE_ENTRIES);
+    next_seq = SEQ_LATE;
+  endtask
+
+  // Returns when a claim would see the entry invalid, three cycles after the
+  // scrub read it.
+  task automatic expire(int entry);
+    wait_scrub((entry + 3) % TABLE_ENTRIES);
+    retired_key.push_back(expected_key[entry]);
+    retired_entry.push_back(entry);
+    expected_valid[entry] = 1'b0;
+  endtask
+
+  // the running patch's hits
+  task automatic protect(int entries [$]);
+    protect_valid = '0;
+    foreach (entries[p]) begin
+      protect_valid[p] = 1'b1;
+      protect_entry[p] = 6'(entries[p]);
+    end
+    idle_cycles(1);
+  endtask
+
+  // The path is checked first, so that a case that no longer meets the
+  // table as intended fails rather than passing on another path.
+  task automatic claim_expect(int victim, bit from_invalid);
+    logic [5:0] taken;
+    if (dut.use_invalid !== from_invalid)
+      report($sformatf("claim for entry %0d: the table chose from the %s", victim,
+                       dut.use_invalid ? "lowest invalid entry" : "replacement pointer"));
+    claim_at(key_of(victim, generation), OLDEST_CLAIM, victim, taken);
+    generation++;
+    case_victims.push_back(int'(taken));
+  endtask
+
+  task automatic finish_replace();
+    string victims;
+    protect_valid = '0;
+    idle_cycles(4);
+    next_seq = SEQ_START;
+    idle_cycles(1);
+    check_table();
+    victims = "";
+    foreach (case_victims[k])
+      victims = {victims, $sformatf(" %0d", case_victims[k])};
+    $display("case %s: claims took entries%s", case_name, victims);
+  endtask
+
   // cases
   initial begin
     reset_table();
@@ -389,13 +518,68 @@ module edge_table_scrub_tb;
     run_case("read-same", 64, 0, 1'b1, 0, 0, READ_SAME, 0, 1);
     run_case("read-after", 64, 0, 1'b1, -1, 0, READ_AFTER, 0, 1);
 
+    // A patch that hit entries 41 and 50 claims entry 40, the lowest invalid
+    // entry, which leaves the pointer on 40. The scrub then expires entry 50,
+    // so the second claim falls to the pointer and must pass over 40 and 41.
+    start_replace("replace-after-expiry", 40, '{40, 50});
+    protect('{41, 50});
+    expire(40);
+    claim_expect(40, 1'b1);
+    expire(50);
+    claim_expect(42, 1'b0);
+    finish_replace();
+
+    // Three claims of invalid entries leave the pointer on the first of them,
+    // and the next patch hit three of the entries after them, so the only
+    // free entry is five past the pointer. With the recent claims ignored the
+    // pick is entry 0, and with every entry taken it is entry 6. The pointer
+    // stays at 0 from reset, so the case needs no claim from the pointer
+    // before it.
+    start_replace("replace-far", 0, '{0, 1, 2});
+    expire(0);
+    expire(1);
+    expire(2);
+    claim_expect(0, 1'b1);
+    claim_expect(1, 1'b1);
+    claim_expect(2, 1'b1);
+    protect('{3, 4, 6});
+    claim_expect(5, 1'b0);
+    claim_expect(7, 1'b0);
+    finish_replace();
+
+    // the same with recent and protected entries taking turns
+    start_replace("replace-far-interleaved", 0, '{0, 2, 4});
+    expire(0);
+    expire(2);
+    expire(4);
+    claim_expect(0, 1'b1);
+    claim_expect(2, 1'b1);
+    claim_expect(4, 1'b1);
+    protect('{1, 3, 6});
+    claim_expect(5, 1'b0);
+    claim_expect(7, 1'b0);
+    finish_replace();
+
+    // the same across entry 63, with the pointer moved on by claims from it
+    start_replace("replace-far-wrap", 60, '{60, 61, 62});
+    expire(60);
+    expire(61);
+    expire(62);
+    claim_expect(60, 1'b1);
+    claim_expect(61, 1'b1);
+    claim_expect(62, 1'b1);
+    protect('{63, 0, 2});
+    claim_expect(1, 1'b0);
+    claim_expect(3, 1'b0);
+    finish_replace();
+
     case_name = "summary";
     for (int k = 0; k < EVENT_KINDS; k++) begin
       $display("event %s: %0d", event_name(event_t'(k)), event_count[k]);
       if (event_count[k] == 0)
         report($sformatf("never provoked: %s", event_name(event_t'(k))));
     end
-    $display("%0d lookups, %0d hits, %0d cycles", lookups, hits, cycle);
+    $display("%0d lookups, %0d hits, %0d claims under the victim rule, %0d cycles", lookups, hits, rule_claims, cycle);
     if (errors == 0) begin
       $display("scrub-claim check: PASS");
     end else begin

@@ -128,8 +128,8 @@ the figure of 6f7981a.
 - Hand-off, the correlation tables and a release 2.0 record wait for a
   signed-off layout of the revision.
 - Mutants. Four of the fifty survive within sign-off's bars. Three are
-  those of release 1.4, and one is on the table's new recent-claim term
-  (doc/verification.rst).
+  those of release 1.4, and one is on the table's new recent-claim term,
+  which the table's unit bench catches (doc/verification.rst).
 
 ## Layout of the repository
 
