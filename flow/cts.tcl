@@ -595,12 +595,10 @@ proc leaf_offsets {clock} {
     if {![dict exists $branch_of [$inst getName]]} {
       continue
     }
+    # A gate's own output net keeps the signal type that synthesis gave it,
+    # so the leaf is the net on the clock pin, whatever its type.
     set arrival [clock_arrival $pin]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        dict lappend arrivals [[$iterm getNet] getName] $arrival
-      }
-    }
+    dict lappend arrivals [[[sta::sta_to_db_pin $pin] getNet] getName] $arrival
     set sum [expr {$sum + $arrival}]
     incr count
   }
@@ -916,25 +914,57 @@ foreach clock {core_clk apb_clk} {
 # it is, since it may feed a lower level too. Late leaves are left to the
 # step above: a stronger buffer there loads the level above, and with 38
 # leaves resized every branch came 25 to 35 ps later.
+# Registers hung on a net beside tree buffers sit a buffer level above
+# their neighbours. In r27 lane 2's queue_write_reg, alone on a level-2
+# net of its gate's tree, ended -34.2 ps from core_clk's mean at SS, but
+# read only -20.0 ps at this step, because the entry gates still stand
+# ENTRY_GATE_LEAD_PS ahead and the trim below moves the clock's mean
+# later. Against its own branch's mean it read -46.0 ps. Such registers
+# are therefore measured against their branch's mean as well, and they go
+# behind delay buffers alone: a copy of the driver would load the level
+# that feeds the other buffers, and a copy of a clock gate would lack its
+# enables. A gate's net with no tree buffer on it is left to the entry
+# gate trim.
 set leaf_delays 0
 set leaf_nets 0
 foreach clock {core_clk apb_clk} {
+  set branch_of [clock_branches $clock]
+  set latencies [branch_latencies $clock $branch_of]
+  set total 0
+  set sum 0.0
+  dict for {branch figure} $latencies {
+    lassign $figure count mean
+    incr total $count
+    set sum [expr {$sum + $count * $mean}]
+  }
+  set clock_mean [expr {$sum / $total}]
   foreach {leaf_name offset} [leaf_offsets $clock] {
-    if {$offset >= -$::env(CTS_LEAF_SKEW_PS)} {
-      continue
-    }
     set leaf [$block findNet $leaf_name]
     set driver [[$leaf getFirstOutput] getInst]
-    if {[is_clock_gate $driver]} {
-      continue
-    }
     set registers {}
+    set tree_buffers 0
     foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal] && ![is_clock_repeater [$iterm getInst]] && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_tree_buffer [$iterm getInst]]} {
+        incr tree_buffers
+      }
+      if {![is_clock_repeater [$iterm getInst]] && ![[[$iterm getInst] getMaster] isBlock]} {
         lappend registers $iterm
       }
     }
-    if {[llength $registers] == 0} {
+    if {[llength $registers] == 0 || ([is_clock_gate $driver] && $tree_buffers == 0)} {
+      continue
+    }
+    set name [[[lindex $registers 0] getInst] getName]
+    if {$tree_buffers > 0 && [dict exists $branch_of $name]} {
+      set branch_offset [expr {$offset + $clock_mean - [lindex [dict get $latencies [dict get $branch_of $name]] 1]}]
+      puts [format "cts: %d registers beside %d tree buffers on %s, %+.1f ps from the clock's mean, %+.1f ps from their branch's" \
+        [llength $registers] $tree_buffers $leaf_name $offset $branch_offset]
+      set offset [expr {min($offset, $branch_offset)}]
+    }
+    if {$offset >= -$::env(CTS_LEAF_SKEW_PS)} {
       continue
     }
     lassign [[[lindex $registers 0] getInst] getLocation] x y
@@ -944,10 +974,10 @@ foreach clock {core_clk apb_clk} {
       $iterm connect $target
     }
 
-    # The buffer next to the registers copies the leaf's driver, the rest
-    # are delay buffers.
+    # The buffer next to the registers of a leaf copies the leaf's driver,
+    # the rest are delay buffers.
     set buffers [expr {max(1, int(round(-$offset / $step)))}]
-    set master [[$driver getMaster] getName]
+    set master [expr {$tree_buffers > 0 ? $::env(CTS_DELAY_BUFFER) : [[$driver getMaster] getName]}]
     for {set index 1} {$index <= $buffers} {incr index} {
       incr delay_buffers
       incr leaf_delays
