@@ -72,9 +72,11 @@ export ENTRY_GATE_SPAN_UM ?= 40
 export ENTRY_GATE_SPLIT_MIN_FLOPS ?= 2
 # Entry gates are sized for this clock-pin slew at the slow corner on
 # placement estimates. TT reads at least 1/1.19 of it, and routing added up
-# to 38% on the triangle queue's words in r27 (63.6 ps at TT from 55 ps),
-# which at 50 ps still leaves the 60 ps limit at TT.
-export ENTRY_GATE_SLEW_PS ?= 50
+# to 38% on a few of the triangle queue's words in r27 (63.6 ps at TT).
+# At 50 ps the tree took twice as many x8DC gates, whose clock pins load
+# their leaf three times as much, and a leaf of 20 gates came 36.8 ps late
+# after the trim, so the few slow words are left to the global route stage.
+export ENTRY_GATE_SLEW_PS ?= 55
 export ENTRY_GATE_DC_PENALTY_PS ?= 5
 export ENTRY_GATE_LEAD_PS ?= 25
 
