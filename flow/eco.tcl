@@ -221,6 +221,37 @@ proc swap_holds {before after branch limit} {
   return ""
 }
 
+# Worst slew at SS, in ps, at the register clock pins that a cell drives.
+# A swap toward R slows a gate's edge as well as its delay: an x8DC gate
+# from SL to R gives about 30% more slew, and sign-off judges the pins at
+# TT against 60 ps. A swap that takes these pins past ECO_CLOCK_SLEW_PS at
+# SS, further than they were, is undone.
+proc driven_clock_slew {inst} {
+  sta::find_timing
+  set worst 0.0
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return $worst
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_clock_repeater $load] || [[$load getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [[get_pins [$load getName]/[[$iterm getMTerm] getName]] vertices] 0]
+    set worst [expr {max($worst, [sta::Vertex_slew $vertex rise max] * 1e12, [sta::Vertex_slew $vertex fall max] * 1e12)}]
+  }
+  return $worst
+}
+
+proc slew_holds {inst before} {
+  set after [driven_clock_slew $inst]
+  if {$after > $::env(ECO_CLOCK_SLEW_PS) && $after > $before + 0.1} {
+    return [format "clock pin slew from %.1f to %.1f ps at SS" $before $after]
+  }
+  return ""
+}
+
 set branch_limit $::env(ECO_CLOCK_BRANCH_LIMIT_PS)
 set clock_lines {}
 foreach clock $::env(CLOCK_PORTS) {
@@ -243,9 +274,13 @@ foreach clock $::env(CLOCK_PORTS) {
           continue
         }
         dict set tried [$inst getName]/$new 1
+        set slew_before [driven_clock_slew $inst]
         replace_cell [$inst getName] $new
         set after [clock_figures $clock $branch_of]
         set reason [swap_holds $figures $after $branch $branch_limit]
+        if {$reason eq ""} {
+          set reason [slew_holds $inst $slew_before]
+        }
         set kept [expr {$reason eq ""}]
         puts [format "eco: clock branch %s: %s %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF, %s" \
           $branch [$inst getName] $old $new \
@@ -370,6 +405,7 @@ foreach clock $::env(CLOCK_PORTS) {
     lassign $chosen name driver corner offset old new
     dict set tried [$driver getName]/$new 1
     set leaf_before [clock_figures $clock $branch_of]
+    set slew_before [driven_clock_slew $driver]
     replace_cell [$driver getName] $new
     set leaf_after [clock_figures $clock $branch_of]
     set now {}
@@ -382,6 +418,9 @@ foreach clock $::env(CLOCK_PORTS) {
     set reason [swap_holds $leaf_before $leaf_after "" $branch_limit]
     if {$reason eq "" && abs($now) >= abs($offset)} {
       set reason "register not closer at $corner"
+    }
+    if {$reason eq ""} {
+      set reason [slew_holds $driver $slew_before]
     }
     set line [format "%s: %s %s to %s, %+.1f to %+.1f ps at %s, %s" $name [$driver getName] $old $new \
       $offset $now [expr {$corner eq "slow" ? "SS" : "FF"}] [expr {$reason eq "" ? "kept" : "undone: $reason"}]]
@@ -409,6 +448,60 @@ foreach line $leaf_lines {
 }
 close $handle
 report_figures $summary "after the clock leaf swaps"
+
+# clock pin slew by threshold voltage swaps
+# A cell whose register clock pins read more than ECO_CLOCK_SLEW_PS at SS
+# is swapped one threshold voltage toward SL, if that keeps every branch
+# and register within the limits above.
+set slew_lines {}
+foreach clock $::env(CLOCK_PORTS) {
+  set branch_of [clock_branches $clock]
+  set drivers {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set output [[$iterm getNet] getFirstOutput]
+    if {$output ne "NULL"} {
+      dict set drivers [[$output getInst] getName] [$output getInst]
+    }
+  }
+  dict for {name driver} $drivers {
+    set slew_before [driven_clock_slew $driver]
+    if {$slew_before <= $::env(ECO_CLOCK_SLEW_PS)} {
+      continue
+    }
+    set old [[$driver getMaster] getName]
+    set new [next_flavour $old 0]
+    if {$new eq ""} {
+      lappend slew_lines [format "%s %s: %.1f ps at SS, no faster flavour" $name $old $slew_before]
+      continue
+    }
+    set slew_figures [clock_figures $clock $branch_of]
+    replace_cell $name $new
+    set reason [swap_holds $slew_figures [clock_figures $clock $branch_of] "" $branch_limit]
+    set slew_after [driven_clock_slew $driver]
+    if {$reason eq "" && $slew_after >= $slew_before} {
+      set reason "slew not lower"
+    }
+    lappend slew_lines [format "%s %s to %s: %.1f to %.1f ps at SS, %s" $name $old $new $slew_before $slew_after \
+      [expr {$reason eq "" ? "kept" : "undone: $reason"}]]
+    if {$reason ne ""} {
+      replace_cell $name $old
+    }
+  }
+}
+set handle [open $summary a]
+puts $handle "clock pin slew: cells driving register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps at SS"
+if {[llength $slew_lines] == 0} {
+  puts $handle "  none"
+}
+foreach line $slew_lines {
+  puts "eco: clock slew $line"
+  puts $handle "  $line"
+}
+close $handle
 
 # setup repair on the balanced clock
 # The sequence alone does not hold the repair to swaps: on r13 its last

@@ -136,6 +136,10 @@ export ECO_CLOCK_MEAN_SHIFT_PS ?= 0.5
 # The step makes at most ECO_CLOCK_LEAF_SWAPS tries.
 export ECO_CLOCK_REGISTER_LIMIT_PS ?= 27
 export ECO_CLOCK_LEAF_SWAPS ?= 40
+# Register clock pins are held to this slew at SS in the ECO's swaps. The
+# global-route estimate read 0.63 to 0.81 of the SS slew at TT, so 70 ps
+# at SS stands for about 57 ps against sign-off's 60 ps at TT.
+export ECO_CLOCK_SLEW_PS ?= 70
 # Hold buffers added on the routed block aim as far above zero as the
 # swaps do, for the same reason: sign-off times one corner a session on its
 # own extraction.
