@@ -110,7 +110,7 @@ workload = "test=workload"
 scheme = "synchroniser"
 from = [
   "enable_apb_reg",
-  "credit_ready_reg",
+  "configured_reg",
   "u_config_sync.request_reg",
   "u_config_sync.acknowledge_reg",
   "u_counter_sync.handshake_request_reg",
