@@ -114,4 +114,10 @@ r27    a4938ac     global route  +1.8       0.0        +15.0      0         n/a 
 r27    a4938ac     detailed      -4.6       -0.006     +3.7       n/a       0       n/a         r27_split_gates.rst
 r27    a4938ac     ECO           +6.8       0.0        +3.7       n/a       0       n/a         r27_split_gates.rst
 r27    a4938ac     final         +6.7       0.0        +5.0       n/a       n/a     19,501      r27_split_gates.rst
+r28    6f7981a     placement     +2.5       0.0        +23.8      0         n/a     n/a         r28_mended_rtl.rst
+r28    6f7981a     clock tree    +1.0       0.0        +13.8      n/a       n/a     n/a         r28_mended_rtl.rst
+r28    6f7981a     global route  +0.3       0.0        +15.0      0         n/a     n/a         r28_mended_rtl.rst
+r28    6f7981a     detailed      +1.4       0.0        +3.5       n/a       0       n/a         r28_mended_rtl.rst
+r28    6f7981a     ECO           +5.8       0.0        +5.7       n/a       0       n/a         r28_mended_rtl.rst
+r28    6f7981a     final         +5.8       0.0        +5.7       n/a       n/a     19,651      r28_mended_rtl.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

@@ -36,11 +36,16 @@ release 1.4 (RTL bd77237) carries:
   same patch had just claimed. It now skips the last three claims.
 
 The function, the ports, the macros, the clocks and the modes are otherwise
-those of release 1.4, and every bench run passes. Its latest full layout,
-run r27 (commit a4938ac, RTL 00fb572, before these mends), passes 26
-sign-off checks and fails two: the clock-pin slew at TT (63.6 ps against
-60, on 10 of 18,140 pins) and one V1 spacing marker in DRC. The revision is
-not signed off yet.
+those of release 1.4, and every bench run passes. Its latest layout, run
+r28 (`runs/r28_mended_rtl.rst`), lays out the mended RTL. Its sign-off run
+passes 23 checks and fails on the clock-pin slew at TT (67.1 ps against
+60, on 67 of 18,245 pins) and one M2 corner-spacing spot that the routing
+and DRC checks both report. It also failed the crossing check, on the
+configured register's new name; the crossing list now names it, and the
+crossing check then passed on the same layout. The revision is not signed
+off yet.
+
+![revision 2.0's layout, run r28: cells blue, SRAM macros orange, pins red](doc/images/pemba_vsu_r28_final.png)
 
 ## RTL freeze
 
@@ -61,39 +66,36 @@ reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Revision 2.0's figures come from run r25 on 00fb572
-(`runs/r25_entry_gates.rst`): sign-off's full run on its final layout, the
-flow's reports and the project's own checks. Release 1.4's are from r23.
-Run r27 (`runs/r27_split_gates.rst`), with the tree stage that splits
-spread words and sizes every entry gate by its load, read +6.75 ps of
-setup, +5.00 ps of hold, 85,351 cells after routing, 20.9 mW of logic power
-(-37.9%), 1.77% IR drop and 63.6 ps of clock-pin slew at TT.
+Revision 2.0's layout figures come from run r28 on 6f7981a
+(`runs/r28_mended_rtl.rst`): sign-off's full run on its final layout, the
+flow's reports and the project's own checks. The throughput and read
+figures come from the bench on 6f7981a, and release 1.4's from r23.
 
-| target | specification or plan | release 1.4 (r23) | revision 2.0 (r25) |
+| target | specification or plan | release 1.4 (r23) | revision 2.0 (r28) |
 |---|---|---|---|
-| core_clk at SS, setup | 800 MHz | +5.76 ps | +5.49 ps, both modes, every corner |
-| hold, every mode and corner | not negative | +2.89 ps | +4.47 ps (FF) |
+| core_clk at SS, setup | 800 MHz | +5.76 ps | +5.76 ps, both modes, every corner |
+| hold, every mode and corner | not negative | +2.89 ps | +5.71 ps (FF) |
 | throughput: workload (a random mesh), factor8 (every factor 8.0), edge32's mesh (edges 32.0, insides 8.0) and its uneven quads (edges 22.0 and 8.0 in turn, insides 8.0) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755, **0.720, fails** | 0.957, 0.753, 0.766, 0.772 (6f7981a); no run covers other uneven factors |
 | ring-buffer read, from the stitcher's ready row to slot ID at the lane | at most four cycles | not measured from the ready row; four from the request register | **up to eleven, fails** (6f7981a, `make ring-wait-check`); four from the request register in every read (`make read-check`) |
-| cells after synthesis | about 50,000 (estimate); revision: at most 88,000 | 103,797 | 78,267 |
-| cells after routing | revision: at most 100,000 | 118,994 | 85,711 |
-| logic power on the workload run at TT (power less macros) | revision: at least 25% below release 1.4 | 33.7 mW of 92.9 | 19.3 mW of 78.4 (-42.9%) |
+| cells after synthesis | about 50,000 (estimate); revision: at most 88,000 | 103,797 | 79,087 |
+| cells after routing | revision: at most 100,000 | 118,994 | 86,651 |
+| logic power on the workload run at TT (power less macros) | revision: at least 25% below release 1.4 | 33.7 mW of 92.9 | 21.0 mW of 80.2 (-37.6%) |
 | starting utilization of the L | 53% | 52.58% | 53.0% |
 | outline | L, northeast quarter cut out | 278.424 x 192.24 um | 246.132 x 192.24 um |
-| IR drop | at most 2% | 1.93% | 1.76% |
-| register clock-pin slew | at most 60 ps at TT | 36.5 ps | **179.9 ps, fails** (7,622 of 18,140 pins); r27: **63.6 ps, fails** (10 pins) |
-| clock tree against core_clk's mean | registers within 30 ps, branch means within 15 ps (the plan) | passes | **fails at SS** (routed: 19 branches up to 21.8 ps, one register -31.7 ps); passes at FF and TT |
-| DRC, LVS, register comparison, equivalence | clean | pass | pass |
-| hold buffers before routing (function, shift) | | 13,545 and 651 at the tree | 4,673 and 38 at the tree, 912 and 5 at global route |
+| IR drop | at most 2% | 1.93% | 1.77% |
+| register clock-pin slew | at most 60 ps at TT | 36.5 ps | **67.1 ps, fails** (67 of 18,245 pins) |
+| clock tree against core_clk's mean | registers within 30 ps, branch means within 15 ps (the plan) | passes | **fails** (routed: the factor decoder's capture gate branch +16.4 ps at SS, +16.6 at TT, +18.2 at FF; one register +30.7 ps at SS) |
+| DRC, LVS, register comparison, equivalence | clean | pass | LVS, comparison and equivalence pass; **DRC fails on one M2 corner-spacing spot** |
+| hold buffers before routing (function, shift) | | 13,545 and 651 at the tree | 4,427 and 45 at the tree, 366 and 1 at global route |
 | coverage, mutants | sign-off's bars | pass, four survivors | pass, four survivors on 6f7981a, one of them new (doc/verification.rst) |
-| wire length | | 703.9 mm | 602.1 mm |
+| wire length | | 703.9 mm | 618.1 mm |
 
 Cells by unit, from a synthesis with the hierarchy kept (`make
 synth-units`, compared by `scripts/layout/unit_cells.py`; these counts do
 not optimize across units, so they sum to 97,655 and 75,205 rather than
 the flat figures):
 
-| unit | release 1.4 | revision 2.0 |
+| unit | release 1.4 | revision 2.0 (00fb572) |
 |---|---|---|
 | lanes (three) | 28,880 | 25,387 |
 | edge unit and edge-share table | 25,483 | 17,490 |
@@ -105,22 +107,22 @@ the flat figures):
 
 ## What is open
 
-`signoff/pending` holds five rows: two of sign-off's checks and two of the
-project's own with run r27's figures, and the ring-buffer wait check with
-the figure of 6f7981a.
+`signoff/pending` holds six rows: three of sign-off's items and two of the
+project's own checks with run r28's figures, and the ring-buffer wait check
+with the figure of 6f7981a.
 
-- Clock slew. The tree stage now splits a word spread over more than
-  40 um among copies of its gate and sizes every gate for 55 ps at SS on
-  placement estimates (doc/flow.rst). On r27 ten register clock pins of
-  the triangle queue's lane words still read up to 63.6 ps at TT once
-  routed.
-- DRC. One V1 corner-to-corner spacing marker at (22.35, 78.67) um, which
-  the router did not report, in the 100 of 500 windows that the deck drew.
-- Clock skew and setup margin. On r27 the own clock skew check passes on
-  the routed layout at SS, TT and FF, and fails on the tree database on one
-  register that hangs on lane 2's gate net (-34.2 ps at SS). The setup
-  margin check now passes at placement and global route, and fails at the
-  tree on two lane 0 registers (74.2 ps against 70).
+- Clock slew. The tree stage splits a word spread over more than 40 um
+  among copies of its gate and sizes every gate for 55 ps at SS on
+  placement estimates (doc/flow.rst). On r28, 67 register clock pins read
+  up to 67.1 ps at TT once routed. The ECO's swaps cannot mend them, since
+  the clock gates are on the dont-use list that the swaps honour.
+- DRC and routing. One M2 corner-to-corner spacing spot at (17.33, 110.06)
+  um between two signal nets, which the router did not report.
+- Clock skew and setup margin. On r28 the own clock skew check fails on the
+  tree database and on the routed layout, where the factor decoder's
+  capture gate branch sits +16.4 to +18.2 ps from core_clk's mean. The
+  setup margin check passes at the tree and global route, and fails at
+  placement on lane 2's stitcher registers (125.4 ps against 100).
 - Ring-buffer read. Counted from the first cycle in which the stitcher has
   a row ready, a read takes up to eleven cycles (`make ring-wait-check`),
   against the specification's four. Up to seven of them are the wait for
