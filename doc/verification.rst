@@ -302,7 +302,14 @@ two jobs ahead. The workload run streams a random mesh, factor8 a mesh with
 every factor 8.0, and edge32 a mesh with edge factors of 32.0 and inside
 factors of 8.0, then lone quads with edge factors of 22.0 and 8.0 in turn and
 inside factors of 8.0. No run streams quads with other uneven factors, such
-as large inside factors against small edge factors.
+as large inside factors against small edge factors. Four scratch copies of
+the bench on 6f7981a, with only the uneven stream's factors changed and its
+window still taken from the 1,900th triangle to the 9,500th, gave 0.784
+for edges 32.0, 8.0, 8.0, 8.0 with insides 8.0, 0.767 for edges 15.95, 8.0,
+8.0, 8.0 with insides 8.0, 0.967 for edges 8.0 with insides 32.0, and 0.877
+for edges 32.0, 8.0, 32.0, 8.0 with insides 8.0 and 32.0. Since those
+patches do not make 190 triangles each, that window does not fall on patch
+boundaries there, and these copies are not part of the bench.
 
 =====================  ====================  ==============================
 check                  result                bar

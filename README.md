@@ -75,7 +75,7 @@ figures come from the bench on 6f7981a, and release 1.4's from r23.
 |---|---|---|---|
 | core_clk at SS, setup | 800 MHz | +5.76 ps | +5.76 ps, both modes, every corner |
 | hold, every mode and corner | not negative | +2.89 ps | +5.71 ps (FF) |
-| throughput: workload (a random mesh), factor8 (every factor 8.0), edge32's mesh (edges 32.0, insides 8.0) and its uneven quads (edges 22.0 and 8.0 in turn, insides 8.0) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755, **0.720, fails** | 0.957, 0.753, 0.766, 0.772 (6f7981a); no run covers other uneven factors |
+| throughput: workload (a random mesh), factor8 (every factor 8.0), edge32's mesh (edges 32.0, insides 8.0) and its uneven quads (edges 22.0 and 8.0 in turn, insides 8.0) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755, **0.720, fails** | 0.957, 0.753, 0.766, 0.772 (6f7981a); no bench run covers other uneven factors, and four scratch streams gave 0.767 to 0.967 (doc/verification.rst) |
 | ring-buffer read, from the stitcher's ready row to slot ID at the lane | at most four cycles | not measured from the ready row; four from the request register | **up to eleven, fails** (6f7981a, `make ring-wait-check`); four from the request register in every read (`make read-check`) |
 | cells after synthesis | about 50,000 (estimate); revision: at most 88,000 | 103,797 | 79,087 |
 | cells after routing | revision: at most 100,000 | 118,994 | 86,651 |
