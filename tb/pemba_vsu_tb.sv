@@ -1263,31 +1263,56 @@ module pemba_vsu_tb;
   // insides of 8.0, 190 triangles each. The rate is taken from the last
   // triangle of the tenth patch to that of the fiftieth, so the start and the
   // end of the stream are left out.
-  task automatic run_uneven_edges();
-    int edges[4];
-    int inner[2];
+  function automatic int triangle_count(int edge_factor[4], int inside_factor[2]);
+    patch_expectation probe;
+    patch_item_t item;
+    int ids[4];
+    ids = '{1, 2, 3, 4};
+    item.word = patch_word(0, 1, 1'b0, 1'b0, edge_factor, inside_factor, ids, 4'h0);
+    item.place = placement(0, 0, 1, 0, 0, 1);
+    probe = new(0, item, 8192, 0);
+    return probe.triangle_count;
+  endfunction
+
+  // 60 lone fractional-odd quads of one shape, measured from the 10th patch's last triangle to the 50th's
+  task automatic run_quad_stream(int edges[4], int inner[2]);
     int base;
+    int per_patch;
     int from_cycle;
     int from_triangles;
     real rate;
-    edges = '{'h1600, 'h0800, 'h1600, 'h0800};
-    inner = '{'h0800, 'h0800};
+    per_patch = triangle_count(edges, inner);
     base = seen_triangles;
     progress_cycle = cycle;
     for (int i = 0; i < 60; i++)
       send_alone(0, 1, 1'(i % 2), edges, inner, 4'h0);
-    while (seen_triangles < base + 10 * 190 && cycle - progress_cycle <= 4000)
+    while (seen_triangles < base + 10 * per_patch && cycle - progress_cycle <= 4000)
       @(posedge core_clk);
     from_cycle = cycle;
     from_triangles = seen_triangles;
-    while (seen_triangles < base + 50 * 190 && cycle - progress_cycle <= 4000)
+    while (seen_triangles < base + 50 * per_patch && cycle - progress_cycle <= 4000)
       @(posedge core_clk);
     rate = real'(seen_triangles - from_triangles) / (real'(cycle - from_cycle) * LANES);
-    $display("uneven edges: %0d triangles in %0d cycles, %0.3f per lane per cycle", seen_triangles - from_triangles,
+    $display("quads with edges %h %h %h %h, insides %h %h: %0d triangles in %0d cycles, %0.3f per lane per cycle",
+             16'(edges[0]), 16'(edges[1]), 16'(edges[2]), 16'(edges[3]), 16'(inner[0]), 16'(inner[1]), seen_triangles - from_triangles,
              cycle - from_cycle, rate);
     if (rate < 0.75)
-      report($sformatf("uneven edges: throughput %0.3f triangles per lane per cycle, below 0.75", rate));
+      report($sformatf("quads with edges %h %h %h %h, insides %h %h: throughput %0.3f triangles per lane per cycle, below 0.75",
+                       16'(edges[0]), 16'(edges[1]), 16'(edges[2]), 16'(edges[3]), 16'(inner[0]), 16'(inner[1]), rate));
     wait_drained(4000);
+  endtask
+
+  // fractional-odd quads of the specification's range, streamed alone: edges that differ, and edges
+  // above the insides
+  task automatic run_quad_streams();
+    int inner[2];
+    inner = '{'h0800, 'h0800};
+    run_quad_stream('{'h1600, 'h0800, 'h1600, 'h0800}, inner);
+    run_quad_stream('{'h0800, 'h0a00, 'h0800, 'h0a00}, inner);
+    run_quad_stream('{'h0a00, 'h0800, 'h0800, 'h0800}, inner);
+    run_quad_stream('{'h0900, 'h0800, 'h0800, 'h0a00}, inner);
+    run_quad_stream('{'h0900, 'h0900, 'h0900, 'h0900}, inner);
+    run_quad_stream('{'h0c00, 'h0c00, 'h0c00, 'h0c00}, inner);
   endtask
 
   task automatic run_corners();
@@ -1851,7 +1876,7 @@ module pemba_vsu_tb;
         m.inside_low = 'h0800;
         m.inside_high = 'h0800;
         run_throughput(m, 1'b0);
-        run_uneven_edges();
+        run_quad_streams();
       end
       "corners": run_corners();
       "ones": run_ones();
