@@ -250,11 +250,11 @@ module pemba_vsu
   logic [LANES:0] write_ready;
   ring_address_t [LANES:0] write_address;
   logic [LANES:0][31:0] write_data;
-  logic [LANES-1:0] read_valid;
-  ring_address_t [LANES-1:0] read_address;
-  logic [LANES-1:0][1:0] read_column;
-  logic [LANES-1:0] read_data_valid;
-  logic [LANES-1:0][31:0] read_data;
+  logic [LANES-1:0][1:0] read_valid;
+  ring_address_t [LANES-1:0][1:0] read_address;
+  logic [LANES-1:0][1:0][1:0] read_column;
+  logic [LANES-1:0][1:0] read_data_valid;
+  logic [LANES-1:0][1:0][31:0] read_data;
 
   logic event_hit;
   logic event_miss;
@@ -347,22 +347,54 @@ module pemba_vsu
     );
   end
 
-  // read_ready is left open: no read is refused, and only the bench's
-  // read check looks at it.
-  ring_crossbar u_ring_crossbar (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .write_valid    (write_valid),
-    .write_ready    (write_ready),
-    .write_address  (write_address),
-    .write_data     (write_data),
-    .read_valid     (read_valid),
-    .read_ready     (),
-    .read_address   (read_address),
-    .read_column    (read_column),
-    .read_data_valid(read_data_valid),
-    .read_data      (read_data)
-  );
+  // ring buffer: one crossbar for the banks of even ring slots and one for
+  // odd, each with a read port for every lane. A writer's request goes to
+  // the half of its ring.
+  logic [1:0][LANES:0] half_write_ready;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [LANES:0] half_write_valid;
+    logic [LANES-1:0] half_read_valid;
+    ring_address_t [LANES-1:0] half_read_address;
+    logic [LANES-1:0][1:0] half_read_column;
+    logic [LANES-1:0] half_read_data_valid;
+    logic [LANES-1:0][31:0] half_read_data;
+
+    for (genvar port = 0; port <= LANES; port++) begin : g_write
+      assign half_write_valid[port] = write_valid[port] && write_address[port].ring[0] == 1'(half);
+    end
+
+    for (genvar port = 0; port < LANES; port++) begin : g_read
+      assign half_read_valid[port] = read_valid[port][half];
+      assign half_read_address[port] = read_address[port][half];
+      assign read_column[port][half] = half_read_column[port];
+      assign read_data_valid[port][half] = half_read_data_valid[port];
+      assign read_data[port][half] = half_read_data[port];
+    end
+
+    // read_ready is left open: no read is refused, and only the bench's
+    // read check looks at it.
+    ring_crossbar #(
+      .HALF(half)
+    ) u_ring_crossbar (
+      .clk            (core_clk),
+      .reset          (core_reset),
+      .write_valid    (half_write_valid),
+      .write_ready    (half_write_ready[half]),
+      .write_address  (write_address),
+      .write_data     (write_data),
+      .read_valid     (half_read_valid),
+      .read_ready     (),
+      .read_address   (half_read_address),
+      .read_column    (half_read_column),
+      .read_data_valid(half_read_data_valid),
+      .read_data      (half_read_data)
+    );
+  end
+
+  for (genvar port = 0; port <= LANES; port++) begin : g_write_ready
+    assign write_ready[port] = half_write_ready[write_address[port].ring[0]][port];
+  end
 
   // slot allocator and output queues
   logic [3:0] point_entry_valid;

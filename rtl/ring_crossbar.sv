@@ -1,12 +1,15 @@
-// Ring-buffer crossbar. Every bank takes one access a cycle through its
-// input register. Reads follow a fixed rotation: a phase counter gives each
-// lane one bank column per cycle in each half, and a read in its own slot
-// always wins the bank, so no read is ever refused. Writes share the bank
-// cycles that no read takes, round-robin over the writers. Read data is
-// steered back to the lane in the second cycle after acceptance.
+// Ring-buffer crossbar of one half: the four banks of the even ring slots
+// (HALF 0) or of the odd ones. Every bank takes one access a cycle through
+// its input register. Reads follow a fixed rotation: a phase counter gives
+// each lane's read port one bank column per cycle, and a read in its own
+// slot always wins the bank, so no read is ever refused. Writes share the
+// bank cycles that no read takes, round-robin over the writers. Read data
+// is steered back to the lane in the second cycle after acceptance.
 module ring_crossbar
   import vsu_pkg::*;
-(
+#(
+  parameter int HALF = 0
+) (
   input  logic                           clk,
   input  logic                           reset,
   input  logic [LANES:0]                 write_valid,
@@ -23,6 +26,8 @@ module ring_crossbar
 
   localparam int WRITERS = LANES + 1;
   localparam int PORTS = WRITERS + LANES;
+  localparam int HALF_BANKS = BANKS / 2;
+  localparam int FIRST_BANK = HALF * HALF_BANKS;
 
   // ports: writers first, then readers. Rows and data are also kept bit by
   // bit across ports, so a one-hot grant selects them with an AND-OR.
@@ -32,13 +37,14 @@ module ring_crossbar
   logic [7:0][PORTS-1:0] row_bits;
   logic [31:0][WRITERS-1:0] data_bits;
 
-  // Bank {ring[0], side[1] ^ row[0], side[0]} stripes each side over two
-  // banks of its half by row, so a side's reads move to the next column as
-  // the walk moves to the next row.
+  // Bank {ring[0], side + row mod 4} stripes each side over the four banks
+  // of its half by row. A rising walk then moves to the next column with
+  // every row, as the lane's slot does with every phase, and can read a row
+  // each cycle.
   for (genvar port = 0; port < WRITERS; port++) begin : g_writer
     assign port_valid[port] = write_valid[port];
-    assign port_bank[port] = {write_address[port].ring[0], write_address[port].side[1] ^ write_address[port].row[0], write_address[port].side[0]};
-    assign port_row[port] = {write_address[port].ring[3:1], write_address[port].row[0], write_address[port].row[4:1]};
+    assign port_bank[port] = {write_address[port].ring[0], write_address[port].side + write_address[port].row[1:0]};
+    assign port_row[port] = {write_address[port].ring[3:1], write_address[port].row[1:0], write_address[port].row[4:2]};
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_data
       assign data_bits[bit_index][port] = write_data[port][bit_index];
     end
@@ -46,8 +52,8 @@ module ring_crossbar
 
   for (genvar port = 0; port < LANES; port++) begin : g_reader
     assign port_valid[WRITERS + port] = read_valid[port];
-    assign port_bank[WRITERS + port] = {read_address[port].ring[0], read_address[port].side[1] ^ read_address[port].row[0], read_address[port].side[0]};
-    assign port_row[WRITERS + port] = {read_address[port].ring[3:1], read_address[port].row[0], read_address[port].row[4:1]};
+    assign port_bank[WRITERS + port] = {read_address[port].ring[0], read_address[port].side + read_address[port].row[1:0]};
+    assign port_row[WRITERS + port] = {read_address[port].ring[3:1], read_address[port].row[1:0], read_address[port].row[4:2]};
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port_row
@@ -58,7 +64,8 @@ module ring_crossbar
 
   // In phase p, lane l owns column p + l of the even half and column
   // p + l + 1 of the odd half. The lane loads its request a cycle ahead,
-  // so it is told the column of the next phase.
+  // so it is told the column of the next phase. Both halves count the same
+  // phase from the same reset.
   // With four columns and at most three lanes, every bank has one phase in
   // four that no lane owns, which is what keeps writes moving.
   if (LANES > 3) begin : g_lane_limit
@@ -75,14 +82,14 @@ module ring_crossbar
   end
 
   for (genvar port = 0; port < LANES; port++) begin : g_column
-    assign read_column[port] = phase + 2'd1 + 2'(port);
+    assign read_column[port] = phase + 2'd1 + 2'(port) + 2'(HALF);
   end
 
   // banks: arbiter, input register and macro
-  logic [BANKS-1:0][PORTS-1:0] grant;
-  logic [BANKS-1:0][31:0] bank_read_data;
+  logic [HALF_BANKS-1:0][PORTS-1:0] grant;
+  logic [HALF_BANKS-1:0][31:0] bank_read_data;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+  for (genvar bank = FIRST_BANK; bank < FIRST_BANK + HALF_BANKS; bank++) begin : g_bank
     logic [PORTS-1:0] request;
     logic [PORTS-1:0] winner;
     logic [WRITERS-1:0] priority_mask;
@@ -112,7 +119,7 @@ module ring_crossbar
     assign write_masked = write_request & priority_mask;
     assign write_winner = write_masked != '0 ? write_masked & (~write_masked + 1'b1) : write_request & (~write_request + 1'b1);
     assign winner = read_request != '0 ? {read_request, {WRITERS{1'b0}}} : {{LANES{1'b0}}, write_winner};
-    assign grant[bank] = winner;
+    assign grant[bank - FIRST_BANK] = winner;
 
     for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_row
       assign winner_row[bit_index] = |(winner & row_bits[bit_index]);
@@ -146,15 +153,15 @@ module ring_crossbar
       .write     (write),
       .address   (address),
       .write_data(data),
-      .read_data (bank_read_data[bank])
+      .read_data (bank_read_data[bank - FIRST_BANK])
     );
   end
 
   // ready: the port won its bank this cycle
   for (genvar port = 0; port < PORTS; port++) begin : g_ready
-    logic [BANKS-1:0] granted;
+    logic [HALF_BANKS-1:0] granted;
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar bank = 0; bank < HALF_BANKS; bank++) begin : g_bank
       assign granted[bank] = grant[bank][port];
     end
 
@@ -177,20 +184,20 @@ module ring_crossbar
   end
 
   // read return: the bank each port read, one and two cycles after acceptance
-  logic [31:0][BANKS-1:0] read_bits;
+  logic [31:0][HALF_BANKS-1:0] read_bits;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_bank
+  for (genvar bank = 0; bank < HALF_BANKS; bank++) begin : g_read_bank
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
       assign read_bits[bit_index][bank] = bank_read_data[bank][bit_index];
     end
   end
 
   for (genvar port = 0; port < LANES; port++) begin : g_return
-    logic [BANKS-1:0] accepted;
-    logic [BANKS-1:0] registered;
-    logic [BANKS-1:0] reading;
+    logic [HALF_BANKS-1:0] accepted;
+    logic [HALF_BANKS-1:0] registered;
+    logic [HALF_BANKS-1:0] reading;
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar bank = 0; bank < HALF_BANKS; bank++) begin : g_bank
       assign accepted[bank] = grant[bank][WRITERS + port];
     end
 

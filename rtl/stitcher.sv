@@ -1,10 +1,11 @@
 // Stitcher of a lane. A job names two chains of ring-buffer entries, the
 // outer and the inner, each made of up to two runs of one side. The fetch
-// side reads each chain in rows through the lane's read port, each row in
-// the lane's turn at its bank, into an entry queue, and a small position
-// pipeline computes the chain's keys into a key queue. A window holds the
-// current and the next point of both chains, and the decision compares the
-// two next keys to emit one triangle a cycle.
+// side reads each chain in rows, each row in the lane's turn at its bank,
+// through the read port of the chain's half of the ring buffer, into an
+// entry queue, and a small position pipeline computes the chain's keys into
+// a key queue. A window holds the current and the next point of both
+// chains, and the decision compares the two next keys to emit one triangle
+// a cycle.
 // The fetch side takes the next job as soon as it has issued every read and
 // key of the current one, while up to two fetched jobs wait for the
 // decision, and the final step of a job drops both chains' last points, so
@@ -24,11 +25,11 @@ module stitcher
   output logic                       stitch_done,
   input  logic [RING_SLOTS-1:0][3:0] side_first,
   input  logic [RING_SLOTS-1:0][3:0] side_done,
-  output logic                       read_valid,
-  output ring_address_t              read_address,
-  input  logic [1:0]                 read_column,
-  input  logic                       read_data_valid,
-  input  logic [31:0]                read_data,
+  output logic [1:0]                 read_valid,
+  output ring_address_t [1:0]        read_address,
+  input  logic [1:0][1:0]            read_column,
+  input  logic [1:0]                 read_data_valid,
+  input  logic [1:0][31:0]           read_data,
   output logic                       triangle_valid,
   input  logic                       triangle_ready,
   output triangle_t                  triangle,
@@ -131,72 +132,81 @@ module stitcher
   assign first_flags = side_first;
   assign done_flags = side_done;
 
-  // read request, one row of one chain at a time
+  // read requests, one port for each half of the banks
+  // The two chains of a job read rings of opposite halves, so each has a
+  // port to itself. Only a close job reads one ring for both chains, and
+  // then they take turns at that half's port.
   logic [1:0] candidate;
   logic [1:0] candidate_pair;
   logic [1:0] candidate_high;
   ring_address_t [1:0] candidate_address;
-  logic favour;
-  logic choice;
-  logic request_load;
-  logic request_stream;
-  logic request_pair;
-  logic request_high;
-
-  // A stream is a candidate only in the lane's own slot of the bank it
-  // reads, where the crossbar takes it without arbitration. So the request
-  // register loads every cycle and never waits for read_ready.
-  assign choice = candidate[favour] ? favour : !favour;
-  assign request_load = candidate != 2'b00;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_valid <= 1'b0;
-      favour <= 1'b0;
-    end else begin
-      read_valid <= request_load;
-      if (request_load) begin
-        read_address <= choice ? candidate_address[INNER] : candidate_address[OUTER];
-        request_stream <= choice;
-        request_pair <= candidate_pair[choice];
-        request_high <= candidate_high[choice];
-        favour <= !choice;
-      end
-    end
-  end
+  logic [1:0] stream_half;
+  logic [1:0] favour;
+  logic [1:0] choice;
+  logic [1:0] request_load;
+  logic [1:0] request_stream;
+  logic [1:0] request_pair;
+  logic [1:0] request_high;
 
   // Reads return in the second cycle after acceptance, so the request's
   // description follows it through two registers to meet the data.
-  logic [1:0] flight_stream;
-  logic [1:0] flight_pair;
-  logic [1:0] flight_high;
-  logic return_valid;
-  logic [31:0] return_data;
-  logic return_stream;
-  logic return_pair;
-  logic return_high;
-  seq_t return_first;
-  seq_t return_second;
+  logic [1:0][1:0] flight_stream;
+  logic [1:0][1:0] flight_pair;
+  logic [1:0][1:0] flight_high;
+  logic [1:0] return_valid;
+  logic [1:0][31:0] return_data;
+  logic [1:0] return_stream;
+  logic [1:0] return_pair;
+  logic [1:0] return_high;
+  seq_t [1:0] return_first;
+  seq_t [1:0] return_second;
 
-  always_ff @(posedge clk) begin
-    flight_stream <= {flight_stream[0], request_stream};
-    flight_pair <= {flight_pair[0], request_pair};
-    flight_high <= {flight_high[0], request_high};
-    return_data <= read_data;
-    return_stream <= flight_stream[1];
-    return_pair <= flight_pair[1];
-    return_high <= flight_high[1];
+  for (genvar half = 0; half < 2; half++) begin : g_port
+    logic [1:0] wanted;
+
+    // A stream is a candidate only in the lane's own slot of the bank it
+    // reads, where the crossbar takes it without arbitration. So the request
+    // register loads every cycle and never waits for read_ready.
+    assign wanted = candidate & {stream_half[INNER] == 1'(half), stream_half[OUTER] == 1'(half)};
+    assign choice[half] = wanted[favour[half]] ? favour[half] : !favour[half];
+    assign request_load[half] = wanted != 2'b00;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_valid[half] <= 1'b0;
+        favour[half] <= 1'b0;
+      end else begin
+        read_valid[half] <= request_load[half];
+        if (request_load[half]) begin
+          read_address[half] <= candidate_address[choice[half]];
+          request_stream[half] <= choice[half];
+          request_pair[half] <= candidate_pair[choice[half]];
+          request_high[half] <= candidate_high[choice[half]];
+          favour[half] <= !choice[half];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      flight_stream[half] <= {flight_stream[half][0], request_stream[half]};
+      flight_pair[half] <= {flight_pair[half][0], request_pair[half]};
+      flight_high[half] <= {flight_high[half][0], request_high[half]};
+      return_data[half] <= read_data[half];
+      return_stream[half] <= flight_stream[half][1];
+      return_pair[half] <= flight_pair[half][1];
+      return_high[half] <= flight_high[half][1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        return_valid[half] <= 1'b0;
+      else
+        return_valid[half] <= read_data_valid[half];
+    end
+
+    assign return_first[half] = return_high[half] ? return_data[half][31:16] : return_data[half][15:0];
+    assign return_second[half] = return_high[half] ? return_data[half][15:0] : return_data[half][31:16];
   end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      return_valid <= 1'b0;
-    else
-      return_valid <= read_data_valid;
-  end
-
-  assign return_first = return_high ? return_data[31:16] : return_data[15:0];
-  assign return_second = return_high ? return_data[15:0] : return_data[31:16];
 
   // window of each chain
   seq_t [1:0] current_seq;
@@ -264,18 +274,21 @@ module stitcher
     logic allowed;
     logic loaded;
     logic [1:0] column;
+    logic port;
 
     assign pair = walk_left >= 7'd2 && walk_entry[0] == walk_down;
     assign taken = pair ? 7'd2 : 7'd1;
     assign requested = pair ? entry_count_t'(2) : entry_count_t'(1);
-    assign loaded = request_load && choice == 1'(stream);
+    assign port = walk_ring[0];
+    assign stream_half[stream] = port;
+    assign loaded = request_load[port] && choice[port] == 1'(stream);
 
     // Entry 0 of a side may be read once the side's first row is written, any
     // other entry only once the whole side is written.
     assign allowed = !pair && walk_entry == 6'd0 ? first_flags[{walk_ring, walk_side}] : done_flags[{walk_ring, walk_side}];
-    assign column = {walk_side[1] ^ walk_entry[1], walk_side[0]};
+    assign column = walk_side + walk_entry[2:1];
     assign candidate[stream] = walk_left != 7'd0 && allowed && entry_count + in_flight + requested <= entry_count_t'(ENTRY_DEPTH)
-                               && column == read_column + 2'(walk_ring[0]);
+                               && column == read_column[port];
     assign candidate_pair[stream] = pair;
     assign candidate_high[stream] = walk_entry[0];
     assign candidate_address[stream] = {walk_ring, walk_side, walk_entry[5:1]};
@@ -430,9 +443,21 @@ module stitcher
     key_count_t key_count;
     logic key_push;
 
-    assign store = return_valid && return_stream == 1'(stream);
+    logic [1:0] store_port;
+    logic store_pair;
+    seq_t store_first;
+    seq_t store_second;
+
+    // A stream has one request in a cycle, and both ports return four cycles
+    // after the request, so its rows never arrive on both ports at once.
+    assign store_port[0] = return_valid[0] && return_stream[0] == 1'(stream);
+    assign store_port[1] = return_valid[1] && return_stream[1] == 1'(stream);
+    assign store = store_port != 2'b00;
+    assign store_pair = store_port[1] ? return_pair[1] : return_pair[0];
+    assign store_first = store_port[1] ? return_first[1] : return_first[0];
+    assign store_second = store_port[1] ? return_second[1] : return_second[0];
     assign second_write = entry_write + 1'b1;
-    assign stored = store ? (return_pair ? entry_count_t'(2) : entry_count_t'(1)) : entry_count_t'(0);
+    assign stored = store ? (store_pair ? entry_count_t'(2) : entry_count_t'(1)) : entry_count_t'(0);
     assign key_advance = key_count != key_count_t'(KEY_DEPTH);
     assign key_push = key_advance && product_valid;
 
@@ -524,14 +549,14 @@ module stitcher
       vsu_clock_gate #(.DRIVE(gate_drive(ENTRY_FLOPS))) u_entry_clock_gate (
         .clk      (core_clk),
         .enable   (clock_enable & (store && (entry_write == ENTRY_BITS'(word)
-                                             || return_pair && second_write == ENTRY_BITS'(word)))),
+                                             || store_pair && second_write == ENTRY_BITS'(word)))),
         .reset    (reset),
         .scan_en  (scan_en),
         .gated_clk(entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_word <= entry_write == ENTRY_BITS'(word) ? return_first : return_second;
+        entry_word <= entry_write == ENTRY_BITS'(word) ? store_first : store_second;
       end
 
       assign queued_seq[word] = entry_word;
