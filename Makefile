@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/pemba_vsu.toml
 -include scripts/layout_checks.mk
 -include scripts/unit_checks.mk
 -include scripts/ring_wait.mk
+-include scripts/quad_sweep.mk
 -include flow/handoff.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
