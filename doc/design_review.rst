@@ -339,18 +339,22 @@ Found after RTL freeze
      - medium
      - The read rotation (row S1) makes every read four cycles from the
        request register. Counted from the first cycle in which the
-       stitcher has the row ready, a read still takes up to eleven cycles,
-       since the row waits up to seven for the lane's turn at its bank, and
+       stitcher has the row ready, a read still takes up to ten cycles,
+       since the row waits up to six for the lane's turn at its bank, and
        that misses the specification's four and stays open. Throughput
-       meets its target with the waits included, because the stitcher
-       fetches up to two jobs ahead of its decision: on 6f7981a workload
-       (a random mesh) 0.957, factor8 (every factor 8.0) 0.753, edge32's
-       mesh (edges 32.0, insides 8.0) 0.766 and its uneven quads (edges
-       22.0 and 8.0 in turn, insides 8.0) 0.772 triangles per lane per
-       cycle, against 0.75. No run streams other uneven factors.
+       meets its target with the waits included. The stitcher fetches up
+       to two jobs ahead of its decision, each lane has a read port into
+       each half of the ring buffer, so a job's two chains never share
+       one, and a side is striped over the four banks of its half, so a
+       chain reads a row each cycle. On f66d5a7 workload (a random mesh)
+       runs at 0.972, factor8 (every factor 8.0) at 0.841, edge32's mesh
+       (edges 32.0, insides 8.0) at 0.839 and its six quad streams at
+       0.848 to 0.858 triangles per lane per cycle, against 0.75. The
+       throughput sweep of 637 fractional-odd quad shapes, edges and
+       insides from 8.0 to 32.0, runs at 0.823 to 0.993.
      - ``make read-check`` from the request register, ``make
-       ring-wait-check`` from the ready row (fails), and the bench's
-       throughput runs
+       ring-wait-check`` from the ready row (fails), the bench's
+       throughput runs and ``make quad-sweep``
 
 Review of the first full pass
 -----------------------------
@@ -381,7 +385,7 @@ failing case and the fix at its cause. The two RTL changes of this review
        and a lane's read goes to its request register only in its own slot,
        where a read always wins its bank over the writes. Nothing can then
        refuse a read, so each takes four cycles from request. Each side is
-       striped over two banks to keep the read rate. A first design that
+       striped over the banks of its half to keep the read rate. A first design that
        booked banks one cycle ahead was rejected (row V1 below).
      - ``make read-check``: the bench built again with a read-latency
        checker bound into the crossbar (sign-off's bench may not reach

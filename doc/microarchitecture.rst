@@ -47,21 +47,28 @@ row is written whole, and a side with an odd number of entries leaves the
 high half of its last row undefined.
 
 The banks form two halves of four columns. Ring slot ``r`` lives in half
-``h = r mod 2`` (banks ``4h`` to ``4h + 3``), and row ``w`` of side ``s`` is
-striped over two columns by the row's lowest bit:
+``h = r mod 2`` (banks ``4h`` to ``4h + 3``), and the rows of side ``s`` are
+striped over all four columns of the half:
 
 ====================  ==========================================================
 item                  value
 ====================  ==========================================================
-bank                  ``{r[0], s[1] ^ w[0], s[0]}``, so column ``s`` for even rows
-                      and column ``s ^ 2`` for odd rows
-row in the bank       ``{r[3:1], w[0], w[4:1]}``
+bank                  ``{r[0], (s + w) mod 4}``
+row in the bank       ``{r[3:1], w[1:0], w[4:2]}``
 ====================  ==========================================================
 
-For example, side 1 of ring slot 3 keeps its rows 0, 2, 4 and so on in bank
-5 and its rows 1, 3, 5 in bank 7. A stream that walks a side moves to the
-other column with every row, which is what lets it read a row every second
-cycle under the rotation below.
+For example, side 1 of ring slot 3 keeps its rows 0, 4, 8 and so on in bank
+5, its rows 1, 5, 9 in bank 6, rows 2, 6, 10 in bank 7 and rows 3, 7, 11 in
+bank 4. A stream that walks a side upward moves to the next column with
+every row, just as the lane's turn does with every phase under the rotation
+below, so it can read a row each cycle. A falling walk, which only the
+centre's line jobs make, reads a row every third cycle.
+
+Each half has its own crossbar, and each lane has a read port into each
+half. The two chains of a stitch job read adjacent rings, which lie in
+opposite halves, so they never compete for a port. Only a close job reads
+one ring for both chains, and its chains then take turns at that half's
+port.
 
 For each ring slot and side the scheduler keeps two flags, cleared when the
 slot opens:
@@ -88,9 +95,10 @@ crossbar, cleared by the core reset, advances every cycle. In phase ``p``
 lane ``l`` owns column ``(p + l) mod 4`` of the even half and column
 ``(p + l + 1) mod 4`` of the odd half, and only the owner may read a bank in
 that cycle. Three lanes and four columns leave every bank one phase in four
-that no lane owns. The one-column offset between the halves puts the two
-chains of a job, which read rings of opposite halves and often the same
-side, on different cycles.
+that no lane owns. The two halves count the same phase. The one-column
+offset between them dates from a design with one read port a lane, where it
+kept a job's two chains off the same cycle. With a port in each half it
+makes no difference to the reads.
 
 ========  ===============  ===============  ===============  ===============
 phase     lane 0           lane 1           lane 2           no lane
@@ -101,12 +109,13 @@ phase     lane 0           lane 1           lane 2           no lane
 3         banks 3 and 4    banks 0 and 5    banks 1 and 6    banks 2 and 7
 ========  ===============  ===============  ===============  ===============
 
-The stitcher loads its request register a cycle before the read is
-presented, so the crossbar tells each lane its even-half column of the next
-phase (``read_column``). A stream is a candidate only when the bank of its
-next row is the lane's own in that phase, in addition to the usual
-conditions (a side flag and room in its queue). Of two candidates the lane
-takes the chain that did not read last. The request register presents the
+The stitcher loads a request register for each half a cycle before the
+read is presented, so each half's crossbar tells each lane its column of
+the next phase (``read_column``). A stream is a candidate only when the bank
+of its next row is the lane's own in that phase, in addition to the usual
+conditions (a side flag and room in its queue). Where both chains read one
+half, the lane takes the chain that did not read last. The request register
+presents the
 read for exactly one cycle, and the crossbar takes it in that cycle, ahead
 of any write to the bank. No other lane can ask for that bank in that cycle,
 so ``read_ready`` is high with every ``read_valid`` and the lane does not
@@ -120,12 +129,11 @@ the first cycle that the stitcher offers it on ``read_valid``.
 Before that cycle a row waits for the lane's own turn at its bank. The wait
 depends only on the phase and on the lane's own two chains, and nothing else
 can take the turn. A row that is ready in cycle ``t`` (flag set, room in the
-queue) is presented in cycle ``t + 1`` at best and ``t + 4`` at worst. When
-the lane's other chain takes that turn it is presented at the next one, by
-``t + 8``, because the chain that lost has priority then. A stream whose
-rows alternate between two columns two phases apart can read a row (two
-entries) every second cycle, the rate of the stitch decision at its
-fastest.
+queue) is presented in cycle ``t + 1`` at best and ``t + 4`` at worst. Only
+in a close job can the lane's other chain take that turn, and the row is
+then presented at the next one, by ``t + 8``. A stream that walks a side
+upward reads a row (two entries) every cycle once it has its turn, twice the
+rate at which the stitch decision takes points.
 
 Writes get every bank cycle that no read takes: the phase in four that no
 lane owns, and any owned phase in which the owner reads another bank. A
@@ -142,8 +150,9 @@ than three.
 Worked cases
 ~~~~~~~~~~~~
 
-Three lanes on one bank. Bank 5 holds the even rows of side 1 and the odd
-rows of side 3 of the odd ring slots. In cycle 0 all three lanes have a row
+Three lanes on one bank. Bank 5 holds the rows ``w`` of side ``s`` of the
+odd ring slots with ``(s + w) mod 4 = 1``, such as rows 0, 4 and 8 of side
+1. In cycle 0 all three lanes have a row
 in bank 5 as their next read, the edge unit and lane 0's point generator
 both want to write to it, and the phase is 3. Lane 0 owns bank 5 in phase 0,
 lane 2 in phase 2 and lane 1 in phase 3.
@@ -305,9 +314,9 @@ lane
     number back in ``alloc_seq`` in the grant cycle), and pairs of sequence
     numbers are written to the ring buffer through the lane's write port.
 
-    Stitcher: for its job it fetches the outer and inner chains through the
-    lane's read port, each row in the lane's turn at its bank (see Read
-    rotation), computes each chain point's key ``P[offset + position]``
+    Stitcher: for its job it fetches the outer and inner chains, each
+    through the lane's read port into the half that holds its ring, each row
+    in the lane's turn at its bank (see Read rotation), computes each chain point's key ``P[offset + position]``
     from the stream's key factor, runs the stitch rule at one triangle a cycle
     and hands triangles (sequence numbers, winding applied) to the triangle
     queue with the job's tag. A stream is two runs of entries: each run is
@@ -319,20 +328,31 @@ lane
     and key of the current one, while at most one other fetched job waits
     for the decision. A lane therefore holds up to four jobs: two fetched,
     one in the decision and one whose last triangles wait in the triangle
-    buffer. The second fetched job matters near a patch's centre, where a
-    job lasts 2 to 12 cycles. Had the fetch waited for the decision to take
-    the job ahead, the next job's first row would wait for the lane's turn
-    at its bank (up to eight cycles) and then the four-cycle read, and the
-    decision would stand idle in between. Each chain's entry queue holds
-    eight entries and its key queue four, shared by the jobs in order.
+    buffer. Each chain's entry queue holds eight entries and its key queue
+    four, shared by the jobs in order.
+
+    The fetch must keep ahead of the decision near a patch's centre, where a
+    job lasts 2 to 12 cycles. A job of ``n`` triangles needs ``n + 2``
+    points, and each chain ends on rows that hold one point: the corner from
+    the next side, and the side's last entry when the side has an odd count.
+    Job ``(k, s)`` with ``A = 3`` and ``B = 1``, for example, reads three
+    rows of the outer ring and two of the inner for four triangles. Each
+    chain reads through its own port, a row a cycle on a rising walk, so
+    the requests keep ahead of the decision. On f66d5a7, every one of the
+    637 quad shapes of ``make quad-sweep`` (verification page) ran at 0.823
+    triangles per lane per cycle or more.
 
     ``busy`` is high while the lane has work or reads outstanding; the lane's
     clock gate opens on ``busy`` or an offered task or job.
 
 ring_crossbar
-    Eight ``vsu_ring_bank`` instances, ``LANES + 1`` write ports (port 0 the
+    One half of the ring buffer (``HALF``), built twice at the top level:
+    four ``vsu_ring_bank`` instances, which keep their bank numbers (banks 0
+    to 3 in half 0, 4 to 7 in half 1), ``LANES + 1`` write ports (port 0 the
     edge unit, ``1 + i`` lane ``i``), ``LANES`` read ports and the phase
-    counter of the read rotation. Per bank one access a cycle: the read of
+    counter of the read rotation. The top level offers each write to the
+    half of its ring slot and takes ``write_ready`` from that half. Per bank
+    one access a cycle: the read of
     the lane that owns the bank in this phase, else a write by round-robin.
     A write port holds its request until ``write_ready``. A read is taken in
     the cycle it is presented and drives its row on ``read_data_valid`` two

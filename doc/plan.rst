@@ -92,23 +92,30 @@ A ring-buffer read takes four cycles from request to slot ID at the lane:
 the request register at the lane, the bank input register next to the bank,
 the SRAM access, and the return register at the lane. As the stitcher sees
 it, from the first cycle in which a row is ready to read to its slot IDs in
-the entry queue, a read takes four to eleven cycles, because the row first
-waits up to seven cycles for the lane's turn at its bank. This misses the
+the entry queue, a read takes four to ten cycles, because the row first
+waits up to six cycles for the lane's turn at its bank. This misses the
 specification's four cycles (Known risks), and the miss stands open. Nothing arbitrates a
 read. The bank map lets all three lanes and two writers ask for one bank in
 the same cycle, so reads follow a fixed rotation in which each lane owns one
 bank of each half in every cycle, and a lane requests a row only in its own
-turn at the row's bank. A read is then never refused at the bank, and its
+turn at the row's bank. Each half has its own crossbar, and each lane has a
+read port into each half. A job's two chains read adjacent rings, which lie
+in opposite halves, so each chain has a port to itself. A side is striped
+over the four banks of its half, so a chain that walks a side upward meets
+its turn at the next row in the next cycle and reads a row each cycle. A read is then never refused at the bank, and its
 wait for the turn depends only on the lane's own phase. Writes take the bank
 cycles that no read uses. The microarchitecture page (Read rotation) gives
 the schedule and its bounds. The SRAM's clock-to-output of 218 ps (typical
 view, 10% derate: 240 ps) leaves about 950 ps for the return path across the
 die and the lane's register. The stitcher fetches its next job while up to
 two fetched jobs wait for the decision, so a short job's first rows are
-usually in its queues before the job ahead of it ends. The loop still
-waits for a read now and then, and every throughput run of the bench stays
-above 0.75 triangles per lane per cycle with those waits included (the
-verification page gives each run's figure).
+usually in its queues before the job ahead of it ends. Near a patch's
+centre a job of ``n`` triangles needs ``n + 2`` points, and each chain ends
+on rows of one point, so there the requests set the pace. The loop still
+waits for a read now and then. With those waits included, every throughput
+run of the bench and every one of the 637 fractional-odd quad shapes of the
+throughput sweep stays above 0.75 triangles per lane per cycle (the
+verification page gives the figures).
 
 The reciprocal steps are iterative, since the decoder has 16 cycles per
 patch.

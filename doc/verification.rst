@@ -42,8 +42,8 @@ counters               PATCHES to TRIANGLES read back exactly what the bench saw
                        cannot judge. Where the bench knows every lookup, HITS plus
                        MISSES equals their number.
 throughput             The workload, factor8 and edge32 runs fail below 0.75 triangles
-                       per lane per cycle. The edge32 run measures two streams, and
-                       fails if either is below.
+                       per lane per cycle. The edge32 run measures its mesh and six
+                       streams of lone quads, and fails if any is below.
 =====================  ================================================================
 
 Ring-buffer read check
@@ -51,8 +51,9 @@ Ring-buffer read check
 
 The plan bounds a stitcher's ring-buffer read at four cycles from request to
 slot ID at the lane. That rule lives inside the design, so its check,
-``tb/ring_read_check.sv``, is bound into ``ring_crossbar`` and reads the
-crossbar's read and write ports and its bank map. Sign-off's bench may not
+``tb/ring_read_check.sv``, is bound into both halves' ``ring_crossbar`` and
+reads each crossbar's read and write ports and its bank map. The two
+instances share their counts, so each prints the same summary. Sign-off's bench may not
 reach inside the design, so the check is not part of it. ``make
 read-check`` builds the same bench a second time with the check bound in and
 runs it with every ``+test=`` that sign-off runs. A run passes when it ends
@@ -124,20 +125,26 @@ also fails on a ready row never read or a read never stored by its end, on a
 read that a core reset drops after it passed the bound, and on a run with no
 reads.
 
-On 6f7981a every bench run passes and the check fails every run. A read
-takes four to eleven cycles, of which the last four are the read itself in
-every case, so up to seven are the wait for the lane's turn. This misses the
+On f66d5a7 every bench run passes and the check fails every run. A read
+takes four to ten cycles, of which the last four are the read itself in
+every case, so up to six are the wait for the lane's turn. A chain waits
+more than three cycles only in a close job, whose chains share one port
+(64 turns taken by the other chain in the workload run). This misses the
 specification's four cycles and is listed as open.
 
-=============  ==================  ===================  =====
-run            reads               over four cycles     worst
-=============  ==================  ===================  =====
-workload       23,968              19,331               11
-factor8        10,560              8,748                10
-edge32         17,400              14,732               10
-credits        45,346              36,135               10
-all twelve     213,891             172,328              11
-=============  ==================  ===================  =====
+=============  ==================  ===================  =====================
+run            reads               over four cycles     worst (6f7981a)
+=============  ==================  ===================  =====================
+workload       23,968              13,159               10 (11)
+factor8        10,560              4,639                7 (10)
+edge32         57,720              24,901               7 (10)
+credits        45,346              24,399               10 (10)
+all twelve     255,324             131,499              10 (11)
+=============  ==================  ===================  =====================
+
+On 6f7981a, with one read port a lane, 172,328 of 213,891 reads took more
+than four cycles. The edge32 run now streams six quad shapes after its
+mesh, so it reads more.
 
 ``make ring-wait-check-bad`` shows that the check measures the wait. The RTL
 must fail factor8 at the bound of four and pass at its own worst wait ``W``.
@@ -274,50 +281,67 @@ resets        Core reset alone in mid-traffic with a new SLOT_COUNT and a patch 
               with the bus idle followed by a write in its first cycle.
 ============  =========================================================================
 
+Throughput sweep
+----------------
+
+The bench's throughput runs stream a few shapes, so ``make quad-sweep``
+streams 637 shapes of fractional-odd quads from the specification's factor
+range through the bench's own ``run_quad_stream``. The shapes are insides of
+8.0 with edges ``a, b, a, b`` and ``a, 8.0, 8.0, b`` for 14 values of ``a``
+and ``b`` from 8.0 to 32.0 (392 shapes), and 49 pairs of insides from 8.0 to
+32.0, each with equal edges of 8.0, 9.0, 12.0 and 32.0 and with edges 8.0,
+32.0, 8.0, 32.0 (245 shapes). Each shape streams 60 lone quads and is
+measured from the 10th patch's last triangle to the 50th's. The bench is
+built apart with one more run, read from a shape list, and with sign-off's
+seed and unknown-value options. The sweep fails on a shape below 0.75
+triangles per lane per cycle or on a shape without a rate, and writes every
+rate to ``build/quad_sweep/rates.csv``.
+
+On 6f7981a, with one read port a lane, the sweep failed: 111 of the 392
+shapes with insides of 8.0 ran below 0.75, the lowest at 0.710 (edges 8.5,
+8.0, 8.0, 10.0). On f66d5a7 it passes, with every shape between 0.823 and
+0.993.
+
 Sign-off figures
 ----------------
 
 These come from ``make bench`` (``signoff run signoff/pemba_vsu.toml --only
-lock,design,bench,coverage,mutants``) on 6f7981a. Lock, design, bench,
-coverage and mutants passed, and the twelve runs took 6.2 s of simulation
-together. The bench's own figures in that run were 39,584 triangles in
-13,783 cycles on three lanes in the workload run, factor8 at 12,960
-triangles in 5,735 cycles, and edge32 at 12,384 in 5,391 on its mesh and
-7,600 in 3,280 on its uneven quads.
+lock,design,bench,coverage,mutants``) on f66d5a7. Lock, design, bench,
+coverage and mutants passed. The bench's own figures in that run were
+39,584 triangles in 13,581 cycles on three lanes in the workload run,
+factor8 at 12,960 triangles in 5,136 cycles, and edge32 at 12,384 in 4,920
+on its mesh.
 
-==========================  ======================  ======================
-run                         bd77237 (release 1.4)   6f7981a
-==========================  ======================  ======================
-workload                    0.954                   0.957
-factor8                     0.763                   0.753
-edge32, mesh                0.755                   0.766
-edge32, uneven quads        0.720                   0.772
-==========================  ======================  ======================
+==========================================  =====================  =======  =======
+run                                         bd77237 (release 1.4)  6f7981a  f66d5a7
+==========================================  =====================  =======  =======
+workload                                    0.954                  0.957    0.972
+factor8                                     0.763                  0.753    0.841
+edge32, mesh                                0.755                  0.766    0.839
+edge32, edges 22.0, 8.0, 22.0, 8.0          0.720                  0.772    0.856
+edge32, edges 8.0, 10.0, 8.0, 10.0                                 0.748    0.858
+edge32, edges 10.0, 8.0, 8.0, 8.0                                  0.719    0.854
+edge32, edges 9.0, 8.0, 8.0, 10.0                                  0.710    0.854
+edge32, edges 9.0 on all four                                      0.730    0.857
+edge32, edges 12.0 on all four                                     0.730    0.848
+==========================================  =====================  =======  =======
 
-Throughput is in triangles per lane per cycle, and the bar is 0.75. Near a
-patch's centre the stitch jobs are short, and a lane that waited for the
-decision to take one job before fetching the next stood idle while the next
-job's first row waited for its turn at the bank, so each lane fetches up to
-two jobs ahead. The workload run streams a random mesh, factor8 a mesh with
-every factor 8.0, and edge32 a mesh with edge factors of 32.0 and inside
-factors of 8.0, then lone quads with edge factors of 22.0 and 8.0 in turn and
-inside factors of 8.0. No run streams quads with other uneven factors, such
-as large inside factors against small edge factors. Four scratch copies of
-the bench on 6f7981a, with only the uneven stream's factors changed and its
-window still taken from the 1,900th triangle to the 9,500th, gave 0.784
-for edges 32.0, 8.0, 8.0, 8.0 with insides 8.0, 0.767 for edges 15.95, 8.0,
-8.0, 8.0 with insides 8.0, 0.967 for edges 8.0 with insides 32.0, and 0.877
-for edges 32.0, 8.0, 32.0, 8.0 with insides 8.0 and 32.0. Since those
-patches do not make 190 triangles each, that window does not fall on patch
-boundaries there, and these copies are not part of the bench.
+Throughput is in triangles per lane per cycle, and the bar is 0.75. The
+workload run streams a random mesh, factor8 a mesh with every factor 8.0,
+and edge32 a mesh with edge factors of 32.0 and inside factors of 8.0, then
+the six streams of lone quads with inside factors of 8.0. Release 1.4's
+figures come from the bench of its time, which streamed only the first
+quad shape. The edge32 figures of 6f7981a come from the current bench's
+edge32 run on that RTL (Verilator, seed 1, sign-off's unknown-value
+options), and its workload and factor8 figures from its own record.
 
 =====================  ====================  ==============================
 check                  result                bar
 =====================  ====================  ==============================
-lines                  1,735 of 1,735, 100%  90%
-branches               808 of 810, 99.8%     90%
-mutants, all           27 of 30, 90%         85%
-mutants, control       19 of 20, 95%         70%
+lines                  1,739 of 1,739, 100%  90%
+branches               812 of 814, 99.8%     90%
+mutants, all           26 of 30, 86.7%       85%
+mutants, control       18 of 20, 90%         70%
 =====================  ====================  ==============================
 
 The two branches not reached cannot be reached. With an even count the

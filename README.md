@@ -25,10 +25,16 @@ registers, instead of holding the word through enable multiplexers, and
 shrinks the L to fit the smaller netlist. It also mends three faults that
 release 1.4 (RTL bd77237) carries:
 
-- Quads whose edge factors differ ran at 0.720 triangles per lane per cycle
-  (edges 22.0, 8.0, 22.0, 8.0 and insides 8.0), below the 0.75 target,
-  because a lane fetched a stitch job only once the decision had taken the
-  one before it. The stitcher now fetches up to two jobs ahead.
+- Quads of the specification's factor range ran below the 0.75 target:
+  0.720 triangles per lane per cycle for edges 22.0, 8.0, 22.0, 8.0 with
+  insides 8.0, and down to 0.710 for other edges with insides 8.0, equal
+  edges of 9.0 and 12.0 among them. Near a patch's centre the stitch jobs
+  are short, and a lane's two chains shared one read port, on which a
+  chain's row came round every second cycle. The stitcher now fetches up
+  to two jobs ahead, each lane has a read port into each half of the ring
+  buffer, and each side is striped over the four banks of its half, so a
+  chain reads a row each cycle. All 637 quad shapes of `make quad-sweep`
+  run at 0.823 or more.
 - In the first cycle of a core reset, `credit_ready`, `point_valid` and
   `tri_valid` could still be high. Each is now gated by the synchronized
   core reset, as `patch_ready` is.
@@ -49,9 +55,10 @@ off yet.
 
 ## RTL freeze
 
-The RTL of revision 2.0 is frozen at **6f7981a**. The freeze was lifted
-from 00fb572 for the three faults above, each shown by a failing bench run
-or sign-off's bench (`git log 00fb572..6f7981a -- rtl`). It was lifted
+The RTL of revision 2.0 is frozen at **f66d5a7**. The freeze was lifted
+from 00fb572 for the three faults above, each shown by a failing bench run,
+sign-off's bench or the throughput sweep (`git log 00fb572..f66d5a7 --
+rtl`). It was lifted
 from bd77237 for the revision's entry clock gates (the plan's section on
 revision 2.0, and doc/design_review.rst, G1 to G4 and E1 to E5): 406 gates,
 sized by their flop count, on words of the edge-share table, the queues,
@@ -75,8 +82,9 @@ figures come from the bench on 6f7981a, and release 1.4's from r23.
 |---|---|---|---|
 | core_clk at SS, setup | 800 MHz | +5.76 ps | +5.76 ps, both modes, every corner |
 | hold, every mode and corner | not negative | +2.89 ps | +5.71 ps (FF) |
-| throughput: workload (a random mesh), factor8 (every factor 8.0), edge32's mesh (edges 32.0, insides 8.0) and its uneven quads (edges 22.0 and 8.0 in turn, insides 8.0) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755, **0.720, fails** | 0.957, 0.753, 0.766, 0.772 (6f7981a); no bench run covers other uneven factors, and four scratch streams gave 0.767 to 0.967 (doc/verification.rst) |
-| ring-buffer read, from the stitcher's ready row to slot ID at the lane | at most four cycles | not measured from the ready row; four from the request register | **up to eleven, fails** (6f7981a, `make ring-wait-check`); four from the request register in every read (`make read-check`) |
+| throughput: workload (a random mesh), factor8 (every factor 8.0), edge32's mesh (edges 32.0, insides 8.0) and its six quad streams (insides 8.0; edges 22.0, 8.0, 22.0, 8.0; 8.0, 10.0, 8.0, 10.0; 10.0, 8.0, 8.0, 8.0; 9.0, 8.0, 8.0, 10.0; 9.0 on all four; 12.0 on all four) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755, **0.720, fails** (the first quad stream only) | 0.972, 0.841, 0.839, and 0.856, 0.858, 0.854, 0.854, 0.857, 0.848 (f66d5a7, sign-off's bench) |
+| throughput sweep: 637 fractional-odd quad shapes, edges and insides from 8.0 to 32.0 (`make quad-sweep`) | at least 0.75 triangles per lane per cycle on each | not run | 0.823 to 0.993, none below (f66d5a7); on 6f7981a 111 shapes ran below, down to 0.710 |
+| ring-buffer read, from the stitcher's ready row to slot ID at the lane | at most four cycles | not measured from the ready row; four from the request register | **up to ten, fails** (f66d5a7, `make ring-wait-check`); four from the request register in every read (`make read-check`) |
 | cells after synthesis | about 50,000 (estimate); revision: at most 88,000 | 103,797 | 79,087 |
 | cells after routing | revision: at most 100,000 | 118,994 | 86,651 |
 | logic power on the workload run at TT (power less macros) | revision: at least 25% below release 1.4 | 33.7 mW of 92.9 | 21.0 mW of 80.2 (-37.6%) |
@@ -124,9 +132,9 @@ with the figure of 6f7981a.
   setup margin check passes at the tree and global route, and fails at
   placement on lane 2's stitcher registers (125.4 ps against 100).
 - Ring-buffer read. Counted from the first cycle in which the stitcher has
-  a row ready, a read takes up to eleven cycles (`make ring-wait-check`),
-  against the specification's four. Up to seven of them are the wait for
-  the lane's turn at its bank in the read rotation.
+  a row ready, a read takes up to ten cycles (`make ring-wait-check`),
+  against the specification's four. Up to six of them are the wait for the
+  lane's turn at its bank in the read rotation.
 - Hand-off, the correlation tables and a release 2.0 record wait for a
   signed-off layout of the revision.
 - Mutants. Four of the fifty survive within sign-off's bars. Three are
