@@ -1,4 +1,4 @@
-# Unit testbench of the edge-share table's scrub against same-cycle claims and its victim rule, with bad cases
+# Unit testbenches of the edge-share table and the stitcher, each with its bad cases
 
 .PHONY: scrub-claim-check scrub-claim-check-bad
 
@@ -52,3 +52,55 @@ $(SCRUB_CLAIM_BAD_RUNS): scrub-claim-bad-%:
 	  grep -qF -- "$$expected" $(SCRUB_CLAIM_DIR)/bad/$*/scrub_claim.log || { echo "not reported: $$expected"; exit 1; }; \
 	done < $(SCRUB_CLAIM_BAD)/$*.txt
 	@echo "scrub-claim check refused $*.patch as expected"
+
+# Unit testbench of the stitcher: back-to-back jobs with every row written,
+# their triangles against the stitch rule, and no idle cycle between a job
+# and a successor whose first points are queued, with its bad cases
+.PHONY: stitch-flow-check stitch-flow-check-bad
+
+STITCH_FLOW_DIR = $(BUILD)/stitch_flow
+STITCH_FLOW_BAD = $(ROOT)/tests/cases/stitch_flow_bad
+STITCH_FLOW_TB = $(ROOT)/tests/bench/stitcher_flow_tb.sv
+STITCH_FLOW_FILES = rtl/vsu_pkg.sv rtl/vsu_clock_gate.sv rtl/stitcher.sv
+STITCH_FLOW_MODELS = $(wildcard $(ROOT)/tb/models/*.sv)
+
+# one build and run: folder holding rtl/, output folder
+define stitch_flow_run
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique --Mdir $(2) --top-module stitcher_flow_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(STITCH_FLOW_MODELS) $(addprefix $(1)/,$(STITCH_FLOW_FILES)) $(STITCH_FLOW_TB) > $(2)/build.log 2>&1 \
+	  || { tail -40 $(2)/build.log; false; }
+	timeout 120 $(2)/Vstitcher_flow_tb +verilator+seed+1 > $(2)/stitch_flow.log 2>&1; \
+	  echo $$? > $(2)/status; cat $(2)/stitch_flow.log
+endef
+
+stitch-flow-check:
+	rm -rf $(STITCH_FLOW_DIR)/rtl && mkdir -p $(STITCH_FLOW_DIR)/rtl
+	$(call stitch_flow_run,$(ROOT),$(STITCH_FLOW_DIR)/rtl)
+	test "$$(cat $(STITCH_FLOW_DIR)/rtl/status)" = 0
+	grep -qx 'stitch-flow check: PASS' $(STITCH_FLOW_DIR)/rtl/stitch_flow.log
+
+# Bad cases, each a copy of the RTL with one patch, which must fail with the
+# lines listed beside it.
+#   job_load_late_inner  a job whose final step advances the inner chain
+#                        loads the next job a cycle late (sign-off's mutant
+#                        97 on f66d5a7, in every lane)
+#   winding_swapped      every triangle in the other winding
+STITCH_FLOW_BAD_PATCHES = job_load_late_inner winding_swapped
+STITCH_FLOW_BAD_RUNS = $(addprefix stitch-flow-bad-,$(STITCH_FLOW_BAD_PATCHES))
+
+.PHONY: $(STITCH_FLOW_BAD_RUNS)
+
+stitch-flow-check-bad: $(STITCH_FLOW_BAD_RUNS)
+
+$(STITCH_FLOW_BAD_RUNS): stitch-flow-bad-%:
+	rm -rf $(STITCH_FLOW_DIR)/bad/$* && mkdir -p $(STITCH_FLOW_DIR)/bad/$*
+	cd $(ROOT) && cp --parents $(STITCH_FLOW_FILES) $(STITCH_FLOW_DIR)/bad/$*/
+	patch -d $(STITCH_FLOW_DIR)/bad/$* -p1 --fuzz=0 < $(STITCH_FLOW_BAD)/$*.patch
+	$(call stitch_flow_run,$(STITCH_FLOW_DIR)/bad/$*,$(STITCH_FLOW_DIR)/bad/$*)
+	test "$$(cat $(STITCH_FLOW_DIR)/bad/$*/status)" = 0
+	! grep -qx 'stitch-flow check: PASS' $(STITCH_FLOW_DIR)/bad/$*/stitch_flow.log
+	while read -r expected; do \
+	  grep -qF -- "$$expected" $(STITCH_FLOW_DIR)/bad/$*/stitch_flow.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < $(STITCH_FLOW_BAD)/$*.txt
+	@echo "stitch-flow check refused $*.patch as expected"
