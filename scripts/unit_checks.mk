@@ -1,4 +1,4 @@
-# Unit testbenches of the edge-share table and the stitcher, each with its bad cases
+# Unit testbenches of the edge-share table, the stitcher and the ring scheduler, each with its bad cases
 
 .PHONY: scrub-claim-check scrub-claim-check-bad
 
@@ -104,3 +104,53 @@ $(STITCH_FLOW_BAD_RUNS): stitch-flow-bad-%:
 	  grep -qF -- "$$expected" $(STITCH_FLOW_DIR)/bad/$*/stitch_flow.log || { echo "not reported: $$expected"; exit 1; }; \
 	done < $(STITCH_FLOW_BAD)/$*.txt
 	@echo "stitch-flow check refused $*.patch as expected"
+
+# Unit testbench of the ring scheduler: every stitch job names open slots
+# that hold its own rings, with one lane held on a job of a large patch,
+# with a bad case
+.PHONY: ring-scheduler-check ring-scheduler-check-bad
+
+RING_SCHEDULER_DIR = $(BUILD)/ring_scheduler
+RING_SCHEDULER_BAD = $(ROOT)/tests/cases/ring_scheduler_bad
+RING_SCHEDULER_TB = $(ROOT)/tests/bench/ring_scheduler_tb.sv
+RING_SCHEDULER_FILES = rtl/vsu_pkg.sv rtl/vsu_clock_gate.sv rtl/ring_scheduler.sv
+RING_SCHEDULER_MODELS = $(wildcard $(ROOT)/tb/models/*.sv)
+
+# one build and run: folder holding rtl/, output folder
+define ring_scheduler_run
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique --Mdir $(2) --top-module ring_scheduler_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(RING_SCHEDULER_MODELS) $(addprefix $(1)/,$(RING_SCHEDULER_FILES)) $(RING_SCHEDULER_TB) > $(2)/build.log 2>&1 \
+	  || { tail -40 $(2)/build.log; false; }
+	timeout 120 $(2)/Vring_scheduler_tb +verilator+seed+1 > $(2)/ring_scheduler.log 2>&1; \
+	  echo $$? > $(2)/status; cat $(2)/ring_scheduler.log
+endef
+
+ring-scheduler-check:
+	rm -rf $(RING_SCHEDULER_DIR)/rtl && mkdir -p $(RING_SCHEDULER_DIR)/rtl
+	$(call ring_scheduler_run,$(ROOT),$(RING_SCHEDULER_DIR)/rtl)
+	test "$$(cat $(RING_SCHEDULER_DIR)/rtl/status)" = 0
+	grep -qx 'ring-scheduler check: PASS' $(RING_SCHEDULER_DIR)/rtl/ring_scheduler.log
+
+# Bad cases, each a copy of the RTL with one patch, which must fail with the
+# lines listed beside it.
+#   opened_ring_kept  the count of opened rings is not cleared when a patch
+#                     is accepted (sign-off's mutant 31 on f66d5a7)
+RING_SCHEDULER_BAD_PATCHES = opened_ring_kept
+RING_SCHEDULER_BAD_RUNS = $(addprefix ring-scheduler-bad-,$(RING_SCHEDULER_BAD_PATCHES))
+
+.PHONY: $(RING_SCHEDULER_BAD_RUNS)
+
+ring-scheduler-check-bad: $(RING_SCHEDULER_BAD_RUNS)
+
+$(RING_SCHEDULER_BAD_RUNS): ring-scheduler-bad-%:
+	rm -rf $(RING_SCHEDULER_DIR)/bad/$* && mkdir -p $(RING_SCHEDULER_DIR)/bad/$*
+	cd $(ROOT) && cp --parents $(RING_SCHEDULER_FILES) $(RING_SCHEDULER_DIR)/bad/$*/
+	patch -d $(RING_SCHEDULER_DIR)/bad/$* -p1 --fuzz=0 < $(RING_SCHEDULER_BAD)/$*.patch
+	$(call ring_scheduler_run,$(RING_SCHEDULER_DIR)/bad/$*,$(RING_SCHEDULER_DIR)/bad/$*)
+	test "$$(cat $(RING_SCHEDULER_DIR)/bad/$*/status)" = 0
+	! grep -qx 'ring-scheduler check: PASS' $(RING_SCHEDULER_DIR)/bad/$*/ring_scheduler.log
+	while read -r expected; do \
+	  grep -qF -- "$$expected" $(RING_SCHEDULER_DIR)/bad/$*/ring_scheduler.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < $(RING_SCHEDULER_BAD)/$*.txt
+	@echo "ring-scheduler check refused $*.patch as expected"
