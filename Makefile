@@ -20,7 +20,7 @@ TEST ?= workload
 .PHONY: help lint sim bench early floorplan-check chain-check model-test ci ci-checks ci-flow ci-function signoff own-checks
 
 help:
-	@echo "make lint | sim TEST=name | bench | read-check | ring-wait-check | scrub-claim-check | stitch-flow-check | ring-scheduler-check | synth | place | cts | grt | route | final | handoff | early | floorplan-check | model | model-test | ci | signoff | own-checks"
+	@echo "make lint | sim TEST=name | bench | read-check | ring-wait-check | scrub-claim-check | stitch-flow-check | ring-scheduler-check | request-pair-proof | synth | place | cts | grt | route | final | handoff | early | floorplan-check | model | model-test | ci | signoff | own-checks"
 
 # RTL lint and a quick bench run of our own
 lint:
@@ -69,7 +69,7 @@ ci:
 	exit $$status
 
 ci-flow: place early floorplan-check floorplan-check-bad utilization-check-early utilization-check-bad
-ci-function: bench model-test read-check read-check-bad ring-wait-check-bad xcheck xcheck-bad scrub-claim-check scrub-claim-check-bad stitch-flow-check stitch-flow-check-bad ring-scheduler-check ring-scheduler-check-bad
+ci-function: bench model-test read-check read-check-bad ring-wait-check-bad xcheck xcheck-bad scrub-claim-check scrub-claim-check-bad stitch-flow-check stitch-flow-check-bad ring-scheduler-check ring-scheduler-check-bad request-pair-proof
 ci-checks: ci-flow ci-function
 
 # Sign-off from the final layout, then the project's own checks. Each part

@@ -1,4 +1,4 @@
-# Unit testbenches of the edge-share table, the stitcher and the ring scheduler, each with its bad cases
+# Unit testbenches of the edge-share table, the stitcher and the ring scheduler, each with its bad cases, and the proof of the stitcher's port-1 pair bit
 
 .PHONY: scrub-claim-check scrub-claim-check-bad
 
@@ -154,3 +154,27 @@ $(RING_SCHEDULER_BAD_RUNS): ring-scheduler-bad-%:
 	  grep -qF -- "$$expected" $(RING_SCHEDULER_DIR)/bad/$*/ring_scheduler.log || { echo "not reported: $$expected"; exit 1; }; \
 	done < $(RING_SCHEDULER_BAD)/$*.txt
 	@echo "ring-scheduler check refused $*.patch as expected"
+
+# Proof that sign-off's mutant 90 on f66d5a7 (request_pair[1] loaded in every
+# cycle) stores every row from port 1 with the RTL's pair bit. The stitcher
+# is mutated and given a shadow of the RTL's register, and SymbiYosys runs
+# PDR from a start of zeros. The proof task must pass. Its two bad tasks
+# must each fail with a counterexample: the lane's gate may close while a
+# read is out, and the mutant's pair bit inverted.
+.PHONY: request-pair-proof
+
+REQUEST_PAIR_DIR = $(BUILD)/request_pair_proof
+REQUEST_PAIR_CASE = $(ROOT)/tests/cases/request_pair_proof
+
+request-pair-proof:
+	rm -rf $(REQUEST_PAIR_DIR) && mkdir -p $(REQUEST_PAIR_DIR)/models
+	cd $(ROOT) && cp --parents rtl/vsu_pkg.sv rtl/vsu_clock_gate.sv rtl/stitcher.sv $(REQUEST_PAIR_DIR)/
+	patch -d $(REQUEST_PAIR_DIR) -p1 --fuzz=0 < $(REQUEST_PAIR_CASE)/mutant_with_shadow.patch
+	cp $(ROOT)/tb/models/ICG*.sv $(REQUEST_PAIR_DIR)/models/
+	cp $(REQUEST_PAIR_CASE)/request_pair_wrapper.sv $(REQUEST_PAIR_CASE)/request_pair.sby $(REQUEST_PAIR_DIR)/
+	cd $(REQUEST_PAIR_DIR) && timeout 300 sby -f request_pair.sby > sby.log 2>&1; \
+	  grep -E 'DONE|failed assertion' $(REQUEST_PAIR_DIR)/sby.log
+	grep -q 'request_pair_proof\] DONE (PASS' $(REQUEST_PAIR_DIR)/sby.log
+	grep -q 'request_pair_gate_may_close\] DONE (FAIL' $(REQUEST_PAIR_DIR)/sby.log
+	grep -q 'request_pair_pair_inverted\] DONE (FAIL' $(REQUEST_PAIR_DIR)/sby.log
+	@echo "request-pair proof passed, and both bad tasks failed as expected"
