@@ -230,6 +230,70 @@ replacement cases meet the scrub too, so the entry judged within the age
 limit and claimed is counted five times. The check takes about 10 s, and the
 three bad cases take about 30 s when run one after another.
 
+Stitcher flow check
+-------------------
+
+The stitcher's header and the microarchitecture page (lane) say that jobs
+follow each other without an idle cycle: the fetch side takes the next job
+once it has requested every row and key of the current one, and the final
+step of a job drops the last points of both chains, so the next job's first
+points enter the window in the same cycle. At the top level a lost cycle
+here only moves throughput, and the bench's bar of 0.75 leaves room for it.
+``make stitch-flow-check`` therefore builds ``tests/bench/stitcher_flow_tb.sv``,
+a testbench of ``stitcher`` alone behind its lane's clock gate. Every side
+flag is set, and a model of the crossbar's rotation returns each row in the
+second cycle after the request and fails any request outside the lane's
+turn. The bench offers 400 random jobs back to back with ``tri_ready`` held
+high. Each chain is one rising or falling run of 6 to 63 entries and its
+corner, on rings of opposite halves, with keys from any stretch of a point
+set of up to 64 segments.
+
+Every triangle is compared with the stitch rule worked out in the bench, in
+order, with its tag, and every ``stitch_done`` must follow its job's last
+triangle. When a job's final step finds the first two points and keys of
+both chains of the next job already queued, the next job's first triangle
+must leave in the cycle after the last one of the job before. The bench
+reads the queue counts and the decision's step through hierarchical
+references for this. Other idle cycles wait for a row or a key and are only
+counted. The run fails if no such join ended on a step of the inner chain.
+
+On f66d5a7 the check passes in 31,489 cycles with 28,941 triangles and
+15,463 reads. 113 jobs ended with their successor queued, 60 of them on an
+inner step, and none was followed by an idle cycle. The 2,524 other idle
+cycles wait for rows or keys. ``make stitch-flow-check-bad`` runs two patched
+copies (``tests/cases/stitch_flow_bad``). ``job_load_late_inner`` is
+sign-off's mutant 97 made in every lane, and 60 of 114 such jobs are then
+followed by an idle cycle. ``winding_swapped`` swaps the winding of every
+triangle and fails on the first one. The check and its bad cases take about
+10 s together and run in CI.
+
+Ring scheduler check
+--------------------
+
+A stitch job is issued only once the slot of its inner ring has opened,
+since before that the slot still holds the flags and rows of the ring that
+had it last (microarchitecture page, ring_scheduler). The top-level bench
+never makes the scheduler meet this case (see Surviving mutants). ``make
+ring-scheduler-check`` builds ``tests/bench/ring_scheduler_tb.sv``, a
+testbench of ``ring_scheduler`` alone with models of the edge unit, the
+allocator's tag and three lanes. A point generator holds two tasks and a
+stitcher four, and done pulses come back in order. The bench notes the
+patch tag and ring of each slot as it opens, and every stitch job must name
+open slots that hold its own inner and outer rings.
+
+The stream is three quads with even inside factors: 6, then 28, then 6.
+The second patch's ring 0 and 14 inner rings take 15 of the 16 slots. The
+lane that takes its first ring-1 job (lane 1, in cycle 27) keeps it for
+3,000 cycles, so its rings 0 and 1 stay open, while the lanes finish every
+other job in three cycles. The third patch's ring 0 then takes the
+last slot, and its ring 1 and its stitch jobs must wait for the held job. On
+f66d5a7 the check passes in 3,060 cycles, with 24 and 56 stitch jobs on
+tags 0 and 1 and 2,947 cycles in which the stitch stream waited for a ring
+to open. ``make ring-scheduler-check-bad`` applies sign-off's mutant 31
+(``tests/cases/ring_scheduler_bad/opened_ring_kept.patch``). From cycle
+292 the third patch's ring-1 jobs name slot 4, which still holds ring 0 of
+the second patch, and the check fails. Both take about 10 s and run in CI.
+
 Runs
 ----
 
@@ -328,7 +392,122 @@ select in the point generator and in the stitcher's key path is never taken.
 Surviving mutants
 -----------------
 
-On 6f7981a four mutants survive, numbers 21, 22, 24 and 105 in the run's
+On 3a9f2ce, whose RTL is that of f66d5a7, sign-off's mutant check (``signoff run
+signoff/pemba_vsu.toml --only lock,design,bench,coverage,mutants``) caught
+26 of the 30 mutants of its general draw and 18 of the 20 of its control
+draw, against bars of 26 and 14. Six mutants survive. Numbers 21 (lane 2's
+generator ``busy``) and 23 (``gen_empty[1]``, number 22 on bd77237) are the
+old ones described further down. Number 27 holds the edge-share table's
+recent-claim term at 1, as number 24 did on 6f7981a, and the table's unit
+bench catches it (``make scrub-claim-check-bad``). Numbers 31, 90 and 97
+are new to this draw. Number 31 is the change that bd77237's draw numbered
+27. Each of the three now has a check of its own, and each check is seen to
+fail on the mutant as a patch.
+
+=======  ==================================================  ==============================================
+mutant   what it changes                                     what catches it, or why it cannot change a port
+=======  ==================================================  ==============================================
+31       ``accept`` is stuck at 0 as the condition that      ``make ring-scheduler-check-bad``: with one
+         clears ``opened_ring`` of the accepted patch's      lane holding a job that reads the large
+         tag. The count then keeps the last ring that the    patch's ring 0, the third patch's ring-1 jobs
+         patch two places back opened, until the new patch   are issued from cycle 292 and name slot 4,
+         opens its ring 1, and the stitch stream may issue   which still holds that ring 0. At the top
+         jobs of the new patch on slots that still hold      level we know of no stream that reaches the
+         other rings.                                        case (below).
+90       Lane 0's ``request_pair[1]`` loads in every cycle   Equivalent. ``make request-pair-proof``
+         instead of only with a request.                     proves that every row stored from port 1
+                                                             carries the RTL's pair bit (below).
+97       In lane 2's ``job_load``, ``final_inner`` is        ``make stitch-flow-check-bad``: 60 of 114 jobs
+         taken as 0. A job whose final step advances the     whose successor was queued are followed by
+         inner chain leaves the decision empty for a         an idle cycle. At the top level only timing
+         cycle before the next job loads.                    moves, within the throughput bar.
+=======  ==================================================  ==============================================
+
+Mutant 31 acts only when the stitch stream starts a patch before that
+patch's ring 1 opens. Ring 1 opens in the cycle after acceptance unless all
+16 slots are counted as taken, and a patch is accepted only once the patch
+before it has allocated its last slot and the one before that is done. So
+the older patches must still hold about 15 slots at a moment when every
+stitch job of the patch before has been issued. The lanes hold at most 12
+jobs between them and the tail frees slots in order, so the oldest slot
+still counted needs a reader held in a lane while most later jobs of its
+patch have finished past it. In the design every row such a job reads is
+written before the next patch is accepted, every lane stitches at one
+triangle a cycle, and the oldest job's triangles, whose slots are the
+oldest, pass the triangle queue first. We know of no stream that holds one
+lane back that long, and the scratch runs below never had the stitch stream
+wait for a ring 1. This is an argument and not a proof. The scheduler's
+interface sets no rate for the lanes, so its unit bench (Ring scheduler
+check, above) holds one lane back and sees the scheduler's own rule broken.
+
+Mutant 90 cannot change a port. ``request_pair`` is read only by the two
+flight registers, and the returned pair bit is used only for a row stored
+from port 1 (``store_port[1]``). That row was taken by the crossbar two
+cycles after a request presented with ``read_valid[1]``, and
+``read_valid[1]`` is high only in a cycle after a request loaded, when the
+mutant loads the same bit as the RTL. This holds while the lane's clock
+gate is open from request to return, which it is because the lane stays
+busy until its jobs have taken every row they read. ``make
+request-pair-proof`` (``tests/cases/request_pair_proof``) mutates a copy of
+``stitcher``, adds a shadow of the RTL's register and its flight, and
+asserts that every row stored from port 1 carries the shadow's bit. The
+wrapper gives the stitcher its lane's clock gate and the crossbar's return
+(a taken read comes back in the second cycle, nothing else does), and
+assumes the gate open while a read is out. SymbiYosys proves it with PDR
+from a start of zeros in about 2 s. Two bad tasks must fail, and do, with a
+counterexample: one lets the gate close while a read is out, and one
+inverts the mutant's pair bit. Two stronger proofs were undecided after
+900 s of PDR each: the same lemma with the gate rule asserted from
+``busy`` instead of assumed, and a miter of the RTL's stitcher against the
+mutant on all outputs (4,144 latches after ``clk2fflogic``). Sign-off still
+counts number 90 as a survivor, since its own proof, made on the whole
+design, stays undecided.
+
+For mutant 97 the plan's only bar on timing at the ports is throughput, and
+the mutant moves it far too little to fail. In the workload run it took 9
+cycles more (13,590 instead of 13,581, 0.971 triangles per lane per cycle
+either way), and factor8 and edge32 ended in the same cycle. The stitcher's rule of
+no idle cycle between jobs is held by the stitcher's unit bench (Stitcher
+flow check, above), and sign-off simulates only its own bench, so the
+mutant still survives there.
+
+The scratch study was repeated on f66d5a7. ``tests/cases/survivors/scratch.patch``
+now switches on mutants 21, 23, 31, 90 and 97 (``+mutant_21`` and so on;
+90 acts in lane 0 and 97 in lane 2, as drawn) and adds counters for 31, 90
+and 97: stitch loads that the kept count would let out early, patches whose
+ring 1 could not open after acceptance, cycles in which the stitch stream
+waited for a ring 1, lane 0's pair loads without a request and the rows
+stored from port 1 with another pair bit than the RTL's, and lane 2's final
+steps on the inner chain with a job waiting. These calls gave the figures
+below::
+
+    python3 tests/cases/survivors/survivor_runs.py --streams 30 --seed 1 --jobs 3
+    python3 tests/cases/survivors/survivor_runs.py --no-build --profile small --streams 200 --seed 2 --jobs 3
+
+The RTL and every mutant passed every case.
+
+=======  ============================  ============================  ============================
+mutant   twelve bench runs             30 streams                    200 small streams
+=======  ============================  ============================  ============================
+31       ring 1 held after acceptance  184 times, every time with    never; no stitch load early
+         31 times, every time with     the stitch stream on the
+         the stitch stream on the      patch before; no stitch
+         patch before; no stitch       load early
+         load early
+90       17,086 loads without a        60,784 loads without a        50,750 loads without a
+         request; no row stored with   request; none stored with     request; none stored with
+         another pair bit              another pair bit              another pair bit
+97       293 inner final steps with a  32 such steps; the end cycle  31 such steps; no end cycle
+         job waiting; the end cycle    moved in 2 (32,974 to 32,934  moved
+         moved in workload (13,710 to  and 38,326 to 38,382)
+         13,719) and credits (25,989
+         to 26,218)
+=======  ============================  ============================  ============================
+
+Earlier draws
+~~~~~~~~~~~~~
+
+On 6f7981a four mutants survived, numbers 21, 22, 24 and 105 in the run's
 mutants.csv. Numbers 21 and 22 are the mutants of those numbers below, and
 105 is the one numbered 104 below (``pair`` inverted in lane 0's outer
 read). Number 24 holds the edge-share table's recent-claim term at 1, so
@@ -359,12 +538,13 @@ wait states than a snapshot takes. On b35595f it ends after 2 wait states
 PSLVERR after 5.
 
 We studied the four survivors on a scratch copy of the RTL and the bench.
-``tests/cases/survivors/scratch.patch`` adds a plusarg that switches each
-mutant on (``+mutant_21``, ``+mutant_22``, ``+mutant_27`` and
-``+mutant_104``, and ``+mutant_lane=0`` to make mutant 21's change in lane
-0 instead), counters that print at the end of a run how close the run came
-to each mutant's condition, an ``END cycle`` line, and a ``+test=stream``
-run whose patches, output stalls and credit returns are set by plusargs.
+The scratch patch of that time added a plusarg that switched each mutant
+on (``+mutant_21``, ``+mutant_22``, ``+mutant_27`` and ``+mutant_104``, and
+``+mutant_lane=0`` to make mutant 21's change in lane 0 instead), counters
+that print at the end of a run how close the run came to each mutant's
+condition, an ``END cycle`` line, and a ``+test=stream`` run whose patches,
+output stalls and credit returns are set by plusargs. The run line, stream
+and counters for 21 and 22 are kept in today's patch.
 ``tests/cases/survivors/survivor_runs.py`` copies ``rtl/`` and ``tb/`` into
 ``build/survivors/``, applies the patch, builds the bench with Verilator,
 and runs every case on the RTL as it is and with each mutant on. The cases

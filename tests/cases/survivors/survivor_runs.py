@@ -11,23 +11,25 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-# the four survivors, and mutant 21's change made to lane 0 for comparison
-MUTANTS = ["", "+mutant_21", "+mutant_22", "+mutant_27", "+mutant_104", "+mutant_21 +mutant_lane=0"]
+# the survivors that the bench runs can reach
+MUTANTS = ["", "+mutant_21", "+mutant_23", "+mutant_31", "+mutant_90", "+mutant_97"]
+MONITOR_LINES = 8
 MONITORS = {
     "generator busy": r"SURVIVOR 21 lane 2: generator busy (\d+)",
     "lane 2 generator busy, stitcher idle": r"SURVIVOR 21 lane 2: generator busy \d+, with the stitcher idle (\d+)",
     "any generator busy, own stitcher idle": r"SURVIVOR 21 lane \d: generator busy \d+, with the stitcher idle (\d+)",
-    "lane 0 gate closed on a busy generator": r"SURVIVOR 21 lane 0: .*with the gate closed (\d+)",
-    "lane 1 gate closed on a busy generator": r"SURVIVOR 21 lane 1: .*with the gate closed (\d+)",
     "lane 2 gate closed on a busy generator": r"SURVIVOR 21 lane 2: .*with the gate closed (\d+)",
-    "centre rings": r"SURVIVOR 22: centre rings (\d+)",
-    "stitch jobs on centre rings": r"SURVIVOR 22: .*stitch jobs on them (\d+)",
-    "of those with a run on side 1": r"SURVIVOR 22: .*with a run on side 1 (\d+)",
-    "early stitch loads (27)": r"SURVIVOR 27: early stitch loads (\d+)",
-    "ring 1 held after acceptance": r"SURVIVOR 27: .*ring 1 held after acceptance (\d+)",
-    "of those with the stitch stream on an earlier patch": r"SURVIVOR 27: .*on an earlier patch (\d+)",
-    "lane 0 outer reads": r"SURVIVOR 104: lane 0 outer reads (\d+)",
-    "reads taken early (104)": r"SURVIVOR 104: .*taken early (\d+)",
+    "centre rings": r"SURVIVOR 23: centre rings (\d+)",
+    "stitch jobs on centre rings": r"SURVIVOR 23: .*stitch jobs on them (\d+)",
+    "of those with a run on side 1": r"SURVIVOR 23: .*with a run on side 1 (\d+)",
+    "early stitch loads (31)": r"SURVIVOR 31: early stitch loads (\d+)",
+    "ring 1 held after acceptance": r"SURVIVOR 31: .*ring 1 held after acceptance (\d+)",
+    "of those with the stitch stream on an earlier patch": r"SURVIVOR 31: .*on an earlier patch (\d+)",
+    "stitch stream waiting for ring 1": r"SURVIVOR 31: .*waiting for ring 1 (\d+)",
+    "lane 0 pair loads without a request (90)": r"SURVIVOR 90 97 lane 0: pair loads without a request (\d+)",
+    "lane 0 returns with another pair bit (90)": r"SURVIVOR 90 97 lane 0: .*another pair bit (\d+)",
+    "lane 2 inner final steps": r"SURVIVOR 90 97 lane 2: .*inner final steps (\d+)",
+    "of those with a job waiting (97)": r"SURVIVOR 90 97 lane 2: .*with a job waiting (\d+)",
 }
 
 
@@ -140,9 +142,9 @@ def main():
         for name in MONITORS:
             print(f"  RTL, {name}: {totals[name]} (in {counts[name]})")
 
-        # every run must print the six monitor lines and name the mutant it switched on, or the counts mean nothing
+        # every run must print its monitor lines and name the mutant it switched on, or the counts mean nothing
         missing = [labels[index // len(MUTANTS)] for index in range(first * len(MUTANTS), last * len(MUTANTS))
-                   if results[index][2]["monitor lines"] != 6]
+                   if results[index][2]["monitor lines"] != MONITOR_LINES]
         if missing:
             print(f"  monitor lines missing in {len(missing)} runs, e.g. {missing[0]}")
             failed = True
@@ -157,9 +159,10 @@ def main():
             moved = [(labels[i], results[i * len(MUTANTS)][1], results[i * len(MUTANTS) + position][1])
                      for i in range(first, last)
                      if results[i * len(MUTANTS) + position][1] != results[i * len(MUTANTS)][1]]
-            early = sum(results[i * len(MUTANTS) + position][2]["reads taken early (104)"] for i in range(first, last))
+            returns = sum(results[i * len(MUTANTS) + position][2]["lane 0 returns with another pair bit (90)"]
+                          for i in range(first, last))
             print(f"  {mutant.replace('+', '')}: caught by {len(caught)} ({', '.join(caught[:4])}), "
-                  f"end cycle changed in {len(moved)} {moved[:12]}, reads taken early {early}")
+                  f"end cycle changed in {len(moved)} {moved[:12]}, lane 0 returns with another pair bit {returns}")
     return 1 if failed else 0
 
 
