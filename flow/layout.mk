@@ -136,10 +136,13 @@ export ECO_CLOCK_MEAN_SHIFT_PS ?= 0.5
 # The step makes at most ECO_CLOCK_LEAF_SWAPS tries.
 export ECO_CLOCK_REGISTER_LIMIT_PS ?= 27
 export ECO_CLOCK_LEAF_SWAPS ?= 40
-# Register clock pins are held to this slew at SS in the ECO's swaps. The
-# global-route estimate read 0.63 to 0.81 of the SS slew at TT, so 70 ps
-# at SS stands for about 57 ps against sign-off's 60 ps at TT.
-export ECO_CLOCK_SLEW_PS ?= 70
+# Register clock pins are held to this slew at SS, in the ECO's swaps and
+# in its clock gate step. On r28's routes sign-off read 0.64 to 0.89 of the
+# SS slew at TT, and the highest ratios were on the slowest pins (x8DC
+# gates near 74 ps). At 70 ps, 67 pins came out over 60 ps at TT. At 64 ps
+# the ratio bounds TT at 57 ps, and on r28 no pin under it read more than
+# 53.4 ps at TT.
+export ECO_CLOCK_SLEW_PS ?= 64
 # Hold buffers added on the routed block aim as far above zero as the
 # swaps do, for the same reason: sign-off times one corner a session on its
 # own extraction.
