@@ -1,6 +1,7 @@
-# ECO on the routed block, third step: hold and slew misses that the
+# ECO on the routed block, third step: drivers of register clock pins over
+# the slew limit are resized or split, hold and slew misses that the
 # threshold voltage swaps could not mend get buffers, and only the nets that
-# the new cells touch are routed again
+# the changed cells touch are routed again
 #
 # It reads the swapped database (7_eco.odb) and writes 7_eco_route.odb.
 # Every cell that was there is locked while the new ones are legalized. The
@@ -97,11 +98,315 @@ foreach net [$block getNets] {
   }
 }
 
+# register clock pin slew
+# The tree sizes its entry gates on placement estimates, and after routing
+# some words read more than ECO_CLOCK_SLEW_PS at SS, which the swaps cannot
+# mend because every ICG is on the dont-use list (r28: 67 pins over 60 ps
+# at TT in sign-off). Each cell that drives register clock pins over the
+# limit is resized here with replace_cell. The dont-use list is meant for
+# synthesis and the resizer, and this choice is made on purpose, so it does
+# not apply. Among the masters of its kind that meet the limit on the
+# routed parasitics, a driver takes the one whose registers land nearest
+# their clock's mean at SS and FF, because a stronger gate also clocks its
+# word earlier. Where even the strongest gate is too slow, its registers
+# are split by halves across the longer side of their box, the second half
+# goes on a copy of the gate with the same inputs, and each gate is placed
+# at the centre of its own half.
+source [file join [file dirname [info script]] .. scripts layout clock_branches.tcl]
+source $::env(TECH_DIR)/clock_gates.tcl
+global_route -start_incremental
+
+# Both corners are loaded, and STA gives each clock pin one late arrival
+# per corner with no corner attached, so the slow corner's is taken as the
+# latest and the fast corner's as the earliest.
+if {[lsort $::env(CORNERS)] ne {fast slow}} {
+  error "eco route: the clock slew step needs exactly the slow and fast corners, not '$::env(CORNERS)'"
+}
+proc corner_arrivals {pin} {
+  set arrivals {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    lappend arrivals [expr {[[$paths next] arrival] * 1e12}]
+  }
+  $paths finish
+  if {[llength $arrivals] != 2} {
+    error "eco route: [get_full_name $pin] has [llength $arrivals] late clock arrivals, not one per corner"
+  }
+  return [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+}
+
+# register clock pins by instance pin, with their clock, and each clock's
+# mean arrival at SS and FF
+proc register_clock_pins {} {
+  sta::find_timing
+  set ::register_pins {}
+  set ::clock_means {}
+  foreach clock $::env(CLOCK_PORTS) {
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      dict set ::register_pins $iterm [list $clock $pin]
+      lassign [corner_arrivals $pin] pin_slow pin_fast
+      set slow [expr {$slow + $pin_slow}]
+      set fast [expr {$fast + $pin_fast}]
+      incr count
+    }
+    dict set ::clock_means $clock [list [expr {$slow / $count}] [expr {$fast / $count}]]
+  }
+}
+
+proc driven_register_pins {driver} {
+  set output [$driver getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  return [lmap iterm [[$output getNet] getITerms] {
+    expr {[dict exists $::register_pins $iterm] ? $iterm : [continue]}
+  }]
+}
+
+# A driver's registers: worst slew at SS, then the offset of their mean
+# arrival from their clock's mean at SS and at FF, in ps
+proc driver_figures {driver} {
+  sta::find_timing
+  set slew 0.0
+  set slow 0.0
+  set fast 0.0
+  set iterms [driven_register_pins $driver]
+  foreach iterm $iterms {
+    lassign [dict get $::register_pins $iterm] clock pin
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max($slew, [sta::Vertex_slew $vertex rise max] * 1e12, [sta::Vertex_slew $vertex fall max] * 1e12)}]
+    lassign [corner_arrivals $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
+  }
+  lassign [dict get $::clock_means $clock] slow_mean fast_mean
+  set count [llength $iterms]
+  return [list $slew [expr {$slow / $count - $slow_mean}] [expr {$fast / $count - $fast_mean}]]
+}
+
+# Masters of the driver's kind at its drive or stronger, in every flavour:
+# clock gates in the tree's order of drives, buffers in the tree's list
+set gate_drives {x1 x2 x3 x4 x5 x5p33DC x6p67DC x8DC}
+proc stronger_masters {master} {
+  if {[regexp {^ICG(x[0-9p]+(?:DC)?)_ASAP7_75t_(?:SL|L|R)$} $master -> drive]} {
+    set prefix ICG
+    set drives $::gate_drives
+  } elseif {[regexp {^BUF(x[0-9]+f?)_ASAP7_75t_(?:SL|L|R)$} $master -> drive]} {
+    set prefix BUF
+    set drives [lmap name $::cts_buffers {regsub {^BUF(.*)_ASAP7_75t_L$} $name {\1}}]
+  } else {
+    return {}
+  }
+  set index [lsearch -exact $drives $drive]
+  if {$index < 0} {
+    return {}
+  }
+  set masters {}
+  foreach drive [lrange $drives $index end] {
+    foreach flavour {R L SL} {
+      set name ${prefix}${drive}_ASAP7_75t_$flavour
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        lappend masters $name
+      }
+    }
+  }
+  return $masters
+}
+
+# Every master is tried on the routed parasitics. Among those that meet
+# the limit the driver keeps the one nearest its clock's mean, else the
+# one with the least slew. Returns {master figures met}.
+proc resize_driver {driver} {
+  set name [$driver getName]
+  set best ""
+  set best_score inf
+  set fastest ""
+  foreach master [stronger_masters [[$driver getMaster] getName]] {
+    replace_cell $name $master
+    set figures [driver_figures $driver]
+    lassign $figures slew slow fast
+    set score [expr {max(abs($slow), abs($fast))}]
+    if {$slew <= $::env(ECO_CLOCK_SLEW_PS) && $score < $best_score} {
+      set best [list $master $figures 1]
+      set best_score $score
+    }
+    if {$fastest eq "" || $slew < [lindex $fastest 1 0]} {
+      set fastest [list $master $figures 0]
+    }
+  }
+  set choice [expr {$best ne "" ? $best : $fastest}]
+  replace_cell $name [lindex $choice 0]
+  return $choice
+}
+
+# delay and slew of a clock gate at a load in fF at SS, from the kit's
+# Liberty as flow/clock_gate_table.py tabulates it: {delay slew}
+proc gate_timing {master load} {
+  set points [lindex [dict get $::clock_gate_table $master] 1]
+  foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+    lassign $low x0 d0 s0
+    lassign $high x1 d1 s1
+    if {$load <= $x1 || $high eq [lindex $points end]} {
+      set share [expr {($load - $x0) / ($x1 - $x0)}]
+      return [list [expr {$d0 + ($d1 - $d0) * $share}] [expr {$s0 + ($s1 - $s0) * $share}]]
+    }
+  }
+}
+
+proc output_load {driver} {
+  set pin [get_pins [$driver getName]/[[[$driver getFirstOutput] getMTerm] getName]]
+  return [expr {[sta::Net_capacitance [get_nets -of_objects $pin] [sta::find_scene slow] max] * 1e15}]
+}
+
+# A split gate's two nets have no routed parasitics until the nets are
+# routed again, so each half's master comes from the Liberty table at half
+# the routed load. The table's slew is scaled by what the routed wire added
+# to the strongest gate's, and its delay is counted from that gate's
+# routed arrival. Returns {master slew offset}, the offset at SS.
+proc half_gate_master {load measured_master measured_slew measured_offset} {
+  lassign [gate_timing $measured_master [expr {2 * $load}]] base_delay base_slew
+  set wire_factor [expr {$measured_slew / $base_slew}]
+  set best ""
+  foreach drive $::gate_drives {
+    foreach flavour {R L SL} {
+      set master ICG${drive}_ASAP7_75t_$flavour
+      if {![dict exists $::clock_gate_table $master] || [[ord::get_db] findMaster $master] eq "NULL"} {
+        continue
+      }
+      lassign [gate_timing $master $load] delay slew
+      set slew [expr {$slew * $wire_factor}]
+      set offset [expr {$measured_offset + $delay - $base_delay}]
+      set fits [expr {$slew <= $::env(ECO_CLOCK_SLEW_PS)}]
+      if {$best eq "" || ($fits && ![lindex $best 3]) || ($fits == [lindex $best 3] &&
+          ($fits ? abs($offset) < abs([lindex $best 2]) : $slew < [lindex $best 1]))} {
+        set best [list $master $slew $offset $fits]
+      }
+    }
+  }
+  return [lrange $best 0 2]
+}
+
+proc pins_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
+}
+
+# A copy of a driver with the same inputs takes the second half of its
+# registers, split across the longer side of their box. Returns the copy.
+proc split_driver {driver} {
+  set block [ord::get_db_block]
+  set net [[$driver getFirstOutput] getNet]
+  set iterms [driven_register_pins $driver]
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] [[$iterm getInst] getName] $iterm}]
+  set sorted [lmap entry [lsort -index 0 -integer [lsort -index 1 $keyed]] {lindex $entry 2}]
+  set half [expr {[llength $sorted] / 2}]
+  set index 1
+  while {[$block findInst [$driver getName]_split$index] ne "NULL" || [$block findNet [$net getName]_split$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$index]
+  set copy_net [odb::dbNet_create $block [$net getName]_split$index]
+  $copy_net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $pin connect $copy_net
+    } elseif {[$iterm getNet] ne "NULL"} {
+      $pin connect [$iterm getNet]
+    }
+  }
+  foreach iterm [lrange $sorted $half end] {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach inst [list $driver $copy] part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+    lassign [pins_centre $part] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+  }
+  return $copy
+}
+
+register_clock_pins
+set slew_limit $::env(ECO_CLOCK_SLEW_PS)
+set clock_drivers {}
+dict for {iterm entry} $register_pins {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    dict set clock_drivers [$driver getName] $driver
+  }
+}
+# name of each resized or new driver: {original master before, its figures before}
+set clock_fixes {}
+set clock_lines {}
+dict for {name driver} $clock_drivers {
+  set before [driver_figures $driver]
+  if {[lindex $before 0] <= $slew_limit} {
+    continue
+  }
+  set original [[$driver getMaster] getName]
+  set count [llength [driven_register_pins $driver]]
+  if {[llength [stronger_masters $original]] == 0} {
+    lappend clock_lines [format "%s %s, %d registers: %.1f ps at SS, not a clock gate or buffer of the tree, left as it is" \
+      $name $original $count [lindex $before 0]]
+    continue
+  }
+  lassign [resize_driver $driver] master after met
+  dict set clock_fixes $name [list $original $before]
+  if {$met} {
+    lappend clock_lines [format "%s %s to %s, %d registers: %.1f to %.1f ps at SS, mean %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+      $name $original $master $count [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] \
+      [lindex $before 2] [lindex $after 2]]
+    continue
+  }
+  set load [expr {[output_load $driver] / 2}]
+  set copy [split_driver $driver]
+  dict set clock_fixes [$copy getName] [list $original $before]
+  foreach inst [list $driver $copy] {
+    if {[string match ICG* $master]} {
+      lassign [half_gate_master $load $master [lindex $after 0] [lindex $after 1]] half_master slew offset
+      replace_cell [$inst getName] $half_master
+    } else {
+      lassign [list $master [lindex $after 0] [lindex $after 1]] half_master slew offset
+    }
+    lappend clock_lines [format "%s %s to %s, %d of %d registers after a split: %.1f to %.1f ps at SS, mean %+.1f to %+.1f ps at SS (both estimated)" \
+      [$inst getName] [expr {$inst eq $driver ? $original : "copy"}] $half_master [llength [driven_register_pins $inst]] $count \
+      [lindex $before 0] $slew [lindex $before 1] $offset]
+  }
+}
+set handle [open $summary a]
+puts $handle "clock pin slew: drivers of register clock pins over $slew_limit ps at SS, on the routed parasitics"
+if {[llength $clock_lines] == 0} {
+  puts $handle "  none"
+}
+foreach line $clock_lines {
+  puts "eco route: clock slew $line"
+  puts $handle "  $line"
+}
+close $handle
+
 # repair
 # Slew first, with the functional case on scan_en lifted as at global route,
 # then hold in function and shift mode. repair_timing keeps setup as it is
 # while it mends hold.
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization $::env(MAX_UTILIZATION_PCT)
 
@@ -531,4 +836,35 @@ report_figures "after the ECO, extracted (shift mode)"
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 \
   >> $report_dir/eco_route_hold.txt
 read_constraints
+
+# clock pin slew and insertion delay of the resized and new drivers on the new routes
+register_clock_pins
+set handle [open $report_dir/eco_clock_slew.txt w]
+puts $handle [format "%-90s %-24s %-24s %5s %15s %15s %15s" driver "master before" "master now" flops \
+  "slew SS (ps)" "mean SS (ps)" "mean FF (ps)"]
+dict for {name entry} $clock_fixes {
+  lassign $entry original before
+  set inst [$block findInst $name]
+  set after [driver_figures $inst]
+  puts $handle [format "%-90s %-24s %-24s %5d %6.1f to %5.1f %+6.1f to %+5.1f %+6.1f to %+5.1f" $name $original \
+    [[$inst getMaster] getName] [llength [driven_register_pins $inst]] \
+    [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] [lindex $before 2] [lindex $after 2]]
+}
+puts $handle "Means are taken from the clock's mean over its registers, before the ECO on the routed block and after it on its new extraction."
+set over 0
+set worst 0.0
+dict for {iterm entry} $register_pins {
+  set vertex [lindex [[lindex $entry 1] vertices] 0]
+  set slew [expr {max([sta::Vertex_slew $vertex rise max], [sta::Vertex_slew $vertex fall max]) * 1e12}]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $slew_limit} {
+    incr over
+  }
+}
+set line [format "register clock pins over %s ps at SS: %d of %d, worst %.1f ps" $slew_limit $over [dict size $register_pins] $worst]
+puts $handle $line
+close $handle
+set handle [open $summary a]
+puts $handle "$line (reports/eco_clock_slew.txt)"
+close $handle
 puts [exec cat $summary]

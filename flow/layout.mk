@@ -227,7 +227,8 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(FLOW)/eco_apply
 	$(call run_openroad,7_eco,$(FLOW)/eco.tcl) || (rm -f $@ && false)
 	$(call run_openroad,7_eco_apply,$(FLOW)/eco_apply.tcl) || (rm -f $@ && false)
 
-$(FLOW_DIR)/7_eco_route.odb: $(FLOW_DIR)/7_eco.odb $(FLOW)/eco_route.tcl $(FLOW)/eco_route_nets.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/7_eco_route.odb: $(FLOW_DIR)/7_eco.odb $(FLOW)/eco_route.tcl $(FLOW)/eco_route_nets.tcl \
+  $(ROOT)/scripts/layout/clock_branches.tcl $(TECH_DIR)/clock_gates.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_eco_route,$(FLOW)/eco_route.tcl) || (rm -f $@ && false)
 
 $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco_route.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
