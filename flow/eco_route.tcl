@@ -1,7 +1,8 @@
 # ECO on the routed block, third step: drivers of register clock pins over
 # the slew limit are resized or split, hold and slew misses that the
 # threshold voltage swaps could not mend get buffers, and only the nets that
-# the changed cells touch are routed again
+# the changed cells touch, with those that ECO_REROUTE_NETS names, are
+# routed again
 #
 # It reads the swapped database (7_eco.odb) and writes 7_eco_route.odb.
 # Every cell that was there is locked while the new ones are legalized. The
@@ -543,6 +544,18 @@ foreach net [$block getNets] {
     }
   }
   if {$change} {
+    lappend touched $net
+  }
+}
+
+# nets named for a routing fault that detailed route left, whose wires go
+# and are routed again with the changed nets
+foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    error "eco route: ECO_REROUTE_NETS names $name, which is no signal net of the block"
+  }
+  if {[lsearch -exact $touched $net] < 0} {
     lappend touched $net
   }
 }

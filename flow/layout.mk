@@ -161,6 +161,10 @@ export ECO_ROUTE_CHANGED_NETS ?= 1
 # Routed nets farther than this from every changed net's guides keep no
 # shapes in that session, to save the router's memory. A GCell is 0.57 um.
 export ECO_ROUTE_WINDOW_UM ?= 20
+# Nets whose wires the ECO's last step takes off and routes again with the
+# changed nets, for a spot that detailed route left and sign-off's routing
+# or DRC check found. Each run names its own, on make's command line.
+export ECO_REROUTE_NETS ?=
 
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64
