@@ -548,6 +548,74 @@ foreach net [$block getNets] {
   }
 }
 
+# Unchanged wires over a changed cell
+# A new, resized or moved cell is legalized wherever there is room, and a
+# routed net that kept its pins can run over its pins or obstructions. The
+# nets' own session holds that wire and cannot see or move it: on r28's
+# copy this left 40 shorts and 53 M2 faults against cells of the clock slew
+# step. A net with a shape on M1 or M2, or a via from either, inside a
+# changed cell's box is routed again too.
+set cell_boxes {}
+foreach name [dict keys $changed_cells] {
+  set box [[$block findInst $name] getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc overlaps_any {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+proc low_shape_over {wire boxes} {
+  set found 0
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {!$found && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in {M1 M2} && [overlaps_any $boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set found 1
+        break
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  return $found
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $touched $net] >= 0} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {![overlaps_any $cell_boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    continue
+  }
+  if {[low_shape_over [$net getWire] $cell_boxes]} {
+    lappend touched $net
+    incr crossing
+  }
+}
+set handle [open $summary a]
+puts $handle "wires: $crossing unchanged nets run over a changed cell on M1 or M2 and are routed again"
+close $handle
+
 # nets named for a routing fault that detailed route left, whose wires go
 # and are routed again with the changed nets
 foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)] {
