@@ -136,10 +136,13 @@ export ECO_CLOCK_MEAN_SHIFT_PS ?= 0.5
 # The step makes at most ECO_CLOCK_LEAF_SWAPS tries.
 export ECO_CLOCK_REGISTER_LIMIT_PS ?= 27
 export ECO_CLOCK_LEAF_SWAPS ?= 40
-# Register clock pins are held to this slew at SS in the ECO's swaps. The
-# global-route estimate read 0.63 to 0.81 of the SS slew at TT, so 70 ps
-# at SS stands for about 57 ps against sign-off's 60 ps at TT.
-export ECO_CLOCK_SLEW_PS ?= 70
+# Register clock pins are held to this slew at SS, in the ECO's swaps and
+# in its clock gate step. On r28's routes sign-off read 0.64 to 0.89 of the
+# SS slew at TT, and the highest ratios were on the slowest pins (x8DC
+# gates near 74 ps). At 70 ps, 67 pins came out over 60 ps at TT. At 64 ps
+# the ratio bounds TT at 57 ps, and on r28 no pin under it read more than
+# 53.4 ps at TT.
+export ECO_CLOCK_SLEW_PS ?= 64
 # Hold buffers added on the routed block aim as far above zero as the
 # swaps do, for the same reason: sign-off times one corner a session on its
 # own extraction.
@@ -158,6 +161,10 @@ export ECO_ROUTE_CHANGED_NETS ?= 1
 # Routed nets farther than this from every changed net's guides keep no
 # shapes in that session, to save the router's memory. A GCell is 0.57 um.
 export ECO_ROUTE_WINDOW_UM ?= 20
+# Nets whose wires the ECO's last step takes off and routes again with the
+# changed nets, for a spot that detailed route left and sign-off's routing
+# or DRC check found. Each run names its own, on make's command line.
+export ECO_REROUTE_NETS ?=
 
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64
@@ -224,7 +231,8 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW)/eco.tcl $(FLOW)/eco_apply
 	$(call run_openroad,7_eco,$(FLOW)/eco.tcl) || (rm -f $@ && false)
 	$(call run_openroad,7_eco_apply,$(FLOW)/eco_apply.tcl) || (rm -f $@ && false)
 
-$(FLOW_DIR)/7_eco_route.odb: $(FLOW_DIR)/7_eco.odb $(FLOW)/eco_route.tcl $(FLOW)/eco_route_nets.tcl $(LAYOUT_INPUTS)
+$(FLOW_DIR)/7_eco_route.odb: $(FLOW_DIR)/7_eco.odb $(FLOW)/eco_route.tcl $(FLOW)/eco_route_nets.tcl \
+  $(ROOT)/scripts/layout/clock_branches.tcl $(TECH_DIR)/clock_gates.tcl $(LAYOUT_INPUTS)
 	$(call run_openroad,7_eco_route,$(FLOW)/eco_route.tcl) || (rm -f $@ && false)
 
 $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco_route.odb $(FLOW)/final.tcl $(LAYOUT_INPUTS)
