@@ -553,12 +553,15 @@ foreach net [$block getNets] {
 # routed net that kept its pins can run over its pins or obstructions. The
 # nets' own session holds that wire and cannot see or move it: on r28's
 # copy this left 40 shorts and 53 M2 faults against cells of the clock slew
-# step. A net with a shape on M1 or M2, or a via from either, inside a
+# step, and 46 M3 corner-spacing markers beside them. A net with a shape
+# on M1 to M3, or a via from one of them, within ECO_CELL_HALO_UM of a
 # changed cell's box is routed again too.
 set cell_boxes {}
+set halo [expr {int($::env(ECO_CELL_HALO_UM) * [$block getDbUnitsPerMicron])}]
 foreach name [dict keys $changed_cells] {
   set box [[$block findInst $name] getBBox]
-  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend cell_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 proc overlaps_any {boxes x0 y0 x1 y1} {
   foreach box $boxes {
@@ -587,7 +590,7 @@ proc low_shape_over {wire boxes} {
       } else {
         set layer [[$shape getTechLayer] getName]
       }
-      if {$layer in {M1 M2} && [overlaps_any $boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      if {$layer in {M1 M2 M3} && [overlaps_any $boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
         set found 1
         break
       }

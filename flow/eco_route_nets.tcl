@@ -166,7 +166,7 @@ set_routing_layers \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -verbose 1
 
 foreach net $to_route {

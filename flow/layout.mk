@@ -165,6 +165,12 @@ export ECO_ROUTE_WINDOW_UM ?= 20
 # changed nets, for a spot that detailed route left and sign-off's routing
 # or DRC check found. Each run names its own, on make's command line.
 export ECO_REROUTE_NETS ?=
+# The ECO's session routes a few hundred nets. On r28's copy it spent 25 of
+# its 52 minutes on iterations that left the same 5 violations.
+export ECO_ROUTE_END_ITERATION ?= 24
+# Unchanged nets with low-metal shapes this close to a changed cell are
+# routed again with the changed nets (corner spacing reaches past the box).
+export ECO_CELL_HALO_UM ?= 0.2
 
 # detailed route and final
 export ROUTE_END_ITERATION ?= 64
