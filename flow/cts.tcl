@@ -456,6 +456,18 @@ lappend tree_nets {*}[build_clock_structure apb_clk \
   [list [expr {([$apb_box xMin] + [$apb_box xMax]) / 2}] [expr {([$apb_box yMin] + [$apb_box yMax]) / 2}]]]
 
 size_entry_gates [lmap inst [$block getInsts] {expr {[is_entry_gate $inst] ? $inst : [continue]}}]
+detailed_placement
+
+# sinks of the trees, each with its tree net, to find any that the tree
+# builder leaves unconnected
+set tree_sinks {}
+foreach name [join $tree_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_sinks [list $iterm $name]
+    }
+  }
+}
 
 # trees below the structure
 # Nets behind a clock gate get a tree only when they are listed.
@@ -468,6 +480,42 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
+
+# In r29's first tree one copy of a split entry gate came out of the tree
+# builder with its clock pin on no net, and its twelve flops unclocked.
+# Such a sink is hung on the leaf of its nearest neighbour from the same
+# tree net, and the stage reports it.
+set dropped 0
+foreach entry $tree_sinks {
+  lassign $entry iterm name
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  set nearest_distance inf
+  foreach other $tree_sinks {
+    lassign $other other_iterm other_name
+    if {$other_name ne $name || [$other_iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [[$other_iterm getInst] getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $other_iterm
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: [[$iterm getInst] getName] lost its clock in the tree builder and has no neighbour on $name"
+  }
+  $iterm connect [$nearest getNet]
+  incr dropped
+  puts [format "cts: %s/%s left unconnected by the tree builder, hung on %s beside %s, %.1f um away" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$nearest getNet] getName] \
+    [[$nearest getInst] getName] [ord::dbu_to_microns $nearest_distance]]
+}
+puts "cts: $dropped tree sinks left unconnected by the tree builder and hung on a neighbour's leaf"
 
 # SRAM clock pins on register leaves
 # A leaf is a tree buffer that drives registers and was built under the net
