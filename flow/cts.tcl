@@ -461,7 +461,7 @@ detailed_placement
 # sinks of the trees, each with its tree net, to find any that the tree
 # builder leaves unconnected
 set tree_sinks {}
-foreach name [join $tree_nets] {
+foreach name $tree_nets {
   foreach iterm [[$block findNet $name] getITerms] {
     if {[$iterm isInputSignal]} {
       lappend tree_sinks [list $iterm $name]
