@@ -358,6 +358,16 @@ dict for {iterm entry} $register_pins {
 # name of each resized or new driver: {original master before, its figures before}
 set clock_fixes {}
 set clock_lines {}
+if {!$::env(ECO_CLOCK_SLEW_FIX)} {
+  set over_drivers 0
+  dict for {name driver} $clock_drivers {
+    if {[lindex [driver_figures $driver] 0] > $slew_limit} {
+      incr over_drivers
+    }
+  }
+  lappend clock_lines "step off (ECO_CLOCK_SLEW_FIX = 0): $over_drivers drivers over the limit, none changed"
+  set clock_drivers {}
+}
 dict for {name driver} $clock_drivers {
   set before [driver_figures $driver]
   if {[lindex $before 0] <= $slew_limit} {
@@ -616,7 +626,7 @@ foreach net [$block getNets] {
   }
 }
 set handle [open $summary a]
-puts $handle "wires: $crossing unchanged nets run over a changed cell on M1 or M2 and are routed again"
+puts $handle "wires: $crossing unchanged nets with M1 to M3 shapes within $::env(ECO_CELL_HALO_UM) um of a changed cell are routed again"
 close $handle
 
 # nets named for a routing fault that detailed route left, whose wires go

@@ -143,6 +143,12 @@ export ECO_CLOCK_LEAF_SWAPS ?= 40
 # the ratio bounds TT at 57 ps, and on r28 no pin under it read more than
 # 53.4 ps at TT.
 export ECO_CLOCK_SLEW_PS ?= 64
+# The step is off. On r30 its split halves came out up to 66 ps later than
+# the Liberty table's estimate once their nets were routed, hold fell to
+# -7.8 ps at FF on shift paths into the factor decoder, and 25 register
+# clock pins still read over 64 ps at SS (worst 76.4 ps). With it at 0 the
+# step only reports the pins over the limit (reports/eco_clock_slew.txt).
+export ECO_CLOCK_SLEW_FIX ?= 0
 # Hold buffers added on the routed block aim as far above zero as the
 # swaps do, for the same reason: sign-off times one corner a session on its
 # own extraction.
