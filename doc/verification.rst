@@ -253,7 +253,10 @@ second cycle after the request and fails any request outside the lane's
 turn. The bench offers 400 random jobs back to back with ``tri_ready`` held
 high. Each chain is one rising or falling run of 6 to 63 entries and its
 corner, on rings of opposite halves, with keys from any stretch of a point
-set of up to 64 segments.
+set of up to 64 segments. Every fourth job is a close job instead, shaped as
+the scheduler's close job of a quad on one ring slot, with the outer chain
+up side 0 and the inner chain down side 2, and with keys drawn apart for the
+two chains so that both keep reading.
 
 Every triangle is compared with the stitch rule worked out in the bench, in
 order, with its tag, and every ``stitch_done`` must follow its job's last
@@ -264,15 +267,37 @@ reads the queue counts and the decision's step through hierarchical
 references for this. Other idle cycles wait for a row or a key and are only
 counted. The run fails if no such join ended on a step of the inner chain.
 
-On f66d5a7 the check passes in 31,489 cycles with 28,941 triangles and
-15,463 reads. 113 jobs ended with their successor queued, 60 of them on an
-inner step, and none was followed by an idle cycle. The 2,524 other idle
-cycles wait for rows or keys. ``make stitch-flow-check-bad`` runs two patched
-copies (``tests/cases/stitch_flow_bad``). ``job_load_late_inner`` is
-sign-off's mutant 97 made in every lane, and 60 of 114 such jobs are then
-followed by an idle cycle. ``winding_swapped`` swaps the winding of every
-triangle and fails on the first one. The check and its bad cases take about
-10 s together and run in CI.
+In a close job both chains can want one read port in the same cycle, and
+the port must then alternate between them. The bench reads each port's
+``wanted`` and ``choice`` and fails when a chain loses a contest for a port
+after losing the one before without reading on that port in between. The
+loser never wants the port in the very next cycle, because the port's turn
+has moved on to the next column, so its next contest comes four or more
+cycles later, and only if the winner has read in every cycle since. Such
+repeated contests are rare, and the run fails if it sees none, or no
+contest at all.
+
+On 52f0d6b, whose stitcher is that of f66d5a7, the check passes in 30,579
+cycles with 27,688 triangles and 14,857 reads. 108 jobs ended with their
+successor queued, 64 of them on an inner step, and none was followed by an
+idle cycle. The 2,867 other idle cycles wait for rows or keys. The 100 close
+jobs gave 414 contests for a port, 9 of them after a lost one with no read
+between, and the chain that had lost won each of the 9.
+
+``make stitch-flow-check-bad`` runs three patched copies
+(``tests/cases/stitch_flow_bad``):
+
+=======================  ==========================================  ===========================================
+patch                    change                                      result
+=======================  ==========================================  ===========================================
+``job_load_late_inner``  sign-off's mutant 97, made in every lane    64 of 109 jobs with their successor queued
+                                                                     are followed by an idle cycle
+``winding_swapped``      every triangle in the other winding         fails on the first triangle
+``favour_kept``          sign-off's mutant 91, the port keeps the    8 of 8 repeated contests are lost again,
+                         chain it chose last in front                the first in cycle 11,919 on port 1
+=======================  ==========================================  ===========================================
+
+The check and its bad cases take about 10 s together and run in CI.
 
 Ring scheduler check
 --------------------
@@ -441,7 +466,7 @@ mutant   what it changes                                     what catches it, or
 90       Lane 0's ``request_pair[1]`` loads in every cycle   Equivalent. ``make request-pair-proof``
          instead of only with a request.                     proves that every row stored from port 1
                                                              carries the RTL's pair bit (below).
-97       In lane 2's ``job_load``, ``final_inner`` is        ``make stitch-flow-check-bad``: 60 of 114 jobs
+97       In lane 2's ``job_load``, ``final_inner`` is        ``make stitch-flow-check-bad``: 64 of 109 jobs
          taken as 0. A job whose final step advances the     whose successor was queued are followed by
          inner chain leaves the decision empty for a         an idle cycle. At the top level only timing
          cycle before the next job loads.                    moves, within the throughput bar.

@@ -54,8 +54,9 @@ $(SCRUB_CLAIM_BAD_RUNS): scrub-claim-bad-%:
 	@echo "scrub-claim check refused $*.patch as expected"
 
 # Unit testbench of the stitcher: back-to-back jobs with every row written,
-# their triangles against the stitch rule, and no idle cycle between a job
-# and a successor whose first points are queued, with its bad cases
+# their triangles against the stitch rule, no idle cycle between a job and a
+# successor whose first points are queued, and the read ports' round robin
+# in close jobs, with its bad cases
 .PHONY: stitch-flow-check stitch-flow-check-bad
 
 STITCH_FLOW_DIR = $(BUILD)/stitch_flow
@@ -86,7 +87,10 @@ stitch-flow-check:
 #                        loads the next job a cycle late (sign-off's mutant
 #                        97 on f66d5a7, in every lane)
 #   winding_swapped      every triangle in the other winding
-STITCH_FLOW_BAD_PATCHES = job_load_late_inner winding_swapped
+#   favour_kept          a read port keeps its last chosen chain in front
+#                        instead of alternating (sign-off's mutant 91 on
+#                        f66d5a7, in the control draw)
+STITCH_FLOW_BAD_PATCHES = job_load_late_inner winding_swapped favour_kept
 STITCH_FLOW_BAD_RUNS = $(addprefix stitch-flow-bad-,$(STITCH_FLOW_BAD_PATCHES))
 
 .PHONY: $(STITCH_FLOW_BAD_RUNS)

@@ -1,4 +1,4 @@
-// Unit testbench of the stitcher: back-to-back jobs with every row written, their triangles and the idle cycles between them
+// Unit testbench of the stitcher: back-to-back jobs with every row written, their triangles, the idle cycles between them and the read ports' round robin
 `timescale 1ns / 1ps
 
 module stitcher_flow_tb;
@@ -196,10 +196,16 @@ module stitcher_flow_tb;
   // the fetch side to stay ahead of the decision.
   localparam int MIN_CHAIN = 7;
 
+  function automatic void random_keys(inout stream_t stream, input int points);
+    int segments;
+    segments = $urandom_range(64, points - 1);
+    stream.key.count = 7'(segments);
+    stream.key.step = 16'(32'h8000 / segments);
+    stream.offset = 6'($urandom_range(segments - (points - 1)));
+  endfunction
+
   function automatic stream_t random_stream(ring_slot_t ring, int points);
     stream_t stream;
-    int count;
-    int segments;
     stream = '0;
     stream.ring = ring;
     stream.first.side = 2'($urandom_range(3));
@@ -208,10 +214,7 @@ module stitcher_flow_tb;
     stream.first.start = stream.first.down ? 6'(points - 2) : 6'd0;
     stream.second.side = stream.first.side + 2'd1;
     stream.second.count = 7'd1;
-    segments = $urandom_range(64, points - 1);
-    stream.key.count = 7'(segments);
-    stream.key.step = 16'(32'h8000 / segments);
-    stream.offset = 6'($urandom_range(segments - (points - 1)));
+    random_keys(stream, points);
     return stream;
   endfunction
 
@@ -223,6 +226,37 @@ module stitcher_flow_tb;
     job.clockwise = 1'($urandom_range(1));
     job.outer = random_stream(outer_ring, $urandom_range(MIN_CHAIN, 64));
     job.inner = random_stream(outer_ring ^ 4'd1 ^ 4'(2 * $urandom_range(7)), $urandom_range(MIN_CHAIN, 64));
+    return job;
+  endfunction
+
+  // A close job reads one slot for both chains, shaped as the scheduler's
+  // close job of a quad: the outer chain runs up side 0 and takes entry 0 of
+  // side 1, the inner one takes entry 0 of side 3 and runs down side 2. Both
+  // chains then share the read port of the slot's half. Their keys are drawn
+  // apart, so that the decision takes from both and both keep reading.
+  localparam int CLOSE_EVERY = 4;
+
+  function automatic stitch_job_t close_job(logic tag);
+    stitch_job_t job;
+    int width;
+    job = '0;
+    width = $urandom_range(MIN_CHAIN - 1, 63);
+    job.tag = tag;
+    job.clockwise = 1'($urandom_range(1));
+    job.outer.ring = 4'($urandom_range(15));
+    job.inner.ring = job.outer.ring;
+    job.outer.first.side = 2'd0;
+    job.outer.first.count = 7'(width);
+    job.outer.second.side = 2'd1;
+    job.outer.second.count = 7'd1;
+    job.inner.first.side = 2'd3;
+    job.inner.first.count = 7'd1;
+    job.inner.second.side = 2'd2;
+    job.inner.second.start = 6'(width - 1);
+    job.inner.second.down = 1'b1;
+    job.inner.second.count = 7'(width);
+    random_keys(job.outer, width + 1);
+    random_keys(job.inner, width + 1);
     return job;
   endfunction
 
@@ -290,6 +324,45 @@ module stitcher_flow_tb;
     end
   end
 
+  // read port round robin
+  // Both chains want one port only in a close job, and then the port must
+  // alternate. A chain that lost a contest for the port must win the next
+  // one, unless it has read on that port since. The loser never wants the
+  // port in the very next cycle, because the port's column has moved past
+  // the loser's row, so its next contest comes four or more cycles later.
+  logic [1:0][1:0] port_wanted;
+  logic [1:0][1:0] owed = '0;
+  int close_jobs = 0;
+  int contests = 0;
+  int owed_contests = 0;
+  int repeat_losses = 0;
+
+  for (genvar half = 0; half < 2; half++) begin : g_port_probe
+    assign port_wanted[half] = dut.g_port[half].wanted;
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int half = 0; half < 2; half++) begin
+        if (port_wanted[half] == 2'b11) begin
+          contests++;
+          if (owed[half] != 2'b00)
+            owed_contests++;
+          if (owed[half][!dut.choice[half]]) begin
+            repeat_losses++;
+            report($sformatf("port %0d: the %s chain lost two contests in a row without a read between", half,
+                             dut.choice[half] ? "outer" : "inner"));
+          end
+        end
+        if (dut.request_load[half]) begin
+          owed[half][dut.choice[half]] <= 1'b0;
+          if (port_wanted[half] == 2'b11)
+            owed[half][!dut.choice[half]] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // job port, driven on the falling edge
   // The next job is offered in the cycle after the one before it was taken.
   localparam int JOBS = 400;
@@ -307,7 +380,12 @@ module stitcher_flow_tb;
     reset = 1'b0;
 
     for (int n = 0; n < JOBS; n++) begin
-      job = random_job(1'(n));
+      if (n % CLOSE_EVERY == CLOSE_EVERY - 1) begin
+        job = close_job(1'(n));
+        close_jobs++;
+      end else begin
+        job = random_job(1'(n));
+      end
       stitch_job = job;
       stitch_valid = 1'b1;
       total += add_expected(job);
@@ -334,7 +412,16 @@ module stitcher_flow_tb;
       report("busy still high with every job done", 1'b1);
     if (ready_inner_joins == 0)
       report("no job with its successor queued ended on a step of the inner chain", 1'b1);
+    if (repeat_losses != 0)
+      report($sformatf("%0d of %0d contests for a read port were lost by the chain that lost the one before", repeat_losses,
+                       owed_contests), 1'b1);
+    if (contests == 0)
+      report("no cycle in which both chains wanted one read port", 1'b1);
+    if (owed_contests == 0)
+      report("no contest for a read port came after a lost one without a read between", 1'b1);
     $display("%0d jobs, %0d triangles, %0d reads, %0d cycles", JOBS, popped, reads, cycle);
+    $display("%0d close jobs, %0d contests for a read port, %0d of them after a lost one without a read between, %0d lost again",
+             close_jobs, contests, owed_contests, repeat_losses);
     $display("%0d jobs ended with their successor queued, %0d of them on a step of the inner chain, %0d followed by an idle cycle",
              ready_joins, ready_inner_joins, late_joins);
     $display("%0d idle cycles in all, waiting for reads or keys", idle_cycles);
