@@ -120,4 +120,11 @@ r28    6f7981a     global route  +0.3       0.0        +15.0      0         n/a 
 r28    6f7981a     detailed      +1.4       0.0        +3.5       n/a       0       n/a         r28_mended_rtl.rst
 r28    6f7981a     ECO           +5.8       0.0        +5.7       n/a       0       n/a         r28_mended_rtl.rst
 r28    6f7981a     final         +5.8       0.0        +5.7       n/a       n/a     19,651      r28_mended_rtl.rst
+r30    ae11555     placement     -1.2       -0.0015    +23.8      0         n/a     18,617      r30_clock_slew_eco.rst
+r30    ae11555     clock tree    -0.2       -0.0004    +9.3       n/a       n/a     19,302      r30_clock_slew_eco.rst
+r30    ae11555     global route  +0.7       0.0        +15.0      0         n/a     19,943      r30_clock_slew_eco.rst
+r30    ae11555     detailed      -17.3      -0.037     +5.4       n/a       0       19,943      r30_clock_slew_eco.rst
+r30    ae11555     ECO           +5.3       0.0        -7.8       n/a       16      19,956      r30_clock_slew_eco.rst
+r31    52f0d6b     ECO           +6.7       0.0        +5.4       n/a       0       19,943      r31_mended_layout.rst
+r31    52f0d6b     final         +6.7       0.0        +5.4       n/a       n/a     19,943      r31_mended_layout.rst
 =====  ==========  ============  =========  =========  =========  ========  ======  ==========  ===============================

@@ -43,15 +43,14 @@ release 1.4 (RTL bd77237) carries:
 
 The function, the ports, the macros, the clocks and the modes are otherwise
 those of release 1.4, and every bench run passes. Its latest layout, run
-r28 (`runs/r28_mended_rtl.rst`), lays out the mended RTL. Its sign-off run
-passes 23 checks and fails on the clock-pin slew at TT (67.1 ps against
-60, on 67 of 18,245 pins) and one M2 corner-spacing spot that the routing
-and DRC checks both report. It also failed the crossing check, on the
-configured register's new name; the crossing list now names it, and the
-crossing check then passed on the same layout. The revision is not signed
-off yet.
+r31 (`runs/r31_mended_layout.rst`), lays out the RTL frozen at f66d5a7 from
+synthesis with the flow of 52f0d6b. Its sign-off run passes every check
+except the register clock-pin slew at TT, which reads 92.3 ps against 60 on
+48 of 18,421 pins and is listed in `signoff/pending`, and four of the
+project's own checks fail (see What is open). The revision is not signed
+off.
 
-![revision 2.0's layout, run r28: cells blue, SRAM macros orange, pins red](doc/images/pemba_vsu_r28_final.png)
+![revision 2.0's layout, run r31: cells blue, SRAM macros orange, pins red](doc/images/pemba_vsu_r31_final.png)
 
 ## RTL freeze
 
@@ -73,30 +72,31 @@ reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Revision 2.0's layout figures come from run r28 on 6f7981a
-(`runs/r28_mended_rtl.rst`): sign-off's full run on its final layout, the
-flow's reports and the project's own checks. The throughput and read
-figures come from the bench on 6f7981a, and release 1.4's from r23.
+Revision 2.0's layout figures come from run r31 on f66d5a7
+(`runs/r31_mended_layout.rst`): sign-off's full run on its final layout, the
+flow's reports and the project's own checks. The throughput figures come
+from sign-off's bench in that run and in sign-off's bench run on f66d5a7,
+and release 1.4's from r23.
 
-| target | specification or plan | release 1.4 (r23) | revision 2.0 (r28) |
+| target | specification or plan | release 1.4 (r23) | revision 2.0 (r31) |
 |---|---|---|---|
-| core_clk at SS, setup | 800 MHz | +5.76 ps | +5.76 ps, both modes, every corner |
-| hold, every mode and corner | not negative | +2.89 ps | +5.71 ps (FF) |
-| throughput: workload (a random mesh), factor8 (every factor 8.0), edge32's mesh (edges 32.0, insides 8.0) and its six quad streams (insides 8.0; edges 22.0, 8.0, 22.0, 8.0; 8.0, 10.0, 8.0, 10.0; 10.0, 8.0, 8.0, 8.0; 9.0, 8.0, 8.0, 10.0; 9.0 on all four; 12.0 on all four) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755, **0.720, fails** (the first quad stream only) | 0.972, 0.841, 0.839, and 0.856, 0.858, 0.854, 0.854, 0.857, 0.848 (f66d5a7, sign-off's bench) |
+| core_clk at SS, setup | 800 MHz | +5.76 ps | +6.72 ps, both modes, every corner |
+| hold, every mode and corner | not negative | +2.89 ps | +5.36 ps (FF) |
+| throughput: workload (a random mesh), factor8 (every factor 8.0), edge32's mesh (edges 32.0, insides 8.0) and its six quad streams (insides 8.0; edges 22.0, 8.0, 22.0, 8.0; 8.0, 10.0, 8.0, 10.0; 10.0, 8.0, 8.0, 8.0; 9.0, 8.0, 8.0, 10.0; 9.0 on all four; 12.0 on all four) | at least 0.75 triangles per lane per cycle | 0.954, 0.763, 0.755, **0.720, fails** (the first quad stream only) | 0.972, 0.841, 0.839, and 0.856, 0.858, 0.854, 0.854, 0.857, 0.848 (f66d5a7, sign-off's bench; the workload 0.972 again in r31's sign-off run) |
 | throughput sweep: 637 fractional-odd quad shapes, edges and insides from 8.0 to 32.0 (`make quad-sweep`) | at least 0.75 triangles per lane per cycle on each | not run | 0.823 to 0.993, none below (f66d5a7); on 6f7981a 111 shapes ran below, down to 0.710 |
-| ring-buffer read, from the stitcher's ready row to slot ID at the lane | at most four cycles | not measured from the ready row; four from the request register | **up to ten, fails** (f66d5a7, `make ring-wait-check`); four from the request register in every read (`make read-check`) |
-| cells after synthesis | about 50,000 (estimate); revision: at most 88,000 | 103,797 | 79,087 |
-| cells after routing | revision: at most 100,000 | 118,994 | 86,651 |
-| logic power on the workload run at TT (power less macros) | revision: at least 25% below release 1.4 | 33.7 mW of 92.9 | 21.0 mW of 80.2 (-37.6%) |
-| starting utilization of the L | 53% | 52.58% | 53.0% |
+| ring-buffer read, from the stitcher's ready row to slot ID at the lane | at most four cycles | not measured from the ready row; four from the request register | **up to ten, fails** (r31's own checks, `make ring-wait-check`); four from the request register in every read (`make read-check`) |
+| cells after synthesis | about 50,000 (estimate); revision: at most 88,000 | 103,797 | 79,997 |
+| cells after routing | revision: at most 100,000 | 118,994 | 88,624 |
+| logic power on the workload run at TT (power less macros) | revision: at least 25% below release 1.4 | 33.7 mW of 92.9 | 21.7 mW of 80.7 (-35.6%) |
+| starting utilization of the L | 53% | 52.58% | 53.74% |
 | outline | L, northeast quarter cut out | 278.424 x 192.24 um | 246.132 x 192.24 um |
-| IR drop | at most 2% | 1.93% | 1.77% |
-| register clock-pin slew | at most 60 ps at TT | 36.5 ps | **67.1 ps, fails** (67 of 18,245 pins) |
-| clock tree against core_clk's mean | registers within 30 ps, branch means within 15 ps (the plan) | passes | **fails** (routed: the factor decoder's capture gate branch +16.4 ps at SS, +16.6 at TT, +18.2 at FF; one register +30.7 ps at SS) |
-| DRC, LVS, register comparison, equivalence | clean | pass | LVS, comparison and equivalence pass; **DRC fails on one M2 corner-spacing spot** |
-| hold buffers before routing (function, shift) | | 13,545 and 651 at the tree | 4,427 and 45 at the tree, 366 and 1 at global route |
-| coverage, mutants | sign-off's bars | pass, four survivors | pass, four survivors on 6f7981a, one of them new (doc/verification.rst) |
-| wire length | | 703.9 mm | 618.1 mm |
+| IR drop | at most 2% | 1.93% | 1.76% |
+| register clock-pin slew | at most 60 ps at TT | 36.5 ps | **92.3 ps, fails** (48 of 18,421 pins) |
+| clock tree against core_clk's mean | registers within 30 ps, branch means within 15 ps (the plan) | passes | routed: passes at SS, TT and FF; **tree database fails** (branches up to +15.6 ps at SS, +17.5 at FF, +15.6 at TT) |
+| DRC, LVS, register comparison, equivalence | clean | pass | pass |
+| hold buffers before routing (function, shift) | | 13,545 and 651 at the tree | 4,565 and 49 at the tree, 612 and 1 at global route |
+| coverage, mutants | sign-off's bars | pass, four survivors | pass; 26 of 30 and 19 of 20 caught, five survivors (`runs/r31_mended_layout.rst`) |
+| wire length | | 703.9 mm | 623.7 mm |
 
 Cells by unit, from a synthesis with the hierarchy kept (`make
 synth-units`, compared by `scripts/layout/unit_cells.py`; these counts do
@@ -115,31 +115,39 @@ the flat figures):
 
 ## What is open
 
-`signoff/pending` holds six rows: three of sign-off's items and two of the
-project's own checks with run r28's figures, and the ring-buffer wait check
-with the figure of 6f7981a.
+`signoff/pending` holds five rows: the clock-pin slew, which is sign-off's
+only open item on r31, and four of the project's own checks with r31's
+figures.
 
-- Clock slew. The tree stage splits a word spread over more than 40 um
-  among copies of its gate and sizes every gate for 55 ps at SS on
-  placement estimates (doc/flow.rst). On r28, 67 register clock pins read
-  up to 67.1 ps at TT once routed. The ECO's swaps cannot mend them, since
-  the clock gates are on the dont-use list that the swaps honour.
-- DRC and routing. One M2 corner-to-corner spacing spot at (17.33, 110.06)
-  um between two signal nets, which the router did not report.
-- Clock skew and setup margin. On r28 the own clock skew check fails on the
-  tree database and on the routed layout, where the factor decoder's
-  capture gate branch sits +16.4 to +18.2 ps from core_clk's mean. The
-  setup margin check passes at the tree and global route, and fails at
-  placement on lane 2's stitcher registers (125.4 ps against 100).
+- Clock slew. The tree stage sizes every entry gate for 55 ps at SS on
+  placement estimates (doc/flow.rst), and once routed 26 drivers read over
+  64 ps at SS. On r31, 48 register clock pins read up to 92.3 ps at TT,
+  the worst behind the point queue's `g_slot[2].g_beat[6]` gate. The
+  routed ECO's step that resizes or splits such drivers made the slew pass
+  on r30, but its split gates came out up to 66 ps late, which broke hold
+  and left shorts and spacing markers (`runs/r30_clock_slew_eco.rst`), so
+  it is off. It stays in `flow/eco_route.tcl` and runs with
+  `ECO_CLOCK_SLEW_FIX=1` on make's command line at 52f0d6b.
+- Clock skew. On r31 the own clock skew check passes on the routed layout
+  at SS, TT and FF and fails on the tree database, where branches sit up to
+  +15.6 ps from core_clk's mean at SS and +17.5 ps at FF against 15.
+- Layer RC. M7's capacitance estimate reads 11.1% below r31's extraction,
+  against 5%, on 3.3 mm of M7. M2 to M6 pass.
+- Setup margin. The check passes at the tree and global route and fails at
+  placement, where 2 of 995 endpoints drop more than 100 ps (a triangle
+  queue word gate's enable, 302.0 ps estimated and 106.8 ps extracted) and
+  5 enables of split gates have no placement estimate.
 - Ring-buffer read. Counted from the first cycle in which the stitcher has
   a row ready, a read takes up to ten cycles (`make ring-wait-check`),
   against the specification's four. Up to six of them are the wait for the
   lane's turn at its bank in the read rotation.
 - Hand-off, the correlation tables and a release 2.0 record wait for a
   signed-off layout of the revision.
-- Mutants. Four of the fifty survive within sign-off's bars. Three are
-  those of release 1.4, and one is on the table's new recent-claim term,
-  which the table's unit bench catches (doc/verification.rst).
+- Mutants. Sign-off's full run on r31 left four survivors in its general
+  draw, within its bars, and one in its control draw: the stitcher's port
+  `favour` kept on the chosen stream, which moves only timing
+  (`runs/r31_mended_layout.rst`). The verification page describes the
+  survivors of 3a9f2ce's draw and the checks that catch them.
 
 ## Layout of the repository
 
