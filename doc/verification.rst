@@ -453,6 +453,12 @@ are new to this draw. Number 31 is the change that bd77237's draw numbered
 27. Each of the three now has a check of its own, and each check is seen to
 fail on the mutant as a patch.
 
+Sign-off's full run on r31's layout (52f0d6b, the same RTL) drew other
+mutants. Its general draw caught 26 of 30, with one more proved equivalent
+and one set aside, and left numbers 21, 22, 24 and 30, the changes that the
+draw above numbers 21, 23, 27 and 31. Its control draw caught 19 of 20 and
+left number 91, which the table gives with the others.
+
 =======  ==================================================  ==============================================
 mutant   what it changes                                     what catches it, or why it cannot change a port
 =======  ==================================================  ==============================================
@@ -466,6 +472,10 @@ mutant   what it changes                                     what catches it, or
 90       Lane 0's ``request_pair[1]`` loads in every cycle   Equivalent. ``make request-pair-proof``
          instead of only with a request.                     proves that every row stored from port 1
                                                              carries the RTL's pair bit (below).
+91       A read port's ``favour`` takes the stream that      ``make stitch-flow-check-bad``: in close jobs
+         it chose last instead of the other, so in a close   8 of 8 repeated contests for a port are lost
+         job the chain that won a contest keeps winning      by the chain that lost the one before. At the
+         the next (r31's control draw).                      top level only timing moves.
 97       In lane 2's ``job_load``, ``final_inner`` is        ``make stitch-flow-check-bad``: 64 of 109 jobs
          taken as 0. A job whose final step advances the     whose successor was queued are followed by
          inner chain leaves the decision empty for a         an idle cycle. At the top level only timing
