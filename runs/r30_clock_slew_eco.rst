@@ -69,6 +69,13 @@ slew at TT passed: the step mends the slew that sign-off judges. Setup
 was +5.31 ps, power 80.726 mW, IR drop, equivalence, the bench, coverage
 and mutants passed.
 
+Two causes show in the final database. The point queue's slot 1 gates
+were ICGx8DC SL before the step, and both halves of each took the R
+flavour of x8DC, the table's pick for the mean. ``g_divide[5]``'s split gate
+drove three registers at x = 18.0, 19.4 and 158.4 um, and a split by halves
+along x put the second half on the registers at 19.4 and 158.4 um, with the
+copy at x = 97.5 um between them.
+
 Outcome
 -------
 
